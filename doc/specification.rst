@@ -1,0 +1,531 @@
+Specification
+=============
+
+Cittadella-NBIS is the narrowband interference suppressor of a power-line modem's receive chain. It removes amateur and broadcast carriers from the 1.8 to 30 MHz band before the modem FFT, and it rebuilds samples that an impulse detector has marked. It is built on sky130 with the ``sky130_fd_sc_hd`` cells and the kit's ``sky130_sram_macros``, for 83.33 MHz at the slow corner (ss, 1.60 V, 100 C). What is seen at the ports and registers is given in Interface. This chapter gives the design behind it: units, memories, clocks, modes, floorplan, clock and power plans and timing budgets.
+
+Data flow
+---------
+
+ADC words of 12 bits arrive at 75 MS/s, one in every ``adc_clk`` cycle, and are captured at the southwest corner. The impulse detector in the ``adc_clk`` domain flags each sample that lies further than ``IMPULSE_THRESHOLD`` from a running mean and stretches the flag by ``IMPULSE_GUARD`` samples. Sample and flag (13 bits) cross to ``core_clk`` through a 16-entry asynchronous FIFO with Gray-coded pointers.
+
+In the core domain every sample goes to two consumers in the same cycle. The detection engine (``detect``) takes a 512-sample frame every ``FRAME_STRIDE`` samples, computes its real FFT in block floating point, averages the bin powers and lists the local maxima above their thresholds. The excision unit (``excise``) assigns one canceller to each listed carrier and subtracts the estimates of all active cancellers from every sample. The residual enters the predictor's 2,048-sample delay line, where flagged bursts are replaced by linear interpolation between the good samples on either side, and leaves on the output stream ``OUTPUT_DELAY`` samples later.
+
+The demapper returns its soft decisions on the decision stream. For each decision on a tone near a carrier, the refinement unit in ``excise`` weights the tone error by the leakage kernel and accumulates one complex correction per canceller. After the last decision of a symbol it turns each sum by the conjugate of the NCO phase that the canceller had at the start of that symbol's FFT window, and adds it to the canceller's weights.
+
+The core pipeline accepts one sample in every core cycle (83.33 MS/s of capacity against 75 MS/s of input), so it never stalls the FIFO. A symbol is 3,072 samples (40.96 us, 3,413 core cycles).
+
+Levels and units
+----------------
+
+The design has three levels. ``detect`` and ``excise`` are hardened partitions, and the top ``nbis`` instantiates each of them once, with no parameter override. The cell counts below are estimates at 12.6 um2 a placed cell (taps included), and the first synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+     - estimated cells
+   * - ``nbis``
+     - ADC front end
+     - capture registers, impulse detector, its copy of the settings
+     - 6,000 for the level
+   * -
+     - sample FIFO
+     - 16 entries of 13 bits, Gray pointers, emptied on either reset
+     -
+   * -
+     - predictor
+     - delay-line control, burst queue of four, sequential step divider, interpolator
+     -
+   * -
+     - output stream
+     - output registers, driven by ``out_ready`` in the same cycle
+     -
+   * -
+     - decision port
+     - port registers for ``dec_*``
+     -
+   * -
+     - register block
+     - ``reg_clk`` handshake side at the east edge, core-side register file between the partitions
+     -
+   * -
+     - clock and reset control
+     - two OCCs, ``reg_clk`` test mux, reset synchronizers
+     -
+   * - ``detect``
+     - detection engine
+     - frame collector with window, 256-point complex FFT on one radix-2 butterfly with real-input split, block floating point, power, averaging, marking, jammer list, its registers
+     - 10,000
+   * - ``excise``
+     - excision unit
+     - canceller allocator, residual adder tree, refinement unit with two kernel lanes, its registers
+     - 11,000 (the refinement about 9,000 of it)
+   * -
+     - canceller
+     - 32-bit NCO, quarter-wave sine table, two 16 x 16 multipliers, sign-data LMS weight and frequency updates, four-entry phase history
+     - 4,000 each
+
+``NUM_CANCELLERS`` in the package sets the number of cancellers (3 to 6). It is chosen after the first synthesis of all levels so that the placed total, standard cells of all levels without taps, fill and decap, comes nearest 38,000. The estimates give 39,000 cells at three cancellers and 43,000 at four. The package holds 4 until then.
+
+Memories
+--------
+
+All seven memories are the kit's dual-port macros, behind the wrappers ``sram_256x32`` and ``sram_512x32``. Port 0 reads and writes, and port 1 only reads. Read data is valid about 0.4 ns after the falling edge of the macro clock, and each wrapper registers it at the next rising edge with no logic in between. Each macro is clocked from the same clock-tree branch as its capture registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - level
+     - contents
+     - port 0
+     - port 1
+   * - operand bank 0, 1
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``detect``
+     - FFT operands, two frame halves
+     - butterfly and collector writes
+     - butterfly and split reads
+   * - window
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``detect``
+     - 512 coefficients of 16 bits, two a word
+     - register port
+     - collector reads
+   * - spectrum
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``detect``
+     - averaged power (bits 31:16) and threshold (15:0) of 256 bins
+     - averaging writes, register port
+     - averaging reads
+   * - kernel
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``excise``
+     - leakage kernel, 16 + 16 bits complex
+     - register port, second lane reads
+     - first lane reads
+   * - delay line 0, 1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``nbis``
+     - 2,048 residual samples of 16 bits, two a word
+     - writes
+     - reads
+
+An operand word ``a`` (0 to 255) is stored in bank ``^a`` (the XOR of all eight address bits) at location ``a >> 1``. Every radix-2 butterfly of every stage then has one operand in each bank, so it reads one word from each bank on port 1 and writes one word to each on port 0. In the real-input split, ``Z[k]`` and ``Z[256 - k]`` share a bank in 42 of the 127 pairs, and those pairs take two cycles. Each bank holds two frame halves (locations 0 to 63 and 64 to 127 of each bank, words 0 to 127 and 128 to 255 of the frame), which is the frame ping-pong. The collector writes port 0 of the idle half, and since the frame stride is at least 2,048 samples, its writes never meet a butterfly stage.
+
+The outcome where a register access and an engine meet on one macro is given in Interface (Table access).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+     - root
+   * - ``core_clk``
+     - modem PLL, southwest pin
+     - 12.000 ns
+     - FIFO read side, ``detect``, ``excise``, predictor, output and decision ports, core-side register file
+     - OCC at the southwest corner
+   * - ``adc_clk``
+     - AFE, southwest pin
+     - 13.333 ns
+     - ADC capture, impulse detector, FIFO write side
+     - OCC at the southwest corner
+   * - ``reg_clk``
+     - host, east pin
+     - 20.000 ns
+     - register port handshake side
+     - test mux at the east edge
+   * - ``scan_clk``
+     - tester, east pin
+     - 40.000 ns
+     - every chain in shift, the clock-control chain
+     - through each OCC and the ``reg_clk`` mux, and directly to the clock-control chain
+
+The three functional clocks are mutually asynchronous. A generated clock is named after its master with a suffix (``core_clk_occ``, ``scan_clk_core``), so that a limit naming ``core_clk*`` or ``scan_clk*`` reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``adc_clk``, ``reg_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` only
+   * - capture
+     - 1
+     - 0
+     - ``core_clk`` and ``adc_clk`` through their OCCs, ``reg_clk`` direct, ``scan_clk`` stopped
+
+Every mode's constraints define every clock that reaches a register, or hold its pin constant with a written reason. ``scan_clk`` is held low in func and capture, so the clock-control chain keeps its value. In shift, ``scan_clk`` gets a generated clock at each OCC output and at the ``reg_clk`` mux, and the scan ports of each chain are timed against the clock of their own tree, because the trees differ by about 3 ns (see Clock plan).
+
+The functional crossings are the sample FIFO (Gray pointers through two-flop synchronizers, words qualified by them), the register port (four-phase request and acknowledge, two-flop synchronized both ways, address and data held), the impulse detector's settings (core to adc, a qualified handshake) and the reset synchronizers. Each is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, at most 12.0 ns. In capture only one fast clock pulses in a pattern, so the capture constraints cut the synchronous checks between domains with that written reason and keep the same bounds.
+
+On-chip clock control
+~~~~~~~~~~~~~~~~~~~~~
+
+Each fast clock has one OCC beside its pin at the southwest corner. In func it passes its clock, in shift it passes ``scan_clk``, and in capture it gives exactly N pulses of its fast clock after ``scan_en`` falls (N from 0 to 4, 0 meaning none), synchronized into that clock. N is a 3-bit register on the clock-control chain (chain 15, six bits, core OCC first from ``scan_in[15]``), which is clocked by ``scan_clk`` directly. A value above 4 gives four pulses. ATPG enables one fast clock in each pattern and sets the other OCC to 0. The select between ``scan_clk`` and the fast clock changes only while both are low, so no high or low phase is shorter than 45% of its period. The OCC's counter and synchronizer flops are not on a chain.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every functional flop is a scan flop. There are 16 chains (see Interface, Scan and test). A chain holds at most 1,000 flops, never mixes clock domains, starts and ends inside one level and never ends on a synchronizer's first stage. Lockup latches stand wherever a chain crosses from one clock tree to another. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper with the test enable on ``scan_en``. They stand at each canceller (a disabled canceller is gated), the FFT engine, the refinement unit, the predictor's interpolator and the register file's write groups.
+
+Resets
+------
+
+``core_rst_n``, ``adc_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously in its own domain and released through a two-flop synchronizer there. In ``test_mode`` the synchronizers are bypassed so that the pins control the flops directly.
+
+A reset of one domain alone leaves the other domains consistent. Each reset is also synchronized into every domain it shares a crossing with (``adc_rst_n`` into ``core_clk`` and ``core_rst_n`` into ``adc_clk`` for the FIFO and the settings, ``reg_rst_n`` into ``core_clk`` and ``core_rst_n`` into ``reg_clk`` for the register port). In the other domain both assertion and release pass the synchronizer, and the result clears the crossing logic synchronously, so no flop that feeds running logic is cleared asynchronously from a foreign clock. Held address and data registers of the crossings have no reset. These synchronizers are listed as reset crossings.
+
+The consequences at the ports are these. The FIFO is emptied on both sides when either side resets. The register port never acknowledges while the reg or the core domain is in reset. The settings handshake is reset on both sides by either reset, the core side sends every setting again after release, and the ADC front end writes nothing into the FIFO until the settings have arrived. No port accepts a transfer while the logic behind it is in reset. The minimum length of each reset is derived in the top-level specification (Resets), from the slowest clock and the longest handshake that it must clear.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+Utilization is all standard cells of all levels with taps, plus the seven SRAMs, over the top's core area. It is 45% with a width to height of 1.4, and the outline is fixed at RTL freeze from the synthesized cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - SRAM area
+     - 4 x 479.78 x 397.5 + 3 x 683.1 x 416.54 um2
+     - 1,616,466 um2
+   * - cell area
+     - 38,000 x 12.6 um2
+     - 478,800 um2
+   * - core area at 45%
+     - (1,616,466 + 478,800) / 0.45
+     - 4,656,146 um2
+   * - core outline at 1.4:1
+     - width sqrt(4,656,146 x 1.4), height width / 1.4
+     - 2,555 x 1,825 um (4,662,875 um2, 44.9%)
+   * - die
+     - core plus a 10 um pin margin on each side
+     - 2,575 x 1,845 um
+
+The floorplan script snaps every outline and origin to the site grid (0.46 um) in x and the row grid (2.72 um) in y. Coordinates below are in um from the southwest corner of the core.
+
+Macro margins
+~~~~~~~~~~~~~
+
+Every edge of both macros carries pins. Port 0 has ``din0``, ``dout0``, ``wmask0`` and part of ``addr0`` on the bottom edge and ``addr0``, ``csb0`` and ``web0`` on the left (``clk0`` on the bottom of the 1 KB macro and on the left of the 2 KB macro). Port 1 has ``dout1``, ``clk1`` and part of ``addr1`` on the top edge and ``addr1`` and ``csb1`` on the right, and two to four bits of ``addr1`` stand on the bottom edge. No macro can therefore be flush with a core or partition edge, and the margins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - reason
+   * - routing channel
+     - 40 um along every pin edge that does not face its logic directly
+     - A 32-bit bus running round a macro (500 to 650 um) loads a ``dout`` pin with 75 to 140 fF against its 27.6 fF limit. In the channel the capture registers stand beside the pins.
+   * - macro to macro
+     - 60 um, or 80 um where two pin edges face each other
+     - 80 um keeps a 40 um channel for each edge
+   * - macro to a partition edge
+     - 60 um
+     - includes the 40 um channel
+   * - placement keep-out
+     - 10 um round every macro
+     - keeps row ends, taps and cells clear of the pin access and the supply ring
+   * - ``excise`` to the delay-line column
+     - 60 um east of the column's macros
+     - the delay lines' port 1 pins face east
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+     - contents
+   * - west channel
+     - 0 to 40
+     - 832 to 1,825
+     - routing for the delay lines' west pin edges
+   * - delay-line column
+     - 40 to 723.1
+     - 871.9 to 1,785
+     - delay line 0 (871.9 to 1,288.5), 80 um channel, delay line 1 (1,368.5 to 1,785), with 40 um channels above and below (832 to 1,825 in all). The output registers stand in the channel above delay line 1.
+   * - southwest front end
+     - 0 to 400
+     - 0 to 400
+     - clock and ADC pins, both OCCs, ADC front end, FIFO, reset synchronizers
+   * - predictor
+     - 0 to 784
+     - 400 to 832, and 723 to 784 beside the column
+     - predictor logic, delay-line capture registers
+   * - ``detect``
+     - 784 to 2,495
+     - 0 to 995
+     - partition, 1,711 x 995 um
+   * - register file channel
+     - 784 to 2,495
+     - 995 to 1,055
+     - core-side register file, ``core_clk`` trunk, ``jam_*`` and ``cfg_*`` buses
+   * - ``excise``
+     - 784 to 2,495
+     - 1,055 to 1,765
+     - partition, 1,711 x 710 um
+   * - north strip
+     - 784 to 2,495
+     - 1,765 to 1,825
+     - decision port registers above ``excise``
+   * - east strip
+     - 2,495 to 2,555
+     - 0 to 1,825
+     - ``reg_clk`` test mux and handshake side, register and scan pins
+
+The column's height is 40 + 416.54 + 80 + 416.54 + 40 = 993.1 um, so it starts at 1,825 - 993.1 = 832 um. The partitions start at 40 + 683.1 + 60 = 783.1 um, rounded up to 784 on the site grid. ``detect``'s height holds two macro rows, 60 + 397.5 + 80 + 397.5 + 60 = 995 um. The 60 um register file channel holds about 1,500 cells of the core-side register file (19,000 um2, 19% of 60 x 1,711 um) and the trunk branch. The north and east strips are 60 um each. ``excise`` takes the rest, 1,825 - 60 - 1,055 = 710 um.
+
+.. list-table:: Partition utilization
+   :header-rows: 1
+
+   * - level
+     - contents
+     - area
+     - utilization
+   * - ``detect``
+     - 10,000 x 12.6 + 4 x 190,712.6 = 888,850 um2
+     - 1,711 x 995 = 1,702,445 um2
+     - 52.2%
+   * - ``excise``, 3 cancellers
+     - 23,000 x 12.6 + 284,538.5 = 574,339 um2
+     - 1,711 x 710 = 1,214,810 um2
+     - 47.3%
+   * - ``excise``, 4 cancellers
+     - 27,000 x 12.6 + 284,538.5 = 624,739 um2
+     - 1,214,810 um2
+     - 51.4%
+   * - ``nbis`` own
+     - 6,000 x 12.6 + 2 x 284,538.5 = 644,677 um2
+     - 4,662,875 - 1,702,445 - 1,214,810 = 1,745,620 um2
+     - 36.9%
+
+At 45% and 1.4:1 of their own, ``detect`` would be 1,663 x 1,188 um and ``excise`` (three cancellers) 1,337 x 955 um. Their heights add to 2,143 um and their widths to 3,000 um, so they cannot stand together beside the delay-line column in a 2,555 x 1,825 um core. Each partition therefore takes its height from its macro rows and its width from the space east of the column, and its own utilization follows. In ``detect`` the macros take most of the area, and the standard cells fill about 20% of the logic column.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Each macro turns its data edges toward the channel where their capture registers stand and its control edge toward the logic. Positions are of the macro's lower left corner in the coordinates of its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - level
+     - position
+     - orientation
+     - facing
+   * - operand bank 0
+     - ``detect``
+     - 60, 60
+     - MY
+     - port 0 control east to the logic column, port 1 data north into the 80 um channel
+   * - operand bank 1
+     - ``detect``
+     - 60, 537.5
+     - R180
+     - port 0 control east, port 1 data south into the 80 um channel
+   * - window
+     - ``detect``
+     - 1,171.2, 60
+     - R0
+     - port 0 control west, port 1 data north into the 80 um channel
+   * - spectrum
+     - ``detect``
+     - 1,171.2, 537.5
+     - MX
+     - port 0 control west, port 1 data south into the 80 um channel
+   * - kernel
+     - ``excise``
+     - 514, 233.5
+     - R0
+     - port 0 data south to the cancellers and refinement, port 1 data north into the 60 um margin
+   * - delay line 0
+     - ``nbis``
+     - 40, 871.9
+     - R0
+     - port 1 data north into the 80 um channel, port 1 control east
+   * - delay line 1
+     - ``nbis``
+     - 40, 1,368.5
+     - MX
+     - port 1 data south into the 80 um channel, port 1 control east
+
+The logic column of ``detect`` lies between x = 539.8 and 1,171.2 (631 um). The mirrored orientations put the data pins 106 to 335 um from the edge that faces the logic column, instead of 145 to 374 um. Both delay lines read into the channel between them, where the read registers of the predictor stand.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+   * - ``core_clk``, ``adc_clk``, ``adc_data``, ``core_rst_n``, ``adc_rst_n``
+     - southwest corner (south and west edges within 400 um of the corner)
+   * - ``out_*``
+     - north, above the delay-line column
+   * - ``dec_*``
+     - north, above the west half of ``excise``
+   * - ``reg_*``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - east
+
+Pins are placed by script from these sides. Partition pins face the unit they connect to: ``smp_*`` on the west edge of both partitions, ``jam_*`` and ``cfg_*`` on the edges that face the register file channel, ``res_*`` on the west edge of ``excise``, ``dcs_*`` on its north edge, and scan pins on the east edges.
+
+Clock plan
+----------
+
+``core_clk`` runs from its OCC at the southwest corner on a designed trunk of ``sky130_fd_sc_hd__clkinv_16`` repeaters, with double width and spacing on met3 and met4. The trunk has taps near each partition's clock pin, in the register file channel, at the predictor and delay lines, and at the north strip. A tree below each tap reaches the leaves. The farthest sink is the northeast corner of ``excise`` at (2,495, 1,765), 2,345 + 1,615 = 3,960 um from the OCC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``core_clk``, farthest sink
+     - ``adc_clk``
+   * - OCC (mux and gate)
+     - 1.0 ns
+     - 1.0 ns
+   * - trunk and branch at 0.46 ns/mm
+     - 3.96 mm x 0.46 = 1.8 ns
+     - 0.4 mm x 0.46 = 0.2 ns
+   * - gate and leaf
+     - 0.8 ns
+     - 0.3 ns
+   * - insertion delay
+     - 3.6 ns
+     - 1.5 ns
+   * - limit
+     - 3.8 ns
+     - 3.3 ns
+
+Skew is at most 0.6 ns in each domain, counted flat over all levels and macro clock pins, so the nearest ``core_clk`` sinks (FIFO read side, decision port) are delayed to at least 3.0 ns. ``adc_clk`` stays within 400 um of the corner, which also keeps hold repair on the ADC inputs small. ``reg_clk`` stays at the east edge behind its test mux, at about 0.8 ns. In shift the ``scan_clk`` trees therefore differ by about 3 ns between the core chains (3.6 ns) and the reg chain (0.8 ns), which is why each chain's scan ports are timed against the clock of its own tree. These figures are estimates until the flat clock report of the first clock tree.
+
+Power plan
+----------
+
+The grid has met1 rails, met4 vertical straps in every level and met5 horizontal straps over the whole die. The SRAM supply rings are on met3 and met4 and are reached only from met5. Each partition has its own met5 straps on the top's pitch and offset, strapped to its SRAM rings, and these are its supply pins. The top's met5 straps continue them across the partition edges. The met5 pitch is a multiple of the row height, so that a strap of the top and of a partition coincide wherever the partition's origin lies on the row grid. The supplies are ``vccd1`` and ``vssd1``. Signals use met1 to met4.
+
+The chip's supply ring meets the met5 straps at the west and east edges, and the drop analysis feeds the grid there. Static drop is limited to 3% of the supply from the die edge to any cell. Since the drops of the levels add, it is shared out as below, with 5 mW for each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the supply
+     - at 1.80 V
+     - SRAM load
+   * - ``nbis`` (edge to partition pins and own cells)
+     - 2.0%
+     - 36 mV
+     - delay lines, 2 x 5 mW, plus the partitions' current
+   * - ``detect`` (its met5 pins to its cells)
+     - 1.0%
+     - 18 mV
+     - 4 x 5 mW
+   * - ``excise`` (its met5 pins to its cells)
+     - 1.0%
+     - 18 mV
+     - 1 x 5 mW
+
+At 1.80 V an SRAM draws 5 / 1.8 = 2.8 mA, so the seven draw 19.4 mA. A met5 strap of 3.2 um across the 2,555 um core has 0.0285 x 2,555 / 3.2 = 22.8 ohm, and fed at both ends under a uniform load it drops I x 22.8 / 8 at its middle. With one strap of each net every 54.4 um (20 rows, 33 straps a net) the top's met5 drops 0.086 mV for every mA that the die draws, far below 36 mV, so the top's share goes mostly to the vias and met4. The logic current is not known until the power check's workload run, so these figures are estimates.
+
+Timing budgets
+--------------
+
+Budgets hold at ss, 1.60 V, 100 C with 5% OCV and the specification's uncertainty (3% setup, so 0.36 ns on ``core_clk``, 0.4 ns on ``adc_clk`` and 0.6 ns on ``reg_clk``, and 50 ps hold). The pipeline is planned so that a full adder or a mux4 (about 1.2 ns each at ss) stands about five times in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read
+     - The macro's falling edge is at 6.0 ns and data is valid 0.38 to 0.53 ns later (0.58 ns with the 10% derate for a typical-only view). Capture is at 12.0 ns less 0.36 ns uncertainty, which leaves 12.0 - 6.0 - 0.58 - 0.36 = 5.06 ns, and 4.46 ns after 0.6 ns of skew, for wire and setup.
+   * - SRAM write and address
+     - setup 0.10 ns before the macro's rising edge (typical view), from a register in the same branch
+   * - canceller weight loop
+     - 16-bit add, saturation and the select between LMS step, correction and load, about 5 ns of 12. The addend is formed in the cycle before from registers, so the loop holds only the adder and saturation.
+   * - phase accumulator
+     - 32-bit prefix adder, one cycle
+   * - multipliers
+     - two pipeline stages each
+   * - ADC capture
+     - ``adc_data`` valid 2.0 to 5.5 ns after ``adc_clk`` rises at the pin, checked against the pin edge. Hold needs the ``adc_clk`` latency below about 2.0 ns, and the clock plan gives 1.5 ns.
+   * - decision input
+     - 4.8 ns external, so 12.0 - 4.8 - 0.36 = 6.84 ns from the pin to the first register, and the same from the ``dec_ready`` register to the pin
+   * - output stream
+     - 6.6 ns external, so 12.0 - 6.6 - 0.36 = 5.04 ns from the output registers to ``out_data`` and ``out_valid``, and from ``out_ready`` through the output registers' enables to their inputs
+   * - register port
+     - 8.0 ns external, so 20.0 - 8.0 - 0.6 = 11.4 ns each way
+   * - scan ports in shift
+     - 40% of the 40 ns period external, so 40 - 16 - 1.2 = 22.8 ns each way, against the clock of the chain's own tree
+   * - partition ports
+     - registered on both sides. Each partition's share from register to pin, or from pin to register with setup, is 3.24 ns (8.4 ns external on the 12 ns period less 0.36 ns). The top's wire between two partitions then has 12.0 - 0.36 - 2 x 3.24 = 5.16 ns with skew.
+   * - crossings
+     - at most 12.0 ns, latency ignored
+
+``out_ready`` is the one input that acts in the same cycle, on the output registers, because registering it first would either halve the output rate or break the valid/ready rule.
+
+Placed timing at the slow corner with scan flops, clock gates, 5% OCV and 3% uncertainty must come within 5% of the period before the first full run. Long paths are fixed in the RTL until it does.
+
+Throughput and latency
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - planned
+     - measured by
+   * - samples accepted
+     - one each core cycle
+     - one each core cycle (0.999 or more of the cycles in a sustained run)
+     - ``bench_samples_per_cycle`` of the workload run
+   * - detection FFT, last sample of a frame written to jammer list complete
+     - 1,600 cycles
+     - 8 x (128 + 8) = 1,088 for the stages, about 270 for split, power, averaging and marking, about 20 for the list, about 1,380 in all
+     - ``FFT_CYCLES_MAX``, ``bench_fft_cycles``
+   * - refinement, last decision to corrected weights
+     - 16 cycles
+     - port and partition registers 3, tone compare and kernel address 1, kernel read 1, multiply 2, accumulate 1, rotation 3, step register 1, weight 1, 13 in all
+     - ``REFINE_CYCLES_MAX``, ``bench_refine_cycles``
+   * - output latency
+     - ``OUTPUT_DELAY`` samples, 384 to 2,047
+     - 1,024 after reset
+     - output stream
+
+A frame stride of at least 2,048 samples is 2,048 x 83.33 / 75 = 2,276 core cycles, so one FFT ends before the next frame is complete. A decision near more than two carriers takes extra cycles at the port. Held carriers stand at least three bins (18 tones) apart, which is more than twice the largest ``REFINE_RADIUS`` of 4 tones, so this happens only when a tracked carrier has drifted.
+
+Estimates
+---------
+
+The SRAM Liberty views exist only for the typical corner (tt, 1.8 V, 25 C). Every figure that rests on them is an estimate: the SRAM read budget, the macro clock pins' share of skew and insertion delay, slack on paths to and from the macros at ss and ff, and the SRAM power (taken as 5 mW each). Sign-off times these instances with a 10% derate. The cell counts, the average cell area, the outlines derived from them and the clock and drop figures above are estimates until the first synthesis, the first clock tree and the power check replace them.

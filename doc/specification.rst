@@ -1,7 +1,7 @@
 Specification
 =============
 
-Cittadella-NBIS is the narrowband interference suppressor of a power-line modem's receive chain. It removes amateur and broadcast carriers from the 1.8 to 30 MHz band before the modem FFT, and it rebuilds samples that an impulse detector has marked. It is built on sky130 with the ``sky130_fd_sc_hd`` cells and the kit's ``sky130_sram_macros``, for 83.33 MHz at the slow corner (ss, 1.60 V, 100 C). What is seen at the ports and registers is given in Interface. This chapter gives the design behind it: units, memories, clocks, modes, floorplan, clock and power plans and timing budgets.
+Cittadella-NBIS is the narrowband interference suppressor of a power-line modem's receive chain. It removes amateur and broadcast carriers from the 1.8 to 30 MHz band before the modem FFT, and it rebuilds samples that an impulse detector has marked. It is built on sky130 with the ``sky130_fd_sc_hd`` cells and the kit's ``sky130_sram_macros``, for 83.33 MHz at the slow corner (ss, 1.60 V, 100 C). What is seen at the ports and registers is given in Interface.
 
 Data flow
 ---------

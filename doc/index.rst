@@ -1,0 +1,16 @@
+Cittadella-NBIS
+===============
+
+Narrowband interference suppressor for the receive chain of a power-line modem, on sky130.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   top
+   detect
+   excise
+   constraints
+   design_review
+   integration

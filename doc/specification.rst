@@ -332,48 +332,48 @@ At 45% and 1.4:1 of their own, ``detect`` would be 1,663 x 1,188 um and ``excise
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Each macro turns its data edges toward the channel where their capture registers stand and its control edge toward the logic. Positions are of the macro's lower left corner in the coordinates of its level.
+Each macro turns its data edges toward the channel where their capture registers stand and its control edge toward the logic. Positions are of the macro's lower left corner in the coordinates of its level, and each instance holds the macro as ``u_macro`` in its wrapper.
 
 .. list-table::
    :header-rows: 1
 
    * - memory
-     - level
+     - instance
      - position
      - orientation
      - facing
    * - operand bank 0
-     - ``detect``
+     - ``u_detect.u_operand0``
      - 60, 60
      - MY
      - port 0 control east to the logic column, port 1 data north into the 80 um channel
    * - operand bank 1
-     - ``detect``
+     - ``u_detect.u_operand1``
      - 60, 537.5
      - R180
      - port 0 control east, port 1 data south into the 80 um channel
    * - window
-     - ``detect``
+     - ``u_detect.u_window``
      - 1,171.2, 60
      - R0
      - port 0 control west, port 1 data north into the 80 um channel
    * - spectrum
-     - ``detect``
+     - ``u_detect.u_spectrum``
      - 1,171.2, 537.5
      - MX
      - port 0 control west, port 1 data south into the 80 um channel
    * - kernel
-     - ``excise``
+     - ``u_excise.u_kernel``
      - 514, 233.5
      - R0
      - port 0 data south to the cancellers and refinement, port 1 data north into the 60 um margin
    * - delay line 0
-     - ``nbis``
+     - ``u_predictor.u_line0``
      - 40, 871.9
      - R0
      - port 1 data north into the 80 um channel, port 1 control east
    * - delay line 1
-     - ``nbis``
+     - ``u_predictor.u_line1``
      - 40, 1,368.5
      - MX
      - port 1 data south into the 80 um channel, port 1 control east

@@ -16,22 +16,22 @@ Before design work the architecture was reviewed by working concrete cases throu
      - A Hann-windowed carrier 40 dB over threshold at bin position 49.15 marks bins 47 to 51, four cancellers take bins 49, 50, 48 and 51, and a second carrier 20 dB lower gets none.
      - serious
      - Only local maxima of the averaged power are listed, and a bin within two bins of a held carrier counts as assigned.
-     - bench run ``test=carriers``, which checks that exactly two cancellers are assigned, one to each carrier
+     - bench run ``test=allocation``, which checks that exactly two cancellers are assigned, one to each carrier
    * - DR2
      - A canceller with a 0.01 weight error on a carrier at tone position 294.91 gets corrections whose angle turns 31.7 degrees a symbol, so after about six symbols the correction doubles the error.
      - serious
      - ``SYMBOL_PERIOD`` and ``WINDOW_START`` are registers, each canceller records its NCO phase at the window start, and the refinement turns its sum by the conjugate of that phase within the 16-cycle bound.
-     - bench run ``test=refine`` (eight symbols or more with an off-tone carrier, residual power falling from symbol to symbol) and the ``bench_refine_cycles`` goal of ``signoff run signoff/nbis.toml``
+     - bench run ``test=closedloop`` (nine symbols with an off-tone carrier, residual power falling from symbol to symbol) and the ``bench_refine_cycles`` goal of ``signoff run signoff/nbis.toml``
    * - DR3
      - With operands banked by address bit 0, stage 1 reads words 0 and 128 from one macro port, seven of eight stages conflict in every butterfly, and the FFT takes about 2,270 cycles against 1,600.
      - serious
      - The bank is the XOR of all eight address bits. The 42 split pairs of 127 that share a bank take two cycles.
-     - bench assertion in every run that no macro port is asked for two words in one cycle, and the ``bench_fft_cycles`` goal
+     - the assertions ``butterfly_banks_differ`` in the detect sequencer and ``operand0_port0_single``, ``operand1_port0_single`` in ``detect``, active in every bench run, and the ``bench_fft_cycles`` goal
    * - DR4
      - A carrier at 1.81 MHz peaks in bin 12, outside the default band 13 to 204, and its canceller starts 94 kHz away.
      - minor
      - ``BAND_START`` and ``BAND_END`` reset to 12 and 205.
-     - bench run ``test=carriers``, with carriers at 1.81 and 29.98 MHz
+     - bench run ``test=workload``, with carriers at 1.81 and 29.98 MHz that must be listed and held
    * - DR5
      - At ss the OCC's mux and gate take about 0.95 ns and a ``clkbuf_16`` repeater about 0.65 ns/mm, so a register file at the east edge 3.5 mm from the OCC comes to about 4.0 ns against 3.8 ns.
      - serious
@@ -81,7 +81,7 @@ Before design work the architecture was reviewed by working concrete cases throu
      - With ``DECISION_DELAY`` of 1 or more, the phase recorded at a window start is overwritten by the next window before the decisions of its symbol arrive, so the correction is turned by the wrong phase.
      - serious
      - Each canceller keeps its last four recorded phases and the refinement takes the one ``DECISION_DELAY`` symbols back. A canceller assigned after that window started ignores the correction.
-     - bench runs ``test=refine`` with ``DECISION_DELAY`` 1 and 3, and ``test=move`` with an assignment between a window start and its decisions
+     - bench run ``test=closedloop`` (decisions arriving in the next window with ``DECISION_DELAY`` 1) and ``test=move`` (corrections ignored for a canceller assigned after the referenced window)
    * - DR15
      - A reset from another domain cleared the flops of a crossing asynchronously while their own clock ran, so a flop feeding running logic could change at any point of that clock's cycle.
      - serious
@@ -91,9 +91,9 @@ Before design work the architecture was reviewed by working concrete cases throu
      - Registering ``out_ready`` before it acts either halves the output rate or lets ``out_valid`` fall or ``out_data`` change without a transfer.
      - serious
      - ``out_ready`` acts on the output registers in the same cycle, with 12.0 - 6.6 - 0.36 = 5.04 ns left after the external delay and uncertainty.
-     - bench run ``test=stream`` (``out_ready`` changing in every cycle, and a full-rate run), the ``bench_samples_per_cycle`` goal and the ``slack`` check on the ``out_*`` budget
+     - bench runs ``test=backpressure`` (stalls inside and past the slack, valid/ready rules) and ``test=fullrate`` (the ``bench_samples_per_cycle`` goal), and the ``slack`` check on the ``out_*`` budget
    * - DR17
      - A reset of one domain left the impulse detector's copy of ``IMPULSE_THRESHOLD`` and ``IMPULSE_GUARD`` different from the registers, so samples were flagged by stale settings.
      - serious
      - Both sides of the settings handshake are reset by either reset, the core side sends every setting again after release, and the ADC front end writes nothing into the FIFO until they have arrived.
-     - bench run ``test=resets``, which writes settings, resets each domain alone and checks the flags of the first samples after each release
+     - bench run ``test=resets``, which checks that the impulse detector keeps the programmed threshold and guard across a reset of its own domain

@@ -22,7 +22,8 @@ module predictor (
     PASS
   } burst_state_t;
 
-  localparam int CREDITS = 5;
+  // three reads in flight, the output register and eight buffered samples
+  localparam int CREDITS = 9;
 
   // residual input
   logic        in_valid;
@@ -77,7 +78,7 @@ module predictor (
   logic [8:0]         burst_left;
   logic               hold;
   logic               eligible;
-  logic [2:0]         credits;
+  logic [3:0]         credits;
   logic               issue;
   logic               replace;
   logic               release_entry;
@@ -132,7 +133,7 @@ module predictor (
   assign allocate = write && in_flag && (burst_state == GOOD) && predict && !queue_busy;
   assign close_burst = write && !in_flag && (burst_state == RECORD);
   assign mark_long = write && in_flag && (burst_state == RECORD) && (burst_length == 9'd255);
-  assign zero_sample = (burst_state == ZERO) || (in_flag && (burst_state == GOOD) && predict && queue_busy);
+  assign zero_sample = in_flag && ((burst_state == ZERO) || ((burst_state == GOOD) && predict && queue_busy));
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -279,7 +280,7 @@ module predictor (
   assign at_burst = head_pending && !burst_active && (read_pointer == entry_start[head]);
   assign hold = at_burst && !entry_ready[head];
   assign eligible = (occupancy > {1'b0, output_delay});
-  assign issue = eligible && (credits < 3'(CREDITS)) && !hold;
+  assign issue = eligible && (credits < 4'(CREDITS)) && !hold;
   assign replace = at_burst || burst_active;
   assign release_entry = issue && ((at_burst && (entry_length[head] == 9'd1))
                                    || (burst_active && (burst_left == 9'd1)));
@@ -291,11 +292,11 @@ module predictor (
       queue_read <= 3'd0;
       burst_active <= 1'b0;
       burst_left <= 9'd0;
-      credits <= 3'd0;
+      credits <= 4'd0;
       read_enable <= 1'b0;
     end else begin
       occupancy <= occupancy + {11'd0, write} - {11'd0, issue};
-      credits <= credits + {2'd0, issue} - {2'd0, transfer};
+      credits <= credits + {3'd0, issue} - {3'd0, transfer};
       read_enable <= issue;
       if (issue) begin
         read_pointer <= read_pointer + 11'd1;

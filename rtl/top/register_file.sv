@@ -205,9 +205,10 @@ module register_file (
   assign config_write = top_write && ((address == REG_CONTROL) || (address == REG_IMPULSE_THRESHOLD)
                                       || (address == REG_IMPULSE_GUARD) || (address == REG_OUTPUT_DELAY));
 
+  // the gate also opens during reset, so a simulator that sees no reset edge at time zero still loads the defaults
   clock_gate u_config_gate (
     .clk         (core_clk),
-    .enable      (config_write),
+    .enable      (config_write || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );

@@ -96,7 +96,7 @@ module sample_fifo (
   // read side
   assign read_pointer_next = read_pointer + 5'd1;
   assign empty = (read_gray == write_gray_seen);
-  assign read = !empty && !core_clear;
+  assign read = !empty;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin

@@ -9,10 +9,10 @@ module stream_output (
   output logic        transfer
 );
 
-  logic [15:0] buffer [4];
-  logic [1:0]  head;
-  logic [1:0]  tail;
-  logic [2:0]  count;
+  logic [15:0] buffer [8];
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic [3:0]  count;
   logic        take;
   logic        buffered;
   logic        pop;
@@ -20,7 +20,7 @@ module stream_output (
 
   // out_ready reaches the output registers directly, so the stream runs at full rate without a wait state
   assign take = !out_valid || out_ready;
-  assign buffered = (count != 3'd0);
+  assign buffered = (count != 4'd0);
   assign pop = take && buffered;
   assign push = arrival_valid && !(take && !buffered);
   assign transfer = out_valid && out_ready;
@@ -28,20 +28,20 @@ module stream_output (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
-      head <= 2'd0;
-      tail <= 2'd0;
-      count <= 3'd0;
+      head <= 3'd0;
+      tail <= 3'd0;
+      count <= 4'd0;
     end else begin
       if (take) begin
         out_valid <= buffered || arrival_valid;
       end
       if (pop) begin
-        head <= head + 2'd1;
+        head <= head + 3'd1;
       end
       if (push) begin
-        tail <= tail + 2'd1;
+        tail <= tail + 3'd1;
       end
-      count <= count + {2'd0, push} - {2'd0, pop};
+      count <= count + {3'd0, push} - {3'd0, pop};
     end
   end
 

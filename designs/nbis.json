@@ -19,7 +19,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=fullrate",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=regport",
+      "+test=bursts",
+      "+test=backpressure",
+      "+test=allocation",
+      "+test=closedloop",
+      "+test=move"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nbis_model.py",

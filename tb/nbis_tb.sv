@@ -1,0 +1,2673 @@
+module nbis_tb;
+
+  import nbis_pkg::*;
+
+  localparam int MAX_EDGES = 1 << 18;
+  localparam int MAX_OUTPUTS = 1 << 18;
+  localparam int MAX_BURSTS = 4096;
+  localparam int LEAD = 200;
+  localparam int NO_VALUE = 32'h7FFF_FFFF;
+
+  // register map as the interface chapter gives it
+  localparam logic [7:0] A_ID = 8'h00;
+  localparam logic [7:0] A_CONTROL = 8'h01;
+  localparam logic [7:0] A_STATUS = 8'h02;
+  localparam logic [7:0] A_THRESHOLD = 8'h03;
+  localparam logic [7:0] A_GUARD = 8'h04;
+  localparam logic [7:0] A_OUTPUT_DELAY = 8'h05;
+  localparam logic [7:0] A_SAMPLE_COUNT = 8'h06;
+  localparam logic [7:0] A_REFINE_CYCLES = 8'h07;
+  localparam logic [7:0] A_REFINE_CYCLES_MAX = 8'h08;
+  localparam logic [7:0] A_DET_CONTROL = 8'h40;
+  localparam logic [7:0] A_FRAME_STRIDE = 8'h41;
+  localparam logic [7:0] A_BAND_START = 8'h42;
+  localparam logic [7:0] A_BAND_END = 8'h43;
+  localparam logic [7:0] A_AVERAGE_SHIFT = 8'h44;
+  localparam logic [7:0] A_FFT_CYCLES = 8'h45;
+  localparam logic [7:0] A_FFT_CYCLES_MAX = 8'h46;
+  localparam logic [7:0] A_JAMMER_COUNT = 8'h47;
+  localparam logic [7:0] A_JAMMER = 8'h48;
+  localparam logic [7:0] A_TABLE_INDEX = 8'h50;
+  localparam logic [7:0] A_WINDOW_DATA = 8'h51;
+  localparam logic [7:0] A_SPECTRUM_DATA = 8'h52;
+  localparam logic [7:0] A_FRAME_EXPONENT = 8'h53;
+  localparam logic [7:0] A_EXC_CONTROL = 8'h80;
+  localparam logic [7:0] A_CANCELLER_MASK = 8'h81;
+  localparam logic [7:0] A_MU_SHIFT = 8'h82;
+  localparam logic [7:0] A_FREQ_SHIFT = 8'h83;
+  localparam logic [7:0] A_SYMBOL_PERIOD = 8'h84;
+  localparam logic [7:0] A_WINDOW_START = 8'h85;
+  localparam logic [7:0] A_REFINE_RADIUS = 8'h86;
+  localparam logic [7:0] A_DECISION_DELAY = 8'h87;
+  localparam logic [7:0] A_REFINE_SHIFT = 8'h88;
+  localparam logic [7:0] A_KERNEL_INDEX = 8'h8B;
+  localparam logic [7:0] A_KERNEL_DATA = 8'h8C;
+  localparam logic [7:0] A_CANCELLER = 8'h90;
+
+  localparam int STATUS_OVERRUN = 1;
+  localparam int STATUS_BURST_LONG = 2;
+  localparam int STATUS_QUEUE_FULL = 4;
+  localparam int STATUS_FIFO_OVERFLOW = 8;
+
+  localparam int EXC_ENABLE = 1;
+  localparam int EXC_ADAPT = 2;
+  localparam int EXC_REFINE = 4;
+
+  // reset lengths: 8 cycles of the slowest clock that each reset reaches
+  localparam real CORE_RESET_NS = 160.0;
+  localparam real ADC_RESET_NS = 106.7;
+  localparam real REG_RESET_NS = 160.0;
+
+  // ports
+  logic core_clk;
+  logic adc_clk;
+  logic reg_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic adc_rst_n;
+  logic reg_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic [11:0] adc_data;
+  logic [15:0] out_data;
+  logic out_valid;
+  logic out_ready;
+  logic [55:0] dec_data;
+  logic dec_valid;
+  logic dec_ready;
+  logic reg_req;
+  logic reg_we;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  nbis dut (
+    .core_clk   (core_clk),
+    .adc_clk    (adc_clk),
+    .reg_clk    (reg_clk),
+    .scan_clk   (scan_clk),
+    .core_rst_n (core_rst_n),
+    .adc_rst_n  (adc_rst_n),
+    .reg_rst_n  (reg_rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .adc_data   (adc_data),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .dec_data   (dec_data),
+    .dec_valid  (dec_valid),
+    .dec_ready  (dec_ready),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // run selection
+  string test_name;
+  real core_period;
+  real adc_period;
+  real reg_period;
+  int seed;
+  int errors;
+  int error_prints;
+  real watchdog_ns;
+
+  task automatic fail(input string message);
+    errors++;
+    if (error_prints < 40) begin
+      error_prints++;
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+    end
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endtask
+
+  // pseudo-random numbers, own generator so every run repeats
+  int unsigned rng_state;
+
+  function automatic int unsigned random_word();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic real random_unit();
+    return real'(random_word() >> 8) / 16777216.0;
+  endfunction
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    #(0.37);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    adc_clk = 1'b0;
+    #(2.11);
+    forever #(adc_period / 2.0) adc_clk = ~adc_clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(5.93);
+    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // cycle counters
+  longint core_cycles;
+  longint reg_cycles;
+
+  always @(posedge core_clk) core_cycles++;
+  always @(posedge reg_clk) reg_cycles++;
+
+  task automatic wait_core(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_reg(input int n);
+    repeat (n) @(posedge reg_clk);
+  endtask
+
+  // unsigned 16-bit floating code
+  function automatic real code_value(input logic [15:0] code);
+    int exponent;
+    int mantissa;
+    exponent = int'(code[15:10]);
+    mantissa = int'(code[9:0]);
+    if (exponent == 0) return real'(mantissa);
+    return real'(1024 + mantissa) * (2.0 ** (exponent - 1));
+  endfunction
+
+  function automatic logic [15:0] value_code(input real value);
+    int exponent;
+    real scaled;
+    if (value < 1024.0) return (value < 0.0) ? 16'd0 : 16'(int'($floor(value)));
+    exponent = 1;
+    scaled = value;
+    while (scaled >= 2048.0) begin
+      scaled = scaled / 2.0;
+      exponent++;
+    end
+    if (exponent > 63) return 16'hFFFF;
+    return {6'(exponent), 10'(int'($floor(scaled)) - 1024)};
+  endfunction
+
+  // register port host
+
+  int ticket_next;
+  int ticket_serving;
+  logic [31:0] rdata_held;
+  bit rdata_known;
+  int reg_resets_seen;
+  int table_wait_cycles;
+
+  // bench copies of the settings that the model needs
+  int set_threshold;
+  int set_guard;
+  int set_predict;
+  int set_delay;
+  int set_delay_min;
+  int set_delay_since;
+  int set_stride;
+  int set_band_start;
+  int set_band_end;
+  int set_average_shift;
+  int set_symbol_period;
+  int set_window_start;
+  int set_radius;
+  int set_refine_shift;
+  int set_exc;
+  int set_mask;
+  int set_table_index;
+  int set_kernel_index;
+  int expected_status;
+
+  task automatic settings_defaults();
+    set_threshold = 12'hFFF;
+    set_guard = 4;
+    set_predict = 1;
+    set_delay = 1024;
+    if (set_delay_min > 1024) set_delay_min = 1024;
+    set_delay_since = edge_count;
+    set_stride = 3072;
+    set_band_start = 12;
+    set_band_end = 205;
+    set_average_shift = 2;
+    set_symbol_period = 3072;
+    set_window_start = 0;
+    set_radius = 2;
+    set_refine_shift = 8;
+    set_exc = 0;
+    set_mask = (1 << NUM_CANCELLERS) - 1;
+    set_table_index = 0;
+    set_kernel_index = 0;
+  endtask
+
+  function automatic bit table_address(input logic [7:0] addr);
+    return addr == A_SPECTRUM_DATA || addr == A_KERNEL_DATA;
+  endfunction
+
+  int edge_count;
+
+  task automatic note_write(input logic [7:0] addr, input logic [31:0] data);
+    case (addr)
+      A_CONTROL: set_predict = int'(data[0]);
+      A_THRESHOLD: set_threshold = int'(data[11:0]);
+      A_GUARD: set_guard = int'(data[7:0]);
+      A_OUTPUT_DELAY: begin
+        int d;
+        d = int'(data[10:0]);
+        if (d < 384) d = 384;
+        if (d < set_delay_min) set_delay_min = d;
+        set_delay = d;
+        set_delay_since = edge_count;
+      end
+      A_STATUS: expected_status &= ~int'(data[3:0]);
+      A_FRAME_STRIDE: set_stride = (int'(data[11:0]) < 2048) ? 2048 : int'(data[11:0]);
+      A_BAND_START: set_band_start = int'(data[7:0]);
+      A_BAND_END: set_band_end = int'(data[7:0]);
+      A_AVERAGE_SHIFT: set_average_shift = int'(data[2:0]);
+      A_SYMBOL_PERIOD: set_symbol_period = int'(data[11:0]);
+      A_WINDOW_START: set_window_start = int'(data[11:0]);
+      A_REFINE_RADIUS: set_radius = (int'(data[2:0]) > 4) ? 4 : int'(data[2:0]);
+      A_REFINE_SHIFT: set_refine_shift = int'(data[4:0]);
+      A_EXC_CONTROL: set_exc = int'(data[2:0]);
+      A_CANCELLER_MASK: set_mask = int'(data) & ((1 << NUM_CANCELLERS) - 1);
+      A_TABLE_INDEX: set_table_index = int'(data[7:0]);
+      A_KERNEL_INDEX: set_kernel_index = int'(data[8:0]);
+      default: ;
+    endcase
+    if (addr == A_WINDOW_DATA || addr == A_SPECTRUM_DATA) set_table_index = (set_table_index + 1) % 256;
+    if (addr == A_KERNEL_DATA) set_kernel_index = (set_kernel_index + 1) % 512;
+  endtask
+
+  // one four-phase access; latency is in reg_clk cycles from the request to the acknowledge
+  task automatic reg_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output int latency);
+    int my_ticket;
+    int waited;
+    int resets_before;
+    my_ticket = ticket_next;
+    ticket_next++;
+    while (ticket_serving != my_ticket) @(posedge reg_clk);
+    @(posedge reg_clk);
+    #1;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    resets_before = reg_resets_seen;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("no acknowledge for %s of 0x%02h", we ? "write" : "read", addr));
+        break;
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    latency = waited;
+    if (!table_address(addr) && reg_resets_seen == resets_before && waited > 16)
+      fail($sformatf("acknowledge of 0x%02h after %0d reg_clk cycles", addr, waited));
+    if (we) note_write(addr, wdata);
+    else if (addr == A_WINDOW_DATA || addr == A_SPECTRUM_DATA) set_table_index = (set_table_index + 1) % 256;
+    else if (addr == A_KERNEL_DATA) set_kernel_index = (set_kernel_index + 1) % 512;
+    #1;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("acknowledge of 0x%02h stays high", addr));
+        break;
+      end
+    end while (reg_ack !== 1'b0);
+    ticket_serving++;
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    int latency;
+    reg_access(1'b1, addr, data, unused, latency);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
+    int latency;
+    reg_access(1'b0, addr, 32'h0, data, latency);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  task automatic reg_expect_masked(input logic [7:0] addr, input logic [31:0] mask,
+                                   input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, addr, data, expected, mask));
+  endtask
+
+  // register port rules, checked at every reg_clk edge
+  logic reg_ack_prev;
+  logic reg_req_prev;
+  logic reg_we_prev;
+  int reg_release_edges;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) reg_release_edges = 0;
+    else if (reg_release_edges < 100) reg_release_edges++;
+    if (reg_ack === 1'b1 && (!reg_rst_n || !core_rst_n))
+      fail("reg_ack high while the reg or core domain is in reset");
+    if (reg_ack === 1'b1 && reg_ack_prev !== 1'b1 && reg_req_prev !== 1'b1 && reg_req !== 1'b1)
+      fail("reg_ack rose without a request");
+    if (reg_ack !== 1'b1 && reg_ack_prev === 1'b1 && reg_req_prev === 1'b1 && reg_rst_n && core_rst_n)
+      fail("reg_ack fell while reg_req was still high");
+    if (!reg_rst_n) begin
+      rdata_held = 32'h0;
+      rdata_known = 1'b1;
+    end else if (reg_ack === 1'b1 && reg_ack_prev !== 1'b1 && reg_we === 1'b0) begin
+      rdata_held = reg_rdata;
+      rdata_known = 1'b1;
+    end else if (rdata_known && reg_release_edges > 0 && reg_rdata !== rdata_held) begin
+      fail($sformatf("reg_rdata changed to 0x%08h without a read acknowledge (held 0x%08h)",
+                     reg_rdata, rdata_held));
+      rdata_held = reg_rdata;
+    end
+    if ($isunknown(reg_ack)) fail("reg_ack unknown");
+    reg_ack_prev = reg_ack;
+    reg_req_prev = reg_req;
+    reg_we_prev = reg_we;
+  end
+
+  always @(negedge reg_rst_n) reg_resets_seen++;
+  always @(negedge core_rst_n) reg_resets_seen++;
+
+  // asynchronous assertion must clear the acknowledge at once
+  always @(negedge reg_rst_n or negedge core_rst_n) begin
+    #1;
+    if (reg_ack === 1'b1) fail("reg_ack still high 1 ns into a reset");
+    if (!reg_rst_n && reg_rdata !== 32'h0) fail("reg_rdata not 0 1 ns into a reg reset");
+  end
+
+  // adc stimulus and the bench's model of the input side
+
+  shortint x_hist [MAX_EDGES];
+  byte captured [MAX_EDGES];
+  byte flag_hist [MAX_EDGES];
+  byte exact_hist [MAX_EDGES];
+  int burst_of [MAX_EDGES];
+  real t_capture [MAX_EDGES];
+  int file_expected [MAX_EDGES];
+
+  // scene
+  int scene;
+  localparam int SCENE_ZERO = 0;
+  localparam int SCENE_MIX = 1;
+  localparam int SCENE_RAMP = 2;
+  localparam int SCENE_SMALL_RAMP = 3;
+  localparam int SCENE_FILE = 4;
+
+  int lead_until;
+  int carriers;
+  real carrier_amplitude [8];
+  real carrier_cycles [8];
+  real carrier_phase [8];
+  real noise_amplitude;
+  int impulse_at [int];
+  bit exact_mode;
+
+  // carrier frequency given as a tone position of the modem FFT
+  task automatic set_carrier(input int index, input real amplitude, input real tone, input real phase);
+    carrier_amplitude[index] = amplitude;
+    carrier_cycles[index] = tone / 3072.0;
+    carrier_phase[index] = phase;
+    if (index >= carriers) carriers = index + 1;
+  endtask
+
+  // retune keeping the phase continuous at the next edge
+  task automatic retune_carrier(input int index, input real tone, input real gain, input real phase_step);
+    real now_phase;
+    now_phase = 2.0 * 3.14159265358979 * carrier_cycles[index] * real'(edge_count + 1) + carrier_phase[index];
+    carrier_cycles[index] = tone / 3072.0;
+    carrier_phase[index] = now_phase - 2.0 * 3.14159265358979 * carrier_cycles[index] * real'(edge_count + 1)
+                           + phase_step;
+    carrier_amplitude[index] = carrier_amplitude[index] * gain;
+  endtask
+
+  // ofdm data on the in-band tones, symbol-aligned to the core sample index
+  bit ofdm_on;
+  real ofdm_amplitude;
+  int ofdm_first_symbol;
+  int ofdm_cached_symbol;
+  real ofdm_wave [3072];
+  real cos_table [3072];
+  bit tone_masked [1536];
+
+  function automatic bit tone_in_band(input int t);
+    return t >= 74 && t <= 1228;
+  endfunction
+
+  function automatic void ofdm_build(input int symbol);
+    real wave [3072];
+    for (int n = 0; n < 3072; n++) wave[n] = 0.0;
+    for (int t = 74; t <= 1228; t++) begin
+      int idx;
+      real di;
+      real dq;
+      if (tone_masked[t]) continue;
+      di = (random_word() & 1) ? 1.0 : -1.0;
+      dq = (random_word() & 1) ? 1.0 : -1.0;
+      idx = 0;
+      for (int n = 0; n < 3072; n++) begin
+        wave[n] += ofdm_amplitude * (di * cos_table[idx] - dq * cos_table[(idx + 768) % 3072]);
+        idx += t;
+        if (idx >= 3072) idx -= 3072;
+      end
+    end
+    ofdm_wave = wave;
+    ofdm_cached_symbol = symbol;
+  endfunction
+
+  // bursts file
+  int file_words [$];
+  int file_position;
+  int file_segment;
+  bit file_header_pending;
+  int file_header;
+  bit file_end_pending;
+  int file_end_word;
+  bit file_done;
+
+  int k0;
+  bit k0_known;
+
+  function automatic int generate_sample(input int e);
+    real v;
+    int sample;
+    if (impulse_at.exists(e)) return impulse_at[e];
+    if (e < lead_until) return 0;
+    case (scene)
+      SCENE_ZERO: return 0;
+      SCENE_RAMP: begin
+        sample = ((e * 1237) % 4096) - 2048;
+        return sample;
+      end
+      SCENE_SMALL_RAMP: begin
+        sample = ((e * 37) % 401) - 200;
+        return sample;
+      end
+      default: ;
+    endcase
+    v = 0.0;
+    for (int c = 0; c < carriers; c++)
+      v += carrier_amplitude[c] * $cos(2.0 * 3.14159265358979 * carrier_cycles[c] * real'(e) + carrier_phase[c]);
+    if (noise_amplitude > 0.0) v += noise_amplitude * (2.0 * random_unit() - 1.0);
+    if (ofdm_on && k0_known && e >= k0) begin
+      int index;
+      int symbol;
+      index = e - k0;
+      symbol = index / 3072;
+      if (symbol >= ofdm_first_symbol) begin
+        if (symbol != ofdm_cached_symbol) ofdm_build(symbol);
+        v += ofdm_wave[index % 3072];
+      end
+    end
+    sample = int'($floor(v + 0.5));
+    if (sample > 2047) sample = 2047;
+    if (sample < -2048) sample = -2048;
+    if (e == lead_until && sample == 0) sample = 1;
+    return sample;
+  endfunction
+
+  // detector and burst model, one step per captured sample
+  int det_mean;
+  int det_count;
+  int last_good_residual;
+  bit in_burst;
+  int burst_count;
+  int burst_start [MAX_BURSTS];
+  int burst_length [MAX_BURSTS];
+  int burst_a [MAX_BURSTS];
+  int burst_b [MAX_BURSTS];
+  bit burst_closed [MAX_BURSTS];
+  bit burst_zero [MAX_BURSTS];
+  bit burst_predict [MAX_BURSTS];
+  bit burst_exact [MAX_BURSTS];
+  int flagged_total;
+
+  task automatic detector_reset();
+    det_mean = 0;
+    det_count = 0;
+    if (in_burst) begin
+      burst_closed[burst_count - 1] = 1'b1;
+      burst_b[burst_count - 1] = 0;
+      burst_exact[burst_count - 1] = 1'b0;
+    end
+    in_burst = 1'b0;
+  endtask
+
+  task automatic detector_step(input int e);
+    int x;
+    int d;
+    bit raw;
+    bit flag;
+    x = int'(x_hist[e]);
+    d = x - (det_mean >>> 6);
+    raw = ((d < 0) ? -d : d) > set_threshold;
+    if (!raw) det_mean = det_mean + (((x <<< 6) - det_mean) >>> 6);
+    if (raw) begin
+      det_count = set_guard;
+      flag = 1'b1;
+    end else if (det_count > 0) begin
+      det_count--;
+      flag = 1'b1;
+    end else begin
+      flag = 1'b0;
+    end
+    flag_hist[e] = flag;
+    burst_of[e] = -1;
+    if (flag) begin
+      flagged_total++;
+      if (!in_burst) begin
+        int waiting;
+        int b;
+        b = burst_count;
+        if (b >= MAX_BURSTS) b = MAX_BURSTS - 1;
+        else burst_count++;
+        waiting = 0;
+        for (int j = burst_count - 2; j >= 0 && j >= burst_count - 12; j--)
+          if (burst_closed[j] && burst_start[j] + burst_length[j] - 1 + set_delay >= e) waiting++;
+        burst_start[b] = e;
+        burst_length[b] = 0;
+        burst_a[b] = last_good_residual;
+        burst_closed[b] = 1'b0;
+        burst_predict[b] = set_predict[0];
+        burst_exact[b] = exact_mode;
+        burst_zero[b] = 1'b0;
+        if (set_predict[0] && waiting >= 4) begin
+          burst_zero[b] = 1'b1;
+          expected_status |= STATUS_QUEUE_FULL;
+        end
+        in_burst = 1'b1;
+      end
+      burst_length[burst_count - 1]++;
+      burst_of[e] = burst_count - 1;
+      if (burst_length[burst_count - 1] == 256 && burst_predict[burst_count - 1]) begin
+        burst_zero[burst_count - 1] = 1'b1;
+        expected_status |= STATUS_BURST_LONG;
+      end
+    end else begin
+      if (in_burst) begin
+        burst_b[burst_count - 1] = 16 * x;
+        burst_closed[burst_count - 1] = 1'b1;
+        in_burst = 1'b0;
+      end
+      last_good_residual = 16 * x;
+    end
+  endtask
+
+  // expected output of the sample captured at edge e, NO_VALUE where the spec leaves it open
+  function automatic int expected_output(input int e);
+    int b;
+    int k;
+    longint step;
+    longint y;
+    if (!exact_hist[e]) return NO_VALUE;
+    if (!flag_hist[e]) return 16 * int'(x_hist[e]);
+    b = burst_of[e];
+    if (b < 0 || !burst_exact[b]) return NO_VALUE;
+    if (!burst_predict[b]) return 16 * int'(x_hist[e]);
+    if (burst_zero[b]) return 0;
+    if (!burst_closed[b]) return NO_VALUE;
+    k = e - burst_start[b] + 1;
+    step = (longint'(burst_b[b] - burst_a[b]) * 256) / longint'(burst_length[b] + 1);
+    y = (longint'(burst_a[b]) * 256 + longint'(k) * step) >>> 8;
+    return int'(y);
+  endfunction
+
+  int adc_release_edge;
+  int adc_assert_edge;
+
+  always @(posedge adc_clk) begin
+    int e;
+    e = edge_count;
+    if (e < MAX_EDGES) begin
+      captured[e] = adc_rst_n;
+      t_capture[e] = $realtime;
+      exact_hist[e] = exact_mode;
+      if (adc_rst_n) detector_step(e);
+      else flag_hist[e] = 1'b0;
+    end
+    edge_count++;
+    #3.0;
+    if (edge_count < MAX_EDGES) begin
+      int v;
+      file_expected[edge_count] = NO_VALUE;
+      if (scene == SCENE_FILE && !file_done && edge_count >= lead_until) begin
+        int word;
+        word = file_words[file_position];
+        file_position++;
+        if (word[31:28] == 4'hF) begin
+          file_header = word;
+          file_header_pending = 1'b1;
+          v = 0;
+        end else if (word[31:28] == 4'hE) begin
+          file_end_word = word;
+          file_end_pending = 1'b1;
+          v = 0;
+          if (file_position >= file_words.size()) file_done = 1'b1;
+        end else begin
+          v = int'(signed'(word[11:0]));
+          file_expected[edge_count] = int'(signed'(word[27:12]));
+        end
+        if (impulse_at.exists(edge_count)) v = impulse_at[edge_count];
+      end else begin
+        v = generate_sample(edge_count);
+      end
+      x_hist[edge_count] = shortint'(v);
+      adc_data = 12'(v);
+    end
+  end
+
+  always @(negedge adc_rst_n) begin
+    adc_assert_edge = edge_count;
+    detector_reset();
+  end
+
+  always @(posedge adc_rst_n) adc_release_edge = edge_count;
+
+  // output stream
+
+  shortint out_value [MAX_OUTPUTS];
+  int out_edge [MAX_OUTPUTS];
+  real t_out [MAX_OUTPUTS];
+  int out_count;
+  int index_base;
+  int next_edge;
+  bit aligned;
+  bit gap_open;
+  int gap_low;
+  int gap_high;
+  int gap_kind;
+  int gap_first_skipped;
+  int gap_last_skipped;
+  int gaps_seen;
+  int exact_checked;
+  int file_checked;
+  bit latency_check;
+  int core_release_edges;
+  logic out_valid_prev;
+  logic out_ready_prev;
+  logic [15:0] out_data_prev;
+  longint transfers;
+  int dropped_last_gap;
+
+  localparam int GAP_START = 0;
+  localparam int GAP_ADC = 1;
+  localparam int GAP_CORE = 2;
+  localparam int GAP_OVERRUN = 3;
+
+  task automatic open_gap(input int kind, input int low, input int high);
+    gap_open = 1'b1;
+    gap_kind = kind;
+    gap_low = low;
+    gap_high = high;
+    gap_first_skipped = -1;
+    gap_last_skipped = -1;
+  endtask
+
+  function automatic int find_edge(input int from, input int to, input int value);
+    for (int e = from; e <= to && e < edge_count; e++)
+      if (captured[e] && exact_hist[e] && expected_output(e) == value) return e;
+    return -1;
+  endfunction
+
+  task automatic take_output(input int value);
+    int e;
+    int expected;
+    int i;
+    i = out_count;
+    if (i < MAX_OUTPUTS) begin
+      out_value[i] = shortint'(value);
+      t_out[i] = $realtime;
+      out_edge[i] = -1;
+    end
+    out_count++;
+    transfers++;
+    if (!aligned) return;
+    e = next_edge;
+    while (e < edge_count && !captured[e]) e++;
+    expected = expected_output(e);
+    if (gap_open && (expected == NO_VALUE || expected != value)) begin
+      int found;
+      found = find_edge(e + 1, gap_high, value);
+      if (found < 0) begin
+        fail($sformatf("output %0d is %0d and matches no sample up to edge %0d (gap kind %0d)",
+                       i, value, gap_high, gap_kind));
+        aligned = 1'b0;
+        return;
+      end
+      if (gap_kind == GAP_START) begin
+        k0 = found - (i - index_base);
+        k0_known = 1'b1;
+      end else begin
+        if (found - 1 >= e && (e < gap_low || found - 1 > gap_high))
+          fail($sformatf("samples %0d to %0d lost outside the allowed window %0d to %0d",
+                         e, found - 1, gap_low, gap_high));
+        if (gap_kind == GAP_CORE) begin
+          index_base = i;
+          k0 = found;
+          k0_known = 1'b1;
+        end
+      end
+      dropped_last_gap = found - e;
+      gap_first_skipped = e;
+      gap_last_skipped = found - 1;
+      gaps_seen++;
+      gap_open = 1'b0;
+      e = found;
+      expected = value;
+    end
+    if (i < MAX_OUTPUTS) out_edge[i] = e;
+    if (expected != NO_VALUE) begin
+      exact_checked++;
+      if (16'(expected) !== 16'(value))
+        fail($sformatf("output %0d (edge %0d, x %0d, flag %0d) is %0d, expected %0d",
+                       i, e, x_hist[e], flag_hist[e], value, expected));
+    end
+    if (file_expected[e] != NO_VALUE) begin
+      file_checked++;
+      if (16'(file_expected[e]) !== 16'(value))
+        fail($sformatf("output %0d (edge %0d) is %0d, the generated vector says %0d",
+                       i, e, value, file_expected[e]));
+    end
+    // a sample leaves only after OUTPUT_DELAY later samples were captured
+    if (e + set_delay_min < edge_count && t_capture[e + set_delay_min] >= $realtime)
+      fail($sformatf("sample of edge %0d left before edge %0d was captured", e, e + set_delay_min));
+    if (e + set_delay_min >= edge_count)
+      fail($sformatf("sample of edge %0d left before %0d later samples existed", e, set_delay_min));
+    if (latency_check && edge_count - set_delay_since > 4096 && e + set_delay < edge_count
+        && $realtime - t_capture[e + set_delay] > 64.0 * core_period)
+      fail($sformatf("sample of edge %0d left %0.1f ns after it became eligible", e,
+                     $realtime - t_capture[e + set_delay]));
+    next_edge = e + 1;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_release_edges = 0;
+    else if (core_release_edges < 100) core_release_edges++;
+    if ((!core_rst_n || core_release_edges < 2) && out_valid === 1'b1)
+      fail("out_valid high while the core domain is in reset");
+    if ((!core_rst_n || core_release_edges < 2) && dec_ready === 1'b1)
+      fail("dec_ready high while the core domain is in reset");
+    if (core_rst_n && core_release_edges >= 3) begin
+      if ($isunknown(out_valid)) fail("out_valid unknown");
+      if ($isunknown(dec_ready)) fail("dec_ready unknown");
+      if (out_valid === 1'b1 && $isunknown(out_data)) fail("out_data unknown while out_valid is high");
+      if (out_valid_prev === 1'b1 && out_ready_prev !== 1'b1 && core_release_edges > 3) begin
+        if (out_valid !== 1'b1) fail("out_valid fell before the transfer");
+        else if (out_data !== out_data_prev) fail("out_data changed before the transfer");
+      end
+      if (out_valid === 1'b1 && out_ready === 1'b1) take_output(int'(signed'(out_data)));
+    end
+    out_valid_prev = out_valid;
+    out_ready_prev = out_ready;
+    out_data_prev = out_data;
+  end
+
+  always @(negedge core_rst_n) begin
+    out_valid_prev = 1'b0;
+  end
+
+  // decision stream
+
+  logic [55:0] decision_queue [$];
+  real decision_time [$];
+  longint decisions_accepted;
+  real last_accept_time;
+  int last_accept_tone;
+  bit last_accept_last;
+  event decision_last_taken;
+  real last_flag_time;
+
+  function automatic logic [55:0] decision_word(input bit last, input int tone, input int soft_i,
+                                                input int soft_q, input int hard_i, input int hard_q);
+    return {last, 11'(tone), 16'(soft_i), 16'(soft_q), 6'(hard_i), 6'(hard_q)};
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (dec_valid === 1'b1 && dec_ready === 1'b1 && core_rst_n && core_release_edges >= 2) begin
+      decisions_accepted++;
+      last_accept_time = $realtime;
+      last_accept_tone = int'(dec_data[54:44]);
+      last_accept_last = dec_data[55];
+      if (decision_queue.size() > 0) void'(decision_queue.pop_front());
+      if (dec_data[55]) begin
+        last_flag_time = $realtime;
+        ->decision_last_taken;
+      end
+    end
+    #1;
+    if (decision_queue.size() > 0) begin
+      dec_valid = 1'b1;
+      dec_data = decision_queue[0];
+    end else begin
+      dec_valid = 1'b0;
+    end
+  end
+
+  task automatic wait_decisions_drained();
+    int guard;
+    guard = 0;
+    while (decision_queue.size() > 0 && guard < 200000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (decision_queue.size() > 0) fail("decisions not taken");
+  endtask
+
+  // demapper: modem FFT of the output over each window, decisions on chosen tones
+
+  bit demap_on;
+  bit demap_all_tones;
+  int demap_radius;
+  int demap_lag_samples;
+  int demap_next_symbol;
+  real demap_gain;
+  int demap_tones [$];
+  real residual_power [int];
+  int demap_symbols_done;
+
+  function automatic real tone_power(input int start, input int t, output real re, output real im);
+    int idx;
+    real sr;
+    real si;
+    sr = 0.0;
+    si = 0.0;
+    idx = 0;
+    for (int n = 0; n < 3072; n++) begin
+      real r;
+      r = real'(out_value[start + n]);
+      sr += r * cos_table[idx];
+      si -= r * cos_table[(idx + 2304) % 3072];
+      idx += t;
+      if (idx >= 3072) idx -= 3072;
+    end
+    re = sr;
+    im = si;
+    return sr * sr + si * si;
+  endfunction
+
+  function automatic int saturate16(input real v);
+    int i;
+    i = int'($floor(v + 0.5));
+    if (i > 32767) i = 32767;
+    if (i < -32768) i = -32768;
+    return i;
+  endfunction
+
+  task automatic demap_symbol(input int symbol);
+    int start;
+    real power;
+    int tones [$];
+    start = index_base + symbol * set_symbol_period + set_window_start;
+    power = 0.0;
+    if (demap_all_tones) begin
+      for (int t = 74; t <= 1228; t++) tones.push_back(t);
+    end else begin
+      tones = demap_tones;
+    end
+    foreach (tones[j]) begin
+      int t;
+      real re;
+      real im;
+      real p;
+      int soft_i;
+      int soft_q;
+      int hard_i;
+      int hard_q;
+      t = tones[j];
+      p = tone_power(start, t, re, im);
+      soft_i = saturate16(re * demap_gain);
+      soft_q = saturate16(im * demap_gain);
+      if (tone_masked[t]) begin
+        hard_i = 0;
+        hard_q = 0;
+        power += p;
+      end else begin
+        hard_i = (soft_i >= 0) ? 1 : -1;
+        hard_q = (soft_q >= 0) ? 1 : -1;
+      end
+      decision_queue.push_back(decision_word(j == tones.size() - 1, t, soft_i, soft_q, hard_i, hard_q));
+    end
+    residual_power[symbol] = power;
+    demap_symbols_done++;
+  endtask
+
+  initial begin
+    demap_on = 1'b0;
+    demap_next_symbol = 0;
+    demap_symbols_done = 0;
+    forever begin
+      @(posedge core_clk);
+      if (demap_on && aligned) begin
+        int start;
+        start = index_base + demap_next_symbol * set_symbol_period + set_window_start;
+        if (start < index_base) begin
+          demap_next_symbol++;
+        end else if (out_count >= start + 3072 + demap_lag_samples) begin
+          demap_symbol(demap_next_symbol);
+          demap_next_symbol++;
+        end
+      end
+    end
+  end
+
+  task automatic mask_tones_near_carriers(input int width);
+    for (int t = 0; t < 1536; t++) tone_masked[t] = 1'b0;
+    for (int c = 0; c < carriers; c++) begin
+      int centre;
+      if (carrier_amplitude[c] == 0.0) continue;
+      centre = int'($floor(carrier_cycles[c] * 3072.0 + 0.5));
+      for (int t = centre - width; t <= centre + width; t++)
+        if (t >= 0 && t < 1536) tone_masked[t] = 1'b1;
+    end
+  endtask
+
+  // detection model: frame power as the interface defines it
+
+  int window_coefficient [512];
+  int window_words [256];
+  int kernel_words [512];
+  int probe_words [512];
+  real model_average [256];
+  bit model_average_valid;
+
+  task automatic frame_power(input int first_edge, output real power [256]);
+    real xr [512];
+    for (int n = 0; n < 512; n++) begin
+      int e;
+      int xw;
+      e = first_edge + n;
+      if (flag_hist[e]) xw = 0;
+      else xw = (int'(x_hist[e]) * window_coefficient[n]) >>> 12;
+      xr[n] = real'(xw);
+    end
+    for (int k = 0; k < 256; k++) begin
+      real sr;
+      real si;
+      int idx;
+      sr = 0.0;
+      si = 0.0;
+      idx = 0;
+      for (int n = 0; n < 512; n++) begin
+        sr += xr[n] * cos_table[idx];
+        si -= xr[n] * cos_table[(idx + 2304) % 3072];
+        idx += 6 * k;
+        idx = idx % 3072;
+      end
+      power[k] = sr * sr + si * si;
+    end
+  endtask
+
+  // list of a frame's averaged power; uncertain marks entries whose membership is too close to call
+  task automatic expected_list(input real average [256], input int thresholds [256],
+                               output int entries [$], output bit uncertain [256]);
+    real value [256];
+    int listed [$];
+    for (int k = 0; k < 256; k++) begin
+      value[k] = code_value(value_code(average[k]));
+      uncertain[k] = 1'b0;
+    end
+    for (int k = set_band_start; k <= set_band_end && k < 256; k++) begin
+      real left;
+      real right;
+      real t;
+      left = (k > 0) ? value[k - 1] : 0.0;
+      right = (k < 255) ? value[k + 1] : 0.0;
+      t = code_value(16'(thresholds[k]));
+      if (value[k] > t && value[k] >= left && value[k] > right) listed.push_back(k);
+      if ((value[k] > 0.8 * t && value[k] < 1.25 * t)
+          || (value[k] > t && (value[k] > 0.8 * left && value[k] < 1.25 * left))
+          || (value[k] > t && (value[k] > 0.8 * right && value[k] < 1.25 * right)))
+        uncertain[k] = 1'b1;
+    end
+    listed.sort() with (-value[item] * 1.0);
+    entries = listed;
+  endtask
+
+  // common steps
+
+  task automatic apply_resets_at_start();
+    core_rst_n = 1'b0;
+    adc_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(CORE_RESET_NS + 40.0);
+    core_rst_n = 1'b1;
+    #(3.3);
+    adc_rst_n = 1'b1;
+    #(4.1);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic load_tables();
+    int fd;
+    $readmemh("tests/cases/window.hex", window_words);
+    $readmemh("tests/cases/kernel.hex", kernel_words);
+    $readmemh("tests/cases/kernel_probe.hex", probe_words);
+    for (int i = 0; i < 256; i++) begin
+      window_coefficient[2 * i] = window_words[i] & 32'hFFFF;
+      window_coefficient[2 * i + 1] = (window_words[i] >> 16) & 32'hFFFF;
+    end
+    if (window_words[128] == 0) fail("tests/cases/window.hex not read");
+    if (kernel_words[128] == 0) fail("tests/cases/kernel.hex not read");
+  endtask
+
+  task automatic write_window();
+    reg_write(A_TABLE_INDEX, 0);
+    for (int i = 0; i < 256; i++) reg_write(A_WINDOW_DATA, window_words[i]);
+  endtask
+
+  int thresholds [256];
+
+  task automatic write_thresholds(input int first, input int last, input int code);
+    reg_write(A_TABLE_INDEX, first);
+    for (int k = first; k <= last; k++) begin
+      thresholds[k] = code;
+      reg_write(A_SPECTRUM_DATA, code);
+    end
+  endtask
+
+  task automatic write_kernel(input int words [512], input int first, input int last);
+    reg_write(A_KERNEL_INDEX, first);
+    for (int i = first; i <= last; i++) reg_write(A_KERNEL_DATA, words[i]);
+  endtask
+
+  task automatic wait_aligned(input int limit_edges);
+    int start;
+    start = edge_count;
+    while (!k0_known && edge_count - start < limit_edges) @(posedge core_clk);
+    if (!k0_known) fail("output never aligned with the input");
+  endtask
+
+  task automatic wait_edges(input int n);
+    int target;
+    target = edge_count + n;
+    while (edge_count < target) @(posedge adc_clk);
+  endtask
+
+  // core sample index of the next sample to be captured
+  function automatic int index_now();
+    return edge_count - k0;
+  endfunction
+
+  task automatic wait_index(input int index);
+    while (edge_count - k0 < index) @(posedge adc_clk);
+  endtask
+
+  task automatic wait_output_index(input int index);
+    int guard;
+    guard = 0;
+    while (out_count - index_base < index && guard < 400000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+  endtask
+
+  task automatic read_status_expect(input string what);
+    logic [31:0] data;
+    reg_read(A_STATUS, data);
+    if (data[3:0] !== 4'(expected_status))
+      fail($sformatf("%s: STATUS 0x%01h, expected 0x%01h", what, data[3:0], expected_status));
+  endtask
+
+  task automatic clear_status();
+    reg_write(A_STATUS, 32'hF);
+    expected_status = 0;
+  endtask
+
+  // canceller registers
+  task automatic read_canceller(input int c, output bit active, output int bin_index,
+                                output logic [31:0] frequency, output int w_i, output int w_q);
+    logic [31:0] data;
+    reg_read(8'(A_CANCELLER + 4 * c), data);
+    active = data[0];
+    bin_index = int'(data[15:8]);
+    reg_read(8'(A_CANCELLER + 4 * c + 1), frequency);
+    reg_read(8'(A_CANCELLER + 4 * c + 2), data);
+    w_i = int'(signed'(data[15:0]));
+    w_q = int'(signed'(data[31:16]));
+  endtask
+
+  // frame end in core sample index, and a safe time to read the list of frame f
+  function automatic int frame_last_index(input int f);
+    return f * set_stride + 511;
+  endfunction
+
+  task automatic wait_list_of_frame(input int f);
+    wait_index(frame_last_index(f) + 1);
+    wait_core(1750);
+  endtask
+
+  int fft_cycles_max_seen;
+  int refine_cycles_max_seen;
+
+  task automatic check_fft_cycles();
+    logic [31:0] data;
+    reg_read(A_FFT_CYCLES, data);
+    if (data[15:0] == 0 || data[15:0] > 1600)
+      fail($sformatf("FFT_CYCLES %0d, outside 1 to 1600", data[15:0]));
+    if (int'(data[15:0]) > fft_cycles_max_seen) fft_cycles_max_seen = int'(data[15:0]);
+  endtask
+
+  task automatic check_refine_cycles();
+    logic [31:0] data;
+    reg_read(A_REFINE_CYCLES, data);
+    if (data[7:0] == 0 || data[7:0] > 16)
+      fail($sformatf("REFINE_CYCLES %0d, outside 1 to 16", data[7:0]));
+    if (int'(data[7:0]) > refine_cycles_max_seen) refine_cycles_max_seen = int'(data[7:0]);
+  endtask
+
+  // jammer list of the DUT against the model
+  task automatic read_list(output int entries [$], output int powers [$]);
+    logic [31:0] data;
+    int count;
+    reg_read(A_JAMMER_COUNT, data);
+    count = int'(data[3:0]);
+    if (data[31:4] != 0) fail("JAMMER_COUNT has bits set above 3");
+    if (count > 8) fail($sformatf("JAMMER_COUNT %0d", count));
+    entries = {};
+    powers = {};
+    for (int j = 0; j < 8; j++) begin
+      reg_read(8'(A_JAMMER + j), data);
+      if (data[15:8] != 0) fail($sformatf("JAMMER%0d bits 15:8 not 0", j));
+      if (j < count) begin
+        entries.push_back(int'(data[7:0]));
+        powers.push_back(int'(data[31:16]));
+      end
+    end
+  endtask
+
+  task automatic check_list(input real average [256], input string what);
+    int entries [$];
+    int powers [$];
+    int expected [$];
+    bit uncertain [256];
+    expected_list(average, thresholds, expected, uncertain);
+    read_list(entries, powers);
+    for (int j = 0; j < entries.size(); j++) begin
+      real v;
+      real model;
+      v = code_value(16'(powers[j]));
+      model = average[entries[j]];
+      if (v < 0.8 * model || v > 1.25 * model)
+        fail($sformatf("%s: JAMMER%0d bin %0d power %e, model %e", what, j, entries[j], v, model));
+      if (j > 0 && powers[j] > powers[j - 1])
+        fail($sformatf("%s: list not in falling order of power at entry %0d", what, j));
+      if (j > 0 && powers[j] == powers[j - 1] && entries[j] < entries[j - 1])
+        fail($sformatf("%s: equal powers not in rising bin order at entry %0d", what, j));
+      if (!uncertain[entries[j]] && !(entries[j] inside {expected}))
+        fail($sformatf("%s: bin %0d listed, the model does not list it", what, entries[j]));
+      if (entries[j] < set_band_start || entries[j] > set_band_end)
+        fail($sformatf("%s: bin %0d listed outside the band", what, entries[j]));
+    end
+    for (int j = 0; j < expected.size() && j < 8; j++)
+      if (!uncertain[expected[j]] && !(expected[j] inside {entries}))
+        fail($sformatf("%s: bin %0d missing from the list", what, expected[j]));
+    if (expected.size() >= 8 && entries.size() != 8)
+      fail($sformatf("%s: %0d entries, expected 8", what, entries.size()));
+    else if (expected.size() < 8) begin
+      int sure;
+      sure = 0;
+      foreach (expected[j]) if (!uncertain[expected[j]]) sure++;
+      if (entries.size() < sure)
+        fail($sformatf("%s: %0d entries, expected at least %0d", what, entries.size(), sure));
+    end
+  endtask
+
+  task automatic model_frame(input int f);
+    real power [256];
+    frame_power(k0 + f * set_stride, power);
+    if (!model_average_valid) begin
+      model_average = power;
+      model_average_valid = 1'b1;
+    end else begin
+      for (int k = 0; k < 256; k++)
+        model_average[k] += (power[k] - model_average[k]) / (2.0 ** set_average_shift);
+    end
+  endtask
+
+  // first frame whose start is clear of the current sample index
+  function automatic int next_frame();
+    int i;
+    i = index_now() + 64;
+    return (i + set_stride - 1) / set_stride;
+  endfunction
+
+  // common start for runs with detection
+  task automatic detection_setup(input int stride, input int band_start, input int band_end,
+                                 input int average_shift, input int threshold_code);
+    reg_write(A_FRAME_STRIDE, stride);
+    reg_write(A_BAND_START, band_start);
+    reg_write(A_BAND_END, band_end);
+    reg_write(A_AVERAGE_SHIFT, average_shift);
+    write_window();
+    write_thresholds(0, 255, threshold_code);
+  endtask
+
+  // enable detection between frames and return the first frame it processes
+  task automatic detection_enable(output int first);
+    int i;
+    int f;
+    i = index_now();
+    f = (i + set_stride - 1) / set_stride;
+    if (f * set_stride - i < 128) begin
+      wait_index(f * set_stride + 100);
+      f++;
+    end
+    reg_write(A_DET_CONTROL, 1);
+    first = f;
+    if (f * set_stride < index_now() + 16) fail("detection enable ran into a frame start");
+    model_average_valid = 1'b0;
+  endtask
+
+  function automatic bit contains(input int values [$], input int value);
+    foreach (values[j]) if (values[j] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_maxima();
+    logic [31:0] data;
+    reg_read(A_FFT_CYCLES_MAX, data);
+    if (data[15:0] < fft_cycles_max_seen || data[15:0] > 1600)
+      fail($sformatf("FFT_CYCLES_MAX %0d, largest FFT_CYCLES read %0d", data[15:0], fft_cycles_max_seen));
+    if (int'(data[15:0]) > fft_cycles_max_seen) fft_cycles_max_seen = int'(data[15:0]);
+    reg_read(A_REFINE_CYCLES_MAX, data);
+    if (data[7:0] < refine_cycles_max_seen || data[7:0] > 16)
+      fail($sformatf("REFINE_CYCLES_MAX %0d, largest REFINE_CYCLES read %0d", data[7:0], refine_cycles_max_seen));
+    if (int'(data[7:0]) > refine_cycles_max_seen) refine_cycles_max_seen = int'(data[7:0]);
+  endtask
+
+  // runs
+
+  task automatic run_start(input int kind, input int lead);
+    scene = kind;
+    apply_resets_at_start();
+    lead_until = edge_count + lead;
+    aligned = 1'b1;
+    next_edge = adc_release_edge;
+    index_base = 0;
+    open_gap(GAP_START, 0, lead_until + 8);
+    reg_expect(A_ID, DESIGN_ID, "identifier after reset");
+  endtask
+
+  task automatic check_sample_count(input string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    int edges_first;
+    int edges_second;
+    int delta;
+    reg_read(A_SAMPLE_COUNT, first);
+    edges_first = edge_count;
+    wait_reg(50);
+    reg_read(A_SAMPLE_COUNT, second);
+    edges_second = edge_count;
+    delta = int'(second - first);
+    if (delta < edges_second - edges_first - 12 || delta > edges_second - edges_first + 12)
+      fail($sformatf("%s: SAMPLE_COUNT advanced %0d while %0d samples were captured", what, delta,
+                     edges_second - edges_first));
+  endtask
+
+  task automatic schedule_impulses(input int first, input int last, input int low_gap,
+                                   input int high_gap, input int value);
+    int e;
+    e = first;
+    while (e < last) begin
+      impulse_at[e] = (random_word() & 1) ? value : -value;
+      e += random_range(low_gap, high_gap);
+    end
+  endtask
+
+  task automatic finish_status(input string what);
+    read_status_expect(what);
+  endtask
+
+  // fullrate: adc_clk at the core period, throughput in steady state
+  task automatic run_fullrate();
+    longint transfers_start;
+    longint cycles_start;
+    real per_cycle;
+    watchdog_ns = 400000.0;
+    set_carrier(0, 300.0, 500.3, 0.4);
+    set_carrier(1, 200.0, 900.7, 1.1);
+    noise_amplitude = 3.0;
+    run_start(SCENE_MIX, 600);
+    reg_write(A_OUTPUT_DELAY, 384);
+    reg_write(A_THRESHOLD, 700);
+    reg_write(A_GUARD, 3);
+    schedule_impulses(lead_until + 300, lead_until + 9000, 150, 400, 1900);
+    wait_aligned(5000);
+    latency_check = 1'b1;
+    wait_core(1500);
+    transfers_start = transfers;
+    cycles_start = core_cycles;
+    wait_core(5000);
+    per_cycle = real'(transfers - transfers_start) / real'(core_cycles - cycles_start);
+    $display("FIGURE samples_per_cycle %0.5f", per_cycle);
+    if (per_cycle < 0.999) fail($sformatf("samples per core cycle %0.5f, below 0.999", per_cycle));
+    check_sample_count("full rate");
+    finish_status("full rate");
+    if (flagged_total == 0) fail("no flagged samples in the full-rate run");
+  endtask
+
+  // bursts: interpolation, long bursts, a full queue, PREDICT clear
+  task automatic run_bursts();
+    int words [$];
+    int raw [32768];
+    int segment;
+    watchdog_ns = 600000.0;
+    for (int i = 0; i < 32768; i++) raw[i] = 32'hDEAD_BEEF;
+    $readmemh("tests/cases/bursts.hex", raw);
+    for (int i = 0; i < 32768 && raw[i] != 32'hDEAD_BEEF; i++) file_words.push_back(raw[i]);
+    if (file_words.size() < 1000) fail("tests/cases/bursts.hex not read");
+    run_start(SCENE_FILE, 300);
+    reg_write(A_OUTPUT_DELAY, 384);
+    segment = 0;
+    while (!file_done) begin
+      @(posedge adc_clk);
+      if (file_header_pending) begin
+        file_header_pending = 1'b0;
+        reg_write(A_THRESHOLD, file_header[11:0]);
+        reg_write(A_GUARD, file_header[19:12]);
+        reg_write(A_CONTROL, file_header[27]);
+      end
+      if (file_end_pending) begin
+        int end_edge;
+        int expected;
+        file_end_pending = 1'b0;
+        end_edge = edge_count;
+        expected = file_end_word & 15;
+        while (next_edge < end_edge + 16) @(posedge core_clk);
+        if (expected != expected_status)
+          fail($sformatf("segment %0d: bench model status 0x%01h, generated 0x%01h", segment,
+                         expected_status, expected));
+        read_status_expect($sformatf("segment %0d", segment));
+        if (expected_status != 0) begin
+          logic [31:0] data;
+          reg_write(A_STATUS, 32'h0);
+          read_status_expect($sformatf("segment %0d after writing 0", segment));
+          reg_write(A_STATUS, 32'hFFFF_FFF0 | (~expected_status & 15));
+          read_status_expect($sformatf("segment %0d after writing 1 to other bits", segment));
+          clear_status();
+          read_status_expect($sformatf("segment %0d after clearing", segment));
+        end
+        segment++;
+      end
+    end
+    wait_edges(set_delay + 64);
+    if (segment != 7) fail($sformatf("%0d burst segments played, expected 7", segment));
+    if (file_checked < 10000) fail($sformatf("only %0d outputs compared with the vectors", file_checked));
+  endtask
+
+  // backpressure: stalls inside and past the slack, valid/ready rules
+  task automatic run_backpressure();
+    int stall_samples;
+    int stall_first_edge;
+    int stall_last_edge;
+    int expected_drop;
+    watchdog_ns = 600000.0;
+    run_start(SCENE_RAMP, 300);
+    wait_aligned(5000);
+    wait_core(500);
+
+    // random ready, busy enough to keep up
+    for (int i = 0; i < 3000; i++) begin
+      @(posedge core_clk);
+      #1;
+      out_ready = (random_word() % 100) < 93;
+    end
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b1;
+    wait_core(1500);
+
+    // ready toggling every cycle, then in pairs
+    for (int i = 0; i < 400; i++) begin
+      @(posedge core_clk);
+      #1;
+      out_ready = (i < 200) ? i[0] : i[1];
+    end
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b1;
+    wait_core(2000);
+
+    // a stall just inside the slack loses nothing
+    stall_samples = 2048 - set_delay - 24;
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b0;
+    wait_edges(stall_samples);
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b1;
+    wait_core(2500);
+    read_status_expect("stall inside the slack");
+    if (gaps_seen != 1) fail("samples lost in a stall inside the slack");
+
+    // a stall past the slack drops the samples that arrive at a full line
+    stall_samples = 2048 - set_delay + 300;
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b0;
+    stall_first_edge = edge_count;
+    wait_edges(stall_samples);
+    stall_last_edge = edge_count;
+    open_gap(GAP_OVERRUN, stall_first_edge, stall_last_edge + 64);
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b1;
+    expected_status |= STATUS_OVERRUN;
+    wait_core(3000);
+    if (gap_open) fail("no samples dropped in a stall past the slack");
+    expected_drop = stall_samples - (2048 - set_delay);
+    if (dropped_last_gap < expected_drop - 8 || dropped_last_gap > expected_drop + 8)
+      fail($sformatf("%0d samples dropped, expected %0d (within 8)", dropped_last_gap, expected_drop));
+    else note($sformatf("%0d samples dropped in the long stall, %0d expected", dropped_last_gap, expected_drop));
+    read_status_expect("stall past the slack");
+    clear_status();
+    read_status_expect("after clearing OVERRUN");
+
+    // shorter delay, longer slack
+    reg_write(A_OUTPUT_DELAY, 400);
+    wait_core(3000);
+    stall_samples = 2048 - 400 - 24;
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b0;
+    wait_edges(stall_samples);
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b1;
+    wait_core(3000);
+    read_status_expect("stall inside the slack with OUTPUT_DELAY 400");
+    if (gaps_seen != 2) fail("samples lost in a stall inside the slack with OUTPUT_DELAY 400");
+    check_sample_count("backpressure");
+  endtask
+
+  // regport: reset values, read/write, RW1C, clamps, unmapped addresses, tables
+  typedef struct {
+    logic [7:0] addr;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+    bit writable;
+  } register_t;
+
+  register_t registers [$];
+
+  task automatic add_register(input logic [7:0] addr, input logic [31:0] reset_value,
+                              input logic [31:0] mask, input bit writable);
+    register_t r;
+    r.addr = addr;
+    r.reset_value = reset_value;
+    r.mask = mask;
+    r.writable = writable;
+    registers.push_back(r);
+  endtask
+
+  function automatic bit mapped(input int addr);
+    if (addr <= 8'h08) return 1'b1;
+    if (addr >= 8'h40 && addr <= 8'h53) return 1'b1;
+    if (addr >= 8'h80 && addr <= 8'h88) return 1'b1;
+    if (addr == 8'h8B || addr == 8'h8C) return 1'b1;
+    if (addr >= 8'h90 && addr < 8'h90 + 4 * NUM_CANCELLERS && (addr & 3) != 3) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic clamp_case(input logic [7:0] addr, input logic [31:0] written, input logic [31:0] stored);
+    reg_write(addr, written);
+    reg_expect(addr, stored, $sformatf("write of 0x%08h", written));
+  endtask
+
+  task automatic run_regport();
+    logic [31:0] data;
+    int cancel_mask;
+    watchdog_ns = 1500000.0;
+    run_start(SCENE_ZERO, 300);
+    cancel_mask = (1 << NUM_CANCELLERS) - 1;
+
+    add_register(A_ID, DESIGN_ID, 32'hFFFF_FFFF, 1'b0);
+    add_register(A_CONTROL, 32'h1, 32'h1, 1'b1);
+    add_register(A_STATUS, 32'h0, 32'hF, 1'b0);
+    add_register(A_THRESHOLD, 32'hFFF, 32'hFFF, 1'b1);
+    add_register(A_GUARD, 32'h4, 32'hFF, 1'b1);
+    add_register(A_OUTPUT_DELAY, 32'd1024, 32'h7FF, 1'b1);
+    add_register(A_REFINE_CYCLES, 32'h0, 32'hFF, 1'b0);
+    add_register(A_REFINE_CYCLES_MAX, 32'h0, 32'hFF, 1'b0);
+    add_register(A_DET_CONTROL, 32'h0, 32'h1, 1'b1);
+    add_register(A_FRAME_STRIDE, 32'd3072, 32'hFFF, 1'b1);
+    add_register(A_BAND_START, 32'd12, 32'hFF, 1'b1);
+    add_register(A_BAND_END, 32'd205, 32'hFF, 1'b1);
+    add_register(A_AVERAGE_SHIFT, 32'd2, 32'h7, 1'b1);
+    add_register(A_FFT_CYCLES, 32'h0, 32'hFFFF, 1'b0);
+    add_register(A_FFT_CYCLES_MAX, 32'h0, 32'hFFFF, 1'b0);
+    add_register(A_JAMMER_COUNT, 32'h0, 32'hF, 1'b0);
+    for (int j = 0; j < 8; j++) add_register(8'(A_JAMMER + j), 32'h0, 32'hFFFF_00FF, 1'b0);
+    add_register(A_TABLE_INDEX, 32'h0, 32'hFF, 1'b1);
+    add_register(A_FRAME_EXPONENT, 32'h0, 32'hF, 1'b0);
+    add_register(A_EXC_CONTROL, 32'h0, 32'h7, 1'b1);
+    add_register(A_CANCELLER_MASK, cancel_mask, cancel_mask, 1'b1);
+    add_register(A_MU_SHIFT, 32'd8, 32'hF, 1'b1);
+    add_register(A_FREQ_SHIFT, 32'd20, 32'h1F, 1'b1);
+    add_register(A_SYMBOL_PERIOD, 32'd3072, 32'hFFF, 1'b1);
+    add_register(A_WINDOW_START, 32'd0, 32'hFFF, 1'b1);
+    add_register(A_REFINE_RADIUS, 32'd2, 32'h7, 1'b1);
+    add_register(A_DECISION_DELAY, 32'd1, 32'h3, 1'b1);
+    add_register(A_REFINE_SHIFT, 32'd8, 32'h1F, 1'b1);
+    add_register(A_KERNEL_INDEX, 32'h0, 32'h1FF, 1'b1);
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      add_register(8'(A_CANCELLER + 4 * c), 32'h0, 32'hFF01, 1'b0);
+      add_register(8'(A_CANCELLER + 4 * c + 1), 32'h0, 32'hFFFF_FFFF, 1'b0);
+      add_register(8'(A_CANCELLER + 4 * c + 2), 32'h0, 32'hFFFF_FFFF, 1'b0);
+    end
+
+    // reset values
+    foreach (registers[j]) reg_expect(registers[j].addr, registers[j].reset_value, "reset value");
+
+    // read/write: all ones, all zeros and a pattern, each read back through the field mask
+    foreach (registers[j]) begin
+      logic [31:0] pattern;
+      logic [31:0] stored;
+      logic [7:0] a;
+      if (!registers[j].writable) continue;
+      a = registers[j].addr;
+      if (a == A_EXC_CONTROL || a == A_DET_CONTROL) continue;
+      pattern = 32'hA5A5_5A5A ^ (32'(a) * 32'h0101_0101);
+      for (int m = 0; m < 3; m++) begin
+        logic [31:0] written;
+        written = (m == 0) ? 32'hFFFF_FFFF : (m == 1) ? 32'h0 : pattern;
+        stored = written & registers[j].mask;
+        if (a == A_OUTPUT_DELAY && stored < 384) stored = 384;
+        if (a == A_FRAME_STRIDE && stored < 2048) stored = 2048;
+        if (a == A_REFINE_RADIUS && stored > 4) stored = 4;
+        if (a == A_DECISION_DELAY && stored == 0) stored = 1;
+        reg_write(a, written);
+        reg_expect(a, stored, $sformatf("after writing 0x%08h", written));
+      end
+      reg_write(a, registers[j].reset_value);
+    end
+
+    // the control bits read back, the engines left off afterwards
+    clamp_case(A_DET_CONTROL, 32'hFFFF_FFFF, 32'h1);
+    clamp_case(A_DET_CONTROL, 32'h0, 32'h0);
+    clamp_case(A_EXC_CONTROL, 32'hFFFF_FFF8, 32'h0);
+    clamp_case(A_EXC_CONTROL, 32'h5, 32'h5);
+    clamp_case(A_EXC_CONTROL, 32'h2, 32'h2);
+    clamp_case(A_EXC_CONTROL, 32'h0, 32'h0);
+
+    // read-only registers ignore writes
+    foreach (registers[j]) begin
+      if (registers[j].writable || registers[j].addr == A_STATUS) continue;
+      reg_write(registers[j].addr, 32'h5A5A_A5A5);
+      reg_expect(registers[j].addr, registers[j].reset_value, "read-only register after a write");
+    end
+
+    // clamps, judged on the field
+    clamp_case(A_OUTPUT_DELAY, 383, 384);
+    clamp_case(A_OUTPUT_DELAY, 384, 384);
+    clamp_case(A_OUTPUT_DELAY, 385, 385);
+    clamp_case(A_OUTPUT_DELAY, 32'h800, 384);
+    clamp_case(A_OUTPUT_DELAY, 2047, 2047);
+    clamp_case(A_OUTPUT_DELAY, 1024, 1024);
+    clamp_case(A_FRAME_STRIDE, 2047, 2048);
+    clamp_case(A_FRAME_STRIDE, 2048, 2048);
+    clamp_case(A_FRAME_STRIDE, 32'h1000, 2048);
+    clamp_case(A_FRAME_STRIDE, 4095, 4095);
+    clamp_case(A_FRAME_STRIDE, 3072, 3072);
+    clamp_case(A_REFINE_RADIUS, 5, 4);
+    clamp_case(A_REFINE_RADIUS, 7, 4);
+    clamp_case(A_REFINE_RADIUS, 4, 4);
+    clamp_case(A_REFINE_RADIUS, 3, 3);
+    clamp_case(A_REFINE_RADIUS, 0, 0);
+    clamp_case(A_REFINE_RADIUS, 8, 0);
+    clamp_case(A_REFINE_RADIUS, 2, 2);
+    clamp_case(A_DECISION_DELAY, 0, 1);
+    clamp_case(A_DECISION_DELAY, 4, 1);
+    clamp_case(A_DECISION_DELAY, 3, 3);
+    clamp_case(A_DECISION_DELAY, 2, 2);
+    clamp_case(A_DECISION_DELAY, 1, 1);
+
+    // one write leaves every other register alone
+    reg_write(A_GUARD, 8'h33);
+    reg_write(A_BAND_END, 8'h77);
+    reg_write(A_MU_SHIFT, 4'h9);
+    foreach (registers[j]) begin
+      logic [31:0] expected;
+      expected = registers[j].reset_value;
+      if (registers[j].addr == A_GUARD) expected = 8'h33;
+      if (registers[j].addr == A_BAND_END) expected = 8'h77;
+      if (registers[j].addr == A_MU_SHIFT) expected = 4'h9;
+      reg_expect(registers[j].addr, expected, "after three writes elsewhere");
+    end
+    reg_write(A_GUARD, 4);
+    reg_write(A_BAND_END, 205);
+    reg_write(A_MU_SHIFT, 8);
+
+    // unmapped addresses: acknowledged, read 0, writes lost
+    for (int a = 0; a < 256; a++) begin
+      if (mapped(a)) continue;
+      reg_write(8'(a), 32'hFFFF_FFFF);
+      reg_expect(8'(a), 32'h0, "unmapped address");
+    end
+    foreach (registers[j]) reg_expect(registers[j].addr, registers[j].reset_value, "after unmapped writes");
+
+    // RW1C: STATUS is set by an overrun, then cleared bit by bit
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b0;
+    wait_edges(2048 - set_delay + 100);
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b1;
+    open_gap(GAP_OVERRUN, 0, edge_count + 64);
+    expected_status |= STATUS_OVERRUN;
+    wait_core(1500);
+    read_status_expect("after an overrun");
+    reg_write(A_STATUS, 32'hE);
+    read_status_expect("after writing 1 to the other bits");
+    reg_write(A_STATUS, 32'h0);
+    read_status_expect("after writing 0");
+    reg_write(A_STATUS, 32'h1);
+    expected_status = 0;
+    read_status_expect("after clearing OVERRUN");
+
+    // window table through TABLE_INDEX, which wraps at 256
+    reg_write(A_TABLE_INDEX, 0);
+    for (int i = 0; i < 256; i++) reg_write(A_WINDOW_DATA, 32'h1357_9BDF ^ (i * 32'h0001_0003) ^ (i << 20));
+    reg_expect(A_TABLE_INDEX, 0, "TABLE_INDEX after 256 window writes");
+    for (int i = 0; i < 256; i++)
+      reg_expect(A_WINDOW_DATA, 32'h1357_9BDF ^ (i * 32'h0001_0003) ^ (i << 20), $sformatf("window word %0d", i));
+    reg_expect(A_TABLE_INDEX, 0, "TABLE_INDEX after 256 window reads");
+    reg_write(A_TABLE_INDEX, 254);
+    reg_expect(A_WINDOW_DATA, 32'h1357_9BDF ^ (254 * 32'h0001_0003) ^ (254 << 20), "window word 254");
+    reg_expect(A_TABLE_INDEX, 255, "TABLE_INDEX after one read");
+    reg_write(A_WINDOW_DATA, 32'hCAFE_F00D);
+    reg_expect(A_TABLE_INDEX, 0, "TABLE_INDEX wrapping");
+    reg_write(A_TABLE_INDEX, 255);
+    reg_expect(A_WINDOW_DATA, 32'hCAFE_F00D, "window word 255");
+    reg_write(A_TABLE_INDEX, 32'hFFFF_FF07);
+    reg_expect(A_TABLE_INDEX, 7, "TABLE_INDEX field");
+    reg_expect(A_WINDOW_DATA, 32'h1357_9BDF ^ (7 * 32'h0001_0003) ^ (7 << 20), "window word 7 after setting the index");
+
+    // thresholds through SPECTRUM_DATA, power bits read only
+    reg_write(A_TABLE_INDEX, 0);
+    for (int k = 0; k < 256; k++) reg_write(A_SPECTRUM_DATA, 32'hFFFF_0000 | ((k * 251 + 7) & 16'hFFFF));
+    reg_expect(A_TABLE_INDEX, 0, "TABLE_INDEX after 256 threshold writes");
+    for (int k = 0; k < 256; k++)
+      reg_expect_masked(A_SPECTRUM_DATA, 32'hFFFF, (k * 251 + 7) & 16'hFFFF, $sformatf("threshold %0d", k));
+    reg_expect(A_TABLE_INDEX, 0, "TABLE_INDEX after 256 threshold reads");
+
+    // kernel table through KERNEL_INDEX, which wraps at 512
+    reg_write(A_KERNEL_INDEX, 0);
+    for (int i = 0; i < 512; i++) reg_write(A_KERNEL_DATA, probe_words[i]);
+    reg_expect(A_KERNEL_INDEX, 0, "KERNEL_INDEX after 512 writes");
+    for (int i = 0; i < 512; i++) reg_expect(A_KERNEL_DATA, probe_words[i], $sformatf("kernel word %0d", i));
+    reg_expect(A_KERNEL_INDEX, 0, "KERNEL_INDEX after 512 reads");
+    reg_write(A_KERNEL_INDEX, 32'hFFFF_FFFF);
+    reg_expect(A_KERNEL_INDEX, 511, "KERNEL_INDEX field");
+    reg_expect(A_KERNEL_DATA, probe_words[511], "kernel word 511");
+    reg_expect(A_KERNEL_INDEX, 0, "KERNEL_INDEX wrapping");
+
+    check_sample_count("register run");
+    foreach (registers[j])
+      if (registers[j].addr != A_TABLE_INDEX && registers[j].addr != A_KERNEL_INDEX)
+        reg_expect(registers[j].addr, registers[j].reset_value, "at the end");
+  endtask
+
+  // allocation: DR1, neighbours, mask, band, spectrum read during the averaging pass, averaging
+  task automatic expect_cancellers(input int entries [NUM_CANCELLERS], input string what);
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      bit active;
+      int bin_index;
+      logic [31:0] frequency;
+      int w_i;
+      int w_q;
+      read_canceller(c, active, bin_index, frequency, w_i, w_q);
+      if (entries[c] < 0) begin
+        if (active) fail($sformatf("%s: canceller %0d active on bin %0d, expected idle", what, c, bin_index));
+      end else begin
+        if (!active || bin_index != entries[c])
+          fail($sformatf("%s: canceller %0d active %0d bin %0d, expected bin %0d", what, c, active,
+                         bin_index, entries[c]));
+        if (frequency !== 32'(entries[c]) << 23)
+          fail($sformatf("%s: canceller %0d frequency 0x%08h, expected 0x%08h", what, c, frequency,
+                         32'(entries[c]) << 23));
+        if (w_i != 0 || w_q != 0)
+          fail($sformatf("%s: canceller %0d weights %0d %0d without adaptation", what, c, w_i, w_q));
+      end
+    end
+  endtask
+
+  task automatic run_allocation();
+    int first;
+    int f;
+    int entries [NUM_CANCELLERS];
+    real spectrum_old;
+    real spectrum_new;
+    logic [31:0] data;
+    watchdog_ns = 1200000.0;
+    set_carrier(0, 400.0, 6.0 * 49.15, 0.3);
+    set_carrier(1, 40.0, 6.0 * 80.4, 1.3);
+    set_carrier(2, 300.0, 6.0 * 8.0, 2.2);
+    noise_amplitude = 2.0;
+    run_start(SCENE_MIX, 300);
+    reg_write(A_OUTPUT_DELAY, 384);
+    detection_setup(2048, 12, 205, 0, value_code(2.6e8));
+    reg_write(A_EXC_CONTROL, EXC_ENABLE);
+    wait_aligned(5000);
+    latency_check = 1'b1;
+    detection_enable(first);
+    for (int c = 0; c < NUM_CANCELLERS; c++) entries[c] = -1;
+
+    // one strong off-bin carrier and one 20 dB weaker: two cancellers, one each
+    for (f = first; f < first + 3; f++) begin
+      wait_list_of_frame(f);
+      model_frame(f);
+      check_fft_cycles();
+      check_list(model_average, $sformatf("frame %0d", f));
+      entries[0] = 49;
+      entries[1] = 80;
+      expect_cancellers(entries, $sformatf("DR1 frame %0d", f));
+    end
+    reg_read(A_FRAME_EXPONENT, data);
+    if (data > 9) fail($sformatf("FRAME_EXPONENT %0d", data));
+
+    // power of every band bin near the carriers against the model
+    for (int k = 40; k <= 90; k++) begin
+      real v;
+      reg_write(A_TABLE_INDEX, k);
+      reg_read(A_SPECTRUM_DATA, data);
+      v = code_value(data[31:16]);
+      if (data[15:0] != thresholds[k]) fail($sformatf("threshold of bin %0d reads 0x%04h", k, data[15:0]));
+      if (model_average[k] > 1.0e-4 * model_average[49]) begin
+        if (v < 0.8 * model_average[k] || v > 1.25 * model_average[k])
+          fail($sformatf("averaged power of bin %0d %e, model %e", k, v, model_average[k]));
+      end else if (v > 4.0e-4 * model_average[49]) begin
+        fail($sformatf("averaged power of bin %0d %e, model %e", k, v, model_average[k]));
+      end
+    end
+
+    // the carrier drifts so its peak is the next bin: the canceller stays, nobody else takes it
+    wait_index((f - 1) * set_stride + 700);
+    retune_carrier(0, 6.0 * 49.6, 1.0, 0.0);
+    wait_list_of_frame(f);
+    model_frame(f);
+    check_fft_cycles();
+    check_list(model_average, "carrier moved to bin 49.6");
+    expect_cancellers(entries, "carrier moved to bin 49.6");
+    f++;
+
+    // clearing a mask bit releases that canceller, the bin goes to the next free one
+    reg_write(A_CANCELLER_MASK, ((1 << NUM_CANCELLERS) - 1) & ~2);
+    wait_list_of_frame(f);
+    model_frame(f);
+    check_list(model_average, "mask bit 1 cleared");
+    entries[1] = -1;
+    entries[2] = 80;
+    expect_cancellers(entries, "mask bit 1 cleared");
+    f++;
+
+    // a band that reaches the carrier at bin 8
+    reg_write(A_BAND_START, 5);
+    wait_list_of_frame(f);
+    model_frame(f);
+    check_list(model_average, "band from bin 5");
+    if (NUM_CANCELLERS > 3) entries[3] = 8;
+    expect_cancellers(entries, "band from bin 5");
+    f++;
+    reg_write(A_BAND_START, 12);
+
+    // SPECTRUM_DATA while the averaging pass runs: waits, then reads the new power
+    wait_index((f - 1) * set_stride + 700);
+    set_carrier(1, 80.0, 6.0 * 80.4, 1.3);
+    begin
+      real values [$];
+      int latencies [$];
+      bit switched;
+      int waited_reads;
+      real power [256];
+      frame_power(k0 + f * set_stride, power);
+      spectrum_new = power[80];
+      spectrum_old = model_average[80];
+      wait_index(f * set_stride + 512);
+      wait_core(200);
+      while (index_now() < f * set_stride + 512 + 1900) begin
+        logic [31:0] unused;
+        int latency;
+        reg_write(A_TABLE_INDEX, 80);
+        reg_access(1'b0, A_SPECTRUM_DATA, 32'h0, data, latency);
+        values.push_back(code_value(data[31:16]));
+        latencies.push_back(latency);
+      end
+      switched = 1'b0;
+      waited_reads = 0;
+      foreach (values[j]) begin
+        bit is_new;
+        is_new = values[j] > 2.0 * spectrum_old;
+        if (is_new) switched = 1'b1;
+        else if (switched) fail("SPECTRUM_DATA went back to the old power");
+        if (latencies[j] > 16) begin
+          waited_reads++;
+          if (!is_new) fail($sformatf("SPECTRUM_DATA read waited %0d cycles and returned the old power", latencies[j]));
+        end
+        if (is_new && (values[j] < 0.8 * spectrum_new || values[j] > 1.25 * spectrum_new))
+          fail($sformatf("SPECTRUM_DATA new power %e, model %e", values[j], spectrum_new));
+      end
+      if (!switched) fail("SPECTRUM_DATA never showed the new frame's power");
+      if (waited_reads == 0) fail("no SPECTRUM_DATA read met the averaging pass");
+      note($sformatf("%0d spectrum reads during frame %0d, %0d waited for the pass", values.size(), f, waited_reads));
+      model_frame(f);
+      f++;
+    end
+
+    // averaging with weight 1/4
+    reg_write(A_AVERAGE_SHIFT, 2);
+    wait_index((f - 1) * set_stride + 700);
+    set_carrier(1, 40.0, 6.0 * 80.4, 1.3);
+    for (int j = 0; j < 2; j++) begin
+      wait_list_of_frame(f);
+      model_frame(f);
+      check_fft_cycles();
+      check_list(model_average, $sformatf("averaging frame %0d", f));
+      f++;
+    end
+    check_maxima();
+    finish_status("allocation");
+  endtask
+
+  // closed loop: DR2 and decisions that arrive late in the next window
+  function automatic real magnitude(input real v);
+    return (v < 0.0) ? -v : v;
+  endfunction
+
+  function automatic real fraction(input real v);
+    return v - $floor(v);
+  endfunction
+
+  task automatic check_falling(input int first_symbol, input int symbols, input real floor_power,
+                               input string what);
+    real first_power;
+    real previous;
+    for (int s = first_symbol; s < first_symbol + symbols; s++) begin
+      if (!residual_power.exists(s)) begin
+        fail($sformatf("%s: no residual for symbol %0d", what, s));
+        return;
+      end
+      note($sformatf("%s: symbol %0d residual power %0.1f dB", what, s, 10.0 * $log10(residual_power[s] + 1.0)));
+      if (s == first_symbol) begin
+        first_power = residual_power[s];
+      end else if (residual_power[s] >= previous && residual_power[s] > floor_power) begin
+        fail($sformatf("%s: residual power rose from %e to %e at symbol %0d", what, previous,
+                       residual_power[s], s));
+      end
+      previous = residual_power[s];
+    end
+    if (previous > 0.01 * first_power && previous > floor_power)
+      fail($sformatf("%s: residual power fell only from %e to %e", what, first_power, previous));
+  endtask
+
+  task automatic run_closedloop();
+    int first;
+    bit active;
+    int bin_index;
+    logic [31:0] frequency;
+    int w_i;
+    int w_q;
+    real position;
+    int tone_c;
+    int period;
+    int symbol;
+    real floor_power;
+    watchdog_ns = 2500000.0;
+    set_carrier(0, 500.0, 294.5, 0.3);
+    noise_amplitude = 1.0;
+    run_start(SCENE_MIX, 300);
+    reg_write(A_SYMBOL_PERIOD, 3500);
+    reg_write(A_WINDOW_START, 3500 - 3072);
+    detection_setup(2048, 40, 60, 0, value_code(1.0e10));
+    reg_write(A_CANCELLER_MASK, 1);
+    reg_write(A_MU_SHIFT, 8);
+    reg_write(A_FREQ_SHIFT, 2);
+    reg_write(A_REFINE_SHIFT, 5);
+    reg_write(A_REFINE_RADIUS, 2);
+    reg_write(A_DECISION_DELAY, 1);
+    write_kernel(kernel_words, 0, 287);
+    wait_aligned(5000);
+    exact_mode = 1'b0;
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_ADAPT);
+    detection_enable(first);
+    wait_list_of_frame(first);
+    check_fft_cycles();
+    read_canceller(0, active, bin_index, frequency, w_i, w_q);
+    if (!active || bin_index != 49) fail($sformatf("canceller 0 active %0d bin %0d, expected bin 49", active, bin_index));
+
+    // pull in with the LMS, then freeze and leave the rest to the refinement
+    wait_edges(4600);
+    reg_write(A_EXC_CONTROL, EXC_ENABLE);
+    read_canceller(0, active, bin_index, frequency, w_i, w_q);
+    position = 3.0 * real'(frequency) / 4194304.0;
+    note($sformatf("canceller 0 frozen at tone position %0.4f, weights %0d %0d", position, w_i, w_q));
+    if (fraction(position) < 0.1 || fraction(position) > 0.9)
+      fail($sformatf("frequency adaptation left the canceller on a tone (%0.4f)", position));
+    if (magnitude(position - 294.5) >= 0.5)
+      fail($sformatf("frequency adaptation moved away from the carrier at 294.5 (%0.4f)", position));
+    tone_c = int'($floor(position));
+
+    // the window-start phase must turn well away from a whole turn each symbol, or a missing rotation goes unseen
+    period = 3500;
+    if (fraction(position * 3500.0 / 3072.0) < 0.15 || fraction(position * 3500.0 / 3072.0) > 0.85)
+      fail($sformatf("tone position %0.4f turns the window-start phase by less than 0.15 of a turn a symbol", position));
+    retune_carrier(0, position, 1.05, 0.2);
+    demap_tones = {};
+    for (int t = tone_c - 2; t <= tone_c + 2; t++) begin
+      demap_tones.push_back(t);
+      tone_masked[t] = 1'b1;
+    end
+    demap_lag_samples = 0;
+    floor_power = 20.0 * 5.0 * 256.0 * (1.0 / 3.0 + 1.0 / 12.0) * 3072.0;
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
+
+    // the demapper starts with the first window after the settings
+    symbol = (out_count - index_base + 4000) / period + 1;
+    demap_next_symbol = symbol;
+    demap_on = 1'b1;
+    for (int s = 0; s < 9; s++) begin
+      @(decision_last_taken);
+      wait_core(40);
+      check_refine_cycles();
+    end
+    check_falling(symbol, 9, floor_power, "DR2");
+
+    // a new weight error, decisions sent late into the next window
+    demap_on = 1'b0;
+    wait_decisions_drained();
+    demap_lag_samples = 1500;
+    retune_carrier(0, position, 0.95, -0.25);
+    symbol = (out_count - index_base + 4000) / period + 1;
+    demap_next_symbol = symbol;
+    demap_on = 1'b1;
+    if (magnitude(fraction(position) - 0.5) > 0.15)
+      note($sformatf("carrier at %0.4f is not halfway between tones", position));
+    for (int s = 0; s < 6; s++) begin
+      @(decision_last_taken);
+      wait_core(40);
+      check_refine_cycles();
+    end
+    check_falling(symbol, 6, floor_power, "late decisions");
+    demap_on = 1'b0;
+    check_maxima();
+    finish_status("closed loop");
+  endtask
+
+  // move: refinement arithmetic, DR12 (a canceller moved while decisions stream), kernel access
+  function automatic real kernel_re(input int words [512], input int index);
+    return real'(signed'(words[index][15:0])) / 16384.0;
+  endfunction
+
+  function automatic real kernel_im(input int words [512], input int index);
+    return real'(signed'(words[index][31:16])) / 16384.0;
+  endfunction
+
+  task automatic read_weight(input int c, output int w_i, output int w_q);
+    logic [31:0] data;
+    reg_read(8'(A_CANCELLER + 4 * c + 2), data);
+    w_i = int'(signed'(data[15:0]));
+    w_q = int'(signed'(data[31:16]));
+  endtask
+
+  // one symbol of decisions around tone_c; the weight must move by |sum of conj(K) e| >> REFINE_SHIFT
+  task automatic refine_symbol(input int tone_c, input int offsets [$], input int errors_i [$],
+                               input int errors_q [$], input bit applied, input string what);
+    int before_i;
+    int before_q;
+    int after_i;
+    int after_q;
+    real sum_re;
+    real sum_im;
+    real expected;
+    real moved;
+    read_weight(0, before_i, before_q);
+    sum_re = 0.0;
+    sum_im = 0.0;
+    foreach (offsets[j]) begin
+      int d;
+      d = offsets[j];
+      if (d >= -set_radius && d <= set_radius) begin
+        real kr;
+        real ki;
+        kr = kernel_re(probe_words, (d + 4) * 32);
+        ki = kernel_im(probe_words, (d + 4) * 32);
+        sum_re += kr * errors_i[j] + ki * errors_q[j];
+        sum_im += kr * errors_q[j] - ki * errors_i[j];
+      end
+      decision_queue.push_back(decision_word(j == offsets.size() - 1, tone_c + d, errors_i[j] + 1024,
+                                             errors_q[j] - 2048, 1, -2));
+    end
+    @(decision_last_taken);
+    wait_core(40);
+    check_refine_cycles();
+    read_weight(0, after_i, after_q);
+    expected = applied ? $sqrt(sum_re * sum_re + sum_im * sum_im) / (2.0 ** set_refine_shift) : 0.0;
+    moved = $sqrt(real'((after_i - before_i) * (after_i - before_i) + (after_q - before_q) * (after_q - before_q)));
+    if (moved < 0.98 * expected - 2.0 || moved > 1.02 * expected + 2.0)
+      fail($sformatf("%s: weight moved by %0.1f, expected %0.1f", what, moved, expected));
+  endtask
+
+  task automatic run_move();
+    int first;
+    int f;
+    bit active;
+    int bin_index;
+    logic [31:0] frequency;
+    int w_i;
+    int w_q;
+    int offsets [$];
+    int errors_i [$];
+    int errors_q [$];
+    int fft_cycles;
+    logic [31:0] data;
+    real load_time;
+    int streamed;
+    longint accepted_before;
+    longint cycles_before;
+    watchdog_ns = 1500000.0;
+    set_carrier(0, 300.0, 342.0, 0.7);
+    noise_amplitude = 1.0;
+    run_start(SCENE_MIX, 300);
+    reg_write(A_SYMBOL_PERIOD, 1536);
+    reg_write(A_WINDOW_START, 100);
+    reg_write(A_OUTPUT_DELAY, 384);
+    detection_setup(2048, 40, 130, 0, value_code(1.0e10));
+    reg_write(A_CANCELLER_MASK, 1);
+    reg_write(A_REFINE_SHIFT, 6);
+    reg_write(A_REFINE_RADIUS, 2);
+    reg_write(A_DECISION_DELAY, 1);
+    write_kernel(probe_words, 0, 287);
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
+    wait_aligned(5000);
+    latency_check = 1'b1;
+    detection_enable(first);
+    wait_list_of_frame(first);
+    check_fft_cycles();
+    reg_read(A_FFT_CYCLES, data);
+    fft_cycles = int'(data[15:0]);
+    read_canceller(0, active, bin_index, frequency, w_i, w_q);
+    if (!active || bin_index != 57 || frequency !== 32'(57) << 23 || w_i != 0 || w_q != 0)
+      fail($sformatf("canceller 0: active %0d bin %0d frequency 0x%08h weights %0d %0d", active, bin_index,
+                     frequency, w_i, w_q));
+
+    // corrections of a canceller assigned after the referenced window are ignored
+    offsets = {0};
+    errors_i = {3000};
+    errors_q = {-2000};
+    exact_mode = 1'b0;
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b0, "first symbol after assignment");
+    wait_edges(3 * 1536 + 200);
+
+    // arithmetic of the refinement, judged by the size of each step
+    offsets = {-2, -1, 0, 1, 2};
+    errors_i = {2000, -1500, 3000, 700, -2500};
+    errors_q = {-800, 2500, -1000, 1800, 300};
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "five tones");
+    offsets = {0};
+    errors_i = {0};
+    errors_q = {0};
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "sums cleared");
+    offsets = {-4, -3, 3, 4};
+    errors_i = {5000, 5000, -5000, 4000};
+    errors_q = {5000, -3000, 2000, 1000};
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "outside radius 2");
+    reg_write(A_REFINE_RADIUS, 4);
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "inside radius 4");
+    offsets = {-5, 5, 1, -1};
+    errors_i = {6000, 6000, 1000, -1200};
+    errors_q = {6000, -6000, 900, 400};
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "edge of radius 4");
+    reg_write(A_REFINE_RADIUS, 2);
+    reg_write(A_REFINE_SHIFT, 4);
+    offsets = {-1, 0, 1};
+    errors_i = {-900, 1200, 300};
+    errors_q = {400, -700, -1100};
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "REFINE_SHIFT 4");
+    reg_write(A_REFINE_SHIFT, 6);
+
+    // DR12: the carrier moves to bin 120 while corrections for the old one stream, one a cycle
+    f = next_frame();
+    wait_index((f - 1) * set_stride + 700);
+    set_carrier(0, 0.0, 342.0, 0.0);
+    set_carrier(1, 300.0, 720.0, 0.2);
+    wait_index(frame_last_index(f) + 1);
+    load_time = t_capture[k0 + frame_last_index(f)] + real'(fft_cycles) * core_period;
+    while ($realtime < load_time - 250.0 * core_period) @(posedge core_clk);
+    accepted_before = decisions_accepted;
+    cycles_before = core_cycles;
+    for (int j = 0; j < 500; j++)
+      decision_queue.push_back(decision_word(1'b1, 342 + (j % 3) - 1, 1024 + 400, -300, 1, 0));
+    wait_decisions_drained();
+    streamed = int'(core_cycles - cycles_before);
+    if (streamed > 510) fail($sformatf("500 decisions near one carrier took %0d cycles", streamed));
+    wait_core(40);
+    read_canceller(0, active, bin_index, frequency, w_i, w_q);
+    if (!active || bin_index != 120 || frequency !== 32'(120) << 23)
+      fail($sformatf("DR12: canceller 0 active %0d bin %0d frequency 0x%08h after the move", active, bin_index,
+                     frequency));
+    if (w_i != 0 || w_q != 0)
+      fail($sformatf("DR12: moved canceller holds weights %0d %0d, the load must win", w_i, w_q));
+    check_refine_cycles();
+
+    // a correction for a window that started count_before the move is ignored
+    offsets = {-1, 0, 1};
+    errors_i = {4000, 3000, -2000};
+    errors_q = {1000, -3000, 2500};
+    refine_symbol(720, offsets, errors_i, errors_q, 1'b0, "DR12 first symbol after the move");
+    wait_edges(2 * 1536 + 300);
+    refine_symbol(720, offsets, errors_i, errors_q, 1'b1, "DR12 after two window starts");
+
+    // kernel words change while decisions stream
+    begin
+      int latencies [$];
+      int latency;
+      logic [31:0] unused;
+      for (int j = 0; j < 2500; j++)
+        decision_queue.push_back(decision_word(j == 2499, 718 + (j % 5), 1024 + 20, 20, 1, 0));
+      reg_write(A_KERNEL_INDEX, 300);
+      for (int j = 0; j < 8; j++) begin
+        reg_access(1'b1, A_KERNEL_DATA, 32'h1234_0000 + j * 32'h0101, unused, latency);
+        latencies.push_back(latency);
+      end
+      reg_write(A_KERNEL_INDEX, 300);
+      for (int j = 0; j < 8; j++) begin
+        reg_access(1'b0, A_KERNEL_DATA, 32'h0, data, latency);
+        latencies.push_back(latency);
+        if (data !== 32'h1234_0000 + j * 32'h0101)
+          fail($sformatf("kernel word %0d written during decisions reads 0x%08h", 300 + j, data));
+      end
+      reg_write(A_KERNEL_INDEX, 128);
+      reg_access(1'b0, A_KERNEL_DATA, 32'h0, data, latency);
+      if (data !== probe_words[128]) fail($sformatf("kernel word 128 reads 0x%08h during decisions", data));
+      if (decision_queue.size() == 0) fail("decision stream ended before the kernel accesses");
+      wait_decisions_drained();
+      latency = 0;
+      foreach (latencies[j]) if (latencies[j] > latency) latency = latencies[j];
+      note($sformatf("kernel accesses during decisions took up to %0d reg_clk cycles", latency));
+    end
+    wait_core(40);
+    check_maxima();
+    finish_status("move");
+  endtask
+
+  // workload: carriers (DR4 at the band edges), impulses, OFDM data and decisions on every tone
+  task automatic run_workload();
+    int first;
+    int f;
+    int symbol;
+    int entries [$];
+    int powers [$];
+    int held [$];
+    real carrier_power;
+    real final_power;
+    watchdog_ns = 2000000.0;
+    set_carrier(0, 250.0, 1.81e6 / 24414.0625, 0.5);
+    set_carrier(1, 250.0, 29.98e6 / 24414.0625, 2.5);
+    set_carrier(2, 400.0, 615.4, 4.0);
+    noise_amplitude = 2.0;
+    ofdm_amplitude = 3.0;
+    mask_tones_near_carriers(6);
+    run_start(SCENE_MIX, 300);
+    reg_write(A_THRESHOLD, 1800);
+    reg_write(A_GUARD, 3);
+    schedule_impulses(lead_until + 500, lead_until + 60000, 900, 2500, 2047);
+    reg_write(A_MU_SHIFT, 8);
+    reg_write(A_FREQ_SHIFT, 2);
+    reg_write(A_REFINE_SHIFT, 5);
+    reg_write(A_REFINE_RADIUS, 2);
+    detection_setup(3072, 12, 205, 2, value_code(1.0e10));
+    write_kernel(kernel_words, 0, 287);
+    wait_aligned(5000);
+    latency_check = 1'b1;
+    ofdm_first_symbol = (edge_count - k0) / 3072 + 1;
+    ofdm_on = 1'b1;
+    detection_enable(first);
+    exact_mode = 1'b0;
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_ADAPT | EXC_REFINE);
+
+    // DR4: both band-edge carriers listed and assigned
+    wait_list_of_frame(first);
+    model_frame(first);
+    check_fft_cycles();
+    check_list(model_average, "workload first frame");
+    read_list(entries, powers);
+    if (!contains(entries, 12)) fail("DR4: the carrier at 1.81 MHz (bin 12) is not listed");
+    if (!contains(entries, 205)) fail("DR4: the carrier at 29.98 MHz (bin 205) is not listed");
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      bit active;
+      int bin_index;
+      logic [31:0] frequency;
+      int w_i;
+      int w_q;
+      read_canceller(c, active, bin_index, frequency, w_i, w_q);
+      if (active) held.push_back(bin_index);
+    end
+    if (!contains(held, 12)) fail("DR4: no canceller on bin 12");
+    if (!contains(held, 205)) fail("DR4: no canceller on bin 205");
+    if (!contains(held, 103)) fail("no canceller on bin 103");
+
+    // decisions on every tone of the band, one symbol after another
+    symbol = (out_count - index_base + 200) / 3072 + 1;
+    if (symbol < ofdm_first_symbol) symbol = ofdm_first_symbol;
+    demap_all_tones = 1'b1;
+    demap_next_symbol = symbol;
+    demap_on = 1'b1;
+    f = first + 1;
+    fork
+      begin
+        for (int j = 0; j < 6; j++) begin
+          wait_list_of_frame(f);
+          check_fft_cycles();
+          f++;
+        end
+      end
+      begin
+        for (int s = 0; s < 6; s++) begin
+          @(decision_last_taken);
+          wait_core(40);
+          check_refine_cycles();
+        end
+      end
+    join
+    demap_on = 1'b0;
+    wait_decisions_drained();
+
+    // the last symbol's residual near the carriers against the carriers themselves
+    carrier_power = 0.0;
+    for (int c = 0; c < 3; c++) carrier_power += (16.0 * carrier_amplitude[c] * 1536.0) ** 2;
+    final_power = residual_power[demap_next_symbol - 1];
+    note($sformatf("residual near the carriers %0.1f dB below the carriers",
+                   10.0 * $log10(carrier_power / (final_power + 1.0))));
+    if (final_power > 0.01 * carrier_power)
+      fail($sformatf("residual near the carriers only %0.1f dB below them",
+                     10.0 * $log10(carrier_power / (final_power + 1.0))));
+
+    check_maxima();
+    $display("FIGURE fft_cycles %0d", fft_cycles_max_seen);
+    $display("FIGURE refine_cycles %0d", refine_cycles_max_seen);
+    if (fft_cycles_max_seen > 1600) fail("fft_cycles over 1600");
+    if (refine_cycles_max_seen > 16) fail("refine_cycles over 16");
+    check_sample_count("workload");
+    finish_status("workload");
+  endtask
+
+  // resets: each alone in mid-traffic, an access in the first cycle after each, minimum lengths
+  bit decision_traffic;
+
+  initial begin
+    decision_traffic = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      if (decision_traffic && decision_queue.size() < 4)
+        decision_queue.push_back(decision_word(random_word() % 8 == 0, random_range(74, 1228),
+                                               random_range(-3000, 3000), random_range(-3000, 3000), 1, -1));
+    end
+  end
+
+  task automatic pulse(input int which, input real length);
+    if (which & 1) core_rst_n = 1'b0;
+    if (which & 2) adc_rst_n = 1'b0;
+    if (which & 4) reg_rst_n = 1'b0;
+    if (which & 1) settings_defaults();
+    if (which & 1) expected_status = 0;
+    #(length);
+    core_rst_n = 1'b1;
+    adc_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  localparam int RESET_CORE = 1;
+  localparam int RESET_ADC = 2;
+  localparam int RESET_REG = 4;
+
+  function automatic real reset_length(input int which);
+    real length;
+    length = 0.0;
+    if ((which & RESET_CORE) && CORE_RESET_NS > length) length = CORE_RESET_NS;
+    if ((which & RESET_ADC) && ADC_RESET_NS > length) length = ADC_RESET_NS;
+    if ((which & RESET_REG) && REG_RESET_NS > length) length = REG_RESET_NS;
+    return length;
+  endfunction
+
+  // a reset of the given domains, with the loss window the specification allows
+  task automatic reset_in_traffic(input int which, input real length);
+    int assert_edge;
+    assert_edge = edge_count;
+    pulse(which, length);
+    if (which & RESET_CORE) begin
+      next_edge = assert_edge;
+      open_gap(GAP_CORE, assert_edge, edge_count + 300);
+    end
+    else if (which & RESET_ADC) open_gap(GAP_ADC, assert_edge - 24, edge_count + 300);
+  endtask
+
+  task automatic recovered(input string what);
+    int start;
+    reg_expect(A_ID, DESIGN_ID, what);
+    if (core_rst_n && set_delay != 384) reg_write(A_OUTPUT_DELAY, 384);
+    start = core_cycles;
+    while (gap_open && core_cycles - start < 6000) @(posedge core_clk);
+    if (gap_open) fail($sformatf("%s: output did not resume", what));
+    wait_core(100);
+    if (!aligned) begin
+      fail($sformatf("%s: output lost its order", what));
+      aligned = 1'b1;
+    end
+  endtask
+
+  task automatic run_resets();
+    int which;
+    int count_before;
+    logic [31:0] data;
+    int expected_guard;
+    real ack_time;
+    real reset_time;
+    watchdog_ns = 2000000.0;
+
+    // all three together at the minimum length, from whatever state the start left
+    run_start(SCENE_RAMP, 300);
+    reg_write(A_OUTPUT_DELAY, 384);
+    decision_traffic = 1'b1;
+    wait_aligned(5000);
+    wait_core(300);
+
+    // adc reset alone in mid-traffic; the core keeps its samples and counts on
+    reg_read(A_SAMPLE_COUNT, data);
+    count_before = int'(data);
+    wait_core(random_range(20, 60));
+    reset_in_traffic(RESET_ADC, 300.0);
+    recovered("adc reset alone");
+    reg_read(A_SAMPLE_COUNT, data);
+    if (int'(data) <= count_before) fail("SAMPLE_COUNT went back after an adc reset alone");
+
+    // reg reset alone during a read; the read is carried out again afterwards
+    fork
+      begin
+        reg_read(A_ID, data);
+        if (data !== DESIGN_ID) fail($sformatf("read across a reg reset returned 0x%08h", data));
+      end
+      begin
+        wait_reg(2);
+        #(random_range(1, 15));
+        pulse(RESET_REG, 400.0);
+      end
+    join
+    recovered("reg reset alone");
+
+    // first cycle after a reg reset: a request at once
+    pulse(RESET_REG, REG_RESET_NS);
+    reg_expect(A_OUTPUT_DELAY, 384, "request in the first cycle after a reg reset");
+
+    // core reset alone during a write; the write is carried out after the reset
+    fork
+      begin
+        reg_write(A_GUARD, 77);
+      end
+      begin
+        wait_reg(1);
+        #(3.0);
+        reset_in_traffic(RESET_CORE, 500.0);
+      end
+    join
+    reg_expect(A_GUARD, 77, "write across a core reset");
+    reg_expect(A_THRESHOLD, 12'hFFF, "threshold after a core reset");
+    recovered("core reset alone");
+
+    // first cycle after a core reset: output, decision and register request at once
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b0;
+    reset_in_traffic(RESET_CORE, CORE_RESET_NS);
+    @(posedge core_clk);
+    #1;
+    out_ready = 1'b1;
+    reg_expect(A_ID, DESIGN_ID, "request in the first cycle after a core reset");
+    recovered("core reset at its minimum length");
+
+    // first cycle after an adc reset: the first sample is taken or lost, never out of order
+    reset_in_traffic(RESET_ADC, ADC_RESET_NS);
+    recovered("adc reset at its minimum length");
+
+    // the adc domain keeps the threshold and guard across its own reset
+    scene = SCENE_SMALL_RAMP;
+    wait_edges(2100);
+    reg_write(A_THRESHOLD, 500);
+    reg_write(A_GUARD, 3);
+    wait_edges(200);
+    impulse_at[edge_count + 50] = 1900;
+    wait_edges(600);
+    count_before = flagged_total;
+    reset_in_traffic(RESET_ADC, ADC_RESET_NS);
+    recovered("adc reset with the impulse settings");
+    wait_edges(300);
+    impulse_at[edge_count + 50] = -1900;
+    impulse_at[edge_count + 150] = 1900;
+    wait_edges(set_delay + 400);
+    if (flagged_total - count_before != 8) fail($sformatf("the bench flagged %0d samples, expected 8", flagged_total - count_before));
+    reg_write(A_THRESHOLD, 12'hFFF);
+    wait_edges(100);
+    scene = SCENE_RAMP;
+    wait_edges(500);
+
+    // each reset at its minimum length in each cycle of a register transfer
+    for (int kind = 0; kind < 2; kind++) begin
+      which = (kind == 0) ? RESET_CORE : RESET_REG;
+      for (int offset = 0; offset < 12; offset++) begin
+        expected_guard = 100 + offset;
+        ack_time = -1.0;
+        fork
+          begin
+            reg_write(A_GUARD, expected_guard);
+            ack_time = $realtime;
+          end
+          begin
+            wait_reg(offset);
+            #(random_range(2, 17));
+            reset_time = $realtime;
+            reset_in_traffic(which, reset_length(which));
+          end
+        join
+        if (which == RESET_CORE && ack_time >= 0.0 && ack_time < reset_time) expected_guard = 4;
+        reg_expect(A_GUARD, expected_guard, $sformatf("guard after a reset %0d cycles into its write", offset));
+        recovered($sformatf("reset %0d at register cycle %0d", which, offset));
+      end
+    end
+
+    // each reset at its minimum length in each cycle of a sample crossing
+    for (int kind = 0; kind < 3; kind++) begin
+      which = (kind == 0) ? RESET_ADC : (kind == 1) ? RESET_CORE : (RESET_CORE | RESET_ADC | RESET_REG);
+      for (int offset = 0; offset < 6; offset++) begin
+        @(posedge adc_clk);
+        wait_core(offset);
+        #(0.5 + random_unit() * 10.0);
+        reset_in_traffic(which, reset_length(which));
+        recovered($sformatf("reset %0d at core cycle %0d after a sample", which, offset));
+      end
+    end
+
+    // all three together from a random point
+    wait_core(random_range(1, 500));
+    #(random_unit() * 20.0);
+    reset_in_traffic(RESET_CORE | RESET_ADC | RESET_REG, reset_length(7));
+    recovered("all resets together");
+    decision_traffic = 1'b0;
+    wait_decisions_drained();
+    check_sample_count("resets");
+    finish_status("resets");
+  endtask
+
+  // run control
+
+  initial begin
+    logic [31:0] data;
+    errors = 0;
+    error_prints = 0;
+    core_cycles = 0;
+    reg_cycles = 0;
+    edge_count = 0;
+    ticket_next = 0;
+    ticket_serving = 0;
+    rdata_held = 32'h0;
+    rdata_known = 1'b0;
+    reg_resets_seen = 0;
+    reg_ack_prev = 1'b0;
+    reg_req_prev = 1'b0;
+    reg_we_prev = 1'b0;
+    reg_release_edges = 0;
+    core_release_edges = 0;
+    out_count = 0;
+    index_base = 0;
+    next_edge = 0;
+    aligned = 1'b0;
+    gap_open = 1'b0;
+    gaps_seen = 0;
+    exact_checked = 0;
+    file_checked = 0;
+    latency_check = 1'b0;
+    transfers = 0;
+    out_valid_prev = 1'b0;
+    out_ready_prev = 1'b0;
+    out_data_prev = 16'h0;
+    decisions_accepted = 0;
+    last_flag_time = 0.0;
+    det_mean = 0;
+    det_count = 0;
+    last_good_residual = 0;
+    in_burst = 1'b0;
+    burst_count = 0;
+    flagged_total = 0;
+    expected_status = 0;
+    scene = SCENE_ZERO;
+    lead_until = 1 << 30;
+    carriers = 0;
+    noise_amplitude = 0.0;
+    exact_mode = 1'b1;
+    ofdm_on = 1'b0;
+    ofdm_amplitude = 0.0;
+    ofdm_first_symbol = 0;
+    ofdm_cached_symbol = -1;
+    file_position = 0;
+    file_segment = 0;
+    file_header_pending = 1'b0;
+    file_end_pending = 1'b0;
+    file_done = 1'b0;
+    k0 = 0;
+    k0_known = 1'b0;
+    model_average_valid = 1'b0;
+    fft_cycles_max_seen = 0;
+    refine_cycles_max_seen = 0;
+    demap_all_tones = 1'b0;
+    demap_radius = 2;
+    demap_lag_samples = 0;
+    demap_gain = 1.0 / 96.0;
+    adc_release_edge = 0;
+    adc_assert_edge = 0;
+    dropped_last_gap = 0;
+    for (int n = 0; n < 3072; n++) cos_table[n] = $cos(2.0 * 3.14159265358979 * real'(n) / 3072.0);
+    for (int t = 0; t < 1536; t++) tone_masked[t] = 1'b0;
+    for (int k = 0; k < 256; k++) thresholds[k] = 16'hFFFF;
+    set_delay_min = 1024;
+    settings_defaults();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.0;
+    rng_state = 32'h9E37_79B9 ^ seed;
+    adc_period = 13.333;
+    reg_period = 20.0;
+    if (test_name == "fullrate") adc_period = core_period;
+    watchdog_ns = 2.0e6;
+
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    adc_data = 12'h0;
+    out_ready = 1'b1;
+    dec_valid = 1'b0;
+    dec_data = 56'h0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'h0;
+    reg_wdata = 32'h0;
+
+    load_tables();
+    note($sformatf("run %s, core period %0.3f ns, adc period %0.3f ns", test_name, core_period, adc_period));
+
+    case (test_name)
+      "workload": run_workload();
+      "fullrate": run_fullrate();
+      "resets": run_resets();
+      "regport": run_regport();
+      "bursts": run_bursts();
+      "backpressure": run_backpressure();
+      "allocation": run_allocation();
+      "closedloop": run_closedloop();
+      "move": run_move();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (!file_done && test_name == "bursts") fail("bursts file not played to the end");
+    note($sformatf("%0d outputs, %0d compared exactly, %0d against vectors, %0d decisions taken, %0d gaps",
+                   out_count, exact_checked, file_checked, decisions_accepted, gaps_seen));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // watchdog, armed by each run with its own limit
+  initial begin
+    #1;
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+endmodule

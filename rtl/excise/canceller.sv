@@ -20,8 +20,8 @@ module canceller #(
   output logic signed [15:0] weight_i,
   output logic signed [15:0] weight_q,
   output logic [16:0]        tone_position,
-  output logic signed [7:0]  history_cos,
-  output logic signed [7:0]  history_sin,
+  output logic signed [5:0]  history_cos,
+  output logic signed [5:0]  history_sin,
   output logic               history_valid,
   output logic               busy
 );
@@ -54,16 +54,20 @@ module canceller #(
   logic               direction_negative;
   logic               direction_zero;
 
-  logic signed [16:0] step_i;
-  logic signed [16:0] step_q;
-  logic signed [31:0] frequency_step;
+  logic signed [15:0] step_i;
+  logic signed [15:0] step_q;
+  logic               carry_i;
+  logic               carry_q;
+  logic [31:0]        frequency_step;
+  logic               carry_frequency;
+  logic [32:0]        frequency_sum;
   logic signed [17:0] applied_i;
   logic signed [17:0] applied_q;
   logic signed [19:0] sum_i;
   logic signed [19:0] sum_q;
 
-  logic signed [7:0]  record_cos [4];
-  logic signed [7:0]  record_sin [4];
+  logic signed [5:0]  record_cos [4];
+  logic signed [5:0]  record_sin [4];
   logic [3:0]         record_valid;
 
   logic [33:0]        frequency_triple;
@@ -183,32 +187,39 @@ module canceller #(
     end
   end
 
-  // lms and frequency steps, formed a cycle ahead of the weight loop
+  // lms and frequency steps, formed a cycle ahead of the loops; a negative step is
+  // held as its ones' complement and a carry into the loop adder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_i <= '0;
       step_q <= '0;
+      carry_i <= 1'b0;
+      carry_q <= 1'b0;
       frequency_step <= '0;
+      carry_frequency <= 1'b0;
     end else if (step_enable & own_step & ~load) begin
-      step_i <= cos_sign_step ? -17'(step_weight) : 17'(step_weight);
-      step_q <= sin_sign_step ? -17'(step_weight) : 17'(step_weight);
-      if (direction_zero) begin
-        frequency_step <= '0;
-      end else begin
-        frequency_step <= direction_negative ? -step_frequency : step_frequency;
-      end
+      step_i <= step_weight ^ {16{cos_sign_step}};
+      step_q <= step_weight ^ {16{sin_sign_step}};
+      carry_i <= cos_sign_step;
+      carry_q <= sin_sign_step;
+      frequency_step <= direction_zero ? 32'h0 : (step_frequency ^ {32{direction_negative}});
+      carry_frequency <= ~direction_zero & direction_negative;
     end else begin
       step_i <= '0;
       step_q <= '0;
+      carry_i <= 1'b0;
+      carry_q <= 1'b0;
       frequency_step <= '0;
+      carry_frequency <= 1'b0;
     end
   end
 
   // weight loop: one adder and saturation
   assign applied_i = correction_apply ? correction_i : '0;
   assign applied_q = correction_apply ? correction_q : '0;
-  assign sum_i = 20'(weight_i) + 20'(step_i) + 20'(applied_i);
-  assign sum_q = 20'(weight_q) + 20'(step_q) + 20'(applied_q);
+  assign sum_i = 20'(weight_i) + 20'(step_i) + 20'(applied_i) + 20'(carry_i);
+  assign sum_q = 20'(weight_q) + 20'(step_q) + 20'(applied_q) + 20'(carry_q);
+  assign frequency_sum = {frequency, 1'b1} + {frequency_step, carry_frequency};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,7 +233,7 @@ module canceller #(
     end else begin
       weight_i <= saturate(sum_i);
       weight_q <= saturate(sum_q);
-      frequency <= frequency + frequency_step;
+      frequency <= frequency_sum[32:1];
     end
   end
 
@@ -247,8 +258,8 @@ module canceller #(
     end else if (load) begin
       record_valid <= '0;
     end else if (window_2 & own_2) begin
-      record_cos[0] <= cos_2[15:8];
-      record_sin[0] <= sin_2[15:8];
+      record_cos[0] <= cos_2[15:10];
+      record_sin[0] <= sin_2[15:10];
       for (int i = 1; i < 4; i++) begin
         record_cos[i] <= record_cos[i-1];
         record_sin[i] <= record_sin[i-1];
@@ -264,8 +275,8 @@ module canceller #(
   // carrier tone position 3 * f / 2^22 with five fraction bits
   assign frequency_triple = {2'b00, frequency} + {1'b0, frequency, 1'b0};
 
-  logic unused_triple_bits;
-  assign unused_triple_bits = ^frequency_triple[16:0];
+  logic unused_low_bits;
+  assign unused_low_bits = ^{frequency_triple[16:0], frequency_sum[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

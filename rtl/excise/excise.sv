@@ -114,8 +114,8 @@ module excise
   logic signed [15:0]          canceller_weight_q [CANCELLERS];
   logic signed [16:0]          canceller_estimate [CANCELLERS];
   logic [16:0]                 tone_position [CANCELLERS];
-  logic signed [7:0]           history_cos [CANCELLERS];
-  logic signed [7:0]           history_sin [CANCELLERS];
+  logic signed [5:0]           history_cos [CANCELLERS];
+  logic signed [5:0]           history_sin [CANCELLERS];
   logic [CANCELLERS-1:0]       history_valid;
   logic [CANCELLERS-1:0]       canceller_busy;
 

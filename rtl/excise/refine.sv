@@ -10,8 +10,8 @@ module refine #(
   input  logic [4:0]                refine_shift,
   input  logic [CANCELLERS-1:0]     canceller_active,
   input  logic [16:0]               tone_position [CANCELLERS],
-  input  logic signed [7:0]         history_cos [CANCELLERS],
-  input  logic signed [7:0]         history_sin [CANCELLERS],
+  input  logic signed [5:0]         history_cos [CANCELLERS],
+  input  logic signed [5:0]         history_sin [CANCELLERS],
   input  logic [CANCELLERS-1:0]     history_valid,
   output logic                      lane0_read,
   output logic [8:0]                lane0_address,
@@ -165,7 +165,7 @@ module refine #(
   assign lane0_address = {head_tone[3:0] - lane0_tone_low + 4'd4, lane0_offset};
   assign lane1_address = {head_tone[3:0] - lane1_tone_low + 4'd4, lane1_offset};
 
-  // tone error e = soft - hard * 1024, saturated to 16 bits
+  // tone error e = soft - hard * 1024, saturated to 12 bits (two levels either way)
   logic signed [17:0]      error_i_wide;
   logic signed [17:0]      error_q_wide;
 
@@ -174,13 +174,13 @@ module refine #(
   assign error_q_wide = 18'($signed(head[DEC_SOFT_Q_HI:DEC_SOFT_Q_LO]))
                       - 18'($signed({head[DEC_HARD_Q_HI:DEC_HARD_Q_LO], 10'b0}));
 
-  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'sd32767;
-    end else if (value < -18'sd32768) begin
-      return -16'sd32768;
+  function automatic logic signed [11:0] saturate12(input logic signed [17:0] value);
+    if (value > 18'sd2047) begin
+      return 12'sd2047;
+    end else if (value < -18'sd2048) begin
+      return -12'sd2048;
     end else begin
-      return value[15:0];
+      return value[11:0];
     end
   endfunction
 
@@ -189,8 +189,8 @@ module refine #(
   logic [CANCELLERS-1:0]   lane0_select [4];
   logic [CANCELLERS-1:0]   lane1_select [4];
   logic                    lane_last [4];
-  logic signed [15:0]      error_i [2];
-  logic signed [15:0]      error_q [2];
+  logic signed [11:0]      error_i [2];
+  logic signed [11:0]      error_q [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,8 +209,8 @@ module refine #(
       lane0_select[0] <= issue ? first : '0;
       lane1_select[0] <= issue ? second : '0;
       lane_last[0] <= issue & final_pass & head[DEC_LAST];
-      error_i[0] <= saturate16(error_i_wide);
-      error_q[0] <= saturate16(error_q_wide);
+      error_i[0] <= saturate12(error_i_wide);
+      error_q[0] <= saturate12(error_q_wide);
       error_i[1] <= error_i[0];
       error_q[1] <= error_q[0];
       for (int s = 1; s < 4; s++) begin
@@ -223,8 +223,8 @@ module refine #(
   end
 
   // conj(K) * e on both lanes
-  logic signed [32:0]      lane_real [2];
-  logic signed [32:0]      lane_imag [2];
+  logic signed [28:0]      lane_real [2];
+  logic signed [28:0]      lane_imag [2];
   logic [31:0]             lane_kernel [2];
 
   assign lane_kernel[0] = lane0_kernel;
@@ -233,7 +233,7 @@ module refine #(
   for (genvar l = 0; l < 2; l++) begin : g_lane
     multiply_add #(
       .A_WIDTH  (16),
-      .B_WIDTH  (16),
+      .B_WIDTH  (12),
       .SUBTRACT (1'b0)
     ) u_real (
       .clk    (clk),
@@ -247,7 +247,7 @@ module refine #(
 
     multiply_add #(
       .A_WIDTH  (16),
-      .B_WIDTH  (16),
+      .B_WIDTH  (12),
       .SUBTRACT (1'b1)
     ) u_imag (
       .clk    (clk),
@@ -260,42 +260,42 @@ module refine #(
     );
   end
 
-  // accumulate (conj(K) * e) >>> 14 per canceller, saturating at 20 bits
-  logic signed [19:0]      sum_real [CANCELLERS];
-  logic signed [19:0]      sum_imag [CANCELLERS];
-  logic signed [19:0]      hold_real [CANCELLERS];
-  logic signed [19:0]      hold_imag [CANCELLERS];
-  logic signed [7:0]       hold_cos [CANCELLERS];
-  logic signed [7:0]       hold_sin [CANCELLERS];
+  // accumulate (conj(K) * e) >>> 14 per canceller, saturating at 18 bits
+  logic signed [17:0]      sum_real [CANCELLERS];
+  logic signed [17:0]      sum_imag [CANCELLERS];
+  logic signed [17:0]      hold_real [CANCELLERS];
+  logic signed [17:0]      hold_imag [CANCELLERS];
+  logic signed [5:0]       hold_cos [CANCELLERS];
+  logic signed [5:0]       hold_sin [CANCELLERS];
   logic [CANCELLERS-1:0]   hold_valid;
-  logic signed [19:0]      next_real [CANCELLERS];
-  logic signed [19:0]      next_imag [CANCELLERS];
+  logic signed [17:0]      next_real [CANCELLERS];
+  logic signed [17:0]      next_imag [CANCELLERS];
   logic                    closing;
 
   assign closing = lane_last[3];
 
-  function automatic logic signed [19:0] saturate20(input logic signed [20:0] value);
-    if (value > 21'sd524287) begin
-      return 20'sd524287;
-    end else if (value < -21'sd524288) begin
-      return -20'sd524288;
+  function automatic logic signed [17:0] saturate18(input logic signed [18:0] value);
+    if (value > 19'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -19'sd131072) begin
+      return -18'sd131072;
     end else begin
-      return value[19:0];
+      return value[17:0];
     end
   endfunction
 
   for (genvar c = 0; c < CANCELLERS; c++) begin : g_sum
     logic               hit0;
     logic               hit1;
-    logic signed [18:0] term_real;
-    logic signed [18:0] term_imag;
+    logic signed [14:0] term_real;
+    logic signed [14:0] term_imag;
 
     assign hit0 = lane_valid[3][0] & lane0_select[3][c];
     assign hit1 = lane_valid[3][1] & lane1_select[3][c];
-    assign term_real = hit0 ? lane_real[0][32:14] : (hit1 ? lane_real[1][32:14] : '0);
-    assign term_imag = hit0 ? lane_imag[0][32:14] : (hit1 ? lane_imag[1][32:14] : '0);
-    assign next_real[c] = saturate20(21'(sum_real[c]) + 21'(term_real));
-    assign next_imag[c] = saturate20(21'(sum_imag[c]) + 21'(term_imag));
+    assign term_real = hit0 ? lane_real[0][28:14] : (hit1 ? lane_real[1][28:14] : '0);
+    assign term_imag = hit0 ? lane_imag[0][28:14] : (hit1 ? lane_imag[1][28:14] : '0);
+    assign next_real[c] = saturate18(19'(sum_real[c]) + 19'(term_real));
+    assign next_imag[c] = saturate18(19'(sum_imag[c]) + 19'(term_imag));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -328,13 +328,13 @@ module refine #(
   // rotation by the conjugate of the recorded phase, two cancellers a cycle
   logic                    rotate_busy;
   logic [PAIR_WIDTH-1:0]   rotate_pair;
-  logic signed [19:0]      rotate_real [2];
-  logic signed [19:0]      rotate_imag [2];
-  logic signed [7:0]       rotate_cos [2];
-  logic signed [7:0]       rotate_sin [2];
+  logic signed [17:0]      rotate_real [2];
+  logic signed [17:0]      rotate_imag [2];
+  logic signed [5:0]       rotate_cos [2];
+  logic signed [5:0]       rotate_sin [2];
   logic [1:0]              rotate_apply;
-  logic signed [28:0]      turned_i [2];
-  logic signed [28:0]      turned_q [2];
+  logic signed [24:0]      turned_i [2];
+  logic signed [24:0]      turned_q [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -371,8 +371,8 @@ module refine #(
   for (genvar l = 0; l < 2; l++) begin : g_rotate
     // w_i moves by Re(S * conj(u)), w_q by -Im(S * conj(u)), since W = w_i - j w_q
     multiply_add #(
-      .A_WIDTH  (20),
-      .B_WIDTH  (8),
+      .A_WIDTH  (18),
+      .B_WIDTH  (6),
       .SUBTRACT (1'b0)
     ) u_turn_i (
       .clk    (clk),
@@ -385,8 +385,8 @@ module refine #(
     );
 
     multiply_add #(
-      .A_WIDTH  (20),
-      .B_WIDTH  (8),
+      .A_WIDTH  (18),
+      .B_WIDTH  (6),
       .SUBTRACT (1'b1)
     ) u_turn_q (
       .clk    (clk),
@@ -407,12 +407,12 @@ module refine #(
   logic signed [17:0]      step_q [2];
   logic [5:0]              turn_shift;
 
-  assign turn_shift = 6'd7 + {1'b0, refine_shift};
+  assign turn_shift = 6'd5 + {1'b0, refine_shift};
 
-  function automatic logic signed [17:0] clamp18(input logic signed [28:0] value);
-    if (value > 29'sd131071) begin
+  function automatic logic signed [17:0] clamp18(input logic signed [24:0] value);
+    if (value > 25'sd131071) begin
       return 18'sd131071;
-    end else if (value < -29'sd131072) begin
+    end else if (value < -25'sd131072) begin
       return -18'sd131072;
     end else begin
       return value[17:0];

@@ -4,12 +4,19 @@ module detect_butterfly (
   input  logic               select,
   input  logic               split,
   input  logic               scale,
+  input  logic               square,
+  input  logic signed [16:0] low_re,
+  input  logic signed [16:0] low_im,
+  input  logic signed [16:0] high_re,
+  input  logic signed [16:0] high_im,
   input  logic [31:0]        read_data0,
   input  logic [31:0]        read_data1,
   input  logic signed [15:0] twiddle_re,
   input  logic signed [15:0] twiddle_im,
   output logic [31:0]        bank0_word,
-  output logic [31:0]        bank1_word
+  output logic [31:0]        bank1_word,
+  output logic [33:0]        low_power,
+  output logic [33:0]        high_power
 );
 
   // operands
@@ -57,45 +64,74 @@ module detect_butterfly (
   end
 
   // multiply, first stage: partial products against each twiddle byte
-  logic signed [8:0]  w_re_low;
-  logic signed [7:0]  w_re_high;
-  logic signed [8:0]  w_im_low;
-  logic signed [7:0]  w_im_high;
+  logic signed [16:0] x_re_re;
+  logic signed [16:0] x_im_im;
+  logic signed [16:0] x_re_im;
+  logic signed [16:0] x_im_re;
+  logic signed [16:0] y_re_re;
+  logic signed [16:0] y_im_im;
+  logic signed [16:0] y_re_im;
+  logic signed [16:0] y_im_re;
+  logic signed [8:0]  y_re_re_low;
+  logic signed [8:0]  y_re_re_high;
+  logic signed [8:0]  y_im_im_low;
+  logic signed [8:0]  y_im_im_high;
+  logic signed [8:0]  y_re_im_low;
+  logic signed [8:0]  y_re_im_high;
+  logic signed [8:0]  y_im_re_low;
+  logic signed [8:0]  y_im_re_high;
   logic signed [25:0] re_re_low;
-  logic signed [24:0] re_re_high;
+  logic signed [25:0] re_re_high;
   logic signed [25:0] im_im_low;
-  logic signed [24:0] im_im_high;
+  logic signed [25:0] im_im_high;
   logic signed [25:0] re_im_low;
-  logic signed [24:0] re_im_high;
+  logic signed [25:0] re_im_high;
   logic signed [25:0] im_re_low;
-  logic signed [24:0] im_re_high;
+  logic signed [25:0] im_re_high;
   logic signed [16:0] sum_re1;
   logic signed [16:0] sum_im1;
   logic               select1;
   logic               split1;
+  logic               square1;
 
-  assign w_re_low = $signed({1'b0, twiddle_re[7:0]});
-  assign w_re_high = twiddle_re[15:8];
-  assign w_im_low = $signed({1'b0, twiddle_im[7:0]});
-  assign w_im_high = twiddle_im[15:8];
+  // the split squares both of its bins in the cycles between its twiddle products
+  assign x_re_re = square ? low_re : diff_re0;
+  assign x_im_im = square ? low_im : diff_im0;
+  assign x_re_im = square ? high_re : diff_re0;
+  assign x_im_re = square ? high_im : diff_im0;
+  assign y_re_re = square ? low_re : 17'(twiddle_re);
+  assign y_im_im = square ? low_im : 17'(twiddle_im);
+  assign y_re_im = square ? high_re : 17'(twiddle_im);
+  assign y_im_re = square ? high_im : 17'(twiddle_re);
+  assign y_re_re_low = $signed({1'b0, y_re_re[7:0]});
+  assign y_re_re_high = y_re_re[16:8];
+  assign y_im_im_low = $signed({1'b0, y_im_im[7:0]});
+  assign y_im_im_high = y_im_im[16:8];
+  assign y_re_im_low = $signed({1'b0, y_re_im[7:0]});
+  assign y_re_im_high = y_re_im[16:8];
+  assign y_im_re_low = $signed({1'b0, y_im_re[7:0]});
+  assign y_im_re_high = y_im_re[16:8];
 
   always_ff @(posedge clk) begin
-    re_re_low <= diff_re0 * w_re_low;
-    re_re_high <= diff_re0 * w_re_high;
-    im_im_low <= diff_im0 * w_im_low;
-    im_im_high <= diff_im0 * w_im_high;
-    re_im_low <= diff_re0 * w_im_low;
-    re_im_high <= diff_re0 * w_im_high;
-    im_re_low <= diff_im0 * w_re_low;
-    im_re_high <= diff_im0 * w_re_high;
+    re_re_low <= x_re_re * y_re_re_low;
+    re_re_high <= x_re_re * y_re_re_high;
+    im_im_low <= x_im_im * y_im_im_low;
+    im_im_high <= x_im_im * y_im_im_high;
+    re_im_low <= x_re_im * y_re_im_low;
+    re_im_high <= x_re_im * y_re_im_high;
+    im_re_low <= x_im_re * y_im_re_low;
+    im_re_high <= x_im_re * y_im_re_high;
+    square1 <= square;
     sum_re1 <= scale ? (sum_re0 + 17'sd1) >>> 1 : sum_re0;
     sum_im1 <= scale ? (sum_im0 + 17'sd1) >>> 1 : sum_im0;
     select1 <= select0;
     split1 <= split0;
   end
 
-  // second stage: complex product with the rounding constant, 14 fraction bits
+  // second stage: complex product with the rounding constant, 14 fraction bits, or two sums of squares
   logic signed [34:0] round_term;
+  logic signed [34:0] im_im_high_term;
+  logic signed [34:0] im_im_low_term;
   logic signed [34:0] product_re2;
   logic signed [34:0] product_im2;
   logic signed [16:0] sum_re2;
@@ -104,11 +140,14 @@ module detect_butterfly (
   logic               select2;
   logic               split2;
 
-  assign round_term = scale ? 35'sd16384 : 35'sd8192;
+  // -a - b is formed as ~a + ~b + 2 so that the square mode only flips bits
+  assign round_term = square1 ? 35'sd0 : (scale ? 35'sd16386 : 35'sd8194);
+  assign im_im_high_term = square1 ? (35'(im_im_high) <<< 8) : ~(35'(im_im_high) <<< 8);
+  assign im_im_low_term = square1 ? 35'(im_im_low) : ~35'(im_im_low);
 
   always_ff @(posedge clk) begin
-    product_re2 <= (35'(re_re_high) <<< 8) + 35'(re_re_low) - (35'(im_im_high) <<< 8) - 35'(im_im_low) + round_term;
-    product_im2 <= (35'(re_im_high) <<< 8) + 35'(re_im_low) + (35'(im_re_high) <<< 8) + 35'(im_re_low) + round_term;
+    product_re2 <= (35'(re_re_high) <<< 8) + 35'(re_re_low) + im_im_high_term + im_im_low_term + round_term;
+    product_im2 <= (35'(re_im_high) <<< 8) + 35'(re_im_low) + (35'(im_re_high) <<< 8) + 35'(im_re_low) + (square1 ? 35'sd0 : (scale ? 35'sd16384 : 35'sd8192));
     sum_re2 <= sum_re1;
     sum_im2 <= sum_im1;
     scale2 <= scale;
@@ -138,6 +177,8 @@ module detect_butterfly (
   assign word_x = {saturate(21'(sum_im2)), saturate(21'(sum_re2))};
   assign word_y = {saturate(shifted_im), saturate(shifted_re)};
   assign swap = select2 && !split2;
+  assign low_power = product_re2[33:0];
+  assign high_power = product_im2[33:0];
 
   always_ff @(posedge clk) begin
     bank0_word <= swap ? word_y : word_x;

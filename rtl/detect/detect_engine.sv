@@ -91,6 +91,13 @@ module detect_engine
   // butterfly
   logic signed [15:0] twiddle_re;
   logic signed [15:0] twiddle_im;
+  logic               square;
+  logic signed [16:0] low_re;
+  logic signed [16:0] low_im;
+  logic signed [16:0] high_re;
+  logic signed [16:0] high_im;
+  logic [33:0]        low_power;
+  logic [33:0]        high_power;
 
   detect_twiddle u_twiddle (
     .clk        (clk),
@@ -106,12 +113,19 @@ module detect_engine
     .select     (select),
     .split      (split),
     .scale      (scale),
+    .square     (square),
+    .low_re     (low_re),
+    .low_im     (low_im),
+    .high_re    (high_re),
+    .high_im    (high_im),
     .read_data0 (read_data0),
     .read_data1 (read_data1),
     .twiddle_re (twiddle_re),
     .twiddle_im (twiddle_im),
     .bank0_word (write_data0),
-    .bank1_word (write_data1)
+    .bank1_word (write_data1),
+    .low_power  (low_power),
+    .high_power (high_power)
   );
 
   // guard level of the next stage
@@ -127,11 +141,9 @@ module detect_engine
     .over (over_y)
   );
 
-  // split, power and averaging
+  // split, squares and averaging
   logic               bin_valid;
   logic [7:0]         bin;
-  logic signed [16:0] bin_re;
-  logic signed [16:0] bin_im;
 
   detect_split u_split (
     .clk        (clk),
@@ -140,24 +152,30 @@ module detect_engine
     .pair_bin   (pair_bin),
     .even_word  (write_data0),
     .odd_word   (write_data1),
+    .square     (square),
+    .low_re     (low_re),
+    .low_im     (low_im),
+    .high_re    (high_re),
+    .high_im    (high_im),
     .bin_valid  (bin_valid),
-    .bin        (bin),
-    .bin_re     (bin_re),
-    .bin_im     (bin_im)
+    .bin        (bin)
   );
+
+  // stored average and threshold, read to arrive with the power of the same bin
+  assign spectrum_read_enable = bin_valid;
+  assign spectrum_read_address = bin;
 
   logic        power_valid;
   logic [7:0]  power_bin;
-  logic [51:0] power;
+  logic [33:0] power;
 
   detect_power u_power (
     .clk         (clk),
     .rst_n       (rst_n),
     .bin_valid   (bin_valid),
     .bin         (bin),
-    .bin_re      (bin_re),
-    .bin_im      (bin_im),
-    .exponent    (exponent),
+    .low_power   (low_power),
+    .high_power  (high_power),
     .power_valid (power_valid),
     .power_bin   (power_bin),
     .power       (power)
@@ -168,14 +186,11 @@ module detect_engine
   detect_average u_average (
     .clk               (clk),
     .rst_n             (rst_n),
-    .lookup_valid      (bin_valid),
-    .lookup_bin        (bin),
-    .read_enable       (spectrum_read_enable),
-    .read_address      (spectrum_read_address),
-    .read_data         (spectrum_read_data),
     .power_valid       (power_valid),
     .power_bin         (power_bin),
     .power             (power),
+    .exponent          (exponent),
+    .read_data         (spectrum_read_data),
     .first             (frame_first),
     .shift             (average_shift),
     .write_enable      (spectrum_write_enable),

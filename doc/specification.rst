@@ -64,7 +64,7 @@ The design has three levels. ``detect`` and ``excise`` are hardened partitions, 
      - 11,000 (the refinement about 9,000 of it)
    * -
      - canceller
-     - 32-bit NCO, quarter-wave sine table, two 16 x 16 multipliers, sign-data LMS weight and frequency updates, four-entry phase history
+     - 32-bit NCO, two quarter-wave sine tables of 256 entries (about 800 cells each), two 16 x 16 multipliers, sign-data LMS weight and frequency updates, four-entry phase history
      - 4,000 each
 
 ``NUM_CANCELLERS`` in the package sets the number of cancellers (3 to 6). It is chosen after the first synthesis of all levels so that the placed total, standard cells of all levels without taps, fill and decap, comes nearest 38,000. The estimates give 39,000 cells at three cancellers and 43,000 at four. The package holds 4 until then.
@@ -516,14 +516,14 @@ Throughput and latency
      - ``FFT_CYCLES_MAX``, ``bench_fft_cycles``
    * - refinement, last decision to corrected weights
      - 16 cycles
-     - port and partition registers 3, tone compare and kernel address 1, kernel read 1, multiply 2, accumulate 1, rotation 3, step register 1, weight 1, 13 in all
+     - top port register 1, then in ``excise`` tone compare and kernel address 1, kernel read 1, multiply 2, accumulate and close 1, rotation, shift and clamp 3 for each pair of cancellers, weight 1, with the pairs overlapped, so 11 cycles at three or four cancellers and 12 at five or six
      - ``REFINE_CYCLES_MAX``, ``bench_refine_cycles``
    * - output latency
      - ``OUTPUT_DELAY`` samples, 384 to 2,047
      - 1,024 after reset
      - output stream
 
-A frame stride of at least 2,048 samples is 2,048 x 83.33 / 75 = 2,276 core cycles, so one FFT ends before the next frame is complete. A decision near more than two carriers takes extra cycles at the port. Held carriers stand at least three bins (18 tones) apart, which is more than twice the largest ``REFINE_RADIUS`` of 4 tones, so this happens only when a tracked carrier has drifted.
+A frame stride of at least 2,048 samples is 2,048 x 83.33 / 75 = 2,276 core cycles, so one FFT ends before the next frame is complete. The residual leaves ``excise`` 6 + L cycles after its sample enters, where L is the depth of the adder tree (2 for three or four cancellers). A decision near more than two carriers takes one more pass for every further two, and ``dec_ready`` falls while it does. Held carriers stand at least three bins (18 tones) apart, which is more than twice the largest ``REFINE_RADIUS`` of 4 tones, so this happens only when a tracked carrier has drifted.
 
 Estimates
 ---------

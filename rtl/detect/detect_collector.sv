@@ -123,20 +123,25 @@ module detect_collector (
     flag4 <= flag3;
   end
 
-  // second stage, stored one bit below xw so that every word stays inside the butterfly range
+  // second stage, xw = product >>> 12
   logic signed [27:0] product;
-  logic signed [15:0] windowed;
+  logic signed [15:0] halved;
+  logic               round_up;
 
   assign product = (28'(product_high) <<< 8) + 28'(product_low);
 
   always_ff @(posedge clk) begin
-    windowed <= flag4 ? 16'sd0 : 16'(product >>> 13);
+    halved <= flag4 ? 16'sd0 : 16'(product >>> 13);
+    round_up <= !flag4 && product[12] && product[13];
     index5 <= index4;
   end
 
-  // pack even (real) and odd (imaginary) samples
+  // words hold xw / 2 rounded half to even, so every word stays inside the butterfly range and the sum has no bias
+  logic [15:0] windowed;
   logic [15:0] even_value;
   logic        last_written;
+
+  assign windowed = halved + {15'd0, round_up};
 
   always_ff @(posedge clk) begin
     if (valid5 && !index5[0]) begin

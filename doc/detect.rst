@@ -181,7 +181,7 @@ A ``FRAME_STRIDE`` write below 2,048 stores 2,048.
 Clock gate
 ----------
 
-The FFT engine, the split, the averaging pass, the marking and the list run on ``engine_clk`` from a ``clock_gate`` with ``test_enable`` on ``scan_en``. The gate is enabled from the cycle in which the collector starts the engine until the cycle of ``jam_done`` inside the engine, and is off for the rest of each frame stride (at least 1,536 - 1,380 + 512 cycles, and about 2,000 at the default stride and the ADC rate). The collector, the registers, the port registers and the macro clocks stay on ``core_clk``. The gated registers hold the list, the exponent and idle control values while the clock is stopped, and every macro enable that they drive is low then.
+The FFT engine, the split, the averaging pass, the marking and the list run on ``engine_clk`` from a ``clock_gate`` with ``test_enable`` on ``scan_en``. The gate is enabled from the cycle in which the collector starts the engine until the cycle of ``jam_done`` inside the engine, and is off for the rest of each frame stride (at least about 660 cycles at the shortest stride, and about 2,000 at the default stride and the ADC rate). The collector, the registers, the port registers and the macro clocks stay on ``core_clk``. The gated registers hold the list, the exponent and idle control values while the clock is stopped, and every macro enable that they drive is low then.
 
 Accuracy
 --------

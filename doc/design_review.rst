@@ -25,7 +25,7 @@ Before design work the architecture was reviewed by working concrete cases throu
    * - DR3
      - With operands banked by address bit 0, stage 1 reads words 0 and 128 from one macro port, seven of eight stages conflict in every butterfly, and the FFT takes about 2,270 cycles against 1,600.
      - serious
-     - The bank is the XOR of all eight address bits. The 42 split pairs of 127 that share a bank take two cycles.
+     - The bank is the XOR of all eight address bits. The split reads each pair over two cycles, one word a cycle, so the 42 pairs of 127 that share a bank cost nothing extra.
      - the assertions ``butterfly_banks_differ`` in the detect sequencer and ``operand0_port0_single``, ``operand1_port0_single`` in ``detect``, active in every bench run, and the ``bench_fft_cycles`` goal
    * - DR4
      - A carrier at 1.81 MHz peaks in bin 12, outside the default band 13 to 204, and its canceller starts 94 kHz away.

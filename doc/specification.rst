@@ -114,7 +114,7 @@ All seven memories are the kit's dual-port macros, behind the wrappers ``sram_25
      - writes
      - reads
 
-An operand word ``a`` (0 to 255) is stored in bank ``^a`` (the XOR of all eight address bits) at location ``a >> 1``. Every radix-2 butterfly of every stage then has one operand in each bank, so it reads one word from each bank on port 1 and writes one word to each on port 0. In the real-input split, ``Z[k]`` and ``Z[256 - k]`` share a bank in 42 of the 127 pairs, and those pairs take two cycles. Each bank holds two frame halves (locations 0 to 63 and 64 to 127 of each bank, words 0 to 127 and 128 to 255 of the frame), which is the frame ping-pong. The collector writes port 0 of the idle half, and since the frame stride is at least 2,048 samples, its writes never meet a butterfly stage.
+An operand word ``a`` (0 to 255) is stored in bank ``^a`` (the XOR of all eight address bits) at location ``{h, a[7:1]}``, where ``h`` is the frame half. Any two addresses that differ in one bit lie in different banks, so every radix-2 butterfly of every stage reads one word from each bank on port 1 and writes one word to each on port 0. The real-input split reads ``Z[k]`` and ``Z[256 - k]`` in two consecutive cycles, one word a cycle, which is also the rate at which the averaging pass takes bins, so the 42 pairs of 127 that share a bank cost nothing extra. The two frame halves (locations 0 to 127 and 128 to 255 of each bank) are the frame ping-pong. The collector and the butterfly share port 0 of the banks but never meet, because the engine finishes within 1,380 cycles of the last write of a frame and the next frame's first write comes at least 2,048 - 512 = 1,536 samples later.
 
 The outcome where a register access and an engine meet on one macro is given in Interface (Table access).
 
@@ -512,7 +512,7 @@ Throughput and latency
      - ``bench_samples_per_cycle`` of the workload run
    * - detection FFT, last sample of a frame written to jammer list complete
      - 1,600 cycles
-     - 8 x (128 + 8) = 1,088 for the stages, about 270 for split, power, averaging and marking, about 20 for the list, about 1,380 in all
+     - start 4, eight stages of 128 + 8 cycles (1,088), split reads 2 x 129 = 258, write-back 15, marking 4, list 3 + N for N entries, so 1,372 + N and at most 1,380
      - ``FFT_CYCLES_MAX``, ``bench_fft_cycles``
    * - refinement, last decision to corrected weights
      - 16 cycles

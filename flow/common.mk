@@ -1,0 +1,71 @@
+# shared by the three levels, included from flow/LEVEL/config.mk
+
+NBIS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+NBIS_SCRIPTS = $(NBIS_ROOT)/flow/scripts
+NBIS_VIEWS = $(NBIS_ROOT)/build/platform
+
+export PLATFORM = sky130hd
+export WORK_HOME = $(NBIS_ROOT)/build/flow/$(DESIGN_NAME)
+
+# constraints
+# The agreed flow SDC is used once it exists. Until then the build folder holds
+# a clock-only stand-in written by scripts/flow_stage.sh.
+NBIS_FLOW_SDC = $(NBIS_ROOT)/constraints/$(DESIGN_NAME)/flow.sdc
+export SDC_FILE = $(if $(wildcard $(NBIS_FLOW_SDC)),$(NBIS_FLOW_SDC),$(WORK_HOME)/standin.sdc)
+export ABC_CLOCK_PERIOD_IN_PS = 12000
+
+# macros
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+export ADDITIONAL_LEFS += $(foreach m,$(NBIS_SRAMS),$(NBIS_VIEWS)/sram/$(m).lef)
+SRAM_SLOW_LIBS = $(foreach m,$(NBIS_SRAMS),$(NBIS_VIEWS)/sram/$(m)_slow.lib)
+SRAM_FAST_LIBS = $(foreach m,$(NBIS_SRAMS),$(NBIS_VIEWS)/sram/$(m)_fast.lib)
+export ADDITIONAL_GDS += $(foreach m,$(NBIS_SRAMS),$(SRAM_GDS_DIR)/$(m).gds)
+
+# corners
+# The SRAMs have only a typical view, so its copies stand in both corners.
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_SLOW_LIBS) $(NBIS_SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS) $(NBIS_FAST_BLOCK_LIBS)
+
+# synthesis maps at the slow corner; override beats the platform's typical library
+export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
+override export LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+# Yosys 0.69 leaves a register with an unconnected output when fsm runs a
+# second time on kept hierarchy (seen in detect_average), and crashes later, so
+# the passes after keep_hierarchy skip fsm.
+export SYNTH_ARGS = -noabc -nofsm
+export ADDER_MAP_FILE =
+export VERILOG_FILES = $(NBIS_ROOT)/rtl/nbis_pkg.sv $(wildcard $(NBIS_ROOT)/rtl/cells/*.sv) $(NBIS_RTL)
+
+# floorplan
+export PLACE_SITE = unithd
+export MACRO_PLACEMENT_TCL = $(NBIS_SCRIPTS)/macro_place.tcl
+export TAPCELL_TCL = $(NBIS_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(NBIS_SCRIPTS)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(NBIS_SCRIPTS)/scan_replace.tcl
+export NBIS_MACRO_HALO = 10
+export NBIS_STRAP_PITCH = 27.2
+export NBIS_STRAP_OFFSET = 13.6
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(NBIS_SCRIPTS)/pin_sides.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(NBIS_SCRIPTS)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(NBIS_SCRIPTS)/detail_place_post.tcl
+
+# repeatability
+export OR_SEED = 7
+export SYNTH_REPEATABLE_BUILD = 1

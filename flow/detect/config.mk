@@ -1,0 +1,14 @@
+export DESIGN_NAME = detect
+export DESIGN_NICKNAME = detect
+NBIS_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8
+NBIS_RTL = $(sort $(wildcard $(NBIS_ROOT)/rtl/detect/*.sv))
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# floorplan
+# outline derived in the run record of the first synthesis
+export DIE_AREA = 0 0 1334.0 1022.72
+export CORE_AREA = 5.52 5.44 1328.48 1017.28
+
+# placement
+export PLACE_DENSITY = 0.72

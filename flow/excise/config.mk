@@ -1,0 +1,13 @@
+export DESIGN_NAME = excise
+export DESIGN_NICKNAME = excise
+NBIS_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8
+NBIS_RTL = $(sort $(wildcard $(NBIS_ROOT)/rtl/excise/*.sv))
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# floorplan
+export DIE_AREA = 0 0 1150.0 799.68
+export CORE_AREA = 5.52 5.44 1144.48 794.24
+
+# placement
+export PLACE_DENSITY = 0.72

@@ -1,0 +1,23 @@
+export DESIGN_NAME = nbis
+export DESIGN_NICKNAME = nbis
+NBIS_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8
+NBIS_RTL = $(sort $(wildcard $(NBIS_ROOT)/rtl/top/*.sv $(NBIS_ROOT)/rtl/detect/*.sv $(NBIS_ROOT)/rtl/excise/*.sv))
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# partitions
+# They are kept as black boxes in synthesis and read as the abstracts of their
+# placed databases from the floorplan on.
+NBIS_BLOCKS = detect excise
+NBIS_BLOCK_DIR = $(NBIS_ROOT)/build/flow
+export SYNTH_BLACKBOXES = $(NBIS_BLOCKS)
+export ADDITIONAL_LEFS += $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b).lef)
+NBIS_SLOW_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b)_slow.lib)
+NBIS_FAST_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b)_fast.lib)
+
+# floorplan
+export DIE_AREA = 0 0 2570.24 1840.0
+export CORE_AREA = 10.12 10.88 2560.12 1829.12
+
+# placement
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,2 @@
+# buffers from repair_design come without supply connections
+global_connect

@@ -1,0 +1,57 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+proc port_names {patterns} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$term getName]]} {
+        lappend names [$term getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# edge is left, right, top or bottom; from and to in um along it
+proc pin_side {edge from to patterns} {
+  set names [port_names $patterns]
+  if {[llength $names] == 0} {
+    utl::error FLW 911 "no port matches $patterns"
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $from]-[format %.2f $to]
+  puts "pins $edge [format %.0f $from]-[format %.0f $to]: [llength $names] ($patterns)"
+}
+
+set test_ports {test_mode scan_en scan_in* scan_out*}
+
+switch $::env(DESIGN_NAME) {
+  detect {
+    # samples and clock from the FIFO at the top's southwest, list and
+    # register answers north to excise and the register file
+    pin_side left 0 $die_height [concat core_clk core_rst_n smp_* $test_ports]
+    pin_side top 0 [expr {$die_width / 2}] {cfg_* jam_*}
+  }
+  excise {
+    # clock, tests and residual west toward the predictor, samples, list and
+    # registers from the south, decisions from the north port
+    pin_side left 0 [expr {$die_height / 2}] [concat core_clk core_rst_n res_* $test_ports]
+    pin_side bottom 0 [expr {$die_width / 2}] {smp_* cfg_* refine_done}
+    pin_side bottom [expr {$die_width / 2}] $die_width {jam_*}
+    pin_side top 0 $die_width {dcs_*}
+  }
+  nbis {
+    # AFE and PLL at the southwest corner, streams north, host and tester east
+    pin_side left 0 400 {core_clk adc_clk core_rst_n adc_rst_n}
+    pin_side bottom 0 400 {adc_data*}
+    pin_side top 0 $die_width {dec_* out_*}
+    pin_side right 0 $die_height {reg_* scan_* test_mode}
+  }
+}

@@ -1,0 +1,33 @@
+# every functional flop becomes a scan flop now, ahead of placement, so that
+# placed timing carries the scan mux
+set_dft_config -max_length 1000 -clock_mixing no_mix
+scan_replace
+report_dft_config
+
+# Until the chains are stitched, each scan flop takes scan_en and shifts its
+# own output. That loads scan_en and the scan mux as a stitched chain will, and
+# leaves no open scan pin for the timer to report as unconstrained.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set held 0
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  set scd [$inst findITerm SCD]
+  if {$sce eq "NULL" || $scd eq "NULL" || ![string match *df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[$sce getNet] eq "NULL"} {
+    $sce connect $scan_enable
+  }
+  if {[$scd getNet] eq "NULL"} {
+    foreach output {Q Q_N} {
+      set pin [$inst findITerm $output]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        $scd connect [$pin getNet]
+        incr held
+        break
+      }
+    }
+  }
+}
+puts "scan flops holding their own output until stitching: $held"

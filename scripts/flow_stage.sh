@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# flow_stage.sh LEVEL STAGE THREADS
+# Runs one ORFS stage of one level when the content of its inputs has changed.
+# The stamp holds the hash of those inputs, so a stage whose inputs are
+# unchanged is skipped whatever the file dates say.
+set -euo pipefail
+
+level=$1
+stage=$2
+threads=${3:-4}
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+config=$root/flow/$level/config.mk
+work=build/flow/$level
+stamps=$work/stamps
+results=$work/results/sky130hd/$level/base
+logs=$work/logs/sky130hd/$level/base
+mkdir -p "$stamps"
+
+orfs() {
+  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" \
+    NUM_CORES="$threads" "$@"
+}
+
+# run-time views of the kit
+scripts/make_platform.sh build/platform >/dev/null
+
+# stand-in constraints until constraints/LEVEL/flow.sdc exists
+if [ ! -f "constraints/$level/flow.sdc" ]; then
+  scripts/standin_sdc.sh "$level" > "$work/standin.sdc.tmp"
+  if ! cmp -s "$work/standin.sdc.tmp" "$work/standin.sdc"; then
+    mv "$work/standin.sdc.tmp" "$work/standin.sdc"
+  else
+    rm "$work/standin.sdc.tmp"
+  fi
+fi
+
+case $stage in
+  synth)     upstream=-;                 yaml_stage=synth;             product=$results/1_synth.odb ;;
+  floorplan) upstream=$stamps/synth;     yaml_stage=floorplan;         product=$results/2_floorplan.odb ;;
+  place)     upstream=$stamps/floorplan; yaml_stage=place;             product=$results/3_place.odb ;;
+  abstract)  upstream=$stamps/place;     yaml_stage=generate_abstract; product=$work/abstract/$level.lef ;;
+  *) echo "unknown stage $stage"; exit 2 ;;
+esac
+
+if [ "$upstream" != - ] && [ ! -f "$upstream" ]; then
+  echo "$level $stage: the stage before has not run"
+  exit 1
+fi
+
+orfs vars >/dev/null
+hash=$(scripts/stage_hash.py "$yaml_stage" "$work/objects/sky130hd/$level/base/vars.sh" "$upstream")
+
+if [ -f "$stamps/$stage" ] && [ "$(cut -d' ' -f1 "$stamps/$stage")" = "$hash" ] && [ -f "$product" ]; then
+  echo "$level $stage: inputs unchanged, kept"
+  exit 0
+fi
+
+rm -f "$stamps/$stage"
+start=$(date +%s)
+case $stage in
+  synth)
+    rm -f "$results/clock_period.txt"
+    orfs "$root/$results/clock_period.txt"
+    orfs do-yosys-canonicalize do-yosys do-1_synth
+    ;;
+  floorplan)
+    orfs do-floorplan
+    ;;
+  place)
+    orfs do-place
+    ;;
+  abstract)
+    # one corner a session, or the fast view gets the slow clock-to-output
+    mkdir -p "$work/abstract"
+    for corner in slow fast; do
+      orfs ABSTRACT_SOURCE=3_place CORNERS=$corner do-generate_abstract
+      cp "$results/${level}_$corner.lib" "$work/abstract/${level}_$corner.lib"
+    done
+    cp "$results/$level.lef" "$work/abstract/$level.lef"
+    ;;
+esac
+end=$(date +%s)
+
+echo "$hash $((end - start))s $threads threads $(date -u +%Y-%m-%dT%H:%M:%SZ)" > "$stamps/$stage"
+echo "$level $stage: done in $((end - start)) s"

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Print the content hash of one flow stage's inputs.
+
+The hash covers the upstream stamp, the ORFS variables that the stage reads
+(from the flow's own vars.sh and variables.yaml), the content of every file
+that those variables name, extra files given on the command line, and the
+tool versions.  File dates play no part.
+"""
+import hashlib
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+# variables that name where a run writes, or how many threads it uses
+IGNORED = {
+    "WORK_HOME", "RESULTS_DIR", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR",
+    "NUM_CORES", "FLOW_HOME", "DESIGN_CONFIG", "DESIGN_DIR", "UTILS_DIR",
+    "SCRIPTS_DIR", "TEST_DIR", "PLATFORM_HOME", "DESIGN_HOME", "SYNTH_STATS",
+    "SDC_FILE_CLOCK_PERIOD", "GUI_TIMING",
+}
+
+
+def stage_of(variables_yaml):
+    import yaml
+    with open(variables_yaml) as handle:
+        data = yaml.safe_load(handle)
+    return {name: entry.get("stages") for name, entry in data.items()}
+
+
+def read_vars(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'export (\w+)="(.*)"$', line.rstrip("\n"))
+            if match:
+                values[match.group(1)] = match.group(2)
+    return values
+
+
+def file_digest(path, digest):
+    digest.update(path.encode())
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+
+
+def main():
+    stage, vars_sh, upstream = sys.argv[1:4]
+    extra = sys.argv[4:]
+    flow_home = os.environ["FLOW_HOME"]
+    stages = stage_of(os.path.join(flow_home, "scripts", "variables.yaml"))
+    values = read_vars(vars_sh)
+    digest = hashlib.sha256()
+    digest.update(stage.encode())
+
+    if upstream != "-":
+        with open(upstream) as handle:
+            digest.update(handle.read().split()[0].encode())
+
+    for name in sorted(values):
+        if name in IGNORED:
+            continue
+        wanted = stages.get(name)
+        if wanted is not None and stage not in wanted and "All stages" not in wanted:
+            continue
+        value = values[name].replace("${FLOW_HOME}", flow_home)
+        digest.update(f"{name}={value}\n".encode())
+        for word in shlex.split(value) if value.count('"') % 2 == 0 else value.split():
+            if word.startswith("/") and os.path.isfile(word):
+                file_digest(word, digest)
+
+    for path in extra:
+        file_digest(path, digest)
+
+    for tool in (["openroad", "-version"], ["yosys", "-V"]):
+        digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
+
+    print(digest.hexdigest())
+
+
+if __name__ == "__main__":
+    main()

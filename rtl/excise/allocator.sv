@@ -24,7 +24,6 @@ module allocator #(
   state_t                  state;
   logic [7:0]              list_bin [SLOTS];
   logic [3:0]              list_count;
-  logic [3:0]              list_index;
   logic [CANCELLERS-1:0]   seen;
   logic [7:0]              compare_bin;
   logic [CANCELLERS-1:0]   within_one;
@@ -34,8 +33,8 @@ module allocator #(
   logic [CANCELLERS-1:0]   chosen;
   logic [8:0]              distance [CANCELLERS];
 
-  // distance of the bin under test to every canceller
-  assign compare_bin = (state == ASSIGN) ? list_bin[list_index[2:0]] : jam_bin;
+  // distance of the bin under test to every canceller; the list shifts toward entry 0 while it is assigned
+  assign compare_bin = (state == ASSIGN) ? list_bin[0] : jam_bin;
 
   for (genvar c = 0; c < CANCELLERS; c++) begin : g_distance
     assign distance[c] = {1'b0, compare_bin} - {1'b0, bin[c]};
@@ -56,7 +55,6 @@ module allocator #(
         list_bin[i] <= '0;
       end
       list_count <= '0;
-      list_index <= '0;
       seen <= '0;
       active <= '0;
       for (int c = 0; c < CANCELLERS; c++) begin
@@ -77,7 +75,6 @@ module allocator #(
             seen <= seen | within_one;
           end
           if (jam_done) begin
-            list_index <= '0;
             seen <= '0;
             if (enable) begin
               active <= active & mask & seen;
@@ -88,18 +85,20 @@ module allocator #(
           end
         end
         ASSIGN: begin
-          if (list_index == list_count) begin
+          if (list_count == '0) begin
             state <= COLLECT;
-            list_count <= '0;
           end else begin
-            list_index <= list_index + 1'b1;
+            list_count <= list_count - 1'b1;
+            for (int i = 0; i < SLOTS - 1; i++) begin
+              list_bin[i] <= list_bin[i+1];
+            end
             if (enable & ~assigned & (|chosen)) begin
               active <= (active & mask) | chosen;
               load <= chosen;
-              load_frequency <= {1'b0, list_bin[list_index[2:0]], 23'h000000};
+              load_frequency <= {1'b0, list_bin[0], 23'h000000};
               for (int c = 0; c < CANCELLERS; c++) begin
                 if (chosen[c]) begin
-                  bin[c] <= list_bin[list_index[2:0]];
+                  bin[c] <= list_bin[0];
                 end
               end
             end

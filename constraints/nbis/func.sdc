@@ -1,0 +1,157 @@
+source /opt/signoff/sdc.tcl
+
+# functional clocks
+create_clock -name core_clk -period 12.0 [get_ports core_clk]
+create_clock -name adc_clk -period 13.333 [get_ports adc_clk]
+create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.36 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.4 [get_clocks adc_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk adc_clk reg_clk}]
+
+# scan_clk is held low outside shift, so the clock-control chain in both OCCs keeps the pulse counts it was loaded with
+set_case_analysis 0 [get_ports scan_clk]
+
+# functional mode holds the test controls low, which selects the fast clocks in both OCCs and the host clock in the reg_clk mux
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the delay-line SRAMs have a typical view only, so their delays take 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# slew
+set_max_transition 0.75 [current_design]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# adc input, against the adc_clk pin
+set_input_delay -clock adc_clk -max 5.5 [get_ports adc_data*]
+set_input_delay -clock adc_clk -min 2.0 [get_ports adc_data*]
+
+# decision stream
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 4.8 [get_ports {dec_data* dec_valid}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {dec_data* dec_valid}]
+set_output_delay {*}$core_outside -max 4.8 [get_ports dec_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports dec_ready]
+
+# output stream
+set_input_delay {*}$core_outside -max 6.6 [get_ports out_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports out_ready]
+set_output_delay {*}$core_outside -max 6.6 [get_ports {out_data* out_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {out_data* out_valid}]
+
+# register port
+set reg_outside [at_mean_arrival reg_clk]
+set_input_delay {*}$reg_outside -max 8.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$reg_outside -max 8.0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
+
+# scan ports, 40% of the clock of their chain's tree
+set adc_outside [at_mean_arrival adc_clk]
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 15}
+set_input_delay {*}$core_outside -max 4.8 [get_ports [lmap i $core_chains {string cat scan_in\[$i\]}]]
+set_input_delay {*}$core_outside -min 0.0 [get_ports [lmap i $core_chains {string cat scan_in\[$i\]}]]
+set_output_delay {*}$core_outside -max 4.8 [get_ports [lmap i $core_chains {string cat scan_out\[$i\]}]]
+set_output_delay {*}$core_outside -min 0.0 [get_ports [lmap i $core_chains {string cat scan_out\[$i\]}]]
+set_input_delay {*}$adc_outside -max 5.333 [get_ports {scan_in[13]}]
+set_input_delay {*}$adc_outside -min 0.0 [get_ports {scan_in[13]}]
+set_output_delay {*}$adc_outside -max 5.333 [get_ports {scan_out[13]}]
+set_output_delay {*}$adc_outside -min 0.0 [get_ports {scan_out[13]}]
+set_input_delay {*}$reg_outside -max 8.0 [get_ports {scan_in[14]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay {*}$reg_outside -max 8.0 [get_ports {scan_out[14]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[14]}]
+
+# asynchronous resets
+# each reset pin enters a two-flop synchronizer in its own domain and one in every domain it shares a crossing with,
+# so it is bounded and not checked for hold
+set reset_pins [get_ports {core_rst_n adc_rst_n reg_rst_n}]
+set_max_delay 12.0 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# sample fifo, adc to core
+set write_gray [get_cells {u_sample_fifo.write_gray[*}]
+set write_sync [get_cells {u_sample_fifo.g_pointer_sync*.u_write_sync.stage1*}]
+set overflow_toggle [get_cells {u_sample_fifo.overflow_toggle$*}]
+set overflow_sync [get_cells {u_sample_fifo.u_overflow_sync.stage1*}]
+set fifo_words [get_cells {u_sample_fifo.storage*}]
+set fifo_read [get_cells {u_sample_fifo.smp_data[* u_sample_fifo.smp_flag$*}]
+
+# the write pointer is Gray coded and enters two-flop synchronizers, so only its delay is bounded
+set_max_delay 12.0 -ignore_clock_latency -from $write_gray -to $write_sync
+set_false_path -hold -from $write_gray -to $write_sync
+
+# the overflow toggle enters a two-flop synchronizer and is read as an edge
+set_max_delay 12.0 -ignore_clock_latency -from $overflow_toggle -to $overflow_sync
+set_false_path -hold -from $overflow_toggle -to $overflow_sync
+
+# a word is read only after its pointer has passed the synchronizer, so the storage is stable when the core side takes it
+set_max_delay 12.0 -ignore_clock_latency -from $fifo_words -to $fifo_read
+set_false_path -hold -from $fifo_words -to $fifo_read
+
+# sample fifo, core to adc
+set read_gray [get_cells {u_sample_fifo.read_gray[*}]
+set read_sync [get_cells {u_sample_fifo.g_pointer_sync*.u_read_sync.stage1*}]
+
+# the read pointer is Gray coded and enters two-flop synchronizers, so only its delay is bounded
+set_max_delay 12.0 -ignore_clock_latency -from $read_gray -to $read_sync
+set_false_path -hold -from $read_gray -to $read_sync
+
+# impulse detector settings, core to adc and back
+set settings_request [get_cells {u_settings.request$*}]
+set settings_request_sync [get_cells {u_settings.u_request_sync.stage1*}]
+set settings_acknowledge [get_cells {u_settings.acknowledge$*}]
+set settings_acknowledge_sync [get_cells {u_settings.u_acknowledge_sync.stage1*}]
+set settings_held [get_cells {u_settings.held_threshold[* u_settings.held_guard[*}]
+set settings_copy [get_cells {u_settings.adc_threshold[* u_settings.adc_guard[*}]
+
+# the settings request is a level into a two-flop synchronizer
+set_max_delay 12.0 -ignore_clock_latency -from $settings_request -to $settings_request_sync
+set_false_path -hold -from $settings_request -to $settings_request_sync
+
+# the acknowledge is a level into a two-flop synchronizer
+set_max_delay 12.0 -ignore_clock_latency -from $settings_acknowledge -to $settings_acknowledge_sync
+set_false_path -hold -from $settings_acknowledge -to $settings_acknowledge_sync
+
+# threshold and guard are held from the request until the acknowledge returns, and the adc side loads them after its synchronizer
+set_max_delay 12.0 -ignore_clock_latency -from $settings_held -to $settings_copy
+set_false_path -hold -from $settings_held -to $settings_copy
+
+# register port, reg to core
+set port_request [get_cells {u_register_port.request$*}]
+set port_request_sync [get_cells {u_register_file.u_request_sync.stage1*}]
+set port_held [get_cells {u_register_port.request_write$* u_register_port.request_address[* u_register_port.request_data[*}]
+set port_taken [get_cells {u_register_file.cfg_we$* u_register_file.address[* u_register_file.cfg_wdata[*}]
+
+# the four-phase request is a level into a two-flop synchronizer
+set_max_delay 12.0 -ignore_clock_latency -from $port_request -to $port_request_sync
+set_false_path -hold -from $port_request -to $port_request_sync
+
+# write flag, address and data are held while the request is high, and the core side takes them after its synchronizer
+set_max_delay 12.0 -ignore_clock_latency -from $port_held -to $port_taken
+set_false_path -hold -from $port_held -to $port_taken
+
+# register port, core to reg
+set port_answer [get_cells {u_register_file.answer$*}]
+set port_answer_sync [get_cells {u_register_port.u_answer_sync.stage1*}]
+set port_answer_data [get_cells {u_register_file.answer_data[*}]
+set port_read_data [get_cells {u_register_port.reg_rdata[*}]
+
+# the four-phase answer is a level into a two-flop synchronizer
+set_max_delay 12.0 -ignore_clock_latency -from $port_answer -to $port_answer_sync
+set_false_path -hold -from $port_answer -to $port_answer_sync
+
+# read data is held while the answer is high, and the reg side takes it after its synchronizer
+set_max_delay 12.0 -ignore_clock_latency -from $port_answer_data -to $port_read_data
+set_false_path -hold -from $port_answer_data -to $port_read_data

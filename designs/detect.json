@@ -19,37 +19,14 @@
     "rtl/detect/detect.sv"
   ],
   "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 12.0,
-      "target_ns": 12.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
+  "clocks": [{"port": "core_clk", "period_ns": 12.0, "target_ns": 12.0}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/nbis_model.py",
-  "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
-  ],
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {
-    "config": "flow/detect/config.mk",
-    "sdc": [
-      "constraints/detect/flow.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "flow": {"config": "flow/detect/config.mk", "sdc": ["constraints/detect/flow.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }

@@ -14,37 +14,14 @@
     "rtl/excise/excise.sv"
   ],
   "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 12.0,
-      "target_ns": 12.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
+  "clocks": [{"port": "core_clk", "period_ns": 12.0, "target_ns": 12.0}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/nbis_model.py",
-  "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
-  ],
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {
-    "config": "flow/excise/config.mk",
-    "sdc": [
-      "constraints/excise/flow.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "flow": {"config": "flow/excise/config.mk", "sdc": ["constraints/excise/flow.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }

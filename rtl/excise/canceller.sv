@@ -50,7 +50,9 @@ module canceller #(
   logic               cos_sign_step;
   logic               sin_sign_step;
   logic               own_step;
-  logic signed [17:0] phase_error;
+  logic signed [16:0] weight_difference;
+  logic signed [16:0] weight_sum;
+  logic signed [16:0] phase_error;
   logic               direction_negative;
   logic               direction_zero;
 
@@ -173,16 +175,18 @@ module canceller #(
     end
   end
 
-  // phase detector: sgn(cos) * w_q - sgn(sin) * w_i
-  assign phase_error = (cos_sign_line[SIGN_DELAY-1] ? -18'(weight_q) : 18'(weight_q))
-                     + (sin_sign_line[SIGN_DELAY-1] ? 18'(weight_i) : -18'(weight_i));
+  // phase detector: sgn(cos) * w_q - sgn(sin) * w_i is sgn(cos) * (w_q - w_i) when both signs
+  // agree and sgn(cos) * (w_q + w_i) otherwise, so the cosine sign only turns the result's sign
+  assign weight_difference = 17'(weight_q) - 17'(weight_i);
+  assign weight_sum = 17'(weight_q) + 17'(weight_i);
+  assign phase_error = (sin_sign_line[SIGN_DELAY-1] ^ cos_sign_line[SIGN_DELAY-1]) ? weight_sum : weight_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       direction_negative <= 1'b0;
       direction_zero <= 1'b1;
     end else begin
-      direction_negative <= phase_error[17];
+      direction_negative <= phase_error[16] ^ cos_sign_line[SIGN_DELAY-1];
       direction_zero <= (phase_error == '0);
     end
   end

@@ -54,12 +54,6 @@ module excise_registers #(
   logic [1:0]  kernel_wait;
   logic        kernel_issue;
   logic [31:0] register_value;
-  logic [5:0]  canceller_offset;
-  logic [3:0]  canceller_number;
-
-  // status words of the cancellers, four addresses each
-  assign canceller_offset = address - CANCELLER_BASE;
-  assign canceller_number = canceller_offset[5:2];
 
   always_comb begin
     register_value = '0;
@@ -75,9 +69,10 @@ module excise_registers #(
       REFINE_SHIFT: register_value = {27'h0, refine_shift};
       KERNEL_INDEX: register_value = {23'h0, kernel_index};
       default: begin
+        // status words of the cancellers, four addresses each
         for (int c = 0; c < CANCELLERS; c++) begin
-          if (address >= CANCELLER_BASE && canceller_number == 4'(c)) begin
-            case (canceller_offset[1:0])
+          if (address[5:2] == CANCELLER_BASE[5:2] + 4'(c)) begin
+            case (address[1:0])
               2'd0: register_value = {16'h0, canceller_bin[c], 7'h00, canceller_active[c]};
               2'd1: register_value = canceller_frequency[c];
               2'd2: register_value = {canceller_weight_q[c], canceller_weight_i[c]};

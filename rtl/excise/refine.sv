@@ -274,6 +274,9 @@ module refine #(
 
   assign closing = lane_last[3];
 
+  logic                    rotate_busy;
+  logic [PAIR_WIDTH-1:0]   rotate_pair;
+
   function automatic logic signed [17:0] saturate18(input logic signed [18:0] value);
     if (value > 19'sd131071) begin
       return 18'sd131071;
@@ -320,14 +323,18 @@ module refine #(
           hold_cos[c] <= history_cos[c];
           hold_sin[c] <= history_sin[c];
           hold_valid[c] <= history_valid[c] & canceller_active[c];
+        end else if (rotate_busy) begin
+          hold_real[c] <= (c + 2 < CANCELLERS) ? hold_real[(c+2)%CANCELLERS] : '0;
+          hold_imag[c] <= (c + 2 < CANCELLERS) ? hold_imag[(c+2)%CANCELLERS] : '0;
+          hold_cos[c] <= (c + 2 < CANCELLERS) ? hold_cos[(c+2)%CANCELLERS] : '0;
+          hold_sin[c] <= (c + 2 < CANCELLERS) ? hold_sin[(c+2)%CANCELLERS] : '0;
+          hold_valid[c] <= (c + 2 < CANCELLERS) ? hold_valid[(c+2)%CANCELLERS] : 1'b0;
         end
       end
     end
   end
 
   // rotation by the conjugate of the recorded phase, two cancellers a cycle
-  logic                    rotate_busy;
-  logic [PAIR_WIDTH-1:0]   rotate_pair;
   logic signed [17:0]      rotate_real [2];
   logic signed [17:0]      rotate_imag [2];
   logic signed [5:0]       rotate_cos [2];
@@ -349,24 +356,17 @@ module refine #(
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      rotate_real[l] = '0;
-      rotate_imag[l] = '0;
-      rotate_cos[l] = '0;
-      rotate_sin[l] = '0;
-      rotate_apply[l] = 1'b0;
-      for (int p = 0; p < PAIRS; p++) begin
-        if ((2 * p + l < CANCELLERS) && (rotate_pair == PAIR_WIDTH'(p))) begin
-          rotate_real[l] = hold_real[2*p+l];
-          rotate_imag[l] = hold_imag[2*p+l];
-          rotate_cos[l] = hold_cos[2*p+l];
-          rotate_sin[l] = hold_sin[2*p+l];
-          rotate_apply[l] = hold_valid[2*p+l];
-        end
-      end
-    end
-  end
+  // the holds move down by a pair each cycle, so the lanes always turn holds 0 and 1
+  assign rotate_real[0] = hold_real[0];
+  assign rotate_imag[0] = hold_imag[0];
+  assign rotate_cos[0] = hold_cos[0];
+  assign rotate_sin[0] = hold_sin[0];
+  assign rotate_apply[0] = hold_valid[0];
+  assign rotate_real[1] = hold_real[1];
+  assign rotate_imag[1] = hold_imag[1];
+  assign rotate_cos[1] = hold_cos[1];
+  assign rotate_sin[1] = hold_sin[1];
+  assign rotate_apply[1] = hold_valid[1];
 
   for (genvar l = 0; l < 2; l++) begin : g_rotate
     // w_i moves by Re(S * conj(u)), w_q by -Im(S * conj(u)), since W = w_i - j w_q

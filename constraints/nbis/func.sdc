@@ -81,12 +81,12 @@ set_max_delay 12.0 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # sample fifo, adc to core
-set write_gray [get_cells {u_sample_fifo.write_gray[*}]
-set write_sync [get_cells {u_sample_fifo.g_pointer_sync*.u_write_sync.stage1*}]
-set overflow_toggle [get_cells {u_sample_fifo.overflow_toggle$*}]
-set overflow_sync [get_cells {u_sample_fifo.u_overflow_sync.stage1*}]
-set fifo_words [get_cells {u_sample_fifo.storage*}]
-set fifo_read [get_cells {u_sample_fifo.smp_data[* u_sample_fifo.smp_flag$*}]
+set write_gray [get_cells {u_sample_fifo/write_gray[*}]
+set write_sync [get_cells {u_sample_fifo/g_pointer_sync*u_write_sync/stage1*}]
+set overflow_toggle [get_cells {u_sample_fifo/overflow_toggle$*}]
+set overflow_sync [get_cells {u_sample_fifo/u_overflow_sync/stage1*}]
+set fifo_words [get_cells {u_sample_fifo/storage*}]
+set fifo_read [get_cells {u_sample_fifo/smp_data[* u_sample_fifo/smp_flag$*}]
 
 # the write pointer is Gray coded and enters two-flop synchronizers, so only its delay is bounded
 set_max_delay 12.0 -ignore_clock_latency -from $write_gray -to $write_sync
@@ -101,20 +101,20 @@ set_max_delay 12.0 -ignore_clock_latency -from $fifo_words -to $fifo_read
 set_false_path -hold -from $fifo_words -to $fifo_read
 
 # sample fifo, core to adc
-set read_gray [get_cells {u_sample_fifo.read_gray[*}]
-set read_sync [get_cells {u_sample_fifo.g_pointer_sync*.u_read_sync.stage1*}]
+set read_gray [get_cells {u_sample_fifo/read_gray[*}]
+set read_sync [get_cells {u_sample_fifo/g_pointer_sync*u_read_sync/stage1*}]
 
 # the read pointer is Gray coded and enters two-flop synchronizers, so only its delay is bounded
 set_max_delay 12.0 -ignore_clock_latency -from $read_gray -to $read_sync
 set_false_path -hold -from $read_gray -to $read_sync
 
 # impulse detector settings, core to adc and back
-set settings_request [get_cells {u_settings.request$*}]
-set settings_request_sync [get_cells {u_settings.u_request_sync.stage1*}]
-set settings_acknowledge [get_cells {u_settings.acknowledge$*}]
-set settings_acknowledge_sync [get_cells {u_settings.u_acknowledge_sync.stage1*}]
-set settings_held [get_cells {u_settings.held_threshold[* u_settings.held_guard[*}]
-set settings_copy [get_cells {u_settings.adc_threshold[* u_settings.adc_guard[*}]
+set settings_request [get_cells {u_settings/request$*}]
+set settings_request_sync [get_cells {u_settings/u_request_sync/stage1*}]
+set settings_acknowledge [get_cells {u_settings/acknowledge$*}]
+set settings_acknowledge_sync [get_cells {u_settings/u_acknowledge_sync/stage1*}]
+set settings_held [get_cells {u_settings/held_threshold[* u_settings/held_guard[*}]
+set settings_copy [get_cells {u_settings/adc_threshold[* u_settings/adc_guard[*}]
 
 # the settings request is a level into a two-flop synchronizer
 set_max_delay 12.0 -ignore_clock_latency -from $settings_request -to $settings_request_sync
@@ -129,10 +129,10 @@ set_max_delay 12.0 -ignore_clock_latency -from $settings_held -to $settings_copy
 set_false_path -hold -from $settings_held -to $settings_copy
 
 # register port, reg to core
-set port_request [get_cells {u_register_port.request$*}]
-set port_request_sync [get_cells {u_register_file.u_request_sync.stage1*}]
-set port_held [get_cells {u_register_port.request_write$* u_register_port.request_address[* u_register_port.request_data[*}]
-set port_taken [get_cells {u_register_file.cfg_we$* u_register_file.address[* u_register_file.cfg_wdata[*}]
+set port_request [get_cells {u_register_port/request$*}]
+set port_request_sync [get_cells {u_register_file/u_request_sync/stage1*}]
+set port_held [get_cells {u_register_port/request_write$* u_register_port/request_address[* u_register_port/request_data[*}]
+set port_taken [get_cells {u_register_file/cfg_we$* u_register_file/address[* u_register_file/cfg_wdata[*}]
 
 # the four-phase request is a level into a two-flop synchronizer
 set_max_delay 12.0 -ignore_clock_latency -from $port_request -to $port_request_sync
@@ -143,10 +143,10 @@ set_max_delay 12.0 -ignore_clock_latency -from $port_held -to $port_taken
 set_false_path -hold -from $port_held -to $port_taken
 
 # register port, core to reg
-set port_answer [get_cells {u_register_file.answer$*}]
-set port_answer_sync [get_cells {u_register_port.u_answer_sync.stage1*}]
-set port_answer_data [get_cells {u_register_file.answer_data[*}]
-set port_read_data [get_cells {u_register_port.reg_rdata[*}]
+set port_answer [get_cells {u_register_file/answer$*}]
+set port_answer_sync [get_cells {u_register_port/u_answer_sync/stage1*}]
+set port_answer_data [get_cells {u_register_file/answer_data[*}]
+set port_read_data [get_cells {u_register_port/reg_rdata[*}]
 
 # the four-phase answer is a level into a two-flop synchronizer
 set_max_delay 12.0 -ignore_clock_latency -from $port_answer -to $port_answer_sync

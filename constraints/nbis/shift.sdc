@@ -4,11 +4,11 @@ source /opt/signoff/sdc.tcl
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
 # each OCC and the reg_clk mux start a tree of their own, and the trees differ by several nanoseconds, so each gets its own clock
-create_generated_clock -name scan_clk_core -source [get_ports scan_clk] -divide_by 1 -combinational [get_pins u_occ_core.u_output_mux.u_cell/X]
+create_generated_clock -name scan_clk_core -source [get_ports scan_clk] -divide_by 1 -combinational [get_pins u_occ_core/u_output_mux/u_cell/X]
 # scan_clk through the adc OCC
-create_generated_clock -name scan_clk_adc -source [get_ports scan_clk] -divide_by 1 -combinational [get_pins u_occ_adc.u_output_mux.u_cell/X]
+create_generated_clock -name scan_clk_adc -source [get_ports scan_clk] -divide_by 1 -combinational [get_pins u_occ_adc/u_output_mux/u_cell/X]
 # scan_clk through the reg_clk test mux
-create_generated_clock -name scan_clk_reg -source [get_ports scan_clk] -divide_by 1 -combinational [get_pins u_reg_clock_mux.u_cell/X]
+create_generated_clock -name scan_clk_reg -source [get_ports scan_clk] -divide_by 1 -combinational [get_pins u_reg_clock_mux/u_cell/X]
 
 set_clock_uncertainty -setup 1.2 [get_clocks {scan_clk scan_clk_core scan_clk_adc scan_clk_reg}]
 set_clock_uncertainty -hold 0.05 [get_clocks {scan_clk scan_clk_core scan_clk_adc scan_clk_reg}]

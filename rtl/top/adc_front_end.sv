@@ -19,7 +19,6 @@ module adc_front_end (
   logic [7:0]         guard_count;
   logic signed [13:0] mean_integer;
   logic               outlier;
-  logic signed [18:0] mean_error;
   logic signed [17:0] mean_next;
 
   // capture
@@ -46,8 +45,9 @@ module adc_front_end (
   // running mean and guard
   assign mean_integer = {{2{mean[17]}}, mean[17:6]};
   assign outlier = (mean_integer < bound_low) | (mean_integer > bound_high);
-  assign mean_error = $signed({stage_data[11], stage_data, 6'd0}) - $signed({mean[17], mean});
-  assign mean_next = mean + 18'(mean_error >>> 6);
+  // m + ((x * 64 - m) >>> 6) is summed as m + x + (~m >>> 6) + (m[5:0] == 0), so the loop holds one carry chain
+  assign mean_next = mean + {{6{stage_data[11]}}, stage_data} + {{6{~mean[17]}}, ~mean[17:6]}
+                     + {17'd0, (mean[5:0] == 6'd0)};
 
   always_ff @(posedge adc_clk or negedge adc_reset_n) begin
     if (!adc_reset_n) begin

@@ -41,15 +41,12 @@ module decision_port (
     end
   end
 
+  // data registers load without regard to dec_valid, which then drives only the two valid flops
   always_ff @(posedge core_clk) begin
     if (!dcs_valid || pop) begin
-      if (skid_valid) begin
-        dcs_data <= skid_data;
-      end else if (push) begin
-        dcs_data <= dec_data;
-      end
+      dcs_data <= skid_valid ? skid_data : dec_data;
     end
-    if (push && dcs_valid && !pop && !skid_valid) begin
+    if (!skid_valid) begin
       skid_data <= dec_data;
     end
   end

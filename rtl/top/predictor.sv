@@ -32,6 +32,8 @@ module predictor (
 
   // delay line state
   logic [11:0] occupancy;
+  logic [11:0] occupancy_up;
+  logic [11:0] occupancy_down;
   logic [10:0] write_pointer;
   logic [10:0] read_pointer;
   logic        line_full;
@@ -71,8 +73,16 @@ module predictor (
   logic signed [23:0] divider_step;
 
   // read side
-  logic [1:0]         head;
   logic               head_pending;
+  logic [10:0]        head_start;
+  logic [8:0]         head_length;
+  logic signed [23:0] head_step;
+  logic signed [15:0] head_left;
+  logic signed [23:0] head_first;
+  logic               head_ready_early;
+  logic [1:0]         head_refresh;
+  logic               head_long;
+  logic               head_ready;
   logic               at_burst;
   logic               burst_active;
   logic [8:0]         burst_left;
@@ -126,8 +136,8 @@ module predictor (
   end
 
   // write side
-  // one slot is kept free because a write and a read of the same word in one cycle are undefined in the macro
-  assign line_full = (occupancy == 12'd2047);
+  // line_full is a register beside the occupancy. One slot is kept free because a write and a read of the
+  // same word in one cycle are undefined in the macro
   assign write = in_valid && !line_full;
   assign queue_busy = (queue_write - queue_read) == 3'd4;
   assign allocate = write && in_flag && (burst_state == GOOD) && predict && !queue_busy;
@@ -274,20 +284,49 @@ module predictor (
     .step    (divider_step)
   );
 
+  // head of the queue
+  // the head entry is copied into registers to keep the queue mux and the first-sample adder out of the read
+  // decision. The copy settles two cycles after the head changes, so reading pauses for two cycles after each
+  // release and a step counts as ready two cycles after the divider delivers it
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      head_pending <= 1'b0;
+      head_long <= 1'b0;
+      head_ready_early <= 1'b0;
+      head_ready <= 1'b0;
+      head_refresh <= 2'd0;
+    end else begin
+      head_pending <= (queue_read != queue_write);
+      head_long <= entry_long[queue_read[1:0]];
+      head_ready_early <= entry_ready[queue_read[1:0]];
+      head_ready <= head_ready_early;
+      head_refresh <= {head_refresh[0], release_entry};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    head_start <= entry_start[queue_read[1:0]];
+    head_length <= entry_length[queue_read[1:0]];
+    head_left <= entry_left[queue_read[1:0]];
+    head_step <= entry_step[queue_read[1:0]];
+    head_first <= {head_left, 8'd0} + head_step;
+  end
+
   // read side
-  assign head = queue_read[1:0];
-  assign head_pending = (queue_read != queue_write);
-  assign at_burst = head_pending && !burst_active && (read_pointer == entry_start[head]);
-  assign hold = at_burst && !entry_ready[head];
+  assign at_burst = head_pending && !burst_active && (read_pointer == head_start);
+  assign hold = at_burst && !head_ready;
   assign eligible = (occupancy > {1'b0, output_delay});
-  assign issue = eligible && (credits < 4'(CREDITS)) && !hold;
+  assign occupancy_up = occupancy + 12'd1;
+  assign occupancy_down = occupancy - 12'd1;
+  assign issue = eligible && (credits < 4'(CREDITS)) && !hold && (head_refresh == 2'd0);
   assign replace = at_burst || burst_active;
-  assign release_entry = issue && ((at_burst && (entry_length[head] == 9'd1))
+  assign release_entry = issue && ((at_burst && (head_length == 9'd1))
                                    || (burst_active && (burst_left == 9'd1)));
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       occupancy <= 12'd0;
+      line_full <= 1'b0;
       read_pointer <= 11'd0;
       queue_read <= 3'd0;
       burst_active <= 1'b0;
@@ -295,14 +334,21 @@ module predictor (
       credits <= 4'd0;
       read_enable <= 1'b0;
     end else begin
-      occupancy <= occupancy + {11'd0, write} - {11'd0, issue};
+      // increment and decrement are formed beside the read decision, which then only selects
+      if (write && !issue) begin
+        occupancy <= occupancy_up;
+        line_full <= (occupancy == 12'd2046);
+      end else if (issue && !write) begin
+        occupancy <= occupancy_down;
+        line_full <= 1'b0;
+      end
       credits <= credits + {3'd0, issue} - {3'd0, transfer};
       read_enable <= issue;
       if (issue) begin
         read_pointer <= read_pointer + 11'd1;
         if (at_burst) begin
-          burst_active <= (entry_length[head] != 9'd1);
-          burst_left <= entry_length[head] - 9'd1;
+          burst_active <= (head_length != 9'd1);
+          burst_left <= head_length - 9'd1;
         end else if (burst_active) begin
           burst_active <= (burst_left != 9'd1);
           burst_left <= burst_left - 9'd1;
@@ -323,9 +369,9 @@ module predictor (
 
   // interpolator
   // the accumulator holds a * 256 + k * step exactly, so sample k of a burst is accumulator >>> 8
-  assign accumulator_next = (at_burst ? {entry_left[head], 8'd0} : accumulator) + entry_step[head];
+  assign accumulator_next = at_burst ? head_first : accumulator + head_step;
   assign interpolator_enable = issue && replace;
-  assign replacement = entry_long[head] ? 16'd0 : accumulator_next[23:8];
+  assign replacement = head_long ? 16'd0 : accumulator_next[23:8];
 
   clock_gate u_interpolator_gate (
     .clk         (core_clk),

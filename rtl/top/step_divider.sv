@@ -10,14 +10,17 @@ module step_divider (
   output logic signed [23:0] step
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    SUBTRACT,
     PREPARE,
     DIVIDE,
     FINISH
   } state_t;
 
   state_t             state;
+  logic signed [15:0] left_held;
+  logic signed [15:0] right_held;
   logic signed [16:0] difference;
   logic [23:0]        quotient;
   logic [8:0]         remainder;
@@ -40,8 +43,11 @@ module step_divider (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= PREPARE;
+            state <= SUBTRACT;
           end
+        end
+        SUBTRACT: begin
+          state <= PREPARE;
         end
         PREPARE: begin
           state <= DIVIDE;
@@ -53,9 +59,12 @@ module step_divider (
             state <= FINISH;
           end
         end
-        default: begin
+        FINISH: begin
           state <= IDLE;
           done <= 1'b1;
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
@@ -65,9 +74,13 @@ module step_divider (
     case (state)
       IDLE: begin
         if (start) begin
-          difference <= {right[15], right} - {left[15], left};
+          left_held <= left;
+          right_held <= right;
           divisor <= length + 9'd1;
         end
+      end
+      SUBTRACT: begin
+        difference <= {right_held[15], right_held} - {left_held[15], left_held};
       end
       PREPARE: begin
         negative <= difference[16];
@@ -83,8 +96,10 @@ module step_divider (
           quotient <= {quotient[22:0], 1'b0};
         end
       end
-      default: begin
+      FINISH: begin
         step <= negative ? -$signed(quotient) : $signed(quotient);
+      end
+      default: begin
       end
     endcase
   end

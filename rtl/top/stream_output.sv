@@ -49,7 +49,8 @@ module stream_output (
     if (take) begin
       out_data <= buffered ? buffer[head] : arrival_data;
     end
-    if (push) begin
+    // the entry at tail is written on every arrival, so out_ready reaches only the pointers
+    if (arrival_valid) begin
       buffer[tail] <= arrival_data;
     end
   end

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``nbis`` is delivered as a hard block of 2,575 x 1,845 um (core 2,555 x 1,825 um) with its signal pins on met1 to met4 and its supply on met5. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, and its floorplan and budgets in Specification.
+``nbis`` is delivered as a hard block of 2,570.24 x 1,840 um (core 2,550 x 1,818.24 um, an outline that is fixed at RTL freeze) with its signal pins on met1 to met4 and its supply on met5. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, and its floorplan and budgets in Specification.
 
 Hand-off views
 --------------
@@ -141,9 +141,9 @@ Pins and power
    * - east
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
    * - west and east
-     - ``vccd1`` and ``vssd1`` on the met5 strap ends
+     - ``VPWR`` and ``VGND`` on the met5 strap ends
 
-The block's supplies are ``vccd1`` and ``vssd1``. Horizontal met5 straps cross the whole block and are its only supply pins, at the west and east edges, where the chip's supply ring must meet every one of them. The block uses met1 to met4 for signals and met5 for supply over its whole area, so the chip routes nothing over it.
+The block's supplies are ``VPWR`` and ``VGND`` (the SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside). Horizontal met5 straps, 1.6 um wide, repeat every 27.2 um from y = 13.6 um and cross the whole block. They are its only supply pins, and the chip's supply ring must meet every one of them at the west and east edges. The block uses met1 to met4 for signals and met5 for supply over its whole area, so the chip routes nothing over it.
 
 The block's static drop is at most 3% of the supply from the met5 strap ends to any cell, shared as 2.0% in ``nbis`` itself and 1.0% in each partition, with 5 mW for each SRAM. The drop of the chip's ring and bumps up to the strap ends comes on top, and the chip's own budget must leave the block its 3%.
 

@@ -201,7 +201,7 @@ Floorplan
 Die and core
 ~~~~~~~~~~~~
 
-Utilization is all standard cells of all levels with taps, plus the seven SRAMs, over the top's core area. It is 45% with a width to height of 1.4, and the outline is fixed at RTL freeze from the synthesized cell area.
+Utilization is all standard cells of all levels with taps, plus the seven SRAMs, over the top's core area. It is 45% with a width to height of 1.4, and the outline is fixed at RTL freeze from the synthesized cell area. Coordinates in this section are die coordinates of the level named, in um from its southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -219,18 +219,18 @@ Utilization is all standard cells of all levels with taps, plus the seven SRAMs,
      - (1,616,466 + 478,800) / 0.45
      - 4,656,146 um2
    * - core outline at 1.4:1
-     - width sqrt(4,656,146 x 1.4), height width / 1.4
-     - 2,555 x 1,825 um (4,662,875 um2, 44.9%)
+     - width sqrt(4,656,146 x 1.4) = 2,553, height 2,553 / 1.4 = 1,824, rounded to whole rows of 2.72 um
+     - 2,550 x 1,818.24 um (668 rows, 4,636,512 um2, 45.2%, 1.40:1)
    * - die
-     - core plus a 10 um pin margin on each side
-     - 2,575 x 1,845 um
+     - core plus 10.12 um at the west and east and 10.88 um at the south and north for the pins
+     - 2,570.24 x 1,840 um, core from (10.12, 10.88) to (2,560.12, 1,829.12)
 
-The floorplan script snaps every outline and origin to the site grid (0.46 um) in x and the row grid (2.72 um) in y. Coordinates below are in um from the southwest corner of the core.
+The cell area above is the 38,000-cell target at an estimated 12.6 um2 a cell. The first synthesis of the partitions (Yosys without ABC, four cancellers) gave 36,046 cells and 216,326 um2 in ``detect`` and 94,643 cells and 524,332 um2 in ``excise``, without macros. With 75,600 um2 estimated for the top, that is 816,258 um2 of cells, which fills the core above to (816,258 + 1,616,466) / 4,636,512 = 52.5%. At 45% it would need 5,406,053 um2, a core of 2,751 x 1,965 um. The outline is therefore derived again at RTL freeze with the same arithmetic and the synthesized area.
 
 Macro margins
 ~~~~~~~~~~~~~
 
-Every edge of both macros carries pins. Port 0 has ``din0``, ``dout0``, ``wmask0`` and part of ``addr0`` on the bottom edge and ``addr0``, ``csb0`` and ``web0`` on the left (``clk0`` on the bottom of the 1 KB macro and on the left of the 2 KB macro). Port 1 has ``dout1``, ``clk1`` and part of ``addr1`` on the top edge and ``addr1`` and ``csb1`` on the right, and two to four bits of ``addr1`` stand on the bottom edge. No macro can therefore be flush with a core or partition edge, and the margins are:
+Every edge of both macros carries pins. Port 0 has ``din0``, ``dout0``, ``wmask0`` and part of ``addr0`` on the bottom edge and ``addr0``, ``csb0`` and ``web0`` on the left (``clk0`` on the bottom of the 1 KB macro and on the left of the 2 KB macro). Port 1 has ``dout1``, ``clk1`` and part of ``addr1`` on the top edge and ``addr1`` and ``csb1`` on the right, and two to four bits of ``addr1`` stand on the bottom edge. A macro flush with a core edge would lose the pins of that edge, so every macro keeps a margin on all four sides.
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +238,29 @@ Every edge of both macros carries pins. Port 0 has ``din0``, ``dout0``, ``wmask0
    * - margin
      - value
      - reason
-   * - routing channel
-     - 40 um along every pin edge that does not face its logic directly
-     - A 32-bit bus running round a macro (500 to 650 um) loads a ``dout`` pin with 75 to 140 fF against its 27.6 fF limit. In the channel the capture registers stand beside the pins.
-   * - macro to macro
-     - 60 um, or 80 um where two pin edges face each other
-     - 80 um keeps a 40 um channel for each edge
-   * - macro to a partition edge
-     - 60 um
-     - includes the 40 um channel
+   * - macro to a core edge, to another macro, to a partition
+     - at least 60 um
+     - holds the 40 um routing channel that a pin edge facing away from its logic needs, since a 32-bit bus run round a macro (500 to 650 um) loads a ``dout`` pin with 75 to 140 fF against its 27.6 fF limit
+   * - channel between two stacked macros
+     - soft placement blockage
+     - kept for the two pin edges that face each other
    * - placement keep-out
      - 10 um round every macro
-     - keeps row ends, taps and cells clear of the pin access and the supply ring
+     - rows stop short of the pins and the supply ring
+   * - SRAM origin
+     - x on the 0.46 um site grid, top edge 0.8 um above a multiple of 6.9 um
+     - pin access on the routing tracks
+   * - partition origin
+     - x on the 0.92 um met4 pitch, y on the 27.2 um met5 strap pitch
+     - the partition's straps and pin tracks coincide with the top's
    * - ``excise`` to the delay-line column
      - 60 um east of the column's macros
-     - the delay lines' port 1 pins face east
+     - the delay lines' port 1 control pins face east
 
-Regions
-~~~~~~~
+Snapping to the 6.9 um grid moves a macro toward the core centre, so an outline leaves about 14 um more than the sum of its margins between two macro rows.
+
+Regions of ``nbis``
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -264,46 +269,47 @@ Regions
      - x
      - y
      - contents
-   * - west channel
-     - 0 to 40
-     - 832 to 1,825
-     - routing for the delay lines' west pin edges
    * - delay-line column
-     - 40 to 723.1
-     - 871.9 to 1,785
-     - delay line 0 (871.9 to 1,288.5), 80 um channel, delay line 1 (1,368.5 to 1,785), with 40 um channels above and below (832 to 1,825 in all). The output registers stand in the channel above delay line 1.
+     - 70.4 to 753.5
+     - 867.7 to 1,767.2
+     - delay line 0 (867.7 to 1,284.2) and delay line 1 (1,350.7 to 1,767.2), 60 um from the west and north core edges
    * - southwest front end
-     - 0 to 400
-     - 0 to 400
+     - 10 to 410
+     - 11 to 411
      - clock and ADC pins, both OCCs, ADC front end, FIFO, reset synchronizers
    * - predictor
-     - 0 to 784
-     - 400 to 832, and 723 to 784 beside the column
-     - predictor logic, delay-line capture registers
+     - 10 to 814
+     - 411 to 808, and beside the column
+     - predictor logic, delay-line capture registers, output registers toward the north edge
    * - ``detect``
-     - 784 to 2,495
-     - 0 to 995
-     - partition, 1,711 x 995 um
+     - 814.2 to 2,500.1
+     - 81.6 to 1,079.8
+     - partition, 1,685.92 x 998.24 um
    * - register file channel
-     - 784 to 2,495
-     - 995 to 1,055
+     - 814.2 to 2,500.1
+     - 1,079.8 to 1,142.4
      - core-side register file, ``core_clk`` trunk, ``jam_*`` and ``cfg_*`` buses
    * - ``excise``
-     - 784 to 2,495
-     - 1,055 to 1,765
-     - partition, 1,711 x 710 um
+     - 814.2 to 2,500.1
+     - 1,142.4 to 1,768.0
+     - partition, 1,685.92 x 625.6 um
    * - north strip
-     - 784 to 2,495
-     - 1,765 to 1,825
-     - decision port registers above ``excise``
+     - 814.2 to 2,500.1
+     - 1,768.0 to 1,829.1
+     - decision port registers
    * - east strip
-     - 2,495 to 2,555
-     - 0 to 1,825
+     - 2,500.1 to 2,560.1
+     - 10.9 to 1,829.1
      - ``reg_clk`` test mux and handshake side, register and scan pins
 
-The column's height is 40 + 416.54 + 80 + 416.54 + 40 = 993.1 um, so it starts at 1,825 - 993.1 = 832 um. The partitions start at 40 + 683.1 + 60 = 783.1 um, rounded up to 784 on the site grid. ``detect``'s height holds two macro rows, 60 + 397.5 + 80 + 397.5 + 60 = 995 um. The 60 um register file channel holds about 1,500 cells of the core-side register file (19,000 um2, 19% of 60 x 1,711 um) and the trunk branch. The north and east strips are 60 um each. ``excise`` takes the rest, 1,825 - 60 - 1,055 = 710 um.
+The arithmetic of the outlines follows.
 
-.. list-table:: Partition utilization
+* The column starts 60 um inside the west core edge at x = 70.38 (site grid), so its east edge is 70.38 + 683.1 = 753.48, and the partitions start at 753.48 + 60 = 813.48, rounded up to 814.2 on the 0.92 um pitch. They end 60 um inside the east core edge, at 2,500.12, so both are 2,500.12 - 814.2 = 1,685.92 um wide.
+* ``detect`` holds two macro rows: 60 + 397.5 + 60 + 397.5 + 60 = 975 um, plus about 14 um for snapping, is 363 rows (987.36 um) of core, and with its 5.44 um pin margins a die height of 998.24 um. Its origin is the first strap-pitch multiple at least 60 um above the core edge (3 x 27.2 = 81.6).
+* ``excise`` starts at the first strap-pitch multiple at least 60 um above ``detect`` (1,079.84 + 60 = 1,139.84, so 42 x 27.2 = 1,142.4) and ends at least 60 um below the north core edge. Its core is 226 rows (614.72 um), its die 625.6 um high. The kernel takes 60 + 416.54 um at its north edge, which leaves about 138 um of logic below it and the full height beside it.
+* The register file channel (62.6 um) holds about 1,500 cells of the core-side register file (18,900 um2, 18% of 62.6 x 1,686 um).
+
+.. list-table:: Utilization of each level at the estimate
    :header-rows: 1
 
    * - level
@@ -312,73 +318,73 @@ The column's height is 40 + 416.54 + 80 + 416.54 + 40 = 993.1 um, so it starts a
      - utilization
    * - ``detect``
      - 10,000 x 12.6 + 4 x 190,712.6 = 888,850 um2
-     - 1,711 x 995 = 1,702,445 um2
-     - 52.2%
+     - 1,685.92 x 998.24 = 1,682,953 um2
+     - 52.8%
    * - ``excise``, 3 cancellers
      - 23,000 x 12.6 + 284,538.5 = 574,339 um2
-     - 1,711 x 710 = 1,214,810 um2
-     - 47.3%
+     - 1,685.92 x 625.6 = 1,054,712 um2
+     - 54.5%
    * - ``excise``, 4 cancellers
      - 27,000 x 12.6 + 284,538.5 = 624,739 um2
-     - 1,214,810 um2
-     - 51.4%
+     - 1,054,712 um2
+     - 59.2%
    * - ``nbis`` own
      - 6,000 x 12.6 + 2 x 284,538.5 = 644,677 um2
-     - 4,662,875 - 1,702,445 - 1,214,810 = 1,745,620 um2
-     - 36.9%
+     - 4,636,512 - 1,682,953 - 1,054,712 = 1,898,847 um2
+     - 34.0%
 
-At 45% and 1.4:1 of their own, ``detect`` would be 1,663 x 1,188 um and ``excise`` (three cancellers) 1,337 x 955 um. Their heights add to 2,143 um and their widths to 3,000 um, so they cannot stand together beside the delay-line column in a 2,555 x 1,825 um core. Each partition therefore takes its height from its macro rows and its width from the space east of the column, and its own utilization follows. In ``detect`` the macros take most of the area, and the standard cells fill about 20% of the logic column.
+At 45% and 1.4:1 of their own, ``detect`` would be 1,663 x 1,188 um and ``excise`` (three cancellers) 1,337 x 955 um. Their heights add to 2,143 um and their widths to 3,000 um, so they cannot stand together beside the delay-line column in a 2,550 x 1,818 um core. Each partition therefore takes its height from its macro rows and the space left, and its width from the space east of the column. Any pair of partition outlines must keep their heights within 1,818.24 - 3 x 60 = 1,638.24 um, less the strap-pitch rounding, since they stack east of the column.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Each macro turns its data edges toward the channel where their capture registers stand and its control edge toward the logic. Positions are of the macro's lower left corner in the coordinates of its level, and each instance holds the macro as ``u_macro`` in its wrapper.
+Each macro turns port 1 (its read lanes) toward the logic that reads it or toward the channel it shares with its stacked neighbour. Each instance holds the macro as ``u_macro`` in its wrapper.
 
 .. list-table::
    :header-rows: 1
 
    * - memory
      - instance
-     - position
+     - place
      - orientation
-     - facing
+     - port 1 data faces
    * - operand bank 0
      - ``u_detect.u_operand0``
-     - 60, 60
-     - MY
-     - port 0 control east to the logic column, port 1 data north into the 80 um channel
+     - southwest, 60 um from the core edges
+     - R0
+     - north, the channel to operand bank 1
    * - operand bank 1
      - ``u_detect.u_operand1``
-     - 60, 537.5
-     - R180
-     - port 0 control east, port 1 data south into the 80 um channel
+     - northwest
+     - MX
+     - south, the same channel
    * - window
      - ``u_detect.u_window``
-     - 1,171.2, 60
-     - R0
-     - port 0 control west, port 1 data north into the 80 um channel
+     - southeast
+     - MY
+     - north, the channel to the spectrum
    * - spectrum
      - ``u_detect.u_spectrum``
-     - 1,171.2, 537.5
-     - MX
-     - port 0 control west, port 1 data south into the 80 um channel
+     - northeast
+     - R180
+     - south, the same channel
    * - kernel
      - ``u_excise.u_kernel``
-     - 514, 233.5
-     - R0
-     - port 0 data south to the cancellers and refinement, port 1 data north into the 60 um margin
+     - centred, 60 um below the north core edge
+     - MX
+     - south, to the refinement lanes
    * - delay line 0
      - ``u_predictor.u_line0``
-     - 40, 871.9
+     - lower macro of the column
      - R0
-     - port 1 data north into the 80 um channel, port 1 control east
+     - north, the channel between the delay lines
    * - delay line 1
      - ``u_predictor.u_line1``
-     - 40, 1,368.5
+     - upper macro of the column
      - MX
-     - port 1 data south into the 80 um channel, port 1 control east
+     - south, the same channel
 
-The logic column of ``detect`` lies between x = 539.8 and 1,171.2 (631 um). The mirrored orientations put the data pins 106 to 335 um from the edge that faces the logic column, instead of 145 to 374 um. Both delay lines read into the channel between them, where the read registers of the predictor stand.
+In ``detect`` the port 1 control pins of every macro face the logic column between the two macro columns (about 595 um wide), and port 0 faces the partition edge across its 60 um margin. Both delay lines read into the channel between them, and their port 1 control pins face east to the predictor.
 
 Pins
 ~~~~
@@ -386,23 +392,46 @@ Pins
 .. list-table::
    :header-rows: 1
 
-   * - pins
+   * - level
+     - pins
      - side
-   * - ``core_clk``, ``adc_clk``, ``adc_data``, ``core_rst_n``, ``adc_rst_n``
-     - southwest corner (south and west edges within 400 um of the corner)
-   * - ``out_*``
-     - north, above the delay-line column
-   * - ``dec_*``
-     - north, above the west half of ``excise``
-   * - ``reg_*``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``nbis``
+     - ``core_clk``, ``adc_clk``, ``core_rst_n``, ``adc_rst_n``
+     - west edge, within 400 um of the southwest corner
+   * -
+     - ``adc_data``
+     - south edge, within 400 um of the southwest corner
+   * -
+     - ``out_*``, ``dec_*``
+     - north
+   * -
+     - ``reg_*``, ``scan_*``, ``test_mode``
      - east
+   * - ``detect``
+     - ``core_clk``, ``core_rst_n``, ``smp_*``, test ports
+     - west
+   * -
+     - ``cfg_*``, ``jam_*``
+     - north, west half
+   * - ``excise``
+     - ``core_clk``, ``core_rst_n``, ``res_*``, test ports
+     - west, south half
+   * -
+     - ``smp_*``, ``cfg_*``, ``refine_done``
+     - south, west half
+   * -
+     - ``jam_*``
+     - south, east half
+   * -
+     - ``dcs_*``
+     - north
 
-Pins are placed by script from these sides. Partition pins face the unit they connect to: ``smp_*`` on the west edge of both partitions, ``jam_*`` and ``cfg_*`` on the edges that face the register file channel, ``res_*`` on the west edge of ``excise``, ``dcs_*`` on its north edge, and scan pins on the east edges.
+Pins are placed by script from these sides.
 
 Clock plan
 ----------
 
-``core_clk`` runs from its OCC at the southwest corner on a designed trunk of ``sky130_fd_sc_hd__clkinv_16`` repeaters, with double width and spacing on met3 and met4. The trunk has taps near each partition's clock pin, in the register file channel, at the predictor and delay lines, and at the north strip. A tree below each tap reaches the leaves. The farthest sink is the northeast corner of ``excise`` at (2,495, 1,765), 2,345 + 1,615 = 3,960 um from the OCC.
+``core_clk`` runs from its OCC at the southwest corner on a designed trunk of ``sky130_fd_sc_hd__clkinv_16`` repeaters, with double width and spacing on met3 and met4. The trunk has taps near each partition's clock pin, in the register file channel, at the predictor and delay lines, and at the north strip. A tree below each tap reaches the leaves. The farthest sink is the northeast corner of ``excise`` at (2,500, 1,768), 2,350 + 1,618 = 3,968 um from an OCC at about (150, 150).
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +443,7 @@ Clock plan
      - 1.0 ns
      - 1.0 ns
    * - trunk and branch at 0.46 ns/mm
-     - 3.96 mm x 0.46 = 1.8 ns
+     - 3.97 mm x 0.46 = 1.8 ns
      - 0.4 mm x 0.46 = 0.2 ns
    * - gate and leaf
      - 0.8 ns
@@ -431,7 +460,7 @@ Skew is at most 0.6 ns in each domain, counted flat over all levels and macro cl
 Power plan
 ----------
 
-The grid has met1 rails, met4 vertical straps in every level and met5 horizontal straps over the whole die. The SRAM supply rings are on met3 and met4 and are reached only from met5. Each partition has its own met5 straps on the top's pitch and offset, strapped to its SRAM rings, and these are its supply pins. The top's met5 straps continue them across the partition edges. The met5 pitch is a multiple of the row height, so that a strap of the top and of a partition coincide wherever the partition's origin lies on the row grid. The supplies are ``vccd1`` and ``vssd1``. Signals use met1 to met4.
+The grid has met1 rails, met4 vertical straps in every level and met5 horizontal straps over the whole die. The SRAM supply rings are on met3 and met4 and are reached only from met5. Each partition has its own met5 straps on the top's pitch and offset, strapped to its SRAM rings, and these are its supply pins. The top's met5 straps continue them across the partition edges. The met5 straps are 1.6 um wide and repeat every 27.2 um (ten rows), at y = 13.6 + 27.2 k in the die coordinates of every level, so a partition whose origin lies on a multiple of 27.2 um has its straps exactly under the top's. The met4 straps are 1.6 um wide every 27.14 um, and met1 carries the rails. The supply nets are ``VPWR`` and ``VGND``, which the SRAMs' ``vccd1`` and ``vssd1`` join. Signals use met1 to met4.
 
 The chip's supply ring meets the met5 straps at the west and east edges, and the drop analysis feeds the grid there. Static drop is limited to 3% of the supply from the die edge to any cell. Since the drops of the levels add, it is shared out as below, with 5 mW for each SRAM.
 
@@ -455,7 +484,7 @@ The chip's supply ring meets the met5 straps at the west and east edges, and the
      - 18 mV
      - 1 x 5 mW
 
-At 1.80 V an SRAM draws 5 / 1.8 = 2.8 mA, so the seven draw 19.4 mA. A met5 strap of 3.2 um across the 2,555 um core has 0.0285 x 2,555 / 3.2 = 22.8 ohm, and fed at both ends under a uniform load it drops I x 22.8 / 8 at its middle. With one strap of each net every 54.4 um (20 rows, 33 straps a net) the top's met5 drops 0.086 mV for every mA that the die draws, far below 36 mV, so the top's share goes mostly to the vias and met4. The logic current is not known until the power check's workload run, so these figures are estimates.
+At 1.80 V an SRAM draws 5 / 1.8 = 2.8 mA, so the seven draw 19.4 mA. A met5 strap across the 2,550 um core has 0.0285 x 2,550 / 1.6 = 45.4 ohm, and fed at both ends under a uniform load it drops I x 45.4 / 8 at its middle. With 1,818.24 / 27.2 = 67 straps a net, the top's met5 drops 45.4 / (8 x 67) = 0.085 mV for every mA that the die draws, far below 36 mV, so the top's share goes mostly to the vias and met4. The drop analysis feeds every strap at both ends (x = 10.92 and 2,559.32). The logic current is not known until the power check's workload run, so these figures are estimates.
 
 Timing budgets
 --------------

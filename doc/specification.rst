@@ -67,7 +67,7 @@ The design has three levels. ``detect`` and ``excise`` are hardened partitions, 
      - 32-bit NCO, two quarter-wave sine tables of 256 entries (about 800 cells each), two 16 x 16 multipliers, sign-data LMS weight and frequency updates, four-entry phase history
      - 4,000 each
 
-``NUM_CANCELLERS`` in the package sets the number of cancellers (3 to 6). It is chosen after the first synthesis of all levels so that the placed total, standard cells of all levels without taps, fill and decap, comes nearest 38,000. The estimates give 39,000 cells at three cancellers and 43,000 at four. The package holds 4 until then.
+``NUM_CANCELLERS`` in the package sets the number of cancellers (3 to 6). It is chosen after the first synthesis of all levels so that the placed total, standard cells of all levels without taps, fill and decap, comes nearest 38,000. The estimates give 39,000 cells at three cancellers and 43,000 at four. The package holds 4 until then. The first synthesis of the partitions (Yosys without ABC) counted far more: 36,046 cells in ``detect`` and 94,643 in ``excise`` at four cancellers, of which each canceller takes about 11,000 (3,360 of its own and 7,640 in its estimate multipliers) and the refinement lanes about 5,400 a multiplier. Those counts stand against the size setting of each level (20,000 for ``detect`` and 54,000 for ``excise``, of which synthesis may reach 1.5 times), and the floorplan below shows what they do to the outline.
 
 Memories
 --------

@@ -16,7 +16,47 @@
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 12.0, "target_ns": 12.0}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "nbis_tb",
+    "files": [
+      "rtl/cells/clock_mux.sv",
+      "rtl/cells/test_mux.sv",
+      "rtl/cells/sync_cell.sv",
+      "rtl/cells/reset_sync.sv",
+      "rtl/cells/sram_256x32.sv",
+      "rtl/detect/detect_twiddle.sv",
+      "rtl/detect/detect_bound.sv",
+      "rtl/detect/detect_butterfly.sv",
+      "rtl/detect/detect_sequencer.sv",
+      "rtl/detect/detect_split.sv",
+      "rtl/detect/detect_power.sv",
+      "rtl/detect/detect_average.sv",
+      "rtl/detect/detect_marker.sv",
+      "rtl/detect/detect_list.sv",
+      "rtl/detect/detect_engine.sv",
+      "rtl/detect/detect_collector.sv",
+      "rtl/detect/detect_registers.sv",
+      "rtl/detect/detect.sv",
+      "rtl/top/occ.sv",
+      "rtl/top/adc_front_end.sv",
+      "rtl/top/sample_fifo.sv",
+      "rtl/top/settings_crossing.sv",
+      "rtl/top/step_divider.sv",
+      "rtl/top/predictor.sv",
+      "rtl/top/stream_output.sv",
+      "rtl/top/decision_port.sv",
+      "rtl/top/register_port.sv",
+      "rtl/top/register_file.sv",
+      "rtl/top/nbis.sv",
+      "tb/nbis_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=fullrate", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=regport", "+test=bursts", "+test=backpressure", "+test=allocation", "+test=closedloop", "+test=move"],
+    "instance": "dut.u_excise"
+  },
   "spec": "doc/specification.rst",
   "model": "model/nbis_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],

@@ -75,7 +75,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/nbis_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8", "detect", "excise"],
   "platform": "sky130hd",
   "flow": {"config": "flow/nbis/config.mk", "sdc": ["constraints/nbis/flow.sdc"]},
   "goal": {"figure": null, "claimed": null},

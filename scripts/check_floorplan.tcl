@@ -297,20 +297,30 @@ foreach net {VPWR VGND} {
   verdict [expr {!$failed}] supply/grid/$net [expr {$failed ? $message : "connected"}]
 }
 
-# scan: every flop is a scan flop
+# scan: every flop is a scan flop, except those the flow keeps off the chains
 set plain 0
 set scan 0
+set excluded 0
+set exclude [expr {[info exists ::env(NBIS_SCAN_EXCLUDE)] ? $::env(NBIS_SCAN_EXCLUDE) : {}}]
 foreach inst $cells {
   set name [[$inst getMaster] getName]
+  set off_chain 0
+  foreach pattern $exclude {
+    if {[string match $pattern [$inst getName]]} {
+      set off_chain 1
+    }
+  }
   if {[regexp {__(s|se)df} $name]} {
     incr scan
+  } elseif {$off_chain && [regexp {__e?df} $name]} {
+    incr excluded
   } elseif {[regexp {__e?df} $name]} {
     if {[incr plain] <= 5} {
       puts "  [$inst getName] is a $name"
     }
   }
 }
-verdict [expr {$plain == 0 && $scan > 0}] scan/replaced "$scan scan flops, $plain plain flops"
+verdict [expr {$plain == 0 && $scan > 0}] scan/replaced "$scan scan flops, $plain plain flops, $excluded kept off the chains"
 
 # chains: at most 1,000 flops, one clock; judged once they are stitched
 set stitched 0

@@ -28,11 +28,11 @@ scripts/make_platform.sh build/platform >/dev/null
 
 # stand-in constraints until constraints/LEVEL/flow.sdc exists
 if [ ! -f "constraints/$level/flow.sdc" ]; then
-  scripts/standin_sdc.sh "$level" > "$work/standin.sdc.tmp"
-  if ! cmp -s "$work/standin.sdc.tmp" "$work/standin.sdc"; then
-    mv "$work/standin.sdc.tmp" "$work/standin.sdc"
+  scripts/standin_sdc.sh "$level" > "$work/standin.sdc.tmp$$"
+  if ! cmp -s "$work/standin.sdc.tmp$$" "$work/standin.sdc"; then
+    mv "$work/standin.sdc.tmp$$" "$work/standin.sdc"
   else
-    rm "$work/standin.sdc.tmp"
+    rm "$work/standin.sdc.tmp$$"
   fi
 fi
 

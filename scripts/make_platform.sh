@@ -17,8 +17,8 @@ for macro in $macros; do
     /DIRECTION INPUT/ { input = 1 }
     { print }
     input && /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }
-  ' "$sram/lef/$macro.lef" > "$out/sram/$macro.lef.tmp"
-  mv "$out/sram/$macro.lef.tmp" "$out/sram/$macro.lef"
+  ' "$sram/lef/$macro.lef" > "$out/sram/$macro.lef.tmp$$"
+  mv "$out/sram/$macro.lef.tmp$$" "$out/sram/$macro.lef"
 
   # only a typical view exists, and the flow reads it at every corner; each
   # corner gets a copy under its own library name, since OpenSTA keeps one
@@ -26,8 +26,8 @@ for macro in $macros; do
   lib=$sram/lib/${macro}_TT_1p8V_25C.lib
   for corner in slow fast; do
     sed -e '/max_transition *: *0\.04 *;/d' \
-      -e "1s/^library *(\(.*\)) *{/library (\1_$corner){/" "$lib" > "$out/sram/${macro}_$corner.lib.tmp"
-    mv "$out/sram/${macro}_$corner.lib.tmp" "$out/sram/${macro}_$corner.lib"
+      -e "1s/^library *(\(.*\)) *{/library (\1_$corner){/" "$lib" > "$out/sram/${macro}_$corner.lib.tmp$$"
+    mv "$out/sram/${macro}_$corner.lib.tmp$$" "$out/sram/${macro}_$corner.lib"
   done
 done
 

@@ -6,8 +6,9 @@ NBIS_RTL = $(sort $(wildcard $(NBIS_ROOT)/rtl/excise/*.sv))
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # floorplan
-export DIE_AREA = 0 0 1150.0 799.68
-export CORE_AREA = 5.52 5.44 1144.48 794.24
+# outline derived in the run record of the first synthesis
+export DIE_AREA = 0 0 1400.24 976.48
+export CORE_AREA = 5.52 5.44 1394.72 971.04
 
 # placement
 export PLACE_DENSITY = 0.72

@@ -19,5 +19,8 @@ NBIS_FAST_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstrac
 export DIE_AREA = 0 0 2570.24 1840.0
 export CORE_AREA = 10.12 10.88 2560.12 1829.12
 
+# the OCCs' own counter, synchronizer and clock-control flops stay off the chains
+export NBIS_SCAN_EXCLUDE = u_occ_core/* u_occ_adc/*
+
 # placement
 export PLACE_DENSITY = 0.55

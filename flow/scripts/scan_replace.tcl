@@ -1,13 +1,32 @@
 # every functional flop becomes a scan flop now, ahead of placement, so that
 # placed timing carries the scan mux
+set block [ord::get_db_block]
+
+# flops that must stay off the chains (the OCCs' own) are kept as they are
+set kept {}
+if {[info exists ::env(NBIS_SCAN_EXCLUDE)]} {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(NBIS_SCAN_EXCLUDE) {
+      if {[string match $pattern [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+        break
+      }
+    }
+  }
+}
+
 set_dft_config -max_length 1000 -clock_mixing no_mix
 scan_replace
 report_dft_config
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+puts "instances kept off the chains: [llength $kept]"
 
 # Until the chains are stitched, each scan flop takes scan_en and shifts its
 # own output. That loads scan_en and the scan mux as a stitched chain will, and
 # leaves no open scan pin for the timer to report as unconstrained.
-set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set held 0
 foreach inst [$block getInsts] {

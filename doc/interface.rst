@@ -188,7 +188,7 @@ Register port
 
 All port signals are sampled and driven on ``reg_clk``. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req`` no earlier than the same edge, holds all four until ``reg_ack`` is high, then lowers ``reg_req``. The block lowers ``reg_ack`` after it has seen ``reg_req`` low. The host raises the next request only after ``reg_ack`` is low. ``reg_rdata`` keeps the last read data until the next read is acknowledged, and is 0 after a reset of the reg domain.
 
-``reg_ack`` stays low while the reg domain or the core domain is in reset. A request that is high when both resets have ended is carried out as a new request, so a request that was in progress when either reset began may be carried out twice. A request to an unmapped address is acknowledged, a read returns 0 and a write has no effect. Without a wait for a table (below), ``reg_ack`` rises within 16 ``reg_clk`` cycles of ``reg_req``.
+``reg_ack`` stays low while the reg domain or the core domain is in reset. A core reset reaches the reg domain through a synchronizer, so ``reg_ack`` is low from the fourth ``reg_clk`` edge after ``core_rst_n`` falls, and an acknowledge of an access that the core side had already completed may still rise before that edge. A request that is high when both resets have ended is carried out as a new request, so a request that was in progress when either reset began may be carried out twice. A request to an unmapped address is acknowledged, a read returns 0 and a write has no effect. Without a wait for a table (below), ``reg_ack`` rises within 16 ``reg_clk`` cycles of ``reg_req``.
 
 Register map
 ------------

@@ -1,7 +1,7 @@
 package nbis_pkg;
 
   // sizing
-  localparam int NUM_CANCELLERS = 4;
+  localparam int NUM_CANCELLERS = 3;
 
   // sample formats
   localparam int ADC_WIDTH = 12;
@@ -42,6 +42,8 @@ package nbis_pkg;
   localparam logic [7:0] REG_IMPULSE_GUARD = 8'h04;
   localparam logic [7:0] REG_OUTPUT_DELAY = 8'h05;
   localparam logic [7:0] REG_SAMPLE_COUNT = 8'h06;
+  localparam logic [7:0] REG_REFINE_CYCLES = 8'h07;
+  localparam logic [7:0] REG_REFINE_CYCLES_MAX = 8'h08;
 
   localparam logic [7:0] REG_DET_CONTROL = 8'h40;
   localparam logic [7:0] REG_FRAME_STRIDE = 8'h41;
@@ -66,8 +68,6 @@ package nbis_pkg;
   localparam logic [7:0] REG_REFINE_RADIUS = 8'h86;
   localparam logic [7:0] REG_DECISION_DELAY = 8'h87;
   localparam logic [7:0] REG_REFINE_SHIFT = 8'h88;
-  localparam logic [7:0] REG_REFINE_CYCLES = 8'h89;
-  localparam logic [7:0] REG_REFINE_CYCLES_MAX = 8'h8A;
   localparam logic [7:0] REG_KERNEL_INDEX = 8'h8B;
   localparam logic [7:0] REG_KERNEL_DATA = 8'h8C;
   localparam logic [7:0] REG_CANCELLER_BASE = 8'h90;

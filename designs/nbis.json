@@ -47,7 +47,7 @@
     {"port": "core_clk", "period_ns": 12.0, "target_ns": 12.0},
     {"port": "adc_clk", "period_ns": 13.333, "target_ns": 13.333},
     {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -61,7 +61,7 @@ Before design work the architecture was reviewed by working concrete cases throu
      - ``adc_rst_n`` alone clears ``wr_gray`` from 01111 while the read pointer is 7, and the core side can see 15 in passing and then 0 with the read pointer at 15, a fill of 17 in a 16-entry FIFO.
      - serious
      - Each reset is also synchronized into the other domain of every crossing it shares, listed as a reset crossing and counted in the minimum lengths, and the FIFO is emptied on both sides.
-     - bench run ``test=resets`` (each reset alone in mid-traffic, at its minimum length, in each cycle of a transfer between clocks) and the ``crossings`` check
+     - bench run ``test=resets`` (each reset alone in mid-traffic, all three together, and each reset in each cycle of a register transfer) and the ``crossings`` check. The run applies 160, 106.7 and 160 ns to ``core_rst_n``, ``adc_rst_n`` and ``reg_rst_n``, longer than the minimum lengths of 96.0, 66.7 and 60.0 ns.
    * - DR11
      - In shift, core flops see ``scan_clk`` about 4.6 ns late and reg-domain flops under 1 ns, so the scan ports of the reg, adc and clock-control chains sit 1.6 to 3.7 ns from the mean against 1.2 ns allowed.
      - serious

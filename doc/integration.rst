@@ -95,7 +95,25 @@ Port delays for ``core_clk`` and ``reg_clk`` count from the mean clock arrival a
 Resets
 ------
 
-The three resets are active low and asynchronous at the pins. Each is asserted at once in its own domain and released through a two-flop synchronizer there, and it reaches every other domain it shares a crossing with through a synchronizer of that domain. The block defines what a reset of one domain alone does (Specification, Resets), so the chip may reset the domains in any order and at any time. Each reset must stay low for at least its minimum length, given in the top-level specification (Resets), with every clock that it must clear running.
+The three resets are active low and asynchronous at the pins. Each is asserted at once in its own domain and released through a two-flop synchronizer there, and it reaches every other domain it shares a crossing with through a synchronizer of that domain. The block defines what a reset of one domain alone does (Specification, Resets), so the chip may reset the domains in any order and at any time. Each reset must stay low for at least its minimum length with every clock that it must clear running. The lengths cover the 12.0 ns crossing bound and four cycles of the slowest clock that the reset clears, rounded up to whole cycles of its own clock (Top level, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - slowest clock cleared
+     - minimum length
+   * - ``adc_rst_n``
+     - ``core_clk``
+     - 5 ``adc_clk`` cycles, 66.7 ns
+   * - ``core_rst_n``
+     - ``reg_clk``
+     - 8 ``core_clk`` cycles, 96.0 ns
+   * - ``reg_rst_n``
+     - ``core_clk``
+     - 3 ``reg_clk`` cycles, 60.0 ns
+
+The other domains see an assertion late by up to the crossing bound and three of their own cycles. After release each domain leaves reset two of its own edges after its pin.
 
 After ``core_rst_n`` or ``adc_rst_n`` ends, the core side sends the impulse detector its settings again, and captured samples are dropped without a status bit until they arrive. After ``reg_rst_n`` or ``core_rst_n`` ends, ``reg_ack`` stays low until both domains are out of reset, and a request still high then is carried out once more. A host should therefore raise no request before both resets have ended, and should read ``STATUS`` and write the tables and settings again after any reset of the core domain.
 
@@ -118,13 +136,13 @@ Test mode
    * - load the OCC counts
      - 1
      - 1
-     - the same shift loads chain 15 (six bits, core OCC first from ``scan_in[15]``)
+     - the same shift loads chain 15 (six bits from ``scan_in[15]``, the first three for the adc OCC and the last three for the core OCC, most significant bit first)
    * - capture
      - 1
      - 0
      - ``scan_clk`` low, ``core_clk`` and ``adc_clk`` running, ``reg_clk`` as the pattern needs
 
-There are 16 chains, listed in Interface (Scan and test). In capture each OCC gives exactly its programmed number of fast-clock pulses (0 to 4) after ``scan_en`` falls, and then stops its clock until the next capture. A pattern enables one fast clock and sets the other OCC to 0, because the FIFO and the settings handshake cross between the two domains. ``scan_en`` must stay low for at least 10 cycles of the pulsed clock, which covers the two-flop synchronizer, the load of the count and four pulses, and ``scan_clk`` must be low whenever ``scan_en`` changes. The switch between ``scan_clk`` and the fast clock happens only while both are low, so no phase shorter than 45% of a period reaches the block.
+There are 16 chains, listed in Interface (Scan and test). In capture each OCC gives exactly its programmed number of fast-clock pulses (0 to 4) after ``scan_en`` falls, and then stops its clock until the next capture. A pattern enables one fast clock and sets the other OCC to 0, because the FIFO and the settings handshake cross between the two domains. The first pulse comes at the fifth rising edge of the fast clock after ``scan_en`` falls and the last at edge N + 4, so ``scan_en`` must stay low for at least N + 5 cycles of the pulsed clock. ``scan_en`` changes only while ``scan_clk`` is low, and ``test_mode`` changes only before shift, because a change while a fast clock runs can shorten one phase. The switch between ``scan_clk`` and the fast clock happens only while both are low, so no phase shorter than 45% of a period reaches the block.
 
 Pins and power
 --------------

@@ -225,7 +225,7 @@ Utilization is all standard cells of all levels with taps, plus the seven SRAMs,
      - core plus 10.12 um at the west and east and 10.88 um at the south and north for the pins
      - 2,570.24 x 1,840 um, core from (10.12, 10.88) to (2,560.12, 1,829.12)
 
-The cell area above is the 38,000-cell target at an estimated 12.6 um2 a cell. The first synthesis of the partitions (Yosys without ABC, four cancellers) gave 36,046 cells and 216,326 um2 in ``detect`` and 94,643 cells and 524,332 um2 in ``excise``, without macros. With 75,600 um2 estimated for the top, that is 816,258 um2 of cells, which fills the core above to (816,258 + 1,616,466) / 4,636,512 = 52.5%. At 45% it would need 5,406,053 um2, a core of 2,751 x 1,965 um. The outline is therefore derived again at RTL freeze with the same arithmetic and the synthesized area.
+The cell area above is the 38,000-cell target at an estimated 12.6 um2 a cell, and this core is the one of the flow until RTL freeze. The outline from the first synthesis follows under Regions.
 
 Macro margins
 ~~~~~~~~~~~~~
@@ -262,7 +262,46 @@ Snapping to the 6.9 um grid moves a macro toward the core centre, so an outline 
 Regions of ``nbis``
 ~~~~~~~~~~~~~~~~~~~
 
+The delay-line column stands in the northwest, the southwest corner holds the clock and ADC entry, and the two partitions stack east of the column with ``detect`` below and ``excise`` above. The arithmetic is the same for every outline:
+
+* The column starts 60 um inside the west core edge at x = 70.38 (site grid), so its east edge is 70.38 + 683.1 = 753.48, and the partitions start at 753.48 + 60 = 813.48, rounded up to 814.2 on the 0.92 um pitch. They end 60 um inside the east core edge.
+* ``detect`` holds two macro rows: 60 + 397.5 + 60 + 397.5 + 60 = 975 um, plus about 14 um for snapping and its 5.44 um pin margins, about 1,000 um. Its origin is the first strap-pitch multiple at least 60 um above the core edge (3 x 27.2 = 81.6).
+* ``excise`` starts at the first strap-pitch multiple at least 60 um above ``detect`` and ends at least 60 um below the north core edge. The kernel takes 60 + 416.54 um at its north edge.
+* The heights of both partitions therefore add up to at most the core height less 3 x 60 um and up to 27.2 um of strap-pitch rounding.
+
+The outlines of the partitions were sized from their first synthesis so that the placed cells fill about 62% of the area that the macros and their halos leave free: ``detect`` 1,284.78 x 1,000.96 um and ``excise`` 1,400.24 x 976.48 um. Stacked, they need 60 + 1,000.96 + 60 + 976.48 + 60 = 2,157.4 um of core height, and side by side 2,685 um of width east of the column, so neither fits the 2,550 x 1,818.24 um core. The core is therefore derived again from the synthesized area:
+
 .. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - cell area, first synthesis
+     - 216,326 + 524,332 um2 in the partitions, 75,600 um2 estimated for the top
+     - 816,258 um2
+   * - core area at 45%
+     - (816,258 + 1,616,466) / 0.45
+     - 5,406,052 um2
+   * - core outline at 1.4:1
+     - width sqrt(5,406,052 x 1.4) = 2,751, height 1,965, rounded to whole rows and sites
+     - 2,751.26 x 1,966.56 um (723 rows, 45.0%, 1.40:1)
+   * - die
+     - core plus the same pin margins
+     - 2,771.5 x 1,988.32 um
+   * - width east of the column
+     - 2,761.38 - 60 - 814.2
+     - 1,887.18 um
+   * - ``excise`` height
+     - from 43 x 27.2 = 1,169.6 to at most 1,917.44, 270 rows of core plus margins
+     - 745.28 um
+   * - ``excise`` outline
+     - the full width east of the column, 1,886.92 x 745.28 um2 = 1,406,284 um2, against 1,367,330 um2 sized from synthesis
+     - 1,886.92 x 745.28 um
+
+``excise`` keeps its area and turns flatter, which leaves 734.4 - 60 - 416.54 = 258 um of logic below the kernel and 1,070,715 um2 free of macros and halos (1,034,480 um2 in the outline sized from synthesis).
+
+.. list-table:: Regions in the outline from the first synthesis
    :header-rows: 1
 
    * - region
@@ -271,69 +310,40 @@ Regions of ``nbis``
      - contents
    * - delay-line column
      - 70.4 to 753.5
-     - 867.7 to 1,767.2
-     - delay line 0 (867.7 to 1,284.2) and delay line 1 (1,350.7 to 1,767.2), 60 um from the west and north core edges
+     - about 1,013 to 1,912
+     - delay line 0 below, delay line 1 above, 60 um apart and 60 um from the west and north core edges
    * - southwest front end
      - 10 to 410
      - 11 to 411
      - clock and ADC pins, both OCCs, ADC front end, FIFO, reset synchronizers
    * - predictor
      - 10 to 814
-     - 411 to 808, and beside the column
+     - 411 to 953, and beside the column
      - predictor logic, delay-line capture registers, output registers toward the north edge
    * - ``detect``
-     - 814.2 to 2,500.1
-     - 81.6 to 1,079.8
-     - partition, 1,685.92 x 998.24 um
+     - 1,415.9 to 2,700.7
+     - 81.6 to 1,082.6
+     - partition, 1,284.78 x 1,000.96 um
    * - register file channel
-     - 814.2 to 2,500.1
-     - 1,079.8 to 1,142.4
+     - 814.2 to 2,701.4
+     - 1,082.6 to 1,169.6
      - core-side register file, ``core_clk`` trunk, ``jam_*`` and ``cfg_*`` buses
    * - ``excise``
-     - 814.2 to 2,500.1
-     - 1,142.4 to 1,768.0
-     - partition, 1,685.92 x 625.6 um
+     - 814.2 to 2,701.1
+     - 1,169.6 to 1,914.9
+     - partition, 1,886.92 x 745.28 um
    * - north strip
-     - 814.2 to 2,500.1
-     - 1,768.0 to 1,829.1
+     - 814.2 to 2,701.4
+     - 1,914.9 to 1,977.4
      - decision port registers
    * - east strip
-     - 2,500.1 to 2,560.1
-     - 10.9 to 1,829.1
+     - 2,701.4 to 2,761.4
+     - 10.9 to 1,977.4
      - ``reg_clk`` test mux and handshake side, register and scan pins
 
-The arithmetic of the outlines follows.
+The region west of ``detect`` and south of the column (814 to 1,416 by 82 to 1,083) is free for the top's own logic and the trunk. The top's own cells and the two delay lines (644,677 um2 at the estimate) fill 23.7% of what the partitions leave.
 
-* The column starts 60 um inside the west core edge at x = 70.38 (site grid), so its east edge is 70.38 + 683.1 = 753.48, and the partitions start at 753.48 + 60 = 813.48, rounded up to 814.2 on the 0.92 um pitch. They end 60 um inside the east core edge, at 2,500.12, so both are 2,500.12 - 814.2 = 1,685.92 um wide.
-* ``detect`` holds two macro rows: 60 + 397.5 + 60 + 397.5 + 60 = 975 um, plus about 14 um for snapping, is 363 rows (987.36 um) of core, and with its 5.44 um pin margins a die height of 998.24 um. Its origin is the first strap-pitch multiple at least 60 um above the core edge (3 x 27.2 = 81.6).
-* ``excise`` starts at the first strap-pitch multiple at least 60 um above ``detect`` (1,079.84 + 60 = 1,139.84, so 42 x 27.2 = 1,142.4) and ends at least 60 um below the north core edge. Its core is 226 rows (614.72 um), its die 625.6 um high. The kernel takes 60 + 416.54 um at its north edge, which leaves about 138 um of logic below it and the full height beside it.
-* The register file channel (62.6 um) holds about 1,500 cells of the core-side register file (18,900 um2, 18% of 62.6 x 1,686 um).
-
-.. list-table:: Utilization of each level at the estimate
-   :header-rows: 1
-
-   * - level
-     - contents
-     - area
-     - utilization
-   * - ``detect``
-     - 10,000 x 12.6 + 4 x 190,712.6 = 888,850 um2
-     - 1,685.92 x 998.24 = 1,682,953 um2
-     - 52.8%
-   * - ``excise``, 3 cancellers
-     - 23,000 x 12.6 + 284,538.5 = 574,339 um2
-     - 1,685.92 x 625.6 = 1,054,712 um2
-     - 54.5%
-   * - ``excise``, 4 cancellers
-     - 27,000 x 12.6 + 284,538.5 = 624,739 um2
-     - 1,054,712 um2
-     - 59.2%
-   * - ``nbis`` own
-     - 6,000 x 12.6 + 2 x 284,538.5 = 644,677 um2
-     - 4,636,512 - 1,682,953 - 1,054,712 = 1,898,847 um2
-     - 34.0%
-
-At 45% and 1.4:1 of their own, ``detect`` would be 1,663 x 1,188 um and ``excise`` (three cancellers) 1,337 x 955 um. Their heights add to 2,143 um and their widths to 3,000 um, so they cannot stand together beside the delay-line column in a 2,550 x 1,818 um core. Each partition therefore takes its height from its macro rows and the space left, and its width from the space east of the column. Any pair of partition outlines must keep their heights within 1,818.24 - 3 x 60 = 1,638.24 um, less the strap-pitch rounding, since they stack east of the column.
+At 45% and 1.4:1 of their own, ``detect`` and ``excise`` would not stand together beside the delay-line column in any of these cores, so each partition takes its height from its macro rows and the space left, and its width from the space east of the column.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -431,29 +441,37 @@ Pins are placed by script from these sides.
 Clock plan
 ----------
 
-``core_clk`` runs from its OCC at the southwest corner on a designed trunk of ``sky130_fd_sc_hd__clkinv_16`` repeaters, with double width and spacing on met3 and met4. The trunk has taps near each partition's clock pin, in the register file channel, at the predictor and delay lines, and at the north strip. A tree below each tap reaches the leaves. The farthest sink is the northeast corner of ``excise`` at (2,500, 1,768), 2,350 + 1,618 = 3,968 um from an OCC at about (150, 150).
+``core_clk`` runs from its OCC at the southwest corner on a designed trunk of ``sky130_fd_sc_hd__clkinv_16`` repeaters, with double width and spacing on met3 and met4. The trunk has taps near each partition's clock pin, in the register file channel, at the predictor and delay lines, and at the north strip. A tree below each tap reaches the leaves. The farthest sink is the northeast corner of ``excise``. From an OCC at about (150, 150) it lies 2,350 + 1,618 = 3,968 um away in the 2,550 x 1,818.24 um core, and 2,551 + 1,765 = 4,316 um away in the core from the first synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - ``core_clk``, farthest sink
+     - ``core_clk``, core of the target
+     - ``core_clk``, core from the first synthesis
      - ``adc_clk``
    * - OCC (mux and gate)
      - 1.0 ns
      - 1.0 ns
+     - 1.0 ns
    * - trunk and branch at 0.46 ns/mm
      - 3.97 mm x 0.46 = 1.8 ns
+     - 4.32 mm x 0.46 = 2.0 ns
      - 0.4 mm x 0.46 = 0.2 ns
    * - gate and leaf
+     - 0.8 ns
      - 0.8 ns
      - 0.3 ns
    * - insertion delay
      - 3.6 ns
+     - 3.8 ns
      - 1.5 ns
    * - limit
      - 3.8 ns
+     - 3.8 ns
      - 3.3 ns
+
+In the core from the first synthesis the estimate reaches the limit with no margin. The cell area must therefore come down toward the target before RTL freeze, or the trunk must gain speed, and the first clock tree decides which.
 
 Skew is at most 0.6 ns in each domain, counted flat over all levels and macro clock pins, so the nearest ``core_clk`` sinks (FIFO read side, decision port) are delayed to at least 3.0 ns. ``adc_clk`` stays within 400 um of the corner, which also keeps hold repair on the ADC inputs small. ``reg_clk`` stays at the east edge behind its test mux, at about 0.8 ns. In shift the ``scan_clk`` trees therefore differ by about 3 ns between the core chains (3.6 ns) and the reg chain (0.8 ns), which is why each chain's scan ports are timed against the clock of its own tree. These figures are estimates until the flat clock report of the first clock tree.
 

@@ -67,7 +67,7 @@ The design has three levels. ``detect`` and ``excise`` are hardened partitions, 
      - 32-bit NCO, two quarter-wave sine tables of 256 entries (about 800 cells each), two 16 x 16 multipliers, sign-data LMS weight and frequency updates, four-entry phase history
      - 4,000 each
 
-``NUM_CANCELLERS`` in the package sets the number of cancellers (3 to 6). It is chosen after the first synthesis of all levels so that the placed total, standard cells of all levels without taps, fill and decap, comes nearest 38,000. The estimates give 39,000 cells at three cancellers and 43,000 at four. The package holds 4 until then. The first synthesis of the partitions (Yosys without ABC) counted far more: 36,046 cells in ``detect`` and 94,643 in ``excise`` at four cancellers, of which each canceller takes about 11,000 (3,360 of its own and 7,640 in its estimate multipliers) and the refinement lanes about 5,400 a multiplier. Those counts stand against the size setting of each level (20,000 for ``detect`` and 54,000 for ``excise``, of which synthesis may reach 1.5 times), and the floorplan below shows what they do to the outline.
+``NUM_CANCELLERS`` in the package sets the number of cancellers (3 to 6). It is chosen after the first synthesis of all levels so that the placed total, standard cells of all levels without taps, fill and decap, comes nearest 38,000. The estimates give 39,000 cells at three cancellers and 43,000 at four. The package holds 4 until then. The first synthesis of the partitions (Yosys without ABC) counted far more: 36,046 cells in ``detect`` and 94,643 in ``excise`` at four cancellers, of which each canceller takes about 11,000 (3,360 of its own and 7,640 in its estimate multipliers) and each of the four lane multipliers of the refinement about 5,400. Those counts stand against the size setting of each level (20,000 for ``detect`` and 54,000 for ``excise``, of which synthesis may reach 1.5 times), and the floorplan below shows what they do to the outline.
 
 Memories
 --------
@@ -179,12 +179,12 @@ The functional crossings are the sample FIFO (Gray pointers through two-flop syn
 On-chip clock control
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each fast clock has one OCC beside its pin at the southwest corner. In func it passes its clock, in shift it passes ``scan_clk``, and in capture it gives exactly N pulses of its fast clock after ``scan_en`` falls (N from 0 to 4, 0 meaning none), synchronized into that clock. N is a 3-bit register on the clock-control chain (chain 15, six bits, core OCC first from ``scan_in[15]``), which is clocked by ``scan_clk`` directly. A value above 4 gives four pulses. ATPG enables one fast clock in each pattern and sets the other OCC to 0. The select between ``scan_clk`` and the fast clock changes only while both are low, so no high or low phase is shorter than 45% of its period. The OCC's counter and synchronizer flops are not on a chain.
+Each fast clock has one OCC beside its pin at the southwest corner. In func it passes its clock, in shift it passes ``scan_clk``, and in capture it gives exactly N pulses of its fast clock after ``scan_en`` falls (N from 0 to 4, 0 meaning none), synchronized into that clock. N is a 3-bit register on the clock-control chain, which runs from ``scan_in[15]`` through the core OCC to the adc OCC and is clocked by ``scan_clk`` directly. A value above 4 gives four pulses. ATPG enables one fast clock in each pattern and sets the other OCC to 0. The select between ``scan_clk`` and the fast clock changes only while both are low, so no high or low phase is shorter than 45% of its period. The OCC's counter and synchronizer flops are not on a chain.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every functional flop is a scan flop. There are 16 chains (see Interface, Scan and test). A chain holds at most 1,000 flops, never mixes clock domains, starts and ends inside one level and never ends on a synchronizer's first stage. Lockup latches stand wherever a chain crosses from one clock tree to another. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper with the test enable on ``scan_en``. They stand at each canceller (a disabled canceller is gated), the FFT engine, the refinement unit, the predictor's interpolator and the register file's write groups.
+Every functional flop is a scan flop. There are 16 chains (see Interface, Scan and test). A chain holds at most 1,000 flops, never mixes clock domains, starts and ends inside one level and never ends on a synchronizer's first stage. Lockup latches stand wherever a chain crosses from one clock tree to another. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper with the test enable on ``scan_en``. They stand at each canceller (a disabled canceller is gated), the FFT engine, the refinement unit, the predictor's interpolator and the register file's request, answer and configuration registers.
 
 Resets
 ------
@@ -519,7 +519,7 @@ Budgets hold at ss, 1.60 V, 100 C with 5% OCV and the specification's uncertaint
    * - SRAM write and address
      - setup 0.10 ns before the macro's rising edge (typical view), from a register in the same branch
    * - canceller weight loop
-     - 16-bit add, saturation and the select between LMS step, correction and load, about 5 ns of 12. The addend is formed in the cycle before from registers, so the loop holds only the adder and saturation.
+     - the weight plus the LMS step plus, once a symbol, the refinement correction, in one adder with saturation, and the load in front of the register, about 5 ns of 12. The step and the correction are formed in the cycles before from registers, and a negative step enters as its ones' complement and a carry, so the loop holds no negation.
    * - phase accumulator
      - 32-bit prefix adder, one cycle
    * - multipliers

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``nbis`` is delivered as a hard block of 2,570.24 x 1,840 um (core 2,550 x 1,818.24 um, an outline that is fixed at RTL freeze) with its signal pins on met1 to met4 and its supply on met5. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, and its floorplan and budgets in Specification.
+``nbis`` is delivered as a hard block with its signal pins on met1 to met4 and its supply on met5. Its outline is fixed at RTL freeze from the synthesized cell area (Specification, Floorplan). The present outline, from the 38,000-cell target, is 2,570.24 x 1,840 um, and the first synthesis of the partitions points to about 2,771.5 x 1,988.3 um. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, and its floorplan and budgets in Specification.
 
 Hand-off views
 --------------
@@ -26,7 +26,7 @@ Hand-off views
    * - OCC description
      - the two on-chip clock controllers, the clock-control chain and the capture procedure below
 
-The Makefile builds every view from a clean checkout. Figures of the SRAM macros in the Liberty views rest on their typical-only models and are estimates.
+The Makefile is to build every view from a clean checkout, and its target for the views is not yet in place. Figures of the SRAM macros in the Liberty views rest on their typical-only models and are estimates.
 
 Clocks
 ------

@@ -575,4 +575,4 @@ A frame stride of at least 2,048 samples is 2,048 x 83.33 / 75 = 2,276 core cycl
 Estimates
 ---------
 
-The SRAM Liberty views exist only for the typical corner (tt, 1.8 V, 25 C). Every figure that rests on them is an estimate: the SRAM read budget, the macro clock pins' share of skew and insertion delay, slack on paths to and from the macros at ss and ff, and the SRAM power (taken as 5 mW each). Sign-off times these instances with a 10% derate. The cell counts, the average cell area, the outlines derived from them and the clock and drop figures above are estimates until the first synthesis, the first clock tree and the power check replace them.
+The SRAM Liberty views exist only for the typical corner (tt, 1.8 V, 25 C). Every figure that rests on them is an estimate: the SRAM read budget, the macro clock pins' share of skew and insertion delay, slack on paths to and from the macros at ss and ff, and the SRAM power (taken as 5 mW each). Sign-off times these instances with a 10% derate. The cell counts, the average cell area, the outlines derived from them and the clock and drop figures above are estimates until the synthesis at RTL freeze, the first clock tree and the power check replace them.

@@ -117,13 +117,14 @@ module nbis_tb;
   real adc_period;
   real reg_period;
   int seed;
-  int errors;
-  int error_prints;
+  int errors = 0;
+  int error_prints = 0;
+  int error_limit;
   real watchdog_ns;
 
   task automatic fail(input string message);
     errors++;
-    if (error_prints < 40) begin
+    if (error_prints < error_limit) begin
       error_prints++;
       $display("ERROR at %0.1f ns: %s", $realtime, message);
     end
@@ -171,8 +172,8 @@ module nbis_tb;
   end
 
   // cycle counters
-  longint core_cycles;
-  longint reg_cycles;
+  longint core_cycles = 0;
+  longint reg_cycles = 0;
 
   always @(posedge core_clk) core_cycles++;
   always @(posedge reg_clk) reg_cycles++;
@@ -211,11 +212,12 @@ module nbis_tb;
 
   // register port host
 
-  int ticket_next;
-  int ticket_serving;
-  logic [31:0] rdata_held;
-  bit rdata_known;
-  int reg_resets_seen;
+  int ticket_next = 0;
+  int ticket_serving = 0;
+  logic [31:0] rdata_held = 32'h0;
+  bit rdata_known = 1'b0;
+  int reg_resets_seen = 0;
+  real last_ack_time;
   int table_wait_cycles;
 
   // bench copies of the settings that the model needs
@@ -237,7 +239,7 @@ module nbis_tb;
   int set_mask;
   int set_table_index;
   int set_kernel_index;
-  int expected_status;
+  int expected_status = 0;
 
   task automatic settings_defaults();
     set_threshold = 12'hFFF;
@@ -264,7 +266,7 @@ module nbis_tb;
     return addr == A_SPECTRUM_DATA || addr == A_KERNEL_DATA;
   endfunction
 
-  int edge_count;
+  int edge_count = 0;
 
   task automatic note_write(input logic [7:0] addr, input logic [31:0] data);
     case (addr)
@@ -325,6 +327,7 @@ module nbis_tb;
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
     latency = waited;
+    last_ack_time = $realtime;
     if (!table_address(addr) && reg_resets_seen == resets_before && waited > 16)
       fail($sformatf("acknowledge of 0x%02h after %0d reg_clk cycles", addr, waited));
     if (we) note_write(addr, wdata);
@@ -372,10 +375,10 @@ module nbis_tb;
   endtask
 
   // register port rules, checked at every reg_clk edge
-  logic reg_ack_prev;
-  logic reg_req_prev;
-  logic reg_we_prev;
-  int reg_release_edges;
+  logic reg_ack_prev = 1'b0;
+  logic reg_req_prev = 1'b0;
+  logic reg_we_prev = 1'b0;
+  int reg_release_edges = 0;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) reg_release_edges = 0;
@@ -424,21 +427,21 @@ module nbis_tb;
   int file_expected [MAX_EDGES];
 
   // scene
-  int scene;
+  int scene = SCENE_ZERO;
   localparam int SCENE_ZERO = 0;
   localparam int SCENE_MIX = 1;
   localparam int SCENE_RAMP = 2;
   localparam int SCENE_SMALL_RAMP = 3;
   localparam int SCENE_FILE = 4;
 
-  int lead_until;
-  int carriers;
+  int lead_until = 1 << 30;
+  int carriers = 0;
   real carrier_amplitude [8];
   real carrier_cycles [8];
   real carrier_phase [8];
-  real noise_amplitude;
+  real noise_amplitude = 0.0;
   int impulse_at [int];
-  bit exact_mode;
+  bit exact_mode = 1'b1;
 
   // carrier frequency given as a tone position of the modem FFT
   task automatic set_carrier(input int index, input real amplitude, input real tone, input real phase);
@@ -459,10 +462,10 @@ module nbis_tb;
   endtask
 
   // ofdm data on the in-band tones, symbol-aligned to the core sample index
-  bit ofdm_on;
-  real ofdm_amplitude;
-  int ofdm_first_symbol;
-  int ofdm_cached_symbol;
+  bit ofdm_on = 1'b0;
+  real ofdm_amplitude = 0.0;
+  int ofdm_first_symbol = 0;
+  int ofdm_cached_symbol = -1;
   real ofdm_wave [3072];
   real cos_table [3072];
   bit tone_masked [1536];
@@ -472,8 +475,7 @@ module nbis_tb;
   endfunction
 
   function automatic void ofdm_build(input int symbol);
-    real wave [3072];
-    for (int n = 0; n < 3072; n++) wave[n] = 0.0;
+    for (int n = 0; n < 3072; n++) ofdm_wave[n] = 0.0;
     for (int t = 74; t <= 1228; t++) begin
       int idx;
       real di;
@@ -483,27 +485,27 @@ module nbis_tb;
       dq = (random_word() & 1) ? 1.0 : -1.0;
       idx = 0;
       for (int n = 0; n < 3072; n++) begin
-        wave[n] += ofdm_amplitude * (di * cos_table[idx] - dq * cos_table[(idx + 768) % 3072]);
+        ofdm_wave[n] += ofdm_amplitude * (di * cos_table[idx] - dq * cos_table[(idx + 768) % 3072]);
         idx += t;
         if (idx >= 3072) idx -= 3072;
       end
     end
-    ofdm_wave = wave;
     ofdm_cached_symbol = symbol;
   endfunction
 
   // bursts file
   int file_words [$];
-  int file_position;
-  int file_segment;
-  bit file_header_pending;
+  int raw_words [32768];
+  int file_position = 0;
+  int file_segment = 0;
+  bit file_header_pending = 1'b0;
   int file_header;
-  bit file_end_pending;
+  bit file_end_pending = 1'b0;
   int file_end_word;
-  bit file_done;
+  bit file_done = 1'b0;
 
-  int k0;
-  bit k0_known;
+  int k0 = 0;
+  bit k0_known = 1'b0;
 
   function automatic int generate_sample(input int e);
     real v;
@@ -544,11 +546,11 @@ module nbis_tb;
   endfunction
 
   // detector and burst model, one step per captured sample
-  int det_mean;
-  int det_count;
-  int last_good_residual;
-  bit in_burst;
-  int burst_count;
+  int det_mean = 0;
+  int det_count = 0;
+  int last_good_residual = 0;
+  bit in_burst = 1'b0;
+  int burst_count = 0;
   int burst_start [MAX_BURSTS];
   int burst_length [MAX_BURSTS];
   int burst_a [MAX_BURSTS];
@@ -557,7 +559,7 @@ module nbis_tb;
   bit burst_zero [MAX_BURSTS];
   bit burst_predict [MAX_BURSTS];
   bit burst_exact [MAX_BURSTS];
-  int flagged_total;
+  int flagged_total = 0;
 
   task automatic detector_reset();
     det_mean = 0;
@@ -649,8 +651,8 @@ module nbis_tb;
     return int'(y);
   endfunction
 
-  int adc_release_edge;
-  int adc_assert_edge;
+  int adc_release_edge = 0;
+  int adc_assert_edge = 0;
 
   always @(posedge adc_clk) begin
     int e;
@@ -705,26 +707,26 @@ module nbis_tb;
   shortint out_value [MAX_OUTPUTS];
   int out_edge [MAX_OUTPUTS];
   real t_out [MAX_OUTPUTS];
-  int out_count;
-  int index_base;
-  int next_edge;
-  bit aligned;
-  bit gap_open;
+  int out_count = 0;
+  int index_base = 0;
+  int next_edge = 0;
+  bit aligned = 1'b0;
+  bit gap_open = 1'b0;
   int gap_low;
   int gap_high;
   int gap_kind;
   int gap_first_skipped;
   int gap_last_skipped;
-  int gaps_seen;
-  int exact_checked;
-  int file_checked;
-  bit latency_check;
-  int core_release_edges;
-  logic out_valid_prev;
-  logic out_ready_prev;
-  logic [15:0] out_data_prev;
-  longint transfers;
-  int dropped_last_gap;
+  int gaps_seen = 0;
+  int exact_checked = 0;
+  int file_checked = 0;
+  bit latency_check = 1'b0;
+  int core_release_edges = 0;
+  logic out_valid_prev = 1'b0;
+  logic out_ready_prev = 1'b0;
+  logic [15:0] out_data_prev = 16'h0;
+  longint transfers = 0;
+  int dropped_last_gap = 0;
 
   localparam int GAP_START = 0;
   localparam int GAP_ADC = 1;
@@ -792,6 +794,15 @@ module nbis_tb;
       e = found;
       expected = value;
     end
+    if (!gap_open && expected != NO_VALUE && 16'(expected) !== 16'(value)) begin
+      int found;
+      found = find_edge(e + 1, e + 4000, value);
+      if (found > e) begin
+        fail($sformatf("output %0d: samples of edges %0d to %0d lost (%0d)", i, e, found - 1, found - e));
+        e = found;
+        expected = value;
+      end
+    end
     if (i < MAX_OUTPUTS) out_edge[i] = e;
     if (expected != NO_VALUE) begin
       exact_checked++;
@@ -847,12 +858,12 @@ module nbis_tb;
 
   logic [55:0] decision_queue [$];
   real decision_time [$];
-  longint decisions_accepted;
+  longint decisions_accepted = 0;
   real last_accept_time;
   int last_accept_tone;
   bit last_accept_last;
   event decision_last_taken;
-  real last_flag_time;
+  real last_flag_time = 0.0;
 
   function automatic logic [55:0] decision_word(input bit last, input int tone, input int soft_i,
                                                 input int soft_q, input int hard_i, input int hard_q);
@@ -893,11 +904,11 @@ module nbis_tb;
   // demapper: modem FFT of the output over each window, decisions on chosen tones
 
   bit demap_on;
-  bit demap_all_tones;
-  int demap_radius;
-  int demap_lag_samples;
+  bit demap_all_tones = 1'b0;
+  int demap_radius = 2;
+  int demap_lag_samples = 0;
   int demap_next_symbol;
-  real demap_gain;
+  real demap_gain = 1.0 / 96.0;
   int demap_tones [$];
   real residual_power [int];
   int demap_symbols_done;
@@ -1005,7 +1016,7 @@ module nbis_tb;
   int kernel_words [512];
   int probe_words [512];
   real model_average [256];
-  bit model_average_valid;
+  bit model_average_valid = 1'b0;
 
   task automatic frame_power(input int first_edge, output real power [256]);
     real xr [512];
@@ -1169,12 +1180,14 @@ module nbis_tb;
   endfunction
 
   task automatic wait_list_of_frame(input int f);
+    if (index_now() > frame_last_index(f) + 200)
+      fail($sformatf("bench late for the list of frame %0d", f));
     wait_index(frame_last_index(f) + 1);
     wait_core(1750);
   endtask
 
-  int fft_cycles_max_seen;
-  int refine_cycles_max_seen;
+  int fft_cycles_max_seen = 0;
+  int refine_cycles_max_seen = 0;
 
   task automatic check_fft_cycles();
     logic [31:0] data;
@@ -1261,6 +1274,16 @@ module nbis_tb;
     end
   endtask
 
+  int model_last_frame = -1;
+  int detection_first = 0;
+
+  // fold every frame up to f into the model's average
+  task automatic model_upto(input int f);
+    if (!model_average_valid) model_last_frame = detection_first - 1;
+    for (int g = model_last_frame + 1; g <= f; g++) model_frame(g);
+    model_last_frame = f;
+  endtask
+
   // first frame whose start is clear of the current sample index
   function automatic int next_frame();
     int i;
@@ -1291,6 +1314,7 @@ module nbis_tb;
     end
     reg_write(A_DET_CONTROL, 1);
     first = f;
+    detection_first = f;
     if (f * set_stride < index_now() + 16) fail("detection enable ran into a frame start");
     model_average_valid = 1'b0;
   endtask
@@ -1321,7 +1345,7 @@ module nbis_tb;
     aligned = 1'b1;
     next_edge = adc_release_edge;
     index_base = 0;
-    open_gap(GAP_START, 0, lead_until + 8);
+    open_gap(GAP_START, 0, lead_until + ((kind == SCENE_FILE) ? 1000 : 8));
     reg_expect(A_ID, DESIGN_ID, "identifier after reset");
   endtask
 
@@ -1386,13 +1410,11 @@ module nbis_tb;
 
   // bursts: interpolation, long bursts, a full queue, PREDICT clear
   task automatic run_bursts();
-    int words [$];
-    int raw [32768];
     int segment;
     watchdog_ns = 600000.0;
-    for (int i = 0; i < 32768; i++) raw[i] = 32'hDEAD_BEEF;
-    $readmemh("tests/cases/bursts.hex", raw);
-    for (int i = 0; i < 32768 && raw[i] != 32'hDEAD_BEEF; i++) file_words.push_back(raw[i]);
+    for (int i = 0; i < 32768; i++) raw_words[i] = 32'hDEAD_BEEF;
+    $readmemh("tests/cases/bursts.hex", raw_words);
+    for (int i = 0; i < 32768 && raw_words[i] != 32'hDEAD_BEEF; i++) file_words.push_back(raw_words[i]);
     if (file_words.size() < 1000) fail("tests/cases/bursts.hex not read");
     run_start(SCENE_FILE, 300);
     reg_write(A_OUTPUT_DELAY, 384);
@@ -1794,19 +1816,20 @@ module nbis_tb;
     for (int c = 0; c < NUM_CANCELLERS; c++) entries[c] = -1;
 
     // one strong off-bin carrier and one 20 dB weaker: two cancellers, one each
-    for (f = first; f < first + 3; f++) begin
+    entries[0] = 49;
+    entries[1] = 80;
+    for (int j = 0; j < 3; j++) begin
+      f = (j == 0) ? first : next_frame();
       wait_list_of_frame(f);
-      model_frame(f);
+      model_upto(f);
       check_fft_cycles();
       check_list(model_average, $sformatf("frame %0d", f));
-      entries[0] = 49;
-      entries[1] = 80;
       expect_cancellers(entries, $sformatf("DR1 frame %0d", f));
     end
     reg_read(A_FRAME_EXPONENT, data);
     if (data > 9) fail($sformatf("FRAME_EXPONENT %0d", data));
 
-    // power of every band bin near the carriers against the model
+    // power of every bin near the carriers against the model, the signal being steady
     for (int k = 40; k <= 90; k++) begin
       real v;
       reg_write(A_TABLE_INDEX, k);
@@ -1822,51 +1845,49 @@ module nbis_tb;
     end
 
     // the carrier drifts so its peak is the next bin: the canceller stays, nobody else takes it
-    wait_index((f - 1) * set_stride + 700);
+    f = next_frame();
     retune_carrier(0, 6.0 * 49.6, 1.0, 0.0);
     wait_list_of_frame(f);
-    model_frame(f);
+    model_upto(f);
     check_fft_cycles();
     check_list(model_average, "carrier moved to bin 49.6");
     expect_cancellers(entries, "carrier moved to bin 49.6");
-    f++;
 
     // clearing a mask bit releases that canceller, the bin goes to the next free one
     reg_write(A_CANCELLER_MASK, ((1 << NUM_CANCELLERS) - 1) & ~2);
+    f = next_frame();
     wait_list_of_frame(f);
-    model_frame(f);
+    model_upto(f);
     check_list(model_average, "mask bit 1 cleared");
     entries[1] = -1;
     entries[2] = 80;
     expect_cancellers(entries, "mask bit 1 cleared");
-    f++;
 
     // a band that reaches the carrier at bin 8
     reg_write(A_BAND_START, 5);
+    f = next_frame();
     wait_list_of_frame(f);
-    model_frame(f);
+    model_upto(f);
     check_list(model_average, "band from bin 5");
     if (NUM_CANCELLERS > 3) entries[3] = 8;
     expect_cancellers(entries, "band from bin 5");
-    f++;
     reg_write(A_BAND_START, 12);
 
     // SPECTRUM_DATA while the averaging pass runs: waits, then reads the new power
-    wait_index((f - 1) * set_stride + 700);
+    f = next_frame();
     set_carrier(1, 80.0, 6.0 * 80.4, 1.3);
     begin
       real values [$];
       int latencies [$];
       bit switched;
       int waited_reads;
-      real power [256];
-      frame_power(k0 + f * set_stride, power);
-      spectrum_new = power[80];
+      model_upto(f - 1);
       spectrum_old = model_average[80];
       wait_index(f * set_stride + 512);
+      model_upto(f);
+      spectrum_new = model_average[80];
       wait_core(200);
       while (index_now() < f * set_stride + 512 + 1900) begin
-        logic [31:0] unused;
         int latency;
         reg_write(A_TABLE_INDEX, 80);
         reg_access(1'b0, A_SPECTRUM_DATA, 32'h0, data, latency);
@@ -1890,17 +1911,15 @@ module nbis_tb;
       if (!switched) fail("SPECTRUM_DATA never showed the new frame's power");
       if (waited_reads == 0) fail("no SPECTRUM_DATA read met the averaging pass");
       note($sformatf("%0d spectrum reads during frame %0d, %0d waited for the pass", values.size(), f, waited_reads));
-      model_frame(f);
-      f++;
     end
 
     // averaging with weight 1/4
     reg_write(A_AVERAGE_SHIFT, 2);
-    wait_index((f - 1) * set_stride + 700);
+    f = next_frame();
     set_carrier(1, 40.0, 6.0 * 80.4, 1.3);
     for (int j = 0; j < 2; j++) begin
       wait_list_of_frame(f);
-      model_frame(f);
+      model_upto(f);
       check_fft_cycles();
       check_list(model_average, $sformatf("averaging frame %0d", f));
       f++;
@@ -1952,6 +1971,8 @@ module nbis_tb;
     int period;
     int symbol;
     real floor_power;
+    logic [31:0] start_frequency;
+    int start_edge;
     watchdog_ns = 2500000.0;
     set_carrier(0, 500.0, 294.5, 0.3);
     noise_amplitude = 1.0;
@@ -1974,11 +1995,25 @@ module nbis_tb;
     check_fft_cycles();
     read_canceller(0, active, bin_index, frequency, w_i, w_q);
     if (!active || bin_index != 49) fail($sformatf("canceller 0 active %0d bin %0d, expected bin 49", active, bin_index));
+    start_frequency = frequency;
+    start_edge = edge_count;
 
     // pull in with the LMS, then freeze and leave the rest to the refinement
     wait_edges(4600);
     reg_write(A_EXC_CONTROL, EXC_ENABLE);
     read_canceller(0, active, bin_index, frequency, w_i, w_q);
+
+    // a step is at most r >>> FREQ_SHIFT with r a 16-bit residual
+    begin
+      real moved;
+      real bound;
+      moved = real'(int'(frequency - start_frequency));
+      if (moved < 0.0) moved = -moved;
+      bound = 32768.0 / 4.0 * real'(edge_count - start_edge + 200);
+      if (moved > bound)
+        fail($sformatf("frequency moved by %0.0f in %0d samples, more than r >>> FREQ_SHIFT allows (%0.0f)",
+                       moved, edge_count - start_edge, bound));
+    end
     position = 3.0 * real'(frequency) / 4194304.0;
     note($sformatf("canceller 0 frozen at tone position %0.4f, weights %0d %0d", position, w_i, w_q));
     if (fraction(position) < 0.1 || fraction(position) > 0.9)
@@ -2083,8 +2118,20 @@ module nbis_tb;
     read_weight(0, after_i, after_q);
     expected = applied ? $sqrt(sum_re * sum_re + sum_im * sum_im) / (2.0 ** set_refine_shift) : 0.0;
     moved = $sqrt(real'((after_i - before_i) * (after_i - before_i) + (after_q - before_q) * (after_q - before_q)));
-    if (moved < 0.98 * expected - 2.0 || moved > 1.02 * expected + 2.0)
+    if (moved < 0.98 * expected - 2.0 || moved > 1.02 * expected + 2.0) begin
       fail($sformatf("%s: weight moved by %0.1f, expected %0.1f", what, moved, expected));
+      if (offsets.size() == 1 && applied) begin
+        real size;
+        size = moved * (2.0 ** set_refine_shift)
+               / $sqrt(real'(errors_i[0]) * errors_i[0] + real'(errors_q[0]) * errors_q[0]);
+        for (int index = 0; index < 512; index++) begin
+          real k;
+          k = $sqrt(kernel_re(probe_words, index) ** 2 + kernel_im(probe_words, index) ** 2);
+          if (k > 0.99 * size - 0.002 && k < 1.01 * size + 0.002)
+            note($sformatf("%s: the step fits kernel word %0d", what, index));
+        end
+      end
+    end
   endtask
 
   task automatic run_move();
@@ -2138,7 +2185,21 @@ module nbis_tb;
     refine_symbol(342, offsets, errors_i, errors_q, 1'b0, "first symbol after assignment");
     wait_edges(3 * 1536 + 200);
 
-    // arithmetic of the refinement, judged by the size of each step
+    // one decision a symbol: the step size names the kernel word that was used
+    reg_write(A_REFINE_RADIUS, 4);
+    for (int d = -4; d <= 4; d++) begin
+      offsets = {d};
+      errors_i = {6000};
+      errors_q = {-4000};
+      refine_symbol(342, offsets, errors_i, errors_q, 1'b1, $sformatf("single decision at distance %0d", d));
+    end
+    offsets = {-5, 5};
+    errors_i = {6000, 6000};
+    errors_q = {6000, -6000};
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "outside radius 4");
+
+    // sums over several tones, cleared after each symbol, and the radius and shift settings
+    reg_write(A_REFINE_RADIUS, 2);
     offsets = {-2, -1, 0, 1, 2};
     errors_i = {2000, -1500, 3000, 700, -2500};
     errors_q = {-800, 2500, -1000, 1800, 300};
@@ -2153,10 +2214,6 @@ module nbis_tb;
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "outside radius 2");
     reg_write(A_REFINE_RADIUS, 4);
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "inside radius 4");
-    offsets = {-5, 5, 1, -1};
-    errors_i = {6000, 6000, 1000, -1200};
-    errors_q = {6000, -6000, 900, 400};
-    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "edge of radius 4");
     reg_write(A_REFINE_RADIUS, 2);
     reg_write(A_REFINE_SHIFT, 4);
     offsets = {-1, 0, 1};
@@ -2498,7 +2555,7 @@ module nbis_tb;
         fork
           begin
             reg_write(A_GUARD, expected_guard);
-            ack_time = $realtime;
+            ack_time = last_ack_time;
           end
           begin
             wait_reg(offset);
@@ -2540,69 +2597,6 @@ module nbis_tb;
 
   initial begin
     logic [31:0] data;
-    errors = 0;
-    error_prints = 0;
-    core_cycles = 0;
-    reg_cycles = 0;
-    edge_count = 0;
-    ticket_next = 0;
-    ticket_serving = 0;
-    rdata_held = 32'h0;
-    rdata_known = 1'b0;
-    reg_resets_seen = 0;
-    reg_ack_prev = 1'b0;
-    reg_req_prev = 1'b0;
-    reg_we_prev = 1'b0;
-    reg_release_edges = 0;
-    core_release_edges = 0;
-    out_count = 0;
-    index_base = 0;
-    next_edge = 0;
-    aligned = 1'b0;
-    gap_open = 1'b0;
-    gaps_seen = 0;
-    exact_checked = 0;
-    file_checked = 0;
-    latency_check = 1'b0;
-    transfers = 0;
-    out_valid_prev = 1'b0;
-    out_ready_prev = 1'b0;
-    out_data_prev = 16'h0;
-    decisions_accepted = 0;
-    last_flag_time = 0.0;
-    det_mean = 0;
-    det_count = 0;
-    last_good_residual = 0;
-    in_burst = 1'b0;
-    burst_count = 0;
-    flagged_total = 0;
-    expected_status = 0;
-    scene = SCENE_ZERO;
-    lead_until = 1 << 30;
-    carriers = 0;
-    noise_amplitude = 0.0;
-    exact_mode = 1'b1;
-    ofdm_on = 1'b0;
-    ofdm_amplitude = 0.0;
-    ofdm_first_symbol = 0;
-    ofdm_cached_symbol = -1;
-    file_position = 0;
-    file_segment = 0;
-    file_header_pending = 1'b0;
-    file_end_pending = 1'b0;
-    file_done = 1'b0;
-    k0 = 0;
-    k0_known = 1'b0;
-    model_average_valid = 1'b0;
-    fft_cycles_max_seen = 0;
-    refine_cycles_max_seen = 0;
-    demap_all_tones = 1'b0;
-    demap_radius = 2;
-    demap_lag_samples = 0;
-    demap_gain = 1.0 / 96.0;
-    adc_release_edge = 0;
-    adc_assert_edge = 0;
-    dropped_last_gap = 0;
     for (int n = 0; n < 3072; n++) cos_table[n] = $cos(2.0 * 3.14159265358979 * real'(n) / 3072.0);
     for (int t = 0; t < 1536; t++) tone_masked[t] = 1'b0;
     for (int k = 0; k < 256; k++) thresholds[k] = 16'hFFFF;
@@ -2611,6 +2605,7 @@ module nbis_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("errors=%d", error_limit)) error_limit = 40;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.0;
     rng_state = 32'h9E37_79B9 ^ seed;
     adc_period = 13.333;

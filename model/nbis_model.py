@@ -294,11 +294,13 @@ def closed_loop(carriers, symbols, bin_index, mu_shift=8, freq_shift=20, refine_
 
 
 def refinement_loop(position, weight, carrier, symbols, period=3072, window_start=0,
-                    refine_shift=5, radius=2, gain=1 / 96, noise=1.0, rotate=True, seed=2):
+                    refine_shift=5, radius=2, gain=1 / 96, noise=1.0, rotate=True, seed=2,
+                    lag=0):
     """Refinement alone on a canceller whose frequency matches the carrier.
 
     position: tone position of canceller and carrier; weight: starting W;
     carrier: complex amplitude C in output units, so the carrier is Re(C exp(j theta)) / 16.
+    lag: samples from the end of a window to the correction made from it.
     Returns the residual power near the carrier for each window.
     """
     rng = np.random.default_rng(seed)
@@ -309,13 +311,22 @@ def refinement_loop(position, weight, carrier, symbols, period=3072, window_star
     powers = []
     w = complex(weight)
     theta0 = 0.0
+    pending = []
     for s in range(symbols):
         start = s * period + window_start
         n = np.arange(SYMBOL)
         theta = 2 * np.pi * ((theta0 + frequency * (start + n)) % 2**32) / 2**32
         x = np.clip(np.round((carrier * np.exp(1j * theta)).real / 16 + rng.uniform(-noise, noise, SYMBOL)),
                     -2048, 2047)
-        r = 16 * x - np.round((w * np.exp(1j * theta)).real)
+        weights = np.full(SYMBOL, w)
+        for at, step in pending:
+            if at < start + SYMBOL:
+                weights[max(at - start, 0):] += step
+        applied = [(at, step) for at, step in pending if at < start + SYMBOL]
+        for item in applied:
+            pending.remove(item)
+            w += item[1]
+        r = 16 * x - np.round((weights * np.exp(1j * theta)).real)
         spectrum = np.fft.fft(r)
         correction = 0j
         power = 0.0
@@ -328,6 +339,6 @@ def refinement_loop(position, weight, carrier, symbols, period=3072, window_star
             correction += k.conjugate() * soft
         record = 2 * np.pi * ((theta0 + frequency * start) % 2**32) / 2**32
         turned = correction * np.exp(-1j * record) if rotate else correction
-        w += turned / 2**refine_shift
+        pending.append((start + SYMBOL + lag, turned / 2**refine_shift))
         powers.append(power)
     return powers

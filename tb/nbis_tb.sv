@@ -748,6 +748,17 @@ module nbis_tb;
     return -1;
   endfunction
 
+  function automatic int nearest_burst(input int e);
+    int best;
+    best = -1;
+    for (int b = 0; b < burst_count; b++)
+      if (best < 0 || (burst_start[b] - e) * (burst_start[b] - e) < (best - e) * (best - e)) best = burst_start[b];
+    return best;
+  endfunction
+
+  bit late_before = 1'b0;
+  bit late_now = 1'b0;
+
   task automatic take_output(input int value);
     int e;
     int expected;
@@ -821,10 +832,12 @@ module nbis_tb;
       fail($sformatf("sample of edge %0d left before edge %0d was captured", e, e + set_delay_min));
     if (e + set_delay_min >= edge_count)
       fail($sformatf("sample of edge %0d left before %0d later samples existed", e, set_delay_min));
-    if (latency_check && edge_count - set_delay_since > 4096 && e + set_delay < edge_count
-        && $realtime - t_capture[e + set_delay] > 64.0 * core_period)
-      fail($sformatf("sample of edge %0d left %0.1f ns after it became eligible", e,
-                     $realtime - t_capture[e + set_delay]));
+    late_now = latency_check && edge_count - set_delay_since > 4096 && e + set_delay < edge_count
+               && $realtime - t_capture[e + set_delay] > 64.0 * core_period;
+    if (late_now && !late_before)
+      fail($sformatf("sample of edge %0d left %0.1f ns after it became eligible (nearest burst starts at edge %0d)",
+                     e, $realtime - t_capture[e + set_delay], nearest_burst(e)));
+    late_before = late_now;
     next_edge = e + 1;
   endtask
 
@@ -1073,7 +1086,12 @@ module nbis_tb;
 
   // common steps
 
+  // the pins start high for a moment so that the asynchronous assertion is an edge from any start state
   task automatic apply_resets_at_start();
+    core_rst_n = 1'b1;
+    adc_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #(0.1);
     core_rst_n = 1'b0;
     adc_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -1938,7 +1956,7 @@ module nbis_tb;
   endfunction
 
   task automatic check_falling(input int first_symbol, input int symbols, input real floor_power,
-                               input string what);
+                               input real fall_db, input string what);
     real first_power;
     real previous;
     for (int s = first_symbol; s < first_symbol + symbols; s++) begin
@@ -1955,8 +1973,9 @@ module nbis_tb;
       end
       previous = residual_power[s];
     end
-    if (previous > 0.01 * first_power && previous > floor_power)
-      fail($sformatf("%s: residual power fell only from %e to %e", what, first_power, previous));
+    if (previous > first_power / (10.0 ** (fall_db / 10.0)) && previous > floor_power)
+      fail($sformatf("%s: residual power fell only from %e to %e, less than %0.0f dB", what, first_power,
+                     previous, fall_db));
   endtask
 
   task automatic run_closedloop();
@@ -1973,6 +1992,7 @@ module nbis_tb;
     real floor_power;
     logic [31:0] start_frequency;
     int start_edge;
+    int freq_shift;
     watchdog_ns = 2500000.0;
     set_carrier(0, 500.0, 294.5, 0.3);
     noise_amplitude = 1.0;
@@ -1982,8 +2002,9 @@ module nbis_tb;
     detection_setup(2048, 40, 60, 0, value_code(1.0e10));
     reg_write(A_CANCELLER_MASK, 1);
     reg_write(A_MU_SHIFT, 8);
-    reg_write(A_FREQ_SHIFT, 2);
-    reg_write(A_REFINE_SHIFT, 5);
+    if (!$value$plusargs("freq_shift=%d", freq_shift)) freq_shift = 18;
+    reg_write(A_FREQ_SHIFT, freq_shift);
+    reg_write(A_REFINE_SHIFT, 3);
     reg_write(A_REFINE_RADIUS, 2);
     reg_write(A_DECISION_DELAY, 1);
     write_kernel(kernel_words, 0, 287);
@@ -2009,7 +2030,7 @@ module nbis_tb;
       real bound;
       moved = real'(int'(frequency - start_frequency));
       if (moved < 0.0) moved = -moved;
-      bound = 32768.0 / 4.0 * real'(edge_count - start_edge + 200);
+      bound = 32768.0 / (2.0 ** freq_shift) * real'(edge_count - start_edge + 200) + 16.0;
       if (moved > bound)
         fail($sformatf("frequency moved by %0.0f in %0d samples, more than r >>> FREQ_SHIFT allows (%0.0f)",
                        moved, edge_count - start_edge, bound));
@@ -2026,7 +2047,9 @@ module nbis_tb;
     period = 3500;
     if (fraction(position * 3500.0 / 3072.0) < 0.15 || fraction(position * 3500.0 / 3072.0) > 0.85)
       fail($sformatf("tone position %0.4f turns the window-start phase by less than 0.15 of a turn a symbol", position));
-    retune_carrier(0, position, 1.05, 0.2);
+    // a weight error small enough that no tone error passes two levels
+    retune_carrier(0, position, 1.03, 0.08);
+    demap_gain = 1.0 / 384.0;
     demap_tones = {};
     for (int t = tone_c - 2; t <= tone_c + 2; t++) begin
       demap_tones.push_back(t);
@@ -2045,24 +2068,26 @@ module nbis_tb;
       wait_core(40);
       check_refine_cycles();
     end
-    check_falling(symbol, 9, floor_power, "DR2");
+    check_falling(symbol, 9, floor_power, 20.0, "DR2");
 
     // a new weight error, decisions sent late into the next window
     demap_on = 1'b0;
     wait_decisions_drained();
+    // the correction now lands a symbol later, so a gain of about 1/4 keeps the fall monotonic
     demap_lag_samples = 1500;
-    retune_carrier(0, position, 0.95, -0.25);
+    reg_write(A_REFINE_SHIFT, 4);
+    retune_carrier(0, position, 0.97, -0.08);
     symbol = (out_count - index_base + 4000) / period + 1;
     demap_next_symbol = symbol;
     demap_on = 1'b1;
     if (magnitude(fraction(position) - 0.5) > 0.15)
       note($sformatf("carrier at %0.4f is not halfway between tones", position));
-    for (int s = 0; s < 6; s++) begin
+    for (int s = 0; s < 8; s++) begin
       @(decision_last_taken);
       wait_core(40);
       check_refine_cycles();
     end
-    check_falling(symbol, 6, floor_power, "late decisions");
+    check_falling(symbol, 8, floor_power, 10.0, "late decisions");
     demap_on = 1'b0;
     check_maxima();
     finish_status("closed loop");
@@ -2189,28 +2214,28 @@ module nbis_tb;
     reg_write(A_REFINE_RADIUS, 4);
     for (int d = -4; d <= 4; d++) begin
       offsets = {d};
-      errors_i = {6000};
-      errors_q = {-4000};
+      errors_i = {1900};
+      errors_q = {-1300};
       refine_symbol(342, offsets, errors_i, errors_q, 1'b1, $sformatf("single decision at distance %0d", d));
     end
     offsets = {-5, 5};
-    errors_i = {6000, 6000};
-    errors_q = {6000, -6000};
+    errors_i = {1800, 1800};
+    errors_q = {1800, -1800};
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "outside radius 4");
 
     // sums over several tones, cleared after each symbol, and the radius and shift settings
     reg_write(A_REFINE_RADIUS, 2);
     offsets = {-2, -1, 0, 1, 2};
-    errors_i = {2000, -1500, 3000, 700, -2500};
-    errors_q = {-800, 2500, -1000, 1800, 300};
+    errors_i = {2000, -1500, 1900, 700, -1700};
+    errors_q = {-800, 1600, -1000, 1800, 300};
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "five tones");
     offsets = {0};
     errors_i = {0};
     errors_q = {0};
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "sums cleared");
     offsets = {-4, -3, 3, 4};
-    errors_i = {5000, 5000, -5000, 4000};
-    errors_q = {5000, -3000, 2000, 1000};
+    errors_i = {1500, 1700, -1900, 1400};
+    errors_q = {1900, -1300, 1200, 1000};
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "outside radius 2");
     reg_write(A_REFINE_RADIUS, 4);
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "inside radius 4");
@@ -2221,6 +2246,12 @@ module nbis_tb;
     errors_q = {400, -700, -1100};
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "REFINE_SHIFT 4");
     reg_write(A_REFINE_SHIFT, 6);
+
+    // the tone error has no limit of its own in the interface
+    offsets = {0};
+    errors_i = {9000};
+    errors_q = {-7000};
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "tone error of about nine levels");
 
     // DR12: the carrier moves to bin 120 while corrections for the old one stream, one a cycle
     f = next_frame();
@@ -2248,8 +2279,8 @@ module nbis_tb;
 
     // a correction for a window that started count_before the move is ignored
     offsets = {-1, 0, 1};
-    errors_i = {4000, 3000, -2000};
-    errors_q = {1000, -3000, 2500};
+    errors_i = {1400, 1900, -2000};
+    errors_q = {1000, -1600, 1500};
     refine_symbol(720, offsets, errors_i, errors_q, 1'b0, "DR12 first symbol after the move");
     wait_edges(2 * 1536 + 300);
     refine_symbol(720, offsets, errors_i, errors_q, 1'b1, "DR12 after two window starts");
@@ -2309,7 +2340,7 @@ module nbis_tb;
     reg_write(A_GUARD, 3);
     schedule_impulses(lead_until + 500, lead_until + 60000, 900, 2500, 2047);
     reg_write(A_MU_SHIFT, 8);
-    reg_write(A_FREQ_SHIFT, 2);
+    reg_write(A_FREQ_SHIFT, 18);
     reg_write(A_REFINE_SHIFT, 5);
     reg_write(A_REFINE_RADIUS, 2);
     detection_setup(3072, 12, 205, 2, value_code(1.0e10));

@@ -39,8 +39,10 @@ nbis-synth: detect-abstract excise-abstract
 
 # continuous integration: the main partition through placement, then its
 # floorplan, scan and constraint checks
-ci-place:
-	$(MAKE) excise-place THREADS=8
-	scripts/flow_check.sh excise
+ci-place: platform
+	scripts/flow_stage.sh excise synth 8 ci
+	scripts/flow_stage.sh excise floorplan 8 ci
+	scripts/flow_stage.sh excise place 8 ci
+	scripts/flow_check.sh excise build/flow/excise/results/sky130hd/excise/ci/3_place.odb
 
 ci: ci-place

@@ -63,6 +63,15 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# The CI variant places without the timing and routability passes, which take
+# most of half an hour on excise. Its checks judge floorplan, supplies and
+# constraints, and slack is read from the full flow.
+ifeq ($(FLOW_VARIANT),ci)
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+endif
+
 export PRE_DETAIL_PLACE_TCL = $(NBIS_SCRIPTS)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(NBIS_SCRIPTS)/detail_place_post.tcl
 

@@ -7,10 +7,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=build/flow/$level
 db=${2:-$work/results/sky130hd/$level/base/3_place.odb}
+case $db in /*) ;; *) db=$root/$db ;; esac
 [ -f "$db" ] || { echo "FAIL no database $db"; exit 1; }
 make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" vars >/dev/null
-export NBIS_VARS=$root/$work/objects/sky130hd/$level/base/vars.tcl
-export NBIS_DB=$root/$db
+export NBIS_VARS=${NBIS_VARS:-$root/$work/objects/sky130hd/$level/base/vars.tcl}
+export NBIS_DB=$db
 export FLOW_HOME
 log=$work/check_floorplan.log
 status=0

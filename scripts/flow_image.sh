@@ -11,13 +11,12 @@ png=${3:-$work/$level-place.png}
 make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" vars >/dev/null
 export NBIS_VARS=$root/$work/objects/sky130hd/$level/base/vars.tcl
 export NBIS_DB=$root/$db
-export NBIS_IMAGE=$root/$work/image_full.png
-export QT_QPA_PLATFORM=offscreen
+export NBIS_IMAGE=$root/$work/image_full.svg
 export FLOW_HOME
-(cd "$FLOW_HOME" && openroad -gui -exit -no_init "$root/scripts/layout_image.tcl") > "$work/image.log" 2>&1 || { tail -5 "$work/image.log"; exit 1; }
+(cd "$FLOW_HOME" && openroad -exit -no_init "$root/scripts/layout_image.tcl") > "$work/image.log" 2>&1 || { tail -5 "$work/image.log"; exit 1; }
 width=900
 while :; do
-  convert "$NBIS_IMAGE" -resize "${width}x" -colors 64 "png8:$png"
+  convert -font DejaVu-Sans "$NBIS_IMAGE" -resize "${width}x" -colors 64 "png8:$png"
   size=$(stat -c %s "$png")
   [ "$size" -le 150000 ] || [ "$width" -lt 300 ] && break
   width=$((width * 85 / 100))

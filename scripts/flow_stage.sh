@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# flow_stage.sh LEVEL STAGE THREADS
+# flow_stage.sh LEVEL STAGE THREADS [VARIANT]
 # Runs one ORFS stage of one level when the content of its inputs has changed.
 # The stamp holds the hash of those inputs, so a stage whose inputs are
 # unchanged is skipped whatever the file dates say.
@@ -8,19 +8,19 @@ set -euo pipefail
 level=$1
 stage=$2
 threads=${3:-4}
+variant=${4:-base}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 config=$root/flow/$level/config.mk
 work=build/flow/$level
-stamps=$work/stamps
-results=$work/results/sky130hd/$level/base
-logs=$work/logs/sky130hd/$level/base
+stamps=$work/stamps/$variant
+results=$work/results/sky130hd/$level/$variant
 mkdir -p "$stamps"
 
 orfs() {
   make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" \
-    NUM_CORES="$threads" "$@"
+    NUM_CORES="$threads" FLOW_VARIANT="$variant" "$@"
 }
 
 # run-time views of the kit
@@ -50,7 +50,7 @@ if [ "$upstream" != - ] && [ ! -f "$upstream" ]; then
 fi
 
 orfs vars >/dev/null
-hash=$(scripts/stage_hash.py "$yaml_stage" "$work/objects/sky130hd/$level/base/vars.sh" "$upstream")
+hash=$(scripts/stage_hash.py "$yaml_stage" "$work/objects/sky130hd/$level/$variant/vars.sh" "$upstream")
 
 if [ -f "$stamps/$stage" ] && [ "$(cut -d' ' -f1 "$stamps/$stage")" = "$hash" ] && [ -f "$product" ]; then
   echo "$level $stage: inputs unchanged, kept"
@@ -69,16 +69,22 @@ case $stage in
     orfs do-floorplan
     ;;
   place)
-    orfs do-place
+    if [ "$variant" = ci ]; then
+      # CI legalizes the global placement without repair_design, which takes
+      # longer on an untimed placement than the whole rest of the stage
+      orfs do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+      cp "$results/3_3_place_gp.odb" "$results/3_4_place_resized.odb"
+      orfs do-3_5_place_dp do-3_place do-3_place.sdc
+    else
+      orfs do-place
+    fi
     ;;
   abstract)
     # one corner a session, or the fast view gets the slow clock-to-output
-    mkdir -p "$work/abstract"
     for corner in slow fast; do
       orfs ABSTRACT_SOURCE=3_place CORNERS=$corner do-generate_abstract
-      cp "$results/${level}_$corner.lib" "$work/abstract/${level}_$corner.lib"
     done
-    cp "$results/$level.lef" "$work/abstract/$level.lef"
+    scripts/abstract_views.sh "$level" "$results" "$work/abstract"
     ;;
 esac
 end=$(date +%s)

@@ -80,10 +80,15 @@ if {[llength $worst_hold] > 0} {
   puts [format "figure hold_fast %.3f" [get_property [lindex $worst_hold 0] slack]]
 }
 
-puts "\nworst setup endpoints at the slow corner"
-report_checks -path_delay max -scenes slow -group_path_count 25 -endpoint_path_count 1 -format summary
-puts "\nworst setup path at the slow corner"
-report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3
+foreach clock [get_clocks *] {
+  set clock_name [get_name $clock]
+  puts "\nworst setup endpoints of $clock_name at the slow corner"
+  report_checks -path_delay max -scenes slow -path_group $clock_name -group_path_count 25 -endpoint_path_count 1 -format summary
+  puts "\nworst setup path of $clock_name at the slow corner"
+  report_checks -path_delay max -scenes slow -path_group $clock_name -fields {fanout capacitance slew} -digits 3
+}
+puts "\nworst recovery and removal endpoints at the slow corner"
+report_checks -path_delay max -scenes slow -path_group asynchronous -group_path_count 5 -format summary
 
 puts "\nconstraint checks"
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks

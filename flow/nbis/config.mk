@@ -1,6 +1,7 @@
 export DESIGN_NAME = nbis
 export DESIGN_NICKNAME = nbis
-NBIS_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8
+# the 256x32 view is read only so that its wrapper in rtl/cells elaborates
+NBIS_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 NBIS_RTL = $(sort $(wildcard $(NBIS_ROOT)/rtl/top/*.sv $(NBIS_ROOT)/rtl/detect/*.sv $(NBIS_ROOT)/rtl/excise/*.sv))
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
@@ -16,8 +17,9 @@ NBIS_SLOW_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstrac
 NBIS_FAST_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b)_fast.lib)
 
 # floorplan
-export DIE_AREA = 0 0 2570.24 1840.0
-export CORE_AREA = 10.12 10.88 2560.12 1829.12
+# outline derived in the run record of the first synthesis
+export DIE_AREA = 0 0 2875.92 2061.76
+export CORE_AREA = 10.12 10.88 2865.80 2050.88
 
 # the OCCs' own counter, synchronizer and clock-control flops stay off the chains
 export NBIS_SCAN_EXCLUDE = u_occ_core/* u_occ_adc/*

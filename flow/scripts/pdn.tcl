@@ -21,7 +21,7 @@ set offset [expr {fmod($::env(NBIS_STRAP_OFFSET) - $core_ly + 100 * $pitch, $pit
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch $pitch -offset $offset -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

@@ -1,0 +1,7 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+synth-1,detect,synth,,,,,,216326,36110
+synth-1,excise,synth,,,,,,523985,95106
+synth-1,nbis,synth,,,,,,78092,7550
+detect-place-1,detect,place,0.038,0.0,0.071,5465,,267796,40008
+detect-place-2,detect,place,0.005,0.0,-0.090,5642,,260497,38647
+excise-place-1,excise,place,0.337,0.0,0.051,49,,591738,98786

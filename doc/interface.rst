@@ -122,7 +122,7 @@ Decision stream
      - out
      - The block takes the decision. Driven from a register.
 
-A decision is transferred at a rising edge of ``core_clk`` at which ``dec_valid`` and ``dec_ready`` are both high. ``dec_ready`` falls while a decision near more than two carriers is being processed, and while the logic behind the port is in reset.
+A decision is transferred at a rising edge of ``core_clk`` at which ``dec_valid`` and ``dec_ready`` are both high. ``dec_ready`` falls while a decision near more than two carriers is being processed, while the logic behind the port is in reset, and for up to ``ceil(NUM_CANCELLERS / 2)`` cycles when a decision with ``last`` set follows the previous one with ``last`` set before its corrections have been applied (so a symbol of a single decision can take two cycles).
 
 .. list-table:: Decision word
    :header-rows: 1
@@ -149,7 +149,7 @@ A decision is transferred at a rising edge of ``core_clk`` at which ``dec_valid`
      - ``hard_q``
      - signed integer constellation level
 
-The tone error of a decision is ``e = (soft_i - hard_i * 1024) + j (soft_q - hard_q * 1024)``. The demapper is expected to give, for tone ``t`` of the symbol whose modem FFT window starts at sample ``n0``, a soft value proportional to ``X(t) = sum over n of r(n0 + n) * exp(-j 2 pi t n / 3072)``, ``n = 0 .. 3071``, of the residual ``r``. The loop gain that this proportion sets is adjusted by ``REFINE_SHIFT``.
+The tone error of a decision is ``e = (soft_i - hard_i * 1024) + j (soft_q - hard_q * 1024)``, each part saturated to the range -2048 to 2047 (two constellation levels either way). The demapper is expected to give, for tone ``t`` of the symbol whose modem FFT window starts at sample ``n0``, a soft value proportional to ``X(t) = sum over n of r(n0 + n) * exp(-j 2 pi t n / 3072)``, ``n = 0 .. 3071``, of the residual ``r``. The loop gain that this proportion sets is adjusted by ``REFINE_SHIFT``.
 
 Register port
 -------------
@@ -350,7 +350,7 @@ Addresses are word addresses. Fields not listed read as 0 and ignore writes. ``R
      - ``FREQ_SHIFT``
      - RW
      - 20
-     - bits 4:0, frequency step ``e >>> FREQ_SHIFT``
+     - bits 4:0, frequency step ``(r * 2^16) >>> FREQ_SHIFT``
    * - 0x84
      - ``SYMBOL_PERIOD``
      - RW
@@ -444,7 +444,7 @@ With ``EXC_CONTROL.ENABLE`` set, the allocator takes each new list. A canceller 
 Cancellers and refinement
 -------------------------
 
-Canceller ``c`` holds a 32-bit phase ``theta``, a 32-bit frequency ``f`` and the weights ``w_i`` and ``w_q``. For every sample it forms ``est = (w_i * cos(theta) + w_q * sin(theta)) >>> 15`` from a 15-bit sine table, advances ``theta`` by ``f``, and the residual is ``r = sat16(16 * x - sum of est)`` over the active cancellers. With ``ADAPT`` set and the sample unflagged, ``w_i`` and ``w_q`` move by ``(r >>> MU_SHIFT)`` times the sign of ``cos(theta)`` and ``sin(theta)`` of that sample, and ``f`` by ``r >>> FREQ_SHIFT`` in the direction that reduces the phase error. Weights saturate at 16 bits. The estimate is the real part of ``W * exp(j theta)`` with the complex weight ``W = w_i - j w_q``.
+Canceller ``c`` holds a 32-bit phase ``theta``, a 32-bit frequency ``f`` and the weights ``w_i`` and ``w_q``. For every sample it forms ``est = (w_i * cos(theta) + w_q * sin(theta)) >>> 15`` from a 15-bit sine table, advances ``theta`` by ``f``, and the residual is ``r = sat16(16 * x - sum of est)`` over the active cancellers. With ``ADAPT`` set and the sample unflagged, ``w_i`` and ``w_q`` move by ``(r >>> MU_SHIFT)`` times the sign of ``cos(theta)`` and ``sin(theta)`` of that sample, and ``f`` by ``(r * 2^16) >>> FREQ_SHIFT`` in the direction that reduces the phase error. Weights saturate at 16 bits. The estimate is the real part of ``W * exp(j theta)`` with the complex weight ``W = w_i - j w_q``.
 
 The carrier of canceller ``c`` sits at tone position ``p = 3 * f / 2^22``, whose integer part is the carrier tone ``t_c`` and whose next five bits are the fractional offset ``phi``. For each decision on tone ``t`` with ``|t - t_c| <= REFINE_RADIUS`` the refinement unit reads the kernel word ``K`` at index ``(t - t_c + 4) * 32 + phi`` and adds ``conj(K) * e`` to the sum of canceller ``c``. The kernel table is loaded by the host with the leakage of a carrier at offset ``phi / 32`` into a tone ``t - t_c`` away, as the modem FFT window gives it.
 

@@ -72,7 +72,7 @@ The step is formed one cycle ahead from registers, so each loop holds only one a
 Load
 ~~~~
 
-When the allocator assigns canceller ``c``, it loads ``theta = 0``, ``f = bin * 2^23``, ``w_i = w_q = 0``, clears its phase history and drops the steps of samples still in its pipeline. The load wins over a step and over a refinement correction in the same cycle. The sample that is in the input register in the load cycle is not estimated by ``c``. Samples already in the multipliers finish with the old products.
+When the allocator assigns canceller ``c``, it loads ``theta = 0``, ``f = bin * 2^23``, ``w_i = w_q = 0``, clears its phase history and drops the steps of samples still in its pipeline. The load wins over a step and over a refinement correction in the same cycle. The samples that are in the input register and in the table lookup in the load cycle are not estimated by ``c`` and record no phase. Samples already in the multipliers finish with the old products. No sample that entered before the load steps the new weights or ``f``.
 
 Phase history
 ~~~~~~~~~~~~~
@@ -135,7 +135,7 @@ The accumulation of the decision with ``last`` set (its final pass) closes the s
 
 This adds ``S * conj(exp(j phi0)) >>> REFINE_SHIFT`` to ``W = w_i - j w_q``, which is why ``w_q`` takes the negated imaginary part. The clamp never changes the saturated weight. The correction enters the weight adder of the canceller in one cycle, together with any step of that cycle.
 
-A canceller ignores the correction when the record was not valid, that is when the canceller was loaded after the window of that record started, or when the canceller was inactive at the close. It also ignores it when a load coincides with the correction. ``refine_done`` still pulses. Setting ``REFINE`` clears the sums. With ``REFINE`` clear, nothing closes and ``refine_done`` stays low.
+A canceller ignores the correction when the record was not valid, that is when the canceller was loaded after the window of that record started, or when the canceller was inactive at the close. It also ignores it when it is loaded in the close cycle or in any later cycle up to and including the one in which the correction enters its weight adder, since the window of the record then started before the assignment. For this every load flips a generation bit of its canceller, which is held with the sum at the close and travels with the rotation, and a correction whose bit differs from the current one is dropped. ``refine_done`` still pulses. Setting ``REFINE`` clears the sums. With ``REFINE`` clear, nothing closes and ``refine_done`` stays low.
 
 Latency
 ~~~~~~~

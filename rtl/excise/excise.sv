@@ -264,6 +264,7 @@ module excise
     .radius           (radius),
     .refine_shift     (refine_shift),
     .canceller_active (canceller_active),
+    .canceller_load   (canceller_load),
     .tone_position    (tone_position),
     .history_cos      (history_cos),
     .history_sin      (history_sin),

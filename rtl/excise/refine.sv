@@ -9,6 +9,7 @@ module refine #(
   input  logic [2:0]                radius,
   input  logic [4:0]                refine_shift,
   input  logic [CANCELLERS-1:0]     canceller_active,
+  input  logic [CANCELLERS-1:0]     canceller_load,
   input  logic [16:0]               tone_position [CANCELLERS],
   input  logic signed [5:0]         history_cos [CANCELLERS],
   input  logic signed [5:0]         history_sin [CANCELLERS],
@@ -268,11 +269,24 @@ module refine #(
   logic signed [5:0]       hold_cos [CANCELLERS];
   logic signed [5:0]       hold_sin [CANCELLERS];
   logic [CANCELLERS-1:0]   hold_valid;
+  logic [CANCELLERS-1:0]   hold_generation;
+  logic [CANCELLERS-1:0]   generation;
   logic signed [17:0]      next_real [CANCELLERS];
   logic signed [17:0]      next_imag [CANCELLERS];
   logic                    closing;
 
   assign closing = lane_last[3];
+
+  // a load between the close and the weight write voids that correction, because the window of
+  // its record started before the assignment. one bit suffices, as a canceller is loaded at most
+  // once a list
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generation <= '0;
+    end else begin
+      generation <= generation ^ canceller_load;
+    end
+  end
 
   logic                    rotate_busy;
   logic [PAIR_WIDTH-1:0]   rotate_pair;
@@ -309,6 +323,7 @@ module refine #(
         hold_cos[c] <= '0;
         hold_sin[c] <= '0;
         hold_valid[c] <= 1'b0;
+        hold_generation[c] <= 1'b0;
       end else begin
         if (clear | closing) begin
           sum_real[c] <= '0;
@@ -323,12 +338,14 @@ module refine #(
           hold_cos[c] <= history_cos[c];
           hold_sin[c] <= history_sin[c];
           hold_valid[c] <= history_valid[c] & canceller_active[c];
+          hold_generation[c] <= generation[c];
         end else if (rotate_busy) begin
           hold_real[c] <= (c + 2 < CANCELLERS) ? hold_real[(c+2)%CANCELLERS] : '0;
           hold_imag[c] <= (c + 2 < CANCELLERS) ? hold_imag[(c+2)%CANCELLERS] : '0;
           hold_cos[c] <= (c + 2 < CANCELLERS) ? hold_cos[(c+2)%CANCELLERS] : '0;
           hold_sin[c] <= (c + 2 < CANCELLERS) ? hold_sin[(c+2)%CANCELLERS] : '0;
           hold_valid[c] <= (c + 2 < CANCELLERS) ? hold_valid[(c+2)%CANCELLERS] : 1'b0;
+          hold_generation[c] <= (c + 2 < CANCELLERS) ? hold_generation[(c+2)%CANCELLERS] : 1'b0;
         end
       end
     end
@@ -402,6 +419,9 @@ module refine #(
   logic [2:0]              turn_valid;
   logic [PAIR_WIDTH-1:0]   turn_pair [3];
   logic [1:0]              turn_apply [3];
+  logic [1:0]              turn_generation [2];
+  logic [1:0]              pair_generation;
+  logic [1:0]              pair_load;
   logic [2:0]              turn_last;
   logic signed [17:0]      step_i [2];
   logic signed [17:0]      step_q [2];
@@ -427,6 +447,9 @@ module refine #(
         turn_pair[s] <= '0;
         turn_apply[s] <= '0;
       end
+      for (int s = 0; s < 2; s++) begin
+        turn_generation[s] <= '0;
+      end
       for (int l = 0; l < 2; l++) begin
         step_i[l] <= '0;
         step_q[l] <= '0;
@@ -436,13 +459,28 @@ module refine #(
       turn_last <= {turn_last[1:0], rotate_busy & (rotate_pair == PAIR_WIDTH'(PAIRS - 1))};
       turn_pair[0] <= rotate_pair;
       turn_apply[0] <= rotate_apply;
+      turn_generation[0] <= hold_generation[1:0];
+      turn_generation[1] <= turn_generation[0];
+      turn_apply[1] <= turn_apply[0];
+      turn_apply[2] <= turn_apply[1] & ~pair_load & ~(turn_generation[1] ^ pair_generation);
       for (int s = 1; s < 3; s++) begin
         turn_pair[s] <= turn_pair[s-1];
-        turn_apply[s] <= turn_apply[s-1];
       end
       for (int l = 0; l < 2; l++) begin
         step_i[l] <= clamp18(turned_i[l] >>> turn_shift);
         step_q[l] <= clamp18(turned_q[l] >>> turn_shift);
+      end
+    end
+  end
+
+  // generation and load of the pair one cycle before its write, so the check stays off the weight loop
+  always_comb begin
+    pair_generation = '0;
+    pair_load = '0;
+    for (int c = 0; c < CANCELLERS; c++) begin
+      if (turn_pair[1] == PAIR_WIDTH'(c / 2)) begin
+        pair_generation[c % 2] = generation[c];
+        pair_load[c % 2] = canceller_load[c];
       end
     end
   end

@@ -120,7 +120,7 @@ module canceller #(
     end else begin
       cos_2 <= cos_negative ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
       sin_2 <= sin_negative ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
-      own_2 <= own_1;
+      own_2 <= own_1 & ~load;
       window_2 <= window_1;
     end
   end

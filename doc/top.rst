@@ -119,18 +119,18 @@ Burst queue and divider
 
 The write side records each burst in a queue of four entries: start position, ``a``, length and, at the first unflagged sample, ``b``. ``CONTROL.PREDICT`` is taken when the first sample of a burst reaches the line. A burst waits in the queue from the write of its first sample until its last sample has been read from the line. A burst that starts while four are waiting is written as zeros and sets ``QUEUE_FULL``. At its 256th sample a burst is marked long and sets ``BURST_LONG``: its first 256 samples are replaced by zeros when they are read, and the rest are written as zeros.
 
-One sequential divider serves the queue in order. It takes the step ``((b - a) * 256) / (L + 1)`` by restoring division of the magnitude, one quotient bit a cycle for 24 bits, with one cycle each to hold the operands, subtract, prepare and apply the sign, and the step reaches the read side 31 cycles after the division starts. The read side copies the head entry into registers, including ``a * 256 + step`` for the first sample, so the read decision contains no queue mux or adder. The copy settles two cycles after the head changes, so reading pauses for two cycles after each burst has been read.
+One sequential divider serves the queue in order. It takes the step ``((b - a) * 256) / (L + 1)`` by restoring division of the magnitude, one quotient bit a cycle for 24 bits, with one cycle each to hold the operands, subtract, prepare and apply the sign. A division holds the divider for 29 cycles, and its step reaches the read side 30 cycles after the division starts. The read side copies the head entry into registers, including ``a * 256 + step`` for the first sample, so the read decision contains no queue mux or adder. The copy follows the head one cycle after it changes. In that cycle only the sample just after the released burst can be read, and that sample never starts a queued burst, because a burst is queued only after a good sample. Reading therefore never pauses between bursts, which matters at full rate, where the input leaves no cycle in which a lost read could be made up.
 
 The interpolator keeps ``acc = a * 256 + k * step`` exactly and gives ``acc >>> 8`` for sample ``k``. Its registers are behind ``u_interpolator_gate``, which is enabled only in cycles that read a burst sample.
 
 Minimum output delay
 ~~~~~~~~~~~~~~~~~~~~
 
-The first sample of a burst is read when ``OUTPUT_DELAY`` samples have followed it. By then its step must be ready. A burst that is not long has at most 255 samples, so it is complete, with ``b``, 256 samples after its first. Its division can wait behind the divisions of the other three queued bursts, and each takes at most 32 cycles to reach the read side. Samples arrive at most one a cycle, so
+The first sample of a burst is read when ``OUTPUT_DELAY`` samples have followed it. By then its step must be ready. A burst that is not long has at most 255 samples, so it is complete, with ``b``, 256 samples after its first. Its division can wait behind the divisions of the other three queued bursts. Samples arrive at most one a cycle, so the step is ready when
 
-``OUTPUT_DELAY >= 256 + 4 * 32 = 384``,
+``OUTPUT_DELAY >= 256 + 3 * 29 + 30 = 373``,
 
-which is the value below which a write of ``OUTPUT_DELAY`` is raised to 384. A long burst needs no division. Should a step still be missing, reading waits for it.
+and a write of ``OUTPUT_DELAY`` below 384 is raised to 384, which leaves 11 cycles in hand. A long burst needs no division. Should a step still be missing, reading waits for it.
 
 Output stream
 ~~~~~~~~~~~~~

@@ -77,10 +77,7 @@ module predictor (
   logic [10:0]        head_start;
   logic [8:0]         head_length;
   logic signed [23:0] head_step;
-  logic signed [15:0] head_left;
   logic signed [23:0] head_first;
-  logic               head_ready_early;
-  logic [1:0]         head_refresh;
   logic               head_long;
   logic               head_ready;
   logic               at_burst;
@@ -286,30 +283,25 @@ module predictor (
 
   // head of the queue
   // the head entry is copied into registers to keep the queue mux and the first-sample adder out of the read
-  // decision. The copy settles two cycles after the head changes, so reading pauses for two cycles after each
-  // release and a step counts as ready two cycles after the divider delivers it
+  // decision. The copy is stale only in the cycle after a release, which can read only the sample after the
+  // burst. No queued burst starts there, because one is queued only after a good sample, so reading never pauses
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       head_pending <= 1'b0;
       head_long <= 1'b0;
-      head_ready_early <= 1'b0;
       head_ready <= 1'b0;
-      head_refresh <= 2'd0;
     end else begin
       head_pending <= (queue_read != queue_write);
       head_long <= entry_long[queue_read[1:0]];
-      head_ready_early <= entry_ready[queue_read[1:0]];
-      head_ready <= head_ready_early;
-      head_refresh <= {head_refresh[0], release_entry};
+      head_ready <= entry_ready[queue_read[1:0]];
     end
   end
 
   always_ff @(posedge core_clk) begin
     head_start <= entry_start[queue_read[1:0]];
     head_length <= entry_length[queue_read[1:0]];
-    head_left <= entry_left[queue_read[1:0]];
     head_step <= entry_step[queue_read[1:0]];
-    head_first <= {head_left, 8'd0} + head_step;
+    head_first <= {entry_left[queue_read[1:0]], 8'd0} + entry_step[queue_read[1:0]];
   end
 
   // read side
@@ -318,7 +310,7 @@ module predictor (
   assign eligible = (occupancy > {1'b0, output_delay});
   assign occupancy_up = occupancy + 12'd1;
   assign occupancy_down = occupancy - 12'd1;
-  assign issue = eligible && (credits < 4'(CREDITS)) && !hold && (head_refresh == 2'd0);
+  assign issue = eligible && (credits < 4'(CREDITS)) && !hold;
   assign replace = at_burst || burst_active;
   assign release_entry = issue && ((at_burst && (head_length == 9'd1))
                                    || (burst_active && (burst_left == 9'd1)));

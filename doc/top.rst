@@ -137,6 +137,8 @@ Output stream
 
 The stream has an output register and an eight-entry buffer behind it. Reads are issued against nine credits (three reads in flight, the output register and the buffer), and a credit returns with each transfer, so reads and transfers run at one a cycle. ``out_valid`` and ``out_data`` come from the output register. ``out_ready`` acts on that register, the buffer pointers and the credit count in the same cycle, and reaches no data enable. The buffer lets the output side take five more samples when ``out_ready`` falls, which covers the one free slot of the line and the cycles that reading needs to restart, so ``out_ready`` can stay low for ``2048 - OUTPUT_DELAY`` sample periods without an ``OVERRUN``.
 
+This slack is counted from a line that holds ``OUTPUT_DELAY`` samples. A stall leaves every sample that arrived during it in the line as well, and reading at one sample a cycle removes that backlog only at the difference between the core clock and the sample rate (83.33 and 75 MHz, 8.33 MS/s). The line is back at ``OUTPUT_DELAY`` about ten cycles after the stall for each sample period that the stall lasted, and a second stall within that time has less slack by the backlog that remains.
+
 Decision port
 -------------
 

@@ -88,7 +88,7 @@ Output stream
 
 A sample is transferred at a rising edge of ``core_clk`` at which ``out_valid`` and ``out_ready`` are both high. Once ``out_valid`` is high it stays high, with ``out_data`` unchanged, until the transfer. ``out_ready`` may change in any cycle and may be high while ``out_valid`` is low. The block can transfer a sample in every cycle. ``out_ready`` acts on the output registers in the same cycle, which is the one exception to registering every input first, so that a full-rate stream needs no wait state.
 
-A captured sample ``n`` (counted from 0 after the core and adc resets end) becomes eligible for output when ``OUTPUT_DELAY`` later samples have been written into the delay line. The delay line holds 2,048 samples, so ``out_ready`` may stay low for up to ``2048 - OUTPUT_DELAY`` sample periods without loss. Beyond that, see Status.
+A captured sample ``n`` (counted from 0 after the core and adc resets end) becomes eligible for output when ``OUTPUT_DELAY`` later samples have been written into the delay line. The delay line holds 2,048 samples, so ``out_ready`` may stay low for up to ``2048 - OUTPUT_DELAY`` sample periods without loss, counted from a line that holds ``OUTPUT_DELAY`` samples. After a stall the backlog drains at the core rate less the sample rate, which at 83.33 MHz and 75 MS/s takes about ten core cycles for each sample period of the stall. Beyond the slack, see Status.
 
 Flagged samples
 ~~~~~~~~~~~~~~~

@@ -84,16 +84,16 @@ set_false_path -hold -from $reset_pins
 # no pattern therefore launches and captures across a crossing, and each crossing below keeps its functional bound without a hold check
 
 # sample fifo, adc to core
-set write_gray [get_cells {u_sample_fifo/write_gray[*}]
 set write_sync [get_cells {u_sample_fifo/g_pointer_sync*u_write_sync/stage1*}]
 set overflow_toggle [get_cells {u_sample_fifo/overflow_toggle$*}]
 set overflow_sync [get_cells {u_sample_fifo/u_overflow_sync/stage1*}]
 set fifo_words [get_cells {u_sample_fifo/storage*}]
 set fifo_read [get_cells {u_sample_fifo/smp_data[* u_sample_fifo/smp_flag$*}]
 
-# the write pointer is Gray coded and enters two-flop synchronizers, so only its delay is bounded
-set_max_delay 12.0 -ignore_clock_latency -from $write_gray -to $write_sync
-set_false_path -hold -from $write_gray -to $write_sync
+# the write pointer is Gray coded and enters two-flop synchronizers, so only its delay is bounded. its top bit equals the binary
+# pointer's, and synthesis merges the two registers, so the bound starts at the clock and not at the Gray register
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks adc_clk] -to $write_sync
+set_false_path -hold -from [get_clocks adc_clk] -to $write_sync
 
 # the overflow toggle enters a two-flop synchronizer and is read as an edge
 set_max_delay 12.0 -ignore_clock_latency -from $overflow_toggle -to $overflow_sync
@@ -104,12 +104,12 @@ set_max_delay 12.0 -ignore_clock_latency -from $fifo_words -to $fifo_read
 set_false_path -hold -from $fifo_words -to $fifo_read
 
 # sample fifo, core to adc
-set read_gray [get_cells {u_sample_fifo/read_gray[*}]
 set read_sync [get_cells {u_sample_fifo/g_pointer_sync*u_read_sync/stage1*}]
 
-# the read pointer is Gray coded and enters two-flop synchronizers, so only its delay is bounded
-set_max_delay 12.0 -ignore_clock_latency -from $read_gray -to $read_sync
-set_false_path -hold -from $read_gray -to $read_sync
+# the read pointer is Gray coded and enters two-flop synchronizers, so only its delay is bounded. its top bit is merged with the
+# binary pointer's as on the write side
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_clk] -to $read_sync
+set_false_path -hold -from [get_clocks core_clk] -to $read_sync
 
 # impulse detector settings, core to adc and back
 set settings_request [get_cells {u_settings/request$*}]

@@ -49,6 +49,7 @@ export PLACE_SITE = unithd
 export MACRO_PLACEMENT_TCL = $(NBIS_SCRIPTS)/macro_place.tcl
 export TAPCELL_TCL = $(NBIS_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(NBIS_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(NBIS_SCRIPTS)/pdn_partitions.tcl
 export POST_FLOORPLAN_TCL = $(NBIS_SCRIPTS)/scan_replace.tcl
 export NBIS_MACRO_HALO = 10
 export NBIS_STRAP_PITCH = 27.2

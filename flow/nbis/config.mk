@@ -12,6 +12,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 NBIS_BLOCKS = detect excise
 NBIS_BLOCK_DIR = $(NBIS_ROOT)/build/flow
 export SYNTH_BLACKBOXES = $(NBIS_BLOCKS)
+export SYNTH_CANONICALIZE_TCL = $(NBIS_SCRIPTS)/blackbox_params.tcl
 export ADDITIONAL_LEFS += $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b).lef)
 NBIS_SLOW_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b)_slow.lib)
 NBIS_FAST_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b)_fast.lib)

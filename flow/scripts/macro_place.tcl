@@ -64,23 +64,20 @@ proc place_sram {inst x y orient} {
 }
 
 # partitions: origin on the top's strap pitch in y and on the met4 track pitch
-# in x, so their met5 straps and pin tracks coincide with the top's
-proc place_block {inst x y} {
-  lassign [macro_size $inst] width height
-  set centre_x [expr {([lindex $::core_box 0] + [lindex $::core_box 2]) / 2.0}]
-  set centre_y [expr {([lindex $::core_box 1] + [lindex $::core_box 3]) / 2.0}]
+# in x, so their met5 straps and pin tracks coincide with the top's; each
+# coordinate is rounded away from the edge or macro that bounds it (up or down)
+proc place_block {inst x y round_x round_y} {
   set pitch_x 0.92
-  if {$x + $width / 2.0 < $centre_x} {
-    set x [expr {ceil($x / $pitch_x - 1e-6) * $pitch_x}]
-  } else {
-    set x [expr {floor($x / $pitch_x + 1e-6) * $pitch_x}]
-  }
-  if {$y + $height / 2.0 < $centre_y} {
-    set y [expr {ceil($y / $::strap_pitch - 1e-6) * $::strap_pitch}]
-  } else {
-    set y [expr {floor($y / $::strap_pitch + 1e-6) * $::strap_pitch}]
-  }
+  set x [expr {[snap $x $pitch_x $round_x]}]
+  set y [expr {[snap $y $::strap_pitch $round_y]}]
   fix_macro $inst $x $y R0
+}
+
+proc snap {value pitch direction} {
+  if {$direction eq "up"} {
+    return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+  }
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
 proc fix_macro {inst x y orient} {
@@ -163,10 +160,10 @@ switch $::env(DESIGN_NAME) {
     set detect [find_macro detect u_detect]
     set excise [find_macro excise u_excise]
     lassign [macro_size $detect] detect_width detect_height
-    place_block $detect [expr {$core_ux - $gap - $detect_width}] [expr {$core_ly + $gap}]
+    place_block $detect [expr {$core_ux - $gap - $detect_width}] [expr {$core_ly + $gap}] down up
     lassign [macro_size $excise] excise_width excise_height
     set x [expr {max($column_east + $gap, ($core_lx + $core_ux - $excise_width) / 2.0)}]
-    place_block $excise $x [expr {$core_uy - $gap - $excise_height}]
+    place_block $excise $x [expr {$core_uy - $gap - $excise_height}] up down
   }
 }
 

@@ -26,14 +26,10 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 set srams {}
-set blocks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sky130_sram_* $master] && $master ni $srams} {
     lappend srams $master
-  }
-  if {$master in {detect excise}} {
-    lappend blocks $master
   }
 }
 
@@ -42,9 +38,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
-# partitions bring their own met5 straps, which the top's straps overlap
-if {[llength $blocks] > 0} {
-  define_pdn_grid -name partition -voltage_domains CORE -macro -cells $blocks \
-    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-  add_pdn_connect -grid partition -layers {met4 met5}
-}
+# partitions bring their own met5 straps as supply pins on this pitch and
+# offset, and their abstracts have no met5 obstruction, so the top's straps run
+# straight over them and join the pins

@@ -50,3 +50,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan flops holding their own output until stitching: $held"
+
+# scan_replace leaves the timing exceptions that named the replaced flops with
+# no objects, and write_sdc would then write "-from" with nothing after it
+# (STA-0560 on reading). The floorplan therefore passes on the synthesis SDC,
+# whose names the scan flops keep.
+proc orfs_write_sdc {output_file} {
+  file copy -force $::env(RESULTS_DIR)/1_synth.sdc $output_file
+  puts "copied 1_synth.sdc to [file tail $output_file]"
+}

@@ -53,10 +53,13 @@ module nbis_tb;
   localparam int EXC_ADAPT = 2;
   localparam int EXC_REFINE = 4;
 
-  // reset lengths: 8 cycles of the slowest clock that each reset reaches
-  localparam real CORE_RESET_NS = 160.0;
-  localparam real ADC_RESET_NS = 106.7;
-  localparam real REG_RESET_NS = 160.0;
+  // minimum reset lengths in cycles of each reset's own clock
+  localparam int RESET_CORE = 1;
+  localparam int RESET_ADC = 2;
+  localparam int RESET_REG = 4;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int ADC_RESET_CYCLES = 5;
+  localparam int REG_RESET_CYCLES = 3;
 
   // ports
   logic core_clk;
@@ -383,8 +386,8 @@ module nbis_tb;
   always @(posedge reg_clk) begin
     if (!reg_rst_n) reg_release_edges = 0;
     else if (reg_release_edges < 100) reg_release_edges++;
-    if (reg_ack === 1'b1 && (!reg_rst_n || !core_rst_n))
-      fail("reg_ack high while the reg or core domain is in reset");
+    if (reg_ack === 1'b1 && !reg_rst_n)
+      fail("reg_ack high while the reg domain is in reset");
     if (reg_ack === 1'b1 && reg_ack_prev !== 1'b1 && reg_req_prev !== 1'b1 && reg_req !== 1'b1)
       fail("reg_ack rose without a request");
     if (reg_ack !== 1'b1 && reg_ack_prev === 1'b1 && reg_req_prev === 1'b1 && reg_rst_n && core_rst_n)
@@ -409,11 +412,32 @@ module nbis_tb;
   always @(negedge reg_rst_n) reg_resets_seen++;
   always @(negedge core_rst_n) reg_resets_seen++;
 
-  // asynchronous assertion must clear the acknowledge at once
-  always @(negedge reg_rst_n or negedge core_rst_n) begin
+  // a reg reset clears the acknowledge at once
+  always @(negedge reg_rst_n) begin
     #1;
-    if (reg_ack === 1'b1) fail("reg_ack still high 1 ns into a reset");
-    if (!reg_rst_n && reg_rdata !== 32'h0) fail("reg_rdata not 0 1 ns into a reg reset");
+    if (reg_ack === 1'b1) fail("reg_ack still high 1 ns into a reg reset");
+    if (reg_rdata !== 32'h0) fail("reg_rdata not 0 1 ns into a reg reset");
+  end
+
+  // a core reset reaches the reg side through a synchronizer: reg_ack may still rise for an access that
+  // the core had completed, and is low from the fourth reg_clk edge after the fall until the release
+  int core_reset_reg_edges = 0;
+  int acks_in_core_reset = 0;
+  logic reg_ack_settled = 1'b0;
+
+  real core_release_time = 0.0;
+
+  always @(negedge core_rst_n) core_reset_reg_edges = 0;
+
+  always @(posedge reg_clk) begin
+    #1;
+    if (!core_rst_n) begin
+      core_reset_reg_edges++;
+      if (reg_ack === 1'b1 && reg_ack_settled !== 1'b1) acks_in_core_reset++;
+      if (reg_ack !== 1'b0 && core_reset_reg_edges >= 4)
+        fail($sformatf("reg_ack not low at reg_clk edge %0d after core_rst_n fell", core_reset_reg_edges));
+    end
+    reg_ack_settled = reg_ack;
   end
 
   // adc stimulus and the bench's model of the input side
@@ -904,6 +928,47 @@ module nbis_tb;
     end
   end
 
+  // dec_ready may fall in reset, near more than two carriers (no run places decisions so), and for up to
+  // ceil(NUM_CANCELLERS / 2) cycles after a decision with last set that follows another within the 16 cycles
+  // in which the earlier one's corrections may still be pending
+  localparam int LAST_PAUSE = (NUM_CANCELLERS + 1) / 2;
+  bit dec_ready_up = 1'b0;
+  longint last_taken_now = -1000;
+  longint last_taken_before = -1000;
+  bit pause_used = 1'b1;
+  int pause_length = 0;
+  int pauses_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      dec_ready_up = 1'b0;
+      pause_length = 0;
+      last_taken_now = -1000;
+      last_taken_before = -1000;
+      pause_used = 1'b1;
+    end else if (dec_ready === 1'b1) begin
+      if (pause_length > LAST_PAUSE)
+        fail($sformatf("dec_ready was low for %0d cycles after a decision with last set, at most %0d",
+                       pause_length, LAST_PAUSE));
+      pause_length = 0;
+      dec_ready_up = 1'b1;
+      if (dec_valid === 1'b1 && dec_data[55]) begin
+        last_taken_before = last_taken_now;
+        last_taken_now = core_cycles;
+        pause_used = 1'b0;
+      end
+    end else if (dec_ready_up) begin
+      if (pause_length == 0) begin
+        if (pause_used || last_taken_now - last_taken_before > 16 || core_cycles - last_taken_now > 4)
+          fail($sformatf("dec_ready fell %0d cycles after a decision with last set, %0d cycles after the one before",
+                         core_cycles - last_taken_now, last_taken_now - last_taken_before));
+        pause_used = 1'b1;
+        pauses_seen++;
+      end
+      pause_length++;
+    end
+  end
+
   task automatic wait_decisions_drained();
     int guard;
     guard = 0;
@@ -1092,15 +1157,7 @@ module nbis_tb;
     adc_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     #(0.1);
-    core_rst_n = 1'b0;
-    adc_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    #(CORE_RESET_NS + 40.0);
-    core_rst_n = 1'b1;
-    #(3.3);
-    adc_rst_n = 1'b1;
-    #(4.1);
-    reg_rst_n = 1'b1;
+    pulse(RESET_CORE | RESET_ADC | RESET_REG);
   endtask
 
   task automatic load_tables();
@@ -2109,9 +2166,19 @@ module nbis_tb;
     w_q = int'(signed'(data[31:16]));
   endtask
 
+  // tone error part as the interface defines it, saturated to two levels either way
+  function automatic int tone_error(input int soft_value, input int hard_value);
+    int e;
+    e = soft_value - hard_value * 1024;
+    if (e > 2047) e = 2047;
+    if (e < -2048) e = -2048;
+    return e;
+  endfunction
+
   // one symbol of decisions around tone_c; the weight must move by |sum of conj(K) e| >> REFINE_SHIFT
-  task automatic refine_symbol(input int tone_c, input int offsets [$], input int errors_i [$],
-                               input int errors_q [$], input bit applied, input string what);
+  task automatic refine_words(input int tone_c, input int offsets [$], input int soft_i [$], input int soft_q [$],
+                              input int hard_i [$], input int hard_q [$], input bit applied, input string what,
+                              output int moved_i, output int moved_q);
     int before_i;
     int before_q;
     int after_i;
@@ -2125,30 +2192,36 @@ module nbis_tb;
     sum_im = 0.0;
     foreach (offsets[j]) begin
       int d;
+      int e_i;
+      int e_q;
       d = offsets[j];
+      e_i = tone_error(soft_i[j], hard_i[j]);
+      e_q = tone_error(soft_q[j], hard_q[j]);
       if (d >= -set_radius && d <= set_radius) begin
         real kr;
         real ki;
         kr = kernel_re(probe_words, (d + 4) * 32);
         ki = kernel_im(probe_words, (d + 4) * 32);
-        sum_re += kr * errors_i[j] + ki * errors_q[j];
-        sum_im += kr * errors_q[j] - ki * errors_i[j];
+        sum_re += kr * e_i + ki * e_q;
+        sum_im += kr * e_q - ki * e_i;
       end
-      decision_queue.push_back(decision_word(j == offsets.size() - 1, tone_c + d, errors_i[j] + 1024,
-                                             errors_q[j] - 2048, 1, -2));
+      decision_queue.push_back(decision_word(j == offsets.size() - 1, tone_c + d, soft_i[j], soft_q[j],
+                                             hard_i[j], hard_q[j]));
     end
     @(decision_last_taken);
     wait_core(40);
     check_refine_cycles();
     read_weight(0, after_i, after_q);
+    moved_i = after_i - before_i;
+    moved_q = after_q - before_q;
     expected = applied ? $sqrt(sum_re * sum_re + sum_im * sum_im) / (2.0 ** set_refine_shift) : 0.0;
-    moved = $sqrt(real'((after_i - before_i) * (after_i - before_i) + (after_q - before_q) * (after_q - before_q)));
+    moved = $sqrt(real'(moved_i) * moved_i + real'(moved_q) * moved_q);
     if (moved < 0.98 * expected - 2.0 || moved > 1.02 * expected + 2.0) begin
       fail($sformatf("%s: weight moved by %0.1f, expected %0.1f", what, moved, expected));
       if (offsets.size() == 1 && applied) begin
         real size;
         size = moved * (2.0 ** set_refine_shift)
-               / $sqrt(real'(errors_i[0]) * errors_i[0] + real'(errors_q[0]) * errors_q[0]);
+               / $sqrt(real'(tone_error(soft_i[0], hard_i[0])) ** 2 + real'(tone_error(soft_q[0], hard_q[0])) ** 2);
         for (int index = 0; index < 512; index++) begin
           real k;
           k = $sqrt(kernel_re(probe_words, index) ** 2 + kernel_im(probe_words, index) ** 2);
@@ -2157,6 +2230,75 @@ module nbis_tb;
         end
       end
     end
+  endtask
+
+  // errors given as soft minus hard, sent with hard levels 1 and -2
+  task automatic refine_symbol(input int tone_c, input int offsets [$], input int errors_i [$],
+                               input int errors_q [$], input bit applied, input string what);
+    int soft_i [$];
+    int soft_q [$];
+    int hard_i [$];
+    int hard_q [$];
+    int moved_i;
+    int moved_q;
+    foreach (offsets[j]) begin
+      soft_i.push_back(errors_i[j] + 1024);
+      soft_q.push_back(errors_q[j] - 2048);
+      hard_i.push_back(1);
+      hard_q.push_back(-2);
+    end
+    refine_words(tone_c, offsets, soft_i, soft_q, hard_i, hard_q, applied, what, moved_i, moved_q);
+  endtask
+
+  // two symbols of 24 equal decisions whose saturated errors nearly cancel. The kernel word is 1.0, so the
+  // sums are exact, and the recorded phase is the same in every symbol (bin 57 turns 171 times in 1,536
+  // samples), so both sums are turned alike; the first move gives the gain of that turn and the net move
+  // must be the difference of the two sums alone
+  task automatic saturation_pair(input int first_i, input int first_q, input int second_i, input int second_q,
+                                 input string what);
+    int offsets [$];
+    int soft_i [$];
+    int soft_q [$];
+    int hard_i [$];
+    int hard_q [$];
+    int moved_i [2];
+    int moved_q [2];
+    real sum_re [2];
+    real sum_im [2];
+    real gain;
+    real expected;
+    real net;
+    int saved;
+    saved = probe_words[96];
+    probe_words[96] = 32'h0000_4000;
+    write_kernel(probe_words, 96, 96);
+    for (int pass = 0; pass < 2; pass++) begin
+      offsets = {};
+      soft_i = {};
+      soft_q = {};
+      hard_i = {};
+      hard_q = {};
+      for (int j = 0; j < 24; j++) begin
+        offsets.push_back(-1);
+        soft_i.push_back(((pass == 0) ? first_i : second_i) + 3 * 1024);
+        soft_q.push_back(((pass == 0) ? first_q : second_q) - 1024);
+        hard_i.push_back(3);
+        hard_q.push_back(-1);
+      end
+      sum_re[pass] = 24.0 * tone_error(soft_i[0], 3);
+      sum_im[pass] = 24.0 * tone_error(soft_q[0], -1);
+      refine_words(342, offsets, soft_i, soft_q, hard_i, hard_q, 1'b1, $sformatf("%s, symbol %0d", what, pass + 1),
+                   moved_i[pass], moved_q[pass]);
+    end
+    probe_words[96] = saved;
+    write_kernel(probe_words, 96, 96);
+    gain = $sqrt(real'(moved_i[0]) ** 2 + real'(moved_q[0]) ** 2) * (2.0 ** set_refine_shift)
+           / $sqrt(sum_re[0] ** 2 + sum_im[0] ** 2);
+    expected = gain * $sqrt((sum_re[0] + sum_re[1]) ** 2 + (sum_im[0] + sum_im[1]) ** 2) / (2.0 ** set_refine_shift);
+    net = $sqrt(real'(moved_i[0] + moved_i[1]) ** 2 + real'(moved_q[0] + moved_q[1]) ** 2);
+    if (net < expected - 4.0 || net > expected + 4.0)
+      fail($sformatf("%s: net move of the pair %0.1f, expected %0.1f (moves %0d %0d, then %0d %0d)", what, net,
+                     expected, moved_i[0], moved_q[0], moved_i[1], moved_q[1]));
   endtask
 
   task automatic run_move();
@@ -2223,6 +2365,14 @@ module nbis_tb;
     errors_q = {1800, -1800};
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "outside radius 4");
 
+    // saturation at exactly 2047 and -2048, one LSB a decision made visible by 24 decisions and a shift of 1
+    reg_write(A_REFINE_SHIFT, 1);
+    saturation_pair(2048, 0, -2048, 0, "real part 2048 then -2048");
+    saturation_pair(-2049, 0, 2047, 0, "real part -2049 then 2047");
+    saturation_pair(0, 2048, 0, -2048, "imaginary part 2048 then -2048");
+    saturation_pair(0, -2049, 0, 2047, "imaginary part -2049 then 2047");
+    reg_write(A_REFINE_SHIFT, 6);
+
     // sums over several tones, cleared after each symbol, and the radius and shift settings
     reg_write(A_REFINE_RADIUS, 2);
     offsets = {-2, -1, 0, 1, 2};
@@ -2247,11 +2397,23 @@ module nbis_tb;
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "REFINE_SHIFT 4");
     reg_write(A_REFINE_SHIFT, 6);
 
-    // the tone error has no limit of its own in the interface
+    // tone errors beyond two levels saturate, each part on its own
     offsets = {0};
     errors_i = {9000};
     errors_q = {-7000};
     refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "tone error of about nine levels");
+    offsets = {0, 1};
+    errors_i = {300, -2600};
+    errors_q = {-5000, 200};
+    refine_symbol(342, offsets, errors_i, errors_q, 1'b1, "one part of each tone error saturated");
+
+    // errors that need 17 bits before they saturate
+    begin
+      int moved_i;
+      int moved_q;
+      refine_words(342, '{0, -1}, '{32767, -32768}, '{-32768, 32767}, '{-32, 31}, '{31, -32}, 1'b1,
+                   "soft and hard values at their limits", moved_i, moved_q);
+    end
 
     // DR12: the carrier moves to bin 120 while corrections for the old one stream, one a cycle
     f = next_frame();
@@ -2267,7 +2429,9 @@ module nbis_tb;
       decision_queue.push_back(decision_word(1'b1, 342 + (j % 3) - 1, 1024 + 400, -300, 1, 0));
     wait_decisions_drained();
     streamed = int'(core_cycles - cycles_before);
-    if (streamed > 510) fail($sformatf("500 decisions near one carrier took %0d cycles", streamed));
+    if (streamed > 500 + LAST_PAUSE * 499 + 10)
+      fail($sformatf("500 decisions with last set near one carrier took %0d cycles", streamed));
+    note($sformatf("500 decisions with last set took %0d cycles, %0d pauses of dec_ready so far", streamed, pauses_seen));
     wait_core(40);
     read_canceller(0, active, bin_index, frequency, w_i, w_q);
     if (!active || bin_index != 120 || frequency !== 32'(120) << 23)
@@ -2432,33 +2596,38 @@ module nbis_tb;
     end
   end
 
-  task automatic pulse(input int which, input real length);
-    if (which & 1) core_rst_n = 1'b0;
-    if (which & 2) adc_rst_n = 1'b0;
-    if (which & 4) reg_rst_n = 1'b0;
-    if (which & 1) settings_defaults();
-    if (which & 1) expected_status = 0;
-    #(length);
-    core_rst_n = 1'b1;
-    adc_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
+  // assert the chosen pins together and release each after its own length; a length of 0 is the minimum
+  task automatic pulse(input int which, input real length = 0.0);
+    real core_length;
+    real adc_length;
+    real reg_length;
+    core_length = (length > 0.0) ? length : CORE_RESET_CYCLES * core_period;
+    adc_length = (length > 0.0) ? length : ADC_RESET_CYCLES * adc_period;
+    reg_length = (length > 0.0) ? length : REG_RESET_CYCLES * reg_period;
+    if (which & RESET_CORE) core_rst_n = 1'b0;
+    if (which & RESET_ADC) adc_rst_n = 1'b0;
+    if (which & RESET_REG) reg_rst_n = 1'b0;
+    if (which & RESET_CORE) settings_defaults();
+    if (which & RESET_CORE) expected_status = 0;
+    fork
+      if (which & RESET_CORE) begin
+        #(core_length);
+        core_rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+      if (which & RESET_ADC) begin
+        #(adc_length);
+        adc_rst_n = 1'b1;
+      end
+      if (which & RESET_REG) begin
+        #(reg_length);
+        reg_rst_n = 1'b1;
+      end
+    join
   endtask
 
-  localparam int RESET_CORE = 1;
-  localparam int RESET_ADC = 2;
-  localparam int RESET_REG = 4;
-
-  function automatic real reset_length(input int which);
-    real length;
-    length = 0.0;
-    if ((which & RESET_CORE) && CORE_RESET_NS > length) length = CORE_RESET_NS;
-    if ((which & RESET_ADC) && ADC_RESET_NS > length) length = ADC_RESET_NS;
-    if ((which & RESET_REG) && REG_RESET_NS > length) length = REG_RESET_NS;
-    return length;
-  endfunction
-
   // a reset of the given domains, with the loss window the specification allows
-  task automatic reset_in_traffic(input int which, input real length);
+  task automatic reset_in_traffic(input int which, input real length = 0.0);
     int assert_edge;
     assert_edge = edge_count;
     pulse(which, length);
@@ -2489,7 +2658,6 @@ module nbis_tb;
     logic [31:0] data;
     int expected_guard;
     real ack_time;
-    real reset_time;
     watchdog_ns = 2000000.0;
 
     // all three together at the minimum length, from whatever state the start left
@@ -2523,7 +2691,7 @@ module nbis_tb;
     recovered("reg reset alone");
 
     // first cycle after a reg reset: a request at once
-    pulse(RESET_REG, REG_RESET_NS);
+    pulse(RESET_REG);
     reg_expect(A_OUTPUT_DELAY, 384, "request in the first cycle after a reg reset");
 
     // core reset alone during a write; the write is carried out after the reset
@@ -2545,7 +2713,7 @@ module nbis_tb;
     @(posedge core_clk);
     #1;
     out_ready = 1'b0;
-    reset_in_traffic(RESET_CORE, CORE_RESET_NS);
+    reset_in_traffic(RESET_CORE);
     @(posedge core_clk);
     #1;
     out_ready = 1'b1;
@@ -2553,7 +2721,7 @@ module nbis_tb;
     recovered("core reset at its minimum length");
 
     // first cycle after an adc reset: the first sample is taken or lost, never out of order
-    reset_in_traffic(RESET_ADC, ADC_RESET_NS);
+    reset_in_traffic(RESET_ADC);
     recovered("adc reset at its minimum length");
 
     // the adc domain keeps the threshold and guard across its own reset
@@ -2565,7 +2733,7 @@ module nbis_tb;
     impulse_at[edge_count + 50] = 1900;
     wait_edges(600);
     count_before = flagged_total;
-    reset_in_traffic(RESET_ADC, ADC_RESET_NS);
+    reset_in_traffic(RESET_ADC);
     recovered("adc reset with the impulse settings");
     wait_edges(300);
     impulse_at[edge_count + 50] = -1900;
@@ -2577,7 +2745,8 @@ module nbis_tb;
     scene = SCENE_RAMP;
     wait_edges(500);
 
-    // each reset at its minimum length in each cycle of a register transfer
+    // each reset at its minimum length in each cycle of a register write; after a core reset the register
+    // holds its reset value unless the request was still high at the release and was carried out again
     for (int kind = 0; kind < 2; kind++) begin
       which = (kind == 0) ? RESET_CORE : RESET_REG;
       for (int offset = 0; offset < 12; offset++) begin
@@ -2591,15 +2760,44 @@ module nbis_tb;
           begin
             wait_reg(offset);
             #(random_range(2, 17));
-            reset_time = $realtime;
-            reset_in_traffic(which, reset_length(which));
+            reset_in_traffic(which);
           end
         join
-        if (which == RESET_CORE && ack_time >= 0.0 && ack_time < reset_time) expected_guard = 4;
+        if (which == RESET_CORE && ack_time < core_release_time) begin
+          expected_guard = 4;
+          set_guard = 4;
+        end
         reg_expect(A_GUARD, expected_guard, $sformatf("guard after a reset %0d cycles into its write", offset));
         recovered($sformatf("reset %0d at register cycle %0d", which, offset));
       end
     end
+
+    // a core reset in each cycle of a read: an acknowledge before the release carries the value that the
+    // core read before the reset, a later one the reset value
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [31:0] read_value;
+      int latency;
+      if (set_delay != 384) fail("OUTPUT_DELAY not 384 before a read across a core reset");
+      fork
+        begin
+          reg_access(1'b0, A_OUTPUT_DELAY, 32'h0, read_value, latency);
+          ack_time = last_ack_time;
+        end
+        begin
+          wait_reg(offset);
+          #(random_range(2, 17));
+          reset_in_traffic(RESET_CORE);
+        end
+      join
+      if (ack_time < core_release_time && read_value !== 32'd384)
+        fail($sformatf("read acknowledged during a core reset %0d cycles into it returned %0d, expected 384",
+                       offset, read_value));
+      if (ack_time > core_release_time && read_value !== 32'd1024)
+        fail($sformatf("read carried out after a core reset %0d cycles into it returned %0d, expected 1024",
+                       offset, read_value));
+      recovered($sformatf("core reset at register read cycle %0d", offset));
+    end
+    note($sformatf("%0d acknowledges rose while core_rst_n was low", acks_in_core_reset));
 
     // each reset at its minimum length in each cycle of a sample crossing
     for (int kind = 0; kind < 3; kind++) begin
@@ -2608,7 +2806,7 @@ module nbis_tb;
         @(posedge adc_clk);
         wait_core(offset);
         #(0.5 + random_unit() * 10.0);
-        reset_in_traffic(which, reset_length(which));
+        reset_in_traffic(which);
         recovered($sformatf("reset %0d at core cycle %0d after a sample", which, offset));
       end
     end
@@ -2616,7 +2814,7 @@ module nbis_tb;
     // all three together from a random point
     wait_core(random_range(1, 500));
     #(random_unit() * 20.0);
-    reset_in_traffic(RESET_CORE | RESET_ADC | RESET_REG, reset_length(7));
+    reset_in_traffic(RESET_CORE | RESET_ADC | RESET_REG);
     recovered("all resets together");
     decision_traffic = 1'b0;
     wait_decisions_drained();

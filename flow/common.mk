@@ -52,6 +52,7 @@ export PDN_TCL = $(NBIS_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(NBIS_SCRIPTS)/pdn_partitions.tcl
 export POST_FLOORPLAN_TCL = $(NBIS_SCRIPTS)/scan_replace.tcl
 export NBIS_MACRO_HALO = 10
+export NBIS_CHANNEL = 40
 export NBIS_STRAP_PITCH = 27.2
 export NBIS_STRAP_OFFSET = 13.6
 export MIN_ROUTING_LAYER = met1

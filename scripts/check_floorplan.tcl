@@ -135,6 +135,53 @@ foreach inst $cells {
 }
 verdict [expr {$intruders == 0}] keepout/halo "$intruders cells within $halo um of a macro"
 
+# routing channels: a macro pin edge that faces the core edge across less than
+# 100 um is covered by a blockage at least 40 um deep along its whole length
+set missing 0
+set channels 0
+foreach macro $macros {
+  lassign [box_of $macro] mx1 my1 mx2 my2
+  set pin_edges {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set px [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set py [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set distances [list west [expr {$px - $mx1}] east [expr {$mx2 - $px}] south [expr {$py - $my1}] north [expr {$my2 - $py}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    if {$edge ni $pin_edges} {
+      lappend pin_edges $edge
+    }
+  }
+  foreach edge $pin_edges {
+    switch $edge {
+      west { set room [expr {$mx1 - $core_lx}]; set strip [list [expr {$mx1 - 40}] $my1 $mx1 $my2] }
+      east { set room [expr {$core_ux - $mx2}]; set strip [list $mx2 $my1 [expr {$mx2 + 40}] $my2] }
+      south { set room [expr {$my1 - $core_ly}]; set strip [list $mx1 [expr {$my1 - 40}] $mx2 $my1] }
+      north { set room [expr {$core_uy - $my2}]; set strip [list $mx1 $my2 $mx2 [expr {$my2 + 40}]] }
+    }
+    if {$room >= 100.0 || [[$macro getMaster] getName] ni {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}} {
+      continue
+    }
+    incr channels
+    lassign $strip sx1 sy1 sx2 sy2
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      lassign [list [um [[$blockage getBBox] xMin]] [um [[$blockage getBBox] yMin]] [um [[$blockage getBBox] xMax]] [um [[$blockage getBBox] yMax]]] bx1 by1 bx2 by2
+      if {$bx1 <= $sx1 + 1e-3 && $by1 <= $sy1 + 1e-3 && $bx2 >= $sx2 - 1e-3 && $by2 >= $sy2 - 1e-3} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      incr missing
+      puts "  [$macro getName] $edge pin edge faces the core edge across [format %.1f $room] um without a 40 um channel"
+    }
+  }
+}
+verdict [expr {$missing == 0}] keepout/channels "$channels pin edges facing the outline, $missing without a channel"
+
 # placement of the cells
 sta::redirect_string_begin
 set placement_errors [catch {check_placement -verbose} message]
@@ -148,10 +195,10 @@ foreach inst $cells {
 }
 verdict [expr {$unplaced == 0}] placement/placed "$unplaced unplaced cells"
 
-# utilization: partition cells sit at 60 to 65 percent of the area that macros
-# and their halos leave free
+# utilization: partition cells sit at 60 to 65 percent of the area that
+# macros with their halos, routing channels and blockages leave free
+source [file join [file dirname [info script]] free_area.tcl]
 set cell_area 0.0
-set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 foreach inst $cells {
   set master [$inst getMaster]
   if {[regexp {tapvpwrvgnd|__fill|__decap} [$master getName]]} {
@@ -159,10 +206,7 @@ foreach inst $cells {
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-foreach macro $macros {
-  lassign [box_of $macro] x1 y1 x2 y2
-  set free_area [expr {$free_area - ($x2 - $x1 + 2 * $halo) * ($y2 - $y1 + 2 * $halo)}]
-}
+set free_area [free_area_um2 $halo]
 set density [expr {100.0 * $cell_area / $free_area}]
 if {$level eq "nbis"} {
   # the top's 45 percent counts all levels and is judged at RTL freeze

@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [area_um2 [$block getCoreArea]]
-set free_area [expr {$core_area - $halo_area}]
+source [file join [file dirname [info script]] free_area.tcl]
+set free_area [free_area_um2 $halo]
 puts "figure cells $cells"
 puts "figure flops $flops"
 puts "figure scan_flops $scan_flops"

@@ -7,8 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # floorplan
 # outline derived in the run record of the first synthesis
-export DIE_AREA = 0 0 1284.78 1000.96
-export CORE_AREA = 5.52 5.44 1279.26 995.52
+export DIE_AREA = 0 0 1451.76 1000.96
+export CORE_AREA = 5.52 5.44 1446.24 995.52
 
 # placement
 export PLACE_DENSITY = 0.72

@@ -7,8 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # floorplan
 # outline derived in the run record of the first synthesis
-export DIE_AREA = 0 0 1421.86 799.68
-export CORE_AREA = 5.52 5.44 1416.34 794.24
+export DIE_AREA = 0 0 1448.08 799.68
+export CORE_AREA = 5.52 5.44 1442.56 794.24
 
 # placement
 export PLACE_DENSITY = 0.72

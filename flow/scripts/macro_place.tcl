@@ -97,6 +97,21 @@ proc soft_blockage {x1 y1 x2 y2} {
   puts [format "soft blockage %9.3f %9.3f %9.3f %9.3f" $x1 $y1 $x2 $y2]
 }
 
+# routing channel along a pin edge that faces away from the macro's logic,
+# soft so that the placer keeps logic out and repair can still use it
+proc channel {inst edges} {
+  set width $::env(NBIS_CHANNEL)
+  lassign [box_um $inst] x1 y1 x2 y2
+  foreach edge $edges {
+    switch $edge {
+      west { soft_blockage [expr {$x1 - $width}] $y1 $x1 $y2 }
+      east { soft_blockage $x2 $y1 [expr {$x2 + $width}] $y2 }
+      south { soft_blockage $x1 [expr {$y1 - $width}] $x2 $y1 }
+      north { soft_blockage $x1 $y2 $x2 [expr {$y2 + $width}] }
+    }
+  }
+}
+
 proc box_um {inst} {
   set box [$inst getBBox]
   return [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
@@ -127,6 +142,12 @@ switch $::env(DESIGN_NAME) {
     place_sram $window $east $south MY
     place_sram $spectrum $east $north R180
 
+    # port 0 faces the outline, across a routing channel
+    channel $operand0 {west south}
+    channel $operand1 {west north}
+    channel $window {east south}
+    channel $spectrum {east north}
+
     # keep the channels between stacked macros free for their pins
     lassign [box_um $operand0] x1 - x2 y1
     lassign [box_um $operand1] - y2
@@ -142,6 +163,9 @@ switch $::env(DESIGN_NAME) {
     set x [expr {($core_lx + $core_ux - $width) / 2.0}]
     set y [expr {$core_uy - $gap - $height}]
     place_sram $kernel $x $y MX
+
+    # port 0 data faces the north edge; logic lies west, east and south
+    channel $kernel north
   }
   nbis {
     # delay lines stacked against the west edge in the northwest, read ports
@@ -154,6 +178,8 @@ switch $::env(DESIGN_NAME) {
     lassign [box_um $line1] - line1_y
     place_sram $line0 $x [expr {$line1_y - $gap - $height}] R0
     lassign [box_um $line0] x1 y1 column_east
+    channel $line1 {west north}
+    channel $line0 west
     soft_blockage $x1 [lindex [box_um $line0] 3] $column_east $line1_y
 
     # detect in the southeast, excise north centre clear of the delay lines

@@ -1,5 +1,10 @@
-include = "signoff/nbis.limits.toml"
+include = ["signoff/nbis.limits.toml", "signoff/nbis-partitions-$partitions.toml"]
 design = "designs/nbis.json"
+
+# the partitions' views: "built" names the abstracts and GDS of their own runs, "rtl" leaves them as
+# their RTL's ports for an early run before they are placed
+[vars]
+partitions = "built"
 
 [files]
 synth = "build/flow/nbis/results/sky130hd/nbis/base/1_2_yosys.v"
@@ -23,18 +28,6 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-
-[[macro]]
-name = "detect"
-lef = "build/flow/detect/abstract/detect.lef"
-gds = "build/flow/detect/results/sky130hd/detect/base/6_final.gds"
-lib = { slow = "build/flow/detect/abstract/detect_slow.lib", typical = "build/flow/detect/abstract/detect_typical.lib", fast = "build/flow/detect/abstract/detect_fast.lib" }
-
-[[macro]]
-name = "excise"
-lef = "build/flow/excise/abstract/excise.lef"
-gds = "build/flow/excise/results/sky130hd/excise/base/6_final.gds"
-lib = { slow = "build/flow/excise/abstract/excise_slow.lib", typical = "build/flow/excise/abstract/excise_typical.lib", fast = "build/flow/excise/abstract/excise_fast.lib" }
 
 # scan ports outside shift, 40% of the clock of their chain's tree as in capture
 [[timing.port]]

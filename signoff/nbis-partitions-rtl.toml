@@ -1,0 +1,5 @@
+[[macro]]
+name = "detect"
+
+[[macro]]
+name = "excise"

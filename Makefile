@@ -4,7 +4,7 @@ THREADS ?= 4
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all platform ci ci-place check-floorplan $(LEVELS) \
+.PHONY: all platform ci ci-bench ci-early ci-place check-floorplan $(LEVELS) \
   $(foreach l,$(LEVELS),$(foreach s,$(STAGES) report image check,$(l)-$(s)))
 
 all: $(LEVELS)
@@ -45,4 +45,22 @@ ci-place: platform
 	scripts/flow_stage.sh excise place 8 ci
 	scripts/flow_check.sh excise build/flow/excise/results/sky130hd/excise/ci/3_place.odb
 
-ci: ci-place
+# the testbench and its design checks
+ci-bench:
+	signoff run signoff/nbis.toml --only lock,design,bench -j 8 --out build/ci/bench
+
+# constraints and taps of every level before routing: excise on the database
+# that ci-place made, detect and the top on their synthesized netlists
+NBIS_CI_NETLIST = build/flow/nbis/results/sky130hd/nbis/ci/1_2_yosys.v
+ci-early: ci-place platform
+	scripts/flow_stage.sh detect synth 8
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/nbis/config.mk \
+	  FLOW_VARIANT=ci NUM_CORES=8 $(CURDIR)/$(NBIS_CI_NETLIST)
+	signoff run signoff/excise.toml -j 8 --out build/ci/early-excise \
+	  --early build/flow/excise/results/sky130hd/excise/ci/3_place.odb
+	signoff run signoff/detect.toml -j 8 --out build/ci/early-detect \
+	  --early build/flow/detect/results/sky130hd/detect/base/1_2_yosys.v
+	signoff run signoff/nbis.toml -D partitions=rtl -j 8 --out build/ci/early-nbis \
+	  --early $(NBIS_CI_NETLIST)
+
+ci: ci-bench ci-place ci-early

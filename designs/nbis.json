@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=allocation",
       "+test=closedloop",
-      "+test=move"
+      "+test=move",
+      "+test=steps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -216,6 +216,11 @@ def kernel_entry(words, index):
     return complex(re, im) / 16384
 
 
+def tone_error(soft, hard):
+    """One part of e = soft - hard * 1024, saturated to two levels either way."""
+    return max(-2048, min(2047, soft - hard * 1024))
+
+
 # cancellers and refinement in floating point
 
 class Canceller:
@@ -264,7 +269,7 @@ def closed_loop(carriers, symbols, bin_index, mu_shift=8, freq_shift=20, refine_
             step = math.floor(r / 2**mu_shift)
             canceller.weight += step * (np.sign(math.cos(theta)) - 1j * np.sign(math.sin(theta)))
             error = canceller.weight.real * -math.sin(theta) - canceller.weight.imag * math.cos(theta)
-            canceller.frequency += math.floor(r / 2**freq_shift) * np.sign(error)
+            canceller.frequency += math.floor(r * 2**16 / 2**freq_shift) * np.sign(error)
         canceller.phase = (canceller.phase + canceller.frequency) % 2**32
         if pending and pending[0][0] == i:
             _, correction, record = pending.pop(0)
@@ -286,8 +291,9 @@ def closed_loop(carriers, symbols, bin_index, mu_shift=8, freq_shift=20, refine_
                 soft = spectrum[t] * gain
                 soft = complex(max(-32768, min(32767, round(soft.real))),
                                max(-32768, min(32767, round(soft.imag))))
+                error = complex(tone_error(int(soft.real), 0), tone_error(int(soft.imag), 0))
                 k = kernel_entry(table, (t - tone_c + 4) * 32 + phi)
-                correction += k.conjugate() * soft
+                correction += k.conjugate() * error
             powers.append(total_power)
             pending.append((min(i + 1 + decision_lag, total - 1), correction, canceller.records[-1]))
     return powers
@@ -335,8 +341,9 @@ def refinement_loop(position, weight, carrier, symbols, period=3072, window_star
             soft = spectrum[t] * gain
             soft = complex(max(-32768, min(32767, round(soft.real))),
                            max(-32768, min(32767, round(soft.imag))))
+            error = complex(tone_error(int(soft.real), 0), tone_error(int(soft.imag), 0))
             k = kernel_entry(table, (t - tone_c + 4) * 32 + phi)
-            correction += k.conjugate() * soft
+            correction += k.conjugate() * error
         record = 2 * np.pi * ((theta0 + frequency * start) % 2**32) / 2**32
         turned = correction * np.exp(-1j * record) if rotate else correction
         pending.append((start + SYMBOL + lag, turned / 2**refine_shift))

@@ -457,6 +457,8 @@ module nbis_tb;
   localparam int SCENE_RAMP = 2;
   localparam int SCENE_SMALL_RAMP = 3;
   localparam int SCENE_FILE = 4;
+  localparam int SCENE_STEPS = 5;
+  int quiet_at [int];
 
   int lead_until = 1 << 30;
   int carriers = 0;
@@ -545,6 +547,10 @@ module nbis_tb;
       SCENE_SMALL_RAMP: begin
         sample = ((e * 37) % 401) - 200;
         return sample;
+      end
+      SCENE_STEPS: begin
+        if (quiet_at.exists(e)) return quiet_at[e];
+        return (random_word() & 1) ? 1800 : -1800;
       end
       default: ;
     endcase
@@ -2081,15 +2087,15 @@ module nbis_tb;
     reg_write(A_EXC_CONTROL, EXC_ENABLE);
     read_canceller(0, active, bin_index, frequency, w_i, w_q);
 
-    // a step is at most r >>> FREQ_SHIFT with r a 16-bit residual
+    // a step is at most (r * 2^16) >>> FREQ_SHIFT with r a 16-bit residual; the steps run checks each step
     begin
       real moved;
       real bound;
       moved = real'(int'(frequency - start_frequency));
       if (moved < 0.0) moved = -moved;
-      bound = 32768.0 / (2.0 ** freq_shift) * real'(edge_count - start_edge + 200) + 16.0;
+      bound = 32768.0 * 65536.0 / (2.0 ** freq_shift) * real'(edge_count - start_edge + 200) + 16.0;
       if (moved > bound)
-        fail($sformatf("frequency moved by %0.0f in %0d samples, more than r >>> FREQ_SHIFT allows (%0.0f)",
+        fail($sformatf("frequency moved by %0.0f in %0d samples, more than (r * 2^16) >>> FREQ_SHIFT allows (%0.0f)",
                        moved, edge_count - start_edge, bound));
     end
     position = 3.0 * real'(frequency) / 4194304.0;
@@ -2145,6 +2151,23 @@ module nbis_tb;
       check_refine_cycles();
     end
     check_falling(symbol, 8, floor_power, 10.0, "late decisions");
+
+    // DECISION_DELAY 2: decisions arrive in the second symbol after their window, so the first correction
+    // reaches the window two after the first one judged
+    demap_on = 1'b0;
+    wait_decisions_drained();
+    reg_write(A_DECISION_DELAY, 2);
+    demap_lag_samples = period + 1500;
+    retune_carrier(0, position, 1.03, 0.08);
+    symbol = (out_count - index_base + 4000) / period + 1;
+    demap_next_symbol = symbol;
+    demap_on = 1'b1;
+    for (int s = 0; s < 10; s++) begin
+      @(decision_last_taken);
+      wait_core(40);
+      check_refine_cycles();
+    end
+    check_falling(symbol + 1, 8, floor_power, 10.0, "DECISION_DELAY 2");
     demap_on = 1'b0;
     check_maxima();
     finish_status("closed loop");
@@ -2480,6 +2503,118 @@ module nbis_tb;
     wait_core(40);
     check_maxima();
     finish_status("move");
+  endtask
+
+  // steps: single unflagged samples among flagged ones, so each register read shows one adaptation step
+  task automatic run_steps();
+    int first;
+    bit active;
+    int bin_index;
+    logic [31:0] frequency;
+    int w_i;
+    int w_q;
+    int quiet_edges [$];
+    int freq_moves [$];
+    int wi_moves [$];
+    int wq_moves [$];
+    int shifts [$];
+    int mus [$];
+    bit from_zero [$];
+    int unflagged;
+    int checked;
+    watchdog_ns = 1000000.0;
+    set_carrier(0, 300.0, 342.0, 0.7);
+    noise_amplitude = 1.0;
+    run_start(SCENE_MIX, 300);
+    reg_write(A_OUTPUT_DELAY, 384);
+    detection_setup(2048, 40, 130, 0, value_code(1.0e10));
+    reg_write(A_CANCELLER_MASK, 1);
+    reg_write(A_EXC_CONTROL, EXC_ENABLE);
+    wait_aligned(5000);
+    detection_enable(first);
+    wait_list_of_frame(first);
+    read_canceller(0, active, bin_index, frequency, w_i, w_q);
+    if (!active || bin_index != 57) fail($sformatf("canceller 0 active %0d bin %0d, expected bin 57", active, bin_index));
+
+    // every sample flagged from here on, apart from the chosen ones
+    reg_write(A_DET_CONTROL, 0);
+    reg_write(A_CONTROL, 0);
+    reg_write(A_GUARD, 0);
+    reg_write(A_THRESHOLD, 600);
+    exact_mode = 1'b0;
+    wait_edges(40);
+    scene = SCENE_STEPS;
+    wait_edges(200);
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_ADAPT);
+    unflagged = 0;
+    for (int setting = 0; setting < 5; setting++) begin
+      int freq_shift;
+      int mu_shift;
+      freq_shift = (setting == 0) ? 20 : (setting == 1) ? 16 : (setting == 2) ? 12 : (setting == 3) ? 24 : 0;
+      mu_shift = (setting < 2) ? 8 : (setting < 4) ? 4 : 12;
+      reg_write(A_FREQ_SHIFT, freq_shift);
+      reg_write(A_MU_SHIFT, mu_shift);
+      for (int step = 0; step < 6; step++) begin
+        logic [31:0] before_frequency;
+        int before_i;
+        int before_q;
+        int from_edge;
+        int quiet;
+        from_edge = edge_count;
+        reg_read(8'(A_CANCELLER + 1), before_frequency);
+        read_weight(0, before_i, before_q);
+        quiet = edge_count + 6;
+        quiet_at[quiet] = random_range(-300, 300);
+        wait_edges(60);
+        read_canceller(0, active, bin_index, frequency, w_i, w_q);
+        for (int e = from_edge; e < edge_count; e++) if (!flag_hist[e]) unflagged++;
+        quiet_edges.push_back(quiet);
+        from_zero.push_back(before_i == 0 && before_q == 0);
+        freq_moves.push_back(int'(frequency - before_frequency));
+        wi_moves.push_back(w_i - before_i);
+        wq_moves.push_back(w_q - before_q);
+        shifts.push_back(freq_shift);
+        mus.push_back(mu_shift);
+      end
+    end
+    if (unflagged != quiet_edges.size())
+      fail($sformatf("%0d unflagged samples while stepping, expected %0d", unflagged, quiet_edges.size()));
+
+    // the residual of each chosen sample, from the output stream
+    wait_edges(set_delay + 200);
+    checked = 0;
+    foreach (quiet_edges[j]) begin
+      int r;
+      int found;
+      longint step_f;
+      int step_w;
+      found = -1;
+      for (int i = out_count - 1; i >= 0 && i >= out_count - 20000; i--)
+        if (out_edge[i] == quiet_edges[j]) begin
+          found = i;
+          break;
+        end
+      if (found < 0) begin
+        fail($sformatf("no output for the sample of edge %0d", quiet_edges[j]));
+        continue;
+      end
+      r = int'(out_value[found]);
+      step_f = (longint'(r) * 65536) >>> shifts[j];
+      step_w = r >>> mus[j];
+      if (step_f < 0) step_f = -step_f;
+      if (step_w < 0) step_w = -step_w;
+      checked++;
+      // with both weights 0 there is no phase error to reduce, so the frequency may stay
+      if (freq_moves[j] != step_f && freq_moves[j] != -step_f && !(from_zero[j] && freq_moves[j] == 0))
+        fail($sformatf("residual %0d with FREQ_SHIFT %0d moved the frequency by %0d, expected %0d either way",
+                       r, shifts[j], freq_moves[j], step_f));
+      if ((wi_moves[j] != step_w && wi_moves[j] != -step_w) || (wq_moves[j] != step_w && wq_moves[j] != -step_w))
+        fail($sformatf("residual %0d with MU_SHIFT %0d moved the weights by %0d %0d, expected %0d either way",
+                       r, mus[j], wi_moves[j], wq_moves[j], step_w));
+    end
+    note($sformatf("%0d single adaptation steps checked", checked));
+    if (checked < 25) fail("too few adaptation steps checked");
+    finish_status("steps");
   endtask
 
   // workload: carriers (DR4 at the band edges), impulses, OFDM data and decisions on every tone
@@ -2868,6 +3003,7 @@ module nbis_tb;
       "allocation": run_allocation();
       "closedloop": run_closedloop();
       "move": run_move();
+      "steps": run_steps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -448,7 +448,7 @@ Canceller ``c`` holds a 32-bit phase ``theta``, a 32-bit frequency ``f`` and the
 
 The carrier of canceller ``c`` sits at tone position ``p = 3 * f / 2^22``, whose integer part is the carrier tone ``t_c`` and whose next five bits are the fractional offset ``phi``. For each decision on tone ``t`` with ``|t - t_c| <= REFINE_RADIUS`` the refinement unit reads the kernel word ``K`` at index ``(t - t_c + 4) * 32 + phi`` and adds ``conj(K) * e`` to the sum of canceller ``c``. The kernel table is loaded by the host with the leakage of a carrier at offset ``phi / 32`` into a tone ``t - t_c`` away, as the modem FFT window gives it.
 
-Each canceller records its phase when the sample at ``WINDOW_START`` of every symbol (sample index modulo ``SYMBOL_PERIOD``) passes it, and keeps the last four. After the decision with ``last`` set, the sum of each canceller is turned by the conjugate of the phase recorded ``DECISION_DELAY`` symbols before the current one, shifted right by ``REFINE_SHIFT`` and added to ``W``, and the sums are cleared. A canceller that was assigned after that window started ignores the correction. When the allocator loads a canceller in the same cycle as a correction, the load wins.
+Each canceller records its phase when the sample at ``WINDOW_START`` of every symbol (sample index modulo ``SYMBOL_PERIOD``) passes it, and keeps the last four. After the decision with ``last`` set, the sum of each canceller is turned by the conjugate of the phase recorded ``DECISION_DELAY`` symbols before the current one, shifted right by ``REFINE_SHIFT`` and added to ``W``, and the sums are cleared. The recorded phase is kept as a cosine and a sine of 6 bits each, each truncated to 1/32, so the turned correction may differ from an exact turn by up to 4.5 percent in magnitude and 2.6 degrees in angle. A canceller that was assigned after that window started ignores the correction. When the allocator loads a canceller in the same cycle as a correction, the load wins.
 
 Scan and test
 -------------

@@ -41,3 +41,23 @@ The top bit of a Gray count equals the top bit of its binary count, so synthesis
 ``scripts/flow_check.sh nbis`` also reports 1,860 unconstrained endpoints: the SCE pins of every scan flop (``scan_en`` has a max-delay bound but no input delay in the top's flow SDC, unlike in the partitions), the tied ``scan_out`` ports, the OCC clock-control flops (``scan_clk`` is held low in the flow SDC), the first stages of the reset synchronizers (constant data) and the partitions' ``scan_en`` pins (no arc in their abstracts). The floorplan check passes every other item except the supply grid, fixed as above.
 
 The top's own logic gathers between the partitions' pins rather than within 400 um of the southwest corner as planned. Placement regions for the ADC front end, FIFO and OCCs are not in the flow yet.
+
+The crossing exceptions now bound both pointer crossings from the launching clock to the synchronizers' first stages, which covers the merged bit. The placed database of this run, timed again with the corrected ``constraints/nbis/flow.sdc`` (placement parasitics, ideal clocks, slow corner for setup), reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - worst setup slack (ns)
+     - endpoint
+   * - core_clk
+     - +1.333
+     - ``u_predictor/credits[3]``
+   * - adc_clk
+     - +4.409
+     - ``u_front_end/capture_data[5]``
+   * - reg_clk
+     - +9.025
+     - ``reg_ack``
+
+TNS is 0. The worst hold endpoint is ``u_register_file/detect_rdata[30]`` at -4.293 ns, on the path from the detect abstract's ``cfg_rdata``. The abstract was written from placement with ideal clocks, so this figure says nothing yet about hold after the clock trees. It is open until the partitions' views come from their routed databases. The next worst hold endpoint is +0.147 ns.

@@ -9,3 +9,4 @@ excise-place-2,excise,place,0.988,0.0,0.106,133,,503661,83866
 nbis-place-1,nbis,place,-1.836,-1.8,0.162,465,,106836,8819
 synth-2,excise,synth,,,,,,447657,80906
 detect-place-3,detect,place,-0.617,-4.0,0.039,7,,265563,39238
+nbis-place-1-sdc,nbis,place,1.333,0.0,-4.293,465,,106836,8819

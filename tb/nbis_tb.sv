@@ -1536,16 +1536,46 @@ module nbis_tb;
     if (file_checked < 10000) fail($sformatf("only %0d outputs compared with the vectors", file_checked));
   endtask
 
+  // back to OUTPUT_DELAY samples in the line
+  // The backlog drains at the core rate less the sample rate, about ten core cycles a stalled sample, and the
+  // slack is counted from a drained line, so every stall waits here first.
+  int nominal_lead;
+
+  task automatic wait_drained(input int stalled, input string what);
+    int limit;
+    int waited;
+    limit = 12 * stalled + 2000;
+    waited = 0;
+    while (edge_count - next_edge > set_delay + nominal_lead + 2 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (edge_count - next_edge > set_delay + nominal_lead + 2)
+      fail($sformatf("%s: %0d samples in the line after %0d core cycles, nominal %0d", what,
+                     edge_count - next_edge, waited, set_delay + nominal_lead));
+    else note($sformatf("%s: line back at %0d samples after %0d core cycles", what, edge_count - next_edge, waited));
+    wait_core(200);
+  endtask
+
   // backpressure: stalls inside and past the slack, valid/ready rules
   task automatic run_backpressure();
     int stall_samples;
     int stall_first_edge;
     int stall_last_edge;
     int expected_drop;
-    watchdog_ns = 600000.0;
+    int held;
+    watchdog_ns = 1500000.0;
     run_start(SCENE_RAMP, 300);
     wait_aligned(5000);
     wait_core(500);
+
+    // samples captured ahead of the output at full ready, FIFO and pipeline included
+    nominal_lead = 0;
+    for (int i = 0; i < 64; i++) begin
+      @(posedge core_clk);
+      if (edge_count - next_edge - set_delay > nominal_lead) nominal_lead = edge_count - next_edge - set_delay;
+    end
+    note($sformatf("nominal lead %0d samples over OUTPUT_DELAY", nominal_lead));
 
     // random ready, busy enough to keep up
     for (int i = 0; i < 3000; i++) begin
@@ -1567,7 +1597,7 @@ module nbis_tb;
     @(posedge core_clk);
     #1;
     out_ready = 1'b1;
-    wait_core(2000);
+    wait_drained(400, "after toggling ready");
 
     // a stall just inside the slack loses nothing
     stall_samples = 2048 - set_delay - 24;
@@ -1578,7 +1608,7 @@ module nbis_tb;
     @(posedge core_clk);
     #1;
     out_ready = 1'b1;
-    wait_core(2500);
+    wait_drained(stall_samples, "stall inside the slack");
     read_status_expect("stall inside the slack");
     if (gaps_seen != 1) fail("samples lost in a stall inside the slack");
 
@@ -1587,6 +1617,7 @@ module nbis_tb;
     @(posedge core_clk);
     #1;
     out_ready = 1'b0;
+    held = edge_count - next_edge;
     stall_first_edge = edge_count;
     wait_edges(stall_samples);
     stall_last_edge = edge_count;
@@ -1595,19 +1626,20 @@ module nbis_tb;
     #1;
     out_ready = 1'b1;
     expected_status |= STATUS_OVERRUN;
-    wait_core(3000);
+    wait_drained(2048, "stall past the slack");
     if (gap_open) fail("no samples dropped in a stall past the slack");
     expected_drop = stall_samples - (2048 - set_delay);
     if (dropped_last_gap < expected_drop - 8 || dropped_last_gap > expected_drop + 8)
       fail($sformatf("%0d samples dropped, expected %0d (within 8)", dropped_last_gap, expected_drop));
-    else note($sformatf("%0d samples dropped in the long stall, %0d expected", dropped_last_gap, expected_drop));
+    else note($sformatf("%0d samples dropped in the long stall, %0d expected, %0d in the line at its start",
+                       dropped_last_gap, expected_drop, held));
     read_status_expect("stall past the slack");
     clear_status();
     read_status_expect("after clearing OVERRUN");
 
     // shorter delay, longer slack
     reg_write(A_OUTPUT_DELAY, 400);
-    wait_core(3000);
+    wait_drained(1024 - 400, "OUTPUT_DELAY 400");
     stall_samples = 2048 - 400 - 24;
     @(posedge core_clk);
     #1;
@@ -1616,7 +1648,7 @@ module nbis_tb;
     @(posedge core_clk);
     #1;
     out_ready = 1'b1;
-    wait_core(3000);
+    wait_drained(stall_samples, "stall inside the slack with OUTPUT_DELAY 400");
     read_status_expect("stall inside the slack with OUTPUT_DELAY 400");
     if (gaps_seen != 2) fail("samples lost in a stall inside the slack with OUTPUT_DELAY 400");
     check_sample_count("backpressure");
@@ -2239,7 +2271,8 @@ module nbis_tb;
     moved_q = after_q - before_q;
     expected = applied ? $sqrt(sum_re * sum_re + sum_im * sum_im) / (2.0 ** set_refine_shift) : 0.0;
     moved = $sqrt(real'(moved_i) * moved_i + real'(moved_q) * moved_q);
-    if (moved < 0.98 * expected - 2.0 || moved > 1.02 * expected + 2.0) begin
+    // the 6-bit cosine and sine of the record allow 4.5 percent, and rounding 2 LSB
+    if (moved < 0.955 * expected - 2.0 || moved > 1.045 * expected + 2.0) begin
       fail($sformatf("%s: weight moved by %0.1f, expected %0.1f", what, moved, expected));
       if (offsets.size() == 1 && applied) begin
         real size;
@@ -2291,6 +2324,9 @@ module nbis_tb;
     real gain;
     real expected;
     real net;
+    real turn [2];
+    real turn_gap;
+    real turn_allowed;
     int saved;
     saved = probe_words[96];
     probe_words[96] = 32'h0000_4000;
@@ -2322,6 +2358,18 @@ module nbis_tb;
     if (net < expected - 4.0 || net > expected + 4.0)
       fail($sformatf("%s: net move of the pair %0.1f, expected %0.1f (moves %0d %0d, then %0d %0d)", what, net,
                      expected, moved_i[0], moved_q[0], moved_i[1], moved_q[1]));
+
+    // same record in both symbols, so both sums are turned by the same angle up to 2 LSB of rounding a part
+    for (int pass = 0; pass < 2; pass++)
+      turn[pass] = $atan2(real'(moved_q[pass]), real'(moved_i[pass])) - $atan2(sum_im[pass], sum_re[pass]);
+    turn_gap = turn[0] - turn[1];
+    while (turn_gap > 3.14159265358979) turn_gap -= 2.0 * 3.14159265358979;
+    while (turn_gap < -3.14159265358979) turn_gap += 2.0 * 3.14159265358979;
+    turn_allowed = 4.0 / $sqrt(real'(moved_i[0]) ** 2 + real'(moved_q[0]) ** 2 + 1.0)
+                   + 4.0 / $sqrt(real'(moved_i[1]) ** 2 + real'(moved_q[1]) ** 2 + 1.0);
+    if (turn_gap > turn_allowed || turn_gap < -turn_allowed)
+      fail($sformatf("%s: the two symbols are turned %0.2f degrees apart, %0.2f allowed", what,
+                     turn_gap * 180.0 / 3.14159265358979, turn_allowed * 180.0 / 3.14159265358979));
   endtask
 
   task automatic run_move();

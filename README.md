@@ -12,13 +12,13 @@ The top level after global and detailed placement against the partitions' abstra
 
 ## Targets and measured results
 
-Figures come from commit `HEAD` of this branch at the time of writing, and each names the run that gave it. Placement slack is at the slow corner with placement parasitics and ideal clocks, with 5% derates and 3% setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
+Each figure names the run that gave it; the run records in `runs/` give the commit of their RTL. Placement slack is at the slow corner with placement parasitics and ideal clocks, with 5% derates and 3% setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk | 12.0 ns at ss | detect +0.005 ns, excise +0.988 ns, nbis +1.33 ns worst register path (placed, ideal clocks) | `detect-place-2`, `excise-place-2`, `nbis-place-1` with the corrected top constraints |
-| adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis met (adc_data capture +4.41 ns, reg ports +9.0 ns) | `nbis-place-1` |
-| placed cells, all levels | about 38,000 | about 131,000 (detect 38,647, excise 83,866, nbis 8,819); missed, see `runs/synthesis-mapping.rst` | `detect-place-2`, `excise-place-2`, `nbis-place-1` |
+| core_clk | 12.0 ns at ss; placed WNS no worse than -0.60 ns before the first full run | detect -0.617 ns with the 40 um SRAM channels (+0.005 ns without them), excise +0.988 ns, nbis +1.333 ns | `detect-place-3` (`detect-place-2`), `excise-place-2`, `nbis-place-1` timed with the corrected top constraints |
+| adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis +4.409 ns, +9.025 ns | `nbis-place-1` |
+| placed cells, all levels | about 38,000 | 131,923 (detect 39,238, excise 83,866, nbis 8,819); missed, see `runs/synthesis-mapping.rst` | `detect-place-3`, `excise-place-2`, `nbis-place-1` |
 | NUM_CANCELLERS | 3 to 6, nearest 38,000 cells | 3 | first synthesis |
 | FFT cycles | at most 1,600 | 1,375 | bench `test=workload` |
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |
@@ -26,14 +26,14 @@ Figures come from commit `HEAD` of this branch at the time of writing, and each 
 | utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | not yet fixed; current top core 2,855.68 x 2,040.00 um | `runs/first-synthesis.rst` |
 | insertion delay, skew | 3.8 ns core, 3.3 ns adc, 0.6 ns | not measured (no clock tree yet) | |
 | static IR drop | 2.0% top, 1.0% each partition | not measured (no routed grid yet) | |
-| hold at ff | met | not measured after the clock tree | |
+| hold at ff | met | not judged before the clock tree; -4.293 ns across the detect abstract with ideal clocks | `nbis-place-1` |
 
 ## State
 
 | item | state |
 |---|---|
 | RTL, all units at full size | complete, lint-clean under Verilator |
-| testbench (9 runs, 11 s of simulation) | see `signoff/pending` for the runs that fail and why |
+| testbench (10 runs, about 12 s of simulation) | runs that fail are listed in `signoff/pending` with their cause |
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | synthesis and placement | every level, from committed scripts |
 | scan | every flop replaced by a scan flop; chains not stitched yet |

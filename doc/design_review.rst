@@ -70,7 +70,7 @@ Before design work the architecture was reviewed by working concrete cases throu
    * - DR12
      - A canceller moved from bin 57 to bin 120 within a symbol gets the sum built for its old carrier, and a weight load and a correction in one cycle lose one of them.
      - serious
-     - A canceller ignores the corrections of the first two symbol ends after it is assigned or moved, and the allocator's load wins over a correction in the same cycle.
+     - A canceller ignores every correction whose window started before it was assigned or moved (DR14), a correction still in flight when a load arrives is dropped, and the allocator's load wins over a correction in the same cycle.
      - bench run ``test=move``, which moves a canceller while decisions stream and forces the collision cycle
    * - DR13
      - The clock-control chain has no clock in func and capture, and the OCC's own flops have none in shift, so ``check_setup`` reports unclocked registers.
@@ -81,7 +81,7 @@ Before design work the architecture was reviewed by working concrete cases throu
      - With ``DECISION_DELAY`` of 1 or more, the phase recorded at a window start is overwritten by the next window before the decisions of its symbol arrive, so the correction is turned by the wrong phase.
      - serious
      - Each canceller keeps its last four recorded phases and the refinement takes the one ``DECISION_DELAY`` symbols back. A canceller assigned after that window started ignores the correction.
-     - bench run ``test=closedloop`` (decisions arriving in the next window with ``DECISION_DELAY`` 1) and ``test=move`` (corrections ignored for a canceller assigned after the referenced window)
+     - bench run ``test=closedloop`` (decisions arriving in the next window with ``DECISION_DELAY`` 1, and two windows later with ``DECISION_DELAY`` 2) and ``test=move`` (corrections ignored for a canceller assigned after the referenced window)
    * - DR15
      - A reset from another domain cleared the flops of a crossing asynchronously while their own clock ran, so a flop feeding running logic could change at any point of that clock's cycle.
      - serious

@@ -10,3 +10,4 @@ nbis-place-1,nbis,place,-1.836,-1.8,0.162,465,,106836,8819
 synth-2,excise,synth,,,,,,447657,80906
 detect-place-3,detect,place,-0.617,-4.0,0.039,7,,265563,39238
 nbis-place-1-sdc,nbis,place,1.333,0.0,-4.293,465,,106836,8819
+nbis-place-2,nbis,place,1.363,0.0,0.159,1,,107208,8859

@@ -76,9 +76,18 @@ foreach clock [get_clocks *] {
   puts [format "figure tns_%s %.1f" $clock_name $tns]
   puts [format "figure failing_%s %d" $clock_name [llength $paths]]
 }
-set worst_hold [find_timing_paths -path_delay min -scenes fast]
-if {[llength $worst_hold] > 0} {
-  puts [format "figure hold_fast %.3f" [get_property [lindex $worst_hold 0] slack]]
+# hold: the worst endpoint over every path group
+foreach scene {slow fast} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst ne {}} {
+    puts [format "figure hold_%s %.3f" $scene $worst]
+  }
 }
 
 foreach clock [get_clocks *] {

@@ -12,3 +12,9 @@ export CORE_AREA = 5.52 5.44 1442.56 794.24
 
 # placement
 export PLACE_DENSITY = 0.72
+
+# trial outline at about 56 percent of the free area, against congestion
+ifeq ($(FLOW_VARIANT),wide)
+export DIE_AREA = 0 0 1588.84 799.68
+export CORE_AREA = 5.52 5.44 1583.32 794.24
+endif

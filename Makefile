@@ -45,9 +45,9 @@ ci-place: platform
 	scripts/flow_stage.sh excise place 8 ci
 	scripts/flow_check.sh excise build/flow/excise/results/sky130hd/excise/ci/3_place.odb
 
-# the testbench and its design checks
+# the testbench, its design checks and its mutants
 ci-bench:
-	signoff run signoff/nbis.toml --only lock,design,bench -j 8 --out build/ci/bench
+	signoff run signoff/nbis.toml --only lock,design,bench,mutants -j 8 --out build/ci/bench
 
 # constraints and taps of every level before routing: excise on the database
 # that ci-place made, detect and the top on their synthesized netlists

@@ -33,7 +33,7 @@ Each figure names the run that gave it; the run records in `runs/` give the comm
 | item | state |
 |---|---|
 | RTL, all units at full size | complete, lint-clean under Verilator |
-| testbench (10 runs, about 12 s of simulation) | runs that fail are listed in `signoff/pending` with their cause |
+| testbench (10 runs, about 12 s of simulation) | every run passes on the RTL (`signoff run signoff/nbis.toml --only design,bench`); mutants run in CI and catch 16 of 30 (bar 85%) |
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | synthesis and placement | every level, from committed scripts |
 | scan | every flop replaced by a scan flop; chains not stitched yet |
@@ -45,7 +45,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/nbis.toml --only lock,design,bench`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level. Other targets: `make LEVEL-place`, `make LEVEL-report`, `make LEVEL-image` and `make LEVEL-check` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes.
+It runs `signoff run signoff/nbis.toml --only lock,design,bench,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level. Other targets: `make LEVEL-place`, `make LEVEL-report`, `make LEVEL-image` and `make LEVEL-check` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 

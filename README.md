@@ -26,7 +26,7 @@ Each figure names the run that gave it; the run records in `runs/` give the comm
 | utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | not yet fixed; current top core 2,855.68 x 2,040.00 um | `runs/first-synthesis.rst` |
 | insertion delay, skew | 3.8 ns core, 3.3 ns adc, 0.6 ns | not measured (no clock tree yet) | |
 | static IR drop | 2.0% top, 1.0% each partition | not measured (no routed grid yet) | |
-| hold at ff | met | +0.159 ns with ideal clocks at the top; not judged after a clock tree yet | `nbis-place-2` |
+| hold at ff | met | -4.293 ns at the top on paths from the detect abstract's `cfg_rdata`, with ideal clocks and placement-stage partition views; not judged after a clock tree yet | `nbis-place-2` |
 
 ## State
 

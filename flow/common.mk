@@ -53,6 +53,8 @@ export POST_PDN_TCL = $(NBIS_SCRIPTS)/pdn_partitions.tcl
 export POST_FLOORPLAN_TCL = $(NBIS_SCRIPTS)/scan_replace.tcl
 export NBIS_MACRO_HALO = 10
 export NBIS_CHANNEL = 40
+# placed cells as a percentage of the free area, which sizes the outlines
+export NBIS_FREE_DENSITY ?= 62.5
 export NBIS_STRAP_PITCH = 27.2
 export NBIS_STRAP_OFFSET = 13.6
 export MIN_ROUTING_LAYER = met1

@@ -58,3 +58,5 @@ Every one of the 25 worst endpoints starts at this flop, which steers the multip
 The global route of the placed cells overflows on met1 and met2 (1,441 and 3,557 of 5,642) at 66 and 74 percent use. detect will not route as it stands. The GPL routability pass reported ``Routability final weighted congestion: 1.3319`` and could not reach its target. This must be solved before the clock tree (lower density in the central channel, layer adjustments in the global route, or fewer cells).
 
 Not checked here: clock tree, routing, hold with a real tree (the -0.090 ns is with ideal clocks), DRC.
+
+The hold figures in this record were read from the first path group only, by an early version of the placement summary, and are not in runs.csv.

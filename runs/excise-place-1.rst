@@ -34,3 +34,5 @@ The worst paths run inside each canceller from its sampled phase to the sine and
    u_refine/queue_count[1]$_DFF_PN0_/Q -> u_registers/read_data[8]$_DFFE_PN0P_/D                                 0.75
 
 Global placement took most of the run: the routability pass ran six rounds and reverted each time (``GPL-0089 ... could not reach target``) and added 47 percent of inflation. Global routing of the placed cells left 49 overflows, so excise routes where detect does not. Its cells filled only 57.2 percent of the free area, so the outline was reduced to 1,589.3 x 788.8 um (see the first-synthesis record).
+
+The hold figures in this record were read from the first path group only, by an early version of the placement summary, and are not in runs.csv.

@@ -25,7 +25,7 @@ Three faults were found and fixed on the way:
    * - WNS reg_clk, slow (ns)
      - +9.025
    * - hold, fast, ideal clocks (ns)
-     - +0.162
+     - +0.162 (first path group only, see below)
    * - global-route overflow
      - 465 (met2)
    * - global placement

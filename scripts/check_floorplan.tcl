@@ -212,7 +212,8 @@ if {$level eq "nbis"} {
   # the top's 45 percent counts all levels and is judged at RTL freeze
   verdict [expr {$density <= 70.0}] utilization/free "[format %.1f $density] percent of the free area"
 } else {
-  verdict [expr {$density >= 55.0 && $density <= 70.0}] utilization/free "[format %.1f $density] percent of the free area (plan 60 to 65)"
+  set plan $::env(NBIS_FREE_DENSITY)
+  verdict [expr {abs($density - $plan) <= 5.0}] utilization/free "[format %.1f $density] percent of the free area (plan $plan)"
 }
 
 # pin sides

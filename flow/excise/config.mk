@@ -6,15 +6,13 @@ NBIS_RTL = $(sort $(wildcard $(NBIS_ROOT)/rtl/excise/*.sv))
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # floorplan
-# outline derived in the run record of the first synthesis
-export DIE_AREA = 0 0 1448.08 799.68
-export CORE_AREA = 5.52 5.44 1442.56 794.24
+# At 63.7 percent of the free area excise overflowed the global route (3,425)
+# and missed timing; at 54.9 percent it routed and met it, so the outline is
+# sized for 55 percent (see the excise-place-3 run record).
+export NBIS_FREE_DENSITY = 55
+export DIE_AREA = 0 0 1588.84 799.68
+export CORE_AREA = 5.52 5.44 1583.32 794.24
 
 # placement
 export PLACE_DENSITY = 0.72
 
-# trial outline at about 56 percent of the free area, against congestion
-ifeq ($(FLOW_VARIANT),wide)
-export DIE_AREA = 0 0 1588.84 799.68
-export CORE_AREA = 5.52 5.44 1583.32 794.24
-endif

@@ -39,11 +39,11 @@ After this synthesis ``NUM_CANCELLERS`` was set to 3 and the excise RTL was shor
 Outlines
 --------
 
-A partition outline is sized so that its placed standard cells (after scan replacement and placement repair) fill 60 to 65 percent of the free area. The free area is the core less every macro with its 10 um halo, less the soft blockages between stacked macros, and less a 40 um routing channel along every macro pin edge that faces the outline (the channel must stay free for the nets that run round the macro). The growth from synthesis to placement was measured on the first placements: 1.232 for detect (217,411 um2 at synthesis, 267,796 placed) and 1.125 for excise (447,756 and 503,661).
+A partition outline is sized so that its placed standard cells (after scan replacement and placement repair) fill a planned share of the free area: 62.5 percent for detect, within the plan's 60 to 65, and 55 percent for excise, for the reason given below. The free area is the core less every macro with its 10 um halo, less the soft blockages between stacked macros, and less a 40 um routing channel along every macro pin edge that faces the outline (the channel must stay free for the nets that run round the macro). The growth from synthesis to placement was measured on the first placements: 1.232 for detect (217,411 um2 at synthesis, 267,796 placed) and 1.125 for excise (447,756 and 503,661).
 
 detect holds four 479.78 x 397.5 um macros, each at least 60 um from the core edge and from its neighbours, in two columns with the FFT logic between them. Its height is fixed by the macros: 2 x 60 + 2 x 397.5 + 73.8 um, where 73.8 is the 60 um gap plus up to 6.9 um of snapping for each row of macros, so the core is 990.08 um tall (364 rows). The macros with their halos take 834,600 um2, the blockages between stacked macros 69,500 um2 beyond the halos, and the channels (two edges of each macro) 105,300 um2 beyond the halos. At 62.5 percent, 260,500 um2 of placed cells need 416,800 um2 free, so the core is 1,426,200 um2 and 1,440.72 um wide, with a central channel of 361 um.
 
-excise holds the 683.1 x 416.54 um kernel macro at the north edge, with a channel along its north edge. With ``NUM_CANCELLERS`` at 3 (80,976 cells, 447,756 um2) the placed cells take 503,700 um2 and need 805,900 um2 free. The kernel with its halo takes 306,900 um2 and the channel 20,500 um2 beyond it, so the core is 1,133,300 um2. At 788.8 um (290 rows), which lets the top hold it above detect, it is 1,437.04 um wide.
+excise holds the 683.1 x 416.54 um kernel macro at the north edge, with a channel along its north edge. With ``NUM_CANCELLERS`` at 3 (80,906 cells, 447,657 um2) the placed cells take about 503,700 um2. The kernel with its halo takes 306,900 um2 and the channel 20,500 um2 beyond it. Sized for 62.5 percent (1,437.04 x 788.8 um) excise reached 63.7 percent, overflowed the global route and missed timing, while at 54.9 percent it met both (excise-place-3 record). It is therefore sized for 55 percent: 915,800 um2 free and a core of 1,243,200 um2, which at 788.8 um (290 rows, so that the top holds it above detect) is 1,577.80 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +57,8 @@ excise holds the 683.1 x 416.54 um kernel macro at the north edge, with a channe
      - 1,440.72 x 990.08
      - 1,300 x 950
    * - excise
-     - 1,448.08 x 799.68
-     - 1,437.04 x 788.80
+     - 1,588.84 x 799.68
+     - 1,577.80 x 788.80
      - 1,150 x 800
    * - nbis
      - 2,875.92 x 2,061.76

@@ -16,9 +16,9 @@ Each figure names the run that gave it; the run records in `runs/` give the comm
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk | 12.0 ns at ss; placed WNS no worse than -0.60 ns before the first full run | detect -0.617 ns with the 40 um SRAM channels (+0.005 ns without them), excise +0.988 ns, nbis +1.363 ns | `detect-place-3` (`detect-place-2`), `excise-place-2`, `nbis-place-2` |
+| core_clk | 12.0 ns at ss; placed WNS no worse than -0.60 ns before the first full run | detect -0.617 ns with the 40 um SRAM channels (+0.005 ns without them), excise +0.571 ns on its 55 percent outline (-0.886 ns at 63.7 percent), nbis +1.363 ns | `detect-place-3` (`detect-place-2`), `excise-place-3`, `nbis-place-2` |
 | adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis +4.083 ns, +8.854 ns | `nbis-place-2` |
-| placed cells, all levels | about 38,000 | 131,963 (detect 39,238, excise 83,866, nbis 8,859); missed, see `runs/synthesis-mapping.rst` | `detect-place-3`, `excise-place-2`, `nbis-place-2` |
+| placed cells, all levels | about 38,000 | 131,879 (detect 39,238, excise 83,782, nbis 8,859); missed, see `runs/synthesis-mapping.rst` | `detect-place-3`, `excise-place-3`, `nbis-place-2` |
 | NUM_CANCELLERS | 3 to 6, nearest 38,000 cells | 3 | first synthesis |
 | FFT cycles | at most 1,600 | 1,375 | bench `test=workload` |
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |

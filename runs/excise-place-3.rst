@@ -45,3 +45,5 @@ The four failing endpoints of the dense run all lie in the second refinement lan
 ``error_q[1]`` fans out through a buf_4 and a buf_12 (1.0 ns) into the partial products of the lane's multiplier. The same paths meet at 54.9 percent.
 
 The multiplier-heavy excise does not route on met1 to met4 at 63.7 percent, and detect sits at the edge of it at 60.8 percent (7 overflows). The excise outline is therefore sized for 55 percent, 1,588.84 x 799.68 um, which the top holds as before. This departs from the plan's 60 to 65 percent, and the top's utilization at RTL freeze must allow for it.
+
+The full flow then placed excise on the 55 percent outline (excise-place-4, 8 threads, 1,479 s for the placement stage) with the same figures as the trial, and its abstract feeds the top.

@@ -22,11 +22,24 @@ IGNORED = {
 }
 
 
+# the flow's own variables, by the stage that reads them
+OWN = {
+    "NBIS_MACRO_HALO": ["floorplan", "place"],
+    "NBIS_CHANNEL": ["floorplan"],
+    "NBIS_STRAP_PITCH": ["floorplan"],
+    "NBIS_STRAP_OFFSET": ["floorplan"],
+    "NBIS_FREE_DENSITY": [],
+    "NBIS_SCAN_EXCLUDE": ["floorplan"],
+}
+
+
 def stage_of(variables_yaml):
     import yaml
     with open(variables_yaml) as handle:
         data = yaml.safe_load(handle)
-    return {name: entry.get("stages") for name, entry in data.items()}
+    stages = {name: entry.get("stages") for name, entry in data.items()}
+    stages.update(OWN)
+    return stages
 
 
 def read_vars(path):

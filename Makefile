@@ -4,7 +4,7 @@ THREADS ?= 4
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all platform ci ci-bench ci-early ci-place check-floorplan $(LEVELS) \
+.PHONY: all platform ci ci-bench ci-early ci-place $(LEVELS) \
   $(foreach l,$(LEVELS),$(foreach s,$(STAGES) report image check,$(l)-$(s)))
 
 all: $(LEVELS)

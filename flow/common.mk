@@ -9,13 +9,12 @@ export WORK_HOME = $(NBIS_ROOT)/build/flow/$(DESIGN_NAME)
 
 # constraints
 # The agreed flow SDC is used once it exists. Until then the build folder holds
-# a clock-only stand-in written by scripts/flow_stage.sh.
+# a stand-in with clocks and port delays from scripts/standin_sdc.sh.
 NBIS_FLOW_SDC = $(NBIS_ROOT)/constraints/$(DESIGN_NAME)/flow.sdc
 export SDC_FILE = $(if $(wildcard $(NBIS_FLOW_SDC)),$(NBIS_FLOW_SDC),$(WORK_HOME)/standin.sdc)
 export ABC_CLOCK_PERIOD_IN_PS = 12000
 
 # macros
-SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 export ADDITIONAL_LEFS += $(foreach m,$(NBIS_SRAMS),$(NBIS_VIEWS)/sram/$(m).lef)
 SRAM_SLOW_LIBS = $(foreach m,$(NBIS_SRAMS),$(NBIS_VIEWS)/sram/$(m)_slow.lib)

@@ -22,3 +22,5 @@ Run from empty stamps and results with 8 threads on 23 December 2026:
      - 10 min 34 s
 
 Every check passed, with the chain rules noted as not judged because the chains are not stitched yet. The cells filled 59.5 percent of the free area, below the full flow's 63.7 percent because no repair buffers or resized cells are in. A first CI run on the outline sized for four cancellers failed on ``utilization/free: 50.6 percent`` after ``NUM_CANCELLERS`` went to 3, and took 10 min 48 s.
+
+After excise was sized for 55 percent of its free area (1,588.84 x 799.68 um), the CI run was repeated from empty stamps with 8 threads: synthesis 117 s, floorplan 59 s, placement 334 s, 9 min 19 s in all. Every check passed, and the cells filled 52.3 percent of the free area against the planned 55.

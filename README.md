@@ -4,9 +4,9 @@ Cittadella-NBIS is the narrowband interference suppressor in the receive chain o
 
 The design has three levels: the partitions `detect` (frame collector, FFT, averaging, marking and jammer list, four 256x32 SRAMs) and `excise` (allocator, three cancellers, residual tree and refinement, one 512x32 SRAM), and the top `nbis` (ADC front end and impulse detector, sample FIFO, predictor with two 512x32 SRAMs, ports, register block, OCCs and reset synchronizers).
 
-![nbis placed](runs/nbis-place-2.png)
+![nbis placed](runs/nbis-place-3.png)
 
-The top level after global and detailed placement against the partitions' abstracts (run `nbis-place-2`): delay lines in the northwest, `excise` north centre, `detect` southeast.
+The top level after global and detailed placement against the partitions' abstracts (run `nbis-place-3`): delay lines in the northwest, `excise` north centre, `detect` southeast.
 
 **The design is not signed off.** It has been synthesized and placed at every level; clock trees, routing, GDS and the full sign-off runs are the next work. Every open item stands in `signoff/pending`.
 
@@ -16,9 +16,9 @@ Each figure names the run that gave it; the run records in `runs/` give the comm
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk | 12.0 ns at ss; placed WNS no worse than -0.60 ns before the first full run | detect -0.617 ns with the 40 um SRAM channels (+0.005 ns without them), excise +0.571 ns on its 55 percent outline (-0.886 ns at 63.7 percent), nbis +1.363 ns | `detect-place-3` (`detect-place-2`), `excise-place-3`, `nbis-place-2` |
-| adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis +4.083 ns, +8.854 ns | `nbis-place-2` |
-| placed cells, all levels | about 38,000 | 131,879 (detect 39,238, excise 83,782, nbis 8,859); missed, see `runs/synthesis-mapping.rst` | `detect-place-3`, `excise-place-3`, `nbis-place-2` |
+| core_clk | 12.0 ns at ss; placed WNS no worse than -0.60 ns before the first full run | detect -0.617 ns with the 40 um SRAM channels (+0.005 ns without them), excise +0.571 ns on its 55 percent outline (-0.886 ns at 63.7 percent), nbis +1.498 ns | `detect-place-3` (`detect-place-2`), `excise-place-3`, `nbis-place-3` |
+| adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis +4.132 ns, +8.874 ns | `nbis-place-3` |
+| placed cells, all levels | about 38,000 | 131,941 (detect 39,238, excise 83,782, nbis 8,921); missed, see `runs/synthesis-mapping.rst` | `detect-place-3`, `excise-place-3`, `nbis-place-3` |
 | NUM_CANCELLERS | 3 to 6, nearest 38,000 cells | 3 | first synthesis |
 | FFT cycles | at most 1,600 | 1,375 | bench `test=workload` |
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |
@@ -26,7 +26,7 @@ Each figure names the run that gave it; the run records in `runs/` give the comm
 | utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | not yet fixed; current top core 2,855.68 x 2,040.00 um | `runs/first-synthesis.rst` |
 | insertion delay, skew | 3.8 ns core, 3.3 ns adc, 0.6 ns | not measured (no clock tree yet) | |
 | static IR drop | 2.0% top, 1.0% each partition | not measured (no routed grid yet) | |
-| hold at ff | met | -4.293 ns at the top on paths from the detect abstract's `cfg_rdata`, with ideal clocks and placement-stage partition views; not judged after a clock tree yet | `nbis-place-2` |
+| hold at ff | met | -4.305 ns at the top on paths from the detect abstract's `cfg_rdata`, with ideal clocks and placement-stage partition views; not judged after a clock tree yet | `nbis-place-3` |
 
 ## State
 

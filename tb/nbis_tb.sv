@@ -383,15 +383,22 @@ module nbis_tb;
   logic reg_we_prev = 1'b0;
   int reg_release_edges = 0;
 
+  // from a random start the reg reset synchronizer can already be low when the pin falls, so the port's
+  // flops see no reset edge and clear only at the first reg_clk edge in reset; nothing is judged before it
+  bit reg_reset_acted = 1'b0;
+
   always @(posedge reg_clk) begin
     if (!reg_rst_n) reg_release_edges = 0;
     else if (reg_release_edges < 100) reg_release_edges++;
-    if (reg_ack === 1'b1 && !reg_rst_n)
-      fail("reg_ack high while the reg domain is in reset");
-    if (reg_ack === 1'b1 && reg_ack_prev !== 1'b1 && reg_req_prev !== 1'b1 && reg_req !== 1'b1)
-      fail("reg_ack rose without a request");
-    if (reg_ack !== 1'b1 && reg_ack_prev === 1'b1 && reg_req_prev === 1'b1 && reg_rst_n && core_rst_n)
-      fail("reg_ack fell while reg_req was still high");
+    if (reg_reset_acted) begin
+      if (reg_ack === 1'b1 && !reg_rst_n)
+        fail("reg_ack high while the reg domain is in reset");
+      if (reg_ack === 1'b1 && reg_ack_prev !== 1'b1 && reg_req_prev !== 1'b1 && reg_req !== 1'b1)
+        fail("reg_ack rose without a request");
+      if (reg_ack !== 1'b1 && reg_ack_prev === 1'b1 && reg_req_prev === 1'b1 && reg_rst_n && core_rst_n)
+        fail("reg_ack fell while reg_req was still high");
+      if ($isunknown(reg_ack)) fail("reg_ack unknown");
+    end
     if (!reg_rst_n) begin
       rdata_held = 32'h0;
       rdata_known = 1'b1;
@@ -403,20 +410,22 @@ module nbis_tb;
                      reg_rdata, rdata_held));
       rdata_held = reg_rdata;
     end
-    if ($isunknown(reg_ack)) fail("reg_ack unknown");
     reg_ack_prev = reg_ack;
     reg_req_prev = reg_req;
     reg_we_prev = reg_we;
+    if (!reg_rst_n) reg_reset_acted = 1'b1;
   end
 
   always @(negedge reg_rst_n) reg_resets_seen++;
   always @(negedge core_rst_n) reg_resets_seen++;
 
-  // a reg reset clears the acknowledge at once
+  // a reg reset clears the acknowledge at once, once an earlier reset has acted
   always @(negedge reg_rst_n) begin
-    #1;
-    if (reg_ack === 1'b1) fail("reg_ack still high 1 ns into a reg reset");
-    if (reg_rdata !== 32'h0) fail("reg_rdata not 0 1 ns into a reg reset");
+    if (reg_reset_acted) begin
+      #1;
+      if (reg_ack === 1'b1) fail("reg_ack still high 1 ns into a reg reset");
+      if (reg_rdata !== 32'h0) fail("reg_rdata not 0 1 ns into a reg reset");
+    end
   end
 
   // a core reset reaches the reg side through a synchronizer: reg_ack may still rise for an access that

@@ -26,3 +26,4 @@ detect-route-2,detect,grt,0.014,0.0,0.028,8,,280687,40191
 signoff-1,excise,signoff,-0.121,,0.032,,0,528700,86950
 signoff-1,nbis,signoff,0.279,,0.066,,,124361,11174
 detect-grt-3,detect,grt,-0.004,0.0,0.049,0,,281173,41455
+detect-route-3,detect,route,-0.03,-0.03,0.04,0,0,293903,41805

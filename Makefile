@@ -1,9 +1,9 @@
 LEVELS = detect excise nbis
-STAGES = synth floorplan place cts grt route finish abstract
+STAGES = synth floorplan place cts grt route finish eco abstract
 THREADS ?= 4
 
 # the stage whose database gives the partitions' views to the top
-export NBIS_ABSTRACT_FROM ?= finish
+export NBIS_ABSTRACT_FROM ?= eco
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -19,7 +19,7 @@ platform:
 # Every stage target runs scripts/flow_stage.sh, which compares the hash of the
 # stage's inputs with its stamp and runs ORFS only when they differ.
 define level_rules
-$(1): $(1)-finish
+$(1): $(1)-eco
 $(1)-synth: platform
 	scripts/flow_stage.sh $(1) synth $$(THREADS)
 $(1)-floorplan: $(1)-synth
@@ -34,6 +34,8 @@ $(1)-route: $(1)-grt
 	scripts/flow_stage.sh $(1) route $$(THREADS)
 $(1)-finish: $(1)-route
 	scripts/flow_stage.sh $(1) finish $$(THREADS)
+$(1)-eco: $(1)-finish
+	scripts/flow_stage.sh $(1) eco $$(THREADS)
 $(1)-abstract: $(1)-$(NBIS_ABSTRACT_FROM)
 	scripts/flow_stage.sh $(1) abstract $$(THREADS)
 $(1)-report: $(1)-place

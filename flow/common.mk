@@ -94,6 +94,14 @@ export NBIS_HOLD_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/post_global_route.tcl
 
+# repair on the routed database (scripts/flow_stage.sh LEVEL eco)
+# the margins leave room for the difference between the round's extraction
+# and sign-off's
+export NBIS_ECO_SLEW_MARGIN = 10
+export NBIS_ECO_CAP_MARGIN = 10
+export NBIS_ECO_SETUP_MARGIN = 0.03
+export NBIS_ECO_HOLD_MARGIN = 0.03
+
 # final report
 # the supplies are VPWR and VGND; their drop is judged by sign-off from the
 # real feed points, so the flow's own analysis is left out

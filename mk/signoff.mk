@@ -1,21 +1,21 @@
 # full rebuild and sign-off of every level, then the project's own checks
 SIGNOFF_JOBS ?= 8
-FINAL = build/flow/$(1)/results/sky130hd/$(1)/base/6_final
+FINAL = build/flow/$(1)/results/sky130hd/$(1)/eco/6_final
 
 .PHONY: signoff signoff-detect signoff-excise signoff-nbis own-checks views
 
 signoff: signoff-detect signoff-excise signoff-nbis own-checks
 
-signoff-detect: detect-finish
+signoff-detect: detect-eco
 	signoff run signoff/detect.toml -j $(SIGNOFF_JOBS) --out build/signoff/detect
 
-signoff-excise: excise-finish
+signoff-excise: excise-eco
 	signoff run signoff/excise.toml -j $(SIGNOFF_JOBS) --out build/signoff/excise
 
-signoff-nbis: nbis-finish detect-abstract excise-abstract
+signoff-nbis: nbis-eco detect-abstract excise-abstract
 	signoff run signoff/nbis.toml -j $(SIGNOFF_JOBS) --out build/signoff/nbis
 
-own-checks: nbis-finish detect-abstract excise-abstract
+own-checks: nbis-eco detect-abstract excise-abstract
 	$(MAKE) --no-print-directory flat-timing clock-report design-figures STA_STAGE=6_final
 	$(MAKE) --no-print-directory occ-sim xprop-sim \
 	  XPROP_TOP=$(call FINAL,nbis).v XPROP_DETECT=$(call FINAL,detect).v XPROP_EXCISE=$(call FINAL,excise).v
@@ -26,5 +26,5 @@ own-checks: nbis-finish detect-abstract excise-abstract
 # the SDC of every mode
 VIEWS = build/views
 
-views: nbis-finish detect-abstract excise-abstract
+views: nbis-eco detect-abstract excise-abstract
 	scripts/hand_off_views.sh $(VIEWS) $(LEVELS)

@@ -54,11 +54,13 @@ case $stage in
              [ "$level" = nbis ] && extra="flow/scripts/tie_padding.tcl" ;;
   cts)       upstream=$stamps/place;     yaml_stage=cts;               product=$results/4_cts.odb
              extra="flow/scripts/scan_stitch.tcl"
-             [ "$level" = nbis ] && extra="$extra flow/scripts/clock_trunk.tcl" ;;
+             [ "$level" = nbis ] && extra="$extra flow/scripts/clock_ports.tcl flow/scripts/clock_trunk.tcl" ;;
   grt)       upstream=$stamps/cts;       yaml_stage=grt;               product=$results/5_1_grt.odb
              [ "$level" != nbis ] && extra="flow/scripts/pre_global_route.tcl" ;;
   route)     upstream=$stamps/grt;       yaml_stage=route;             product=$results/5_route.odb ;;
   finish)    upstream=$stamps/route;     yaml_stage=final;             product=$results/6_final.gds ;;
+  eco)       upstream=$stamps/finish;    yaml_stage=eco;               product=$work/results/sky130hd/$level/eco/6_final.gds
+             extra="flow/scripts/eco.tcl" ;;
   abstract)  upstream=$stamps/$source;   yaml_stage=generate_abstract; product=$work/abstract/$level.lef ;;
   *) echo "unknown stage $stage"; exit 2 ;;
 esac
@@ -111,12 +113,32 @@ case $stage in
     orfs do-finish
     orfs do-gds
     ;;
+  eco)
+    # the round works on a copy, so the base database stays as routed
+    eco=$work/results/sky130hd/$level/eco
+    mkdir -p "$eco"
+    rm -f "$eco"/6_*
+    cp "$results/6_final.odb" "$eco/6_0_eco_in.odb"
+    cp "$results/6_final.sdc" "$eco/6_0_eco_in.sdc"
+    export NBIS_ECO_STEP=extract
+    orfs FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco_extract run
+    export NBIS_ECO_STEP=repair
+    orfs FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+    if [ ! -f "$eco/6_1_fill.odb" ]; then
+      echo "$level eco: the round wrote no database"
+      exit 1
+    fi
+    orfs FLOW_VARIANT=eco do-6_report
+    orfs FLOW_VARIANT=eco do-gds
+    ;;
   abstract)
     # one corner a session, or the fast view gets the slow clock-to-output
+    view_variant=$variant
     case $source in
       place) from=3_place ;;
       cts) from=4_cts ;;
       finish) from=6_final ;;
+      eco) from=6_final; view_variant=eco; results=$work/results/sky130hd/$level/eco ;;
       *) echo "no abstract from $source"; exit 2 ;;
     esac
     # the views are written without the ports' driving cells, which
@@ -128,7 +150,7 @@ case $stage in
       ln -sfn "$from.spef" "$results/$views.spef"
     fi
     for corner in slow fast typical; do
-      orfs ABSTRACT_SOURCE=$views CORNERS=$corner do-generate_abstract
+      orfs FLOW_VARIANT=$view_variant ABSTRACT_SOURCE=$views CORNERS=$corner do-generate_abstract
     done
     scripts/abstract_views.sh "$level" "$results" "$work/abstract"
     ;;

@@ -7,7 +7,7 @@ shift
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 for level in "$@"; do
-  results=build/flow/$level/results/sky130hd/$level/base
+  results=build/flow/$level/results/sky130hd/$level/eco
   abstract=build/flow/$level/abstract
   dest=$out/$level
   mkdir -p "$dest"
@@ -31,7 +31,7 @@ for level in "$@"; do
     # one corner a session, or the fast view gets the slow clock-to-output
     : > "$dest/abstract.log"
     for corner in slow typical fast; do
-      make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" \
+      make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" FLOW_VARIANT=eco \
         ABSTRACT_SOURCE=6_final CORNERS=$corner do-generate_abstract >> "$dest/abstract.log" 2>&1
       cp "$results/${level}_$corner.lib" "$dest/${level}_$corner.lib"
     done

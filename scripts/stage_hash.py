@@ -37,9 +37,17 @@ OWN = {
     "NBIS_TYPICAL_BLOCK_LIBS": ["generate_abstract"],
     "NBIS_TRUNK_STEP": ["cts"],
     "NBIS_TRUNK_EXTRA": ["cts"],
+    "NBIS_TRUNK_GROUPS": ["cts"],
     "NBIS_SDC": ["cts"],
     "NBIS_HOLD_MARGIN": ["cts", "grt"],
+    "NBIS_ECO_SLEW_MARGIN": ["eco"],
+    "NBIS_ECO_CAP_MARGIN": ["eco"],
+    "NBIS_ECO_SETUP_MARGIN": ["eco"],
+    "NBIS_ECO_HOLD_MARGIN": ["eco"],
 }
+
+# the ECO round reads what the final report reads, and its own settings
+ALSO = {"eco": "final"}
 
 
 def stage_of(variables_yaml):
@@ -95,7 +103,7 @@ def main():
         if name in IGNORED:
             continue
         wanted = stages.get(name)
-        if wanted is not None and stage not in wanted and "All stages" not in wanted:
+        if wanted is not None and stage not in wanted and ALSO.get(stage) not in wanted and "All stages" not in wanted:
             continue
         value = values[name].replace("${FLOW_HOME}", flow_home)
         digest.update(f"{name}={value}\n".encode())

@@ -3,8 +3,8 @@ design = "designs/detect.json"
 
 [files]
 synth = "build/flow/detect/results/sky130hd/detect/base/1_2_yosys.v"
-odb = "build/flow/detect/results/sky130hd/detect/base/6_final.odb"
-gds = "build/flow/detect/results/sky130hd/detect/base/6_final.gds"
+odb = "build/flow/detect/results/sky130hd/detect/eco/6_final.odb"
+gds = "build/flow/detect/results/sky130hd/detect/eco/6_final.gds"
 
 [[mode]]
 name = "func"

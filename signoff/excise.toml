@@ -3,8 +3,8 @@ design = "designs/excise.json"
 
 [files]
 synth = "build/flow/excise/results/sky130hd/excise/base/1_2_yosys.v"
-odb = "build/flow/excise/results/sky130hd/excise/base/6_final.odb"
-gds = "build/flow/excise/results/sky130hd/excise/base/6_final.gds"
+odb = "build/flow/excise/results/sky130hd/excise/eco/6_final.odb"
+gds = "build/flow/excise/results/sky130hd/excise/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -8,8 +8,8 @@ partitions = "built"
 
 [files]
 synth = "build/flow/nbis/results/sky130hd/nbis/base/1_2_yosys.v"
-odb = "build/flow/nbis/results/sky130hd/nbis/base/6_final.odb"
-gds = "build/flow/nbis/results/sky130hd/nbis/base/6_final.gds"
+odb = "build/flow/nbis/results/sky130hd/nbis/eco/6_final.odb"
+gds = "build/flow/nbis/results/sky130hd/nbis/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -11,7 +11,7 @@ cd "$root"
 
 sta/views.sh "$stage" "$threads"
 
-out=build/sta/$stage/clocks
+out=build/sta/${STA_VARIANT:-base}/$stage/clocks
 mkdir -p "$out"
 rm -f "$out"/clocks.*
 status=0

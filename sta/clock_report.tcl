@@ -3,7 +3,11 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set stage $::env(STA_STAGE)
 set corner ss
-set views $root/build/sta/$stage
+set variant base
+if {[info exists ::env(STA_VARIANT)]} {
+  set variant $::env(STA_VARIANT)
+}
+set views $root/build/sta/$variant/$stage
 set report $::env(STA_REPORT)
 
 source $root/sta/flat_load.tcl

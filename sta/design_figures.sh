@@ -12,7 +12,7 @@ mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.status
 
 for level in detect excise nbis; do
-  results=build/flow/$level/results/sky130hd/$level/base
+  results=build/flow/$level/results/sky130hd/$level/${STA_VARIANT:-base}
   database=
   if [ "$stage" = latest ]; then
     for candidate in 6_final 5_route 4_cts 3_place; do

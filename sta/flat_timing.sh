@@ -16,7 +16,7 @@ for mode in func shift capture; do
 done
 
 # one sta session for each mode and corner, two threads each
-out=build/sta/$stage/timing
+out=build/sta/${STA_VARIANT:-base}/$stage/timing
 mkdir -p "$out"
 rm -f "$out"/*.status "$out"/*.rpt "$out"/*.log
 sessions=$(( threads / 2 > 0 ? threads / 2 : 1 ))

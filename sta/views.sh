@@ -7,7 +7,7 @@ stage=$1
 threads=${2:-4}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/sta/$stage
+out=build/sta/${STA_VARIANT:-base}/$stage
 mkdir -p "$out"
 
 # routed databases are extracted at both RC corners, earlier ones estimated
@@ -19,7 +19,7 @@ esac
 
 missing=0
 for level in detect excise nbis; do
-  odb=build/flow/$level/results/sky130hd/$level/base/$stage.odb
+  odb=build/flow/$level/results/sky130hd/$level/${STA_VARIANT:-base}/$stage.odb
   [ -f "$odb" ] || { echo "views: $odb is missing"; missing=1; }
 done
 for block in detect excise; do
@@ -30,7 +30,7 @@ done
 # one openroad session for each level and RC corner, at most THREADS at once
 rm -f "$out"/views_*.status
 for level in detect excise nbis; do
-  odb=build/flow/$level/results/sky130hd/$level/base/$stage.odb
+  odb=build/flow/$level/results/sky130hd/$level/${STA_VARIANT:-base}/$stage.odb
   for kind in $kinds; do
     if [ "$out/${level}_$kind.spef" -nt "$odb" ] && [ "$out/$level.v" -nt "$odb" ]; then
       continue

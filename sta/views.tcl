@@ -5,7 +5,11 @@ set stage $::env(STA_STAGE)
 set parasitics $::env(STA_PARASITICS)
 set out $::env(STA_OUT)
 
-read_db $root/build/flow/$level/results/sky130hd/$level/base/$stage.odb
+set variant base
+if {[info exists ::env(STA_VARIANT)]} {
+  set variant $::env(STA_VARIANT)
+}
+read_db $root/build/flow/$level/results/sky130hd/$level/$variant/$stage.odb
 set block [ord::get_db_block]
 
 # liberty gives the netlist the bus ports of macros and partitions

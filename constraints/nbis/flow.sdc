@@ -84,6 +84,11 @@ set_input_delay -clock core_clk 0.0 $test_controls
 set_max_delay 12.0 -ignore_clock_latency -from $test_controls
 set_false_path -hold -from $test_controls
 
+# free here, the test controls also reach the clock trees through the clock selects and end at their dummy loads, where repair
+# would buffer the clock nets as data. sign-off holds them by case analysis, under which these paths do not exist
+set clock_selects [get_pins {u_occ_core/u_output_mux/u_cell/X u_occ_adc/u_output_mux/u_cell/X u_reg_clock_mux/u_cell/X}]
+set_false_path -from $test_controls -through $clock_selects
+
 # asynchronous resets
 # each reset pin enters a two-flop synchronizer in its own domain and one in every domain it shares a crossing with, and with test_mode
 # free it also reaches the flops through the synchronizer bypass. it is bounded and not checked for hold

@@ -17,8 +17,10 @@ export ADDITIONAL_LEFS += $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abst
 NBIS_SLOW_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b)_slow.lib)
 NBIS_FAST_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b)_fast.lib)
 NBIS_TYPICAL_BLOCK_LIBS = $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/abstract/$(b)_typical.lib)
-# the partitions' layouts are merged into the top's GDS
-export ADDITIONAL_GDS += $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/results/sky130hd/$(b)/base/6_final.gds)
+# the partitions' layouts are merged into the top's GDS, after their repair
+# on the routed database
+NBIS_BLOCK_VARIANT ?= eco
+export ADDITIONAL_GDS += $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/results/sky130hd/$(b)/$(NBIS_BLOCK_VARIANT)/6_final.gds)
 
 # floorplan
 # outline derived in the run record of the first synthesis
@@ -41,6 +43,10 @@ export NBIS_SCAN_CHAINS = u_occ_core/* {11 12} u_occ_adc/* {13} u_reg_clock_mux/
 # go; the top's routing is judged at global route instead
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+# the timing-driven pass stopped the placer with a logger error after
+# RSZ-2005 on a partition output that arrives over its slew limit; the top
+# met timing by 1.2 ns at placement, and repair follows the placement anyway
+export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(NBIS_SCRIPTS)/pre_detail_place_top.tcl
 
 # clock tree
@@ -49,4 +55,5 @@ export PRE_DETAIL_PLACE_TCL = $(NBIS_SCRIPTS)/pre_detail_place_top.tcl
 # trees
 export PRE_CTS_TCL = $(NBIS_SCRIPTS)/pre_cts_top.tcl
 export NBIS_TRUNK_STEP = 400
-export NBIS_TRUNK_EXTRA = top 8
+export NBIS_TRUNK_EXTRA = top 8 u_decision_port 12
+export NBIS_TRUNK_GROUPS = u_decision_port

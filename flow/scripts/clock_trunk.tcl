@@ -32,18 +32,38 @@ set root_net [[$root_inst findITerm X] getNet]
 lassign [[$root_inst findITerm X] getAvgXY] found root_x root_y
 
 # sinks by branch
+# a top module far from the rest gets a branch of its own, because the tree
+# builder reaches it over one long leaf net and clocks it a nanosecond late
+set groups {}
+if {[info exists ::env(NBIS_TRUNK_GROUPS)]} {
+  set groups $::env(NBIS_TRUNK_GROUPS)
+}
 set branches [dict create]
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
   }
   set inst [$iterm getInst]
+  set branch top
   if {[[$inst getMaster] getType] eq "BLOCK" && ![string match sky130_sram* [[$inst getMaster] getName]]} {
-    dict lappend branches [$inst getName] $iterm
+    set branch [$inst getName]
   } else {
-    dict lappend branches top $iterm
+    foreach group $groups {
+      if {[string match $group/* [$inst getName]]} {
+        set branch $group
+      }
+    }
   }
+  dict lappend branches $branch $iterm
 }
+
+# the OCC's output mux is too weak for the trunk's first stages
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_trunk_root]
+trunk_location $root_buffer $root_x $root_y
+[$root_buffer findITerm A] connect $root_net
+set trunk_root [odb::dbNet_create $block clock_trunk_root_out]
+$trunk_root setSigType CLOCK
+[$root_buffer findITerm X] connect $trunk_root
 
 # extra inverter pairs per branch, to balance the partitions' own trees
 set extra [dict create]
@@ -71,7 +91,7 @@ dict for {branch sinks} $branches {
   }
 
   # inverters along x first, then along y
-  set net $root_net
+  set net $trunk_root
   set name [string map {/ _} $branch]
   for {set i 1} {$i <= $stages} {incr i} {
     set along [expr {$length * $i / double($stages + 1)}]
@@ -97,11 +117,13 @@ dict for {branch sinks} $branches {
     $iterm connect $net
   }
   puts [format "clock trunk %-10s %3d sinks, %7.1f um, %2d inverters" $branch [llength $sinks] [expr {$length / $dbu}] $stages]
-  if {$branch eq "top"} {
+  if {$branch eq "top" || $branch in $groups} {
     lappend tap_nets [$net getName]
   }
 }
 assign_ndr -ndr trunk -net [$root_net getName]
+assign_ndr -ndr trunk -net [$trunk_root getName]
+lappend ::trunk_cells $root_buffer
 
 # nets that get a tree: the top's tap, the other roots, and every gated clock
 foreach cell {u_occ_adc/u_output_mux/u_cell u_reg_clock_mux/u_cell} {

@@ -1,6 +1,9 @@
 # chains are stitched on the legal placement, ahead of the tree
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# clock port buffers and the scan_clk repeaters
+source [file join [file dirname [info script]] clock_ports.tcl]
+
 # the core_clk trunk, which also names the nets the tree builder works on
 source [file join [file dirname [info script]] clock_trunk.tcl]
 

@@ -2323,8 +2323,52 @@ module nbis_tb;
       check_list(model_average, $sformatf("averaging frame %0d", f));
       f++;
     end
+
+    // a carrier three bins above a held canceller is a new one and takes the free canceller
+    reg_write(A_CANCELLER_MASK, (1 << NUM_CANCELLERS) - 1);
+    set_carrier(1, 300.0, 6.0 * 80.4, 1.3);
+    set_carrier(2, 300.0, 6.0 * 83.0, 2.2);
+    begin
+      bit reached;
+      reached = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        f = next_frame();
+        wait_list_of_frame(f);
+        model_upto(f);
+        check_list(model_average, $sformatf("carrier at bin 83, frame %0d", f));
+        allocate_model(exact_list_bins, (1 << NUM_CANCELLERS) - 1, entries);
+        expect_cancellers(entries, $sformatf("carrier at bin 83, frame %0d", f));
+        for (int c = 0; c < NUM_CANCELLERS; c++)
+          for (int h = 0; h < NUM_CANCELLERS; h++)
+            if (entries[c] == 83 && entries[h] == 80) reached = 1'b1;
+      end
+      if (!reached) fail("no list held bins 80 and 83 together, so the distance of three was not tried");
+    end
     check_maxima();
     finish_status("allocation");
+  endtask
+
+  // the allocator on a new list: a canceller stays while the list holds its bin or a neighbour, a bin
+  // within two of a held canceller counts as assigned, and each other bin takes the lowest free canceller
+  task automatic allocate_model(input int list [$], input int mask, inout int entries [NUM_CANCELLERS]);
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      bit keep;
+      keep = 1'b0;
+      foreach (list[j]) if (list[j] >= entries[c] - 1 && list[j] <= entries[c] + 1) keep = 1'b1;
+      if (entries[c] >= 0 && (!keep || !mask[c])) entries[c] = -1;
+    end
+    foreach (list[j]) begin
+      bit assigned;
+      assigned = 1'b0;
+      for (int c = 0; c < NUM_CANCELLERS; c++)
+        if (entries[c] >= 0 && list[j] >= entries[c] - 2 && list[j] <= entries[c] + 2) assigned = 1'b1;
+      if (!assigned)
+        for (int c = 0; c < NUM_CANCELLERS; c++)
+          if (entries[c] < 0 && mask[c]) begin
+            entries[c] = list[j];
+            break;
+          end
+    end
   endtask
 
   // closed loop: DR2 and decisions that arrive late in the next window
@@ -2806,11 +2850,14 @@ module nbis_tb;
       fail($sformatf("DR12: moved canceller holds weights %0d %0d, the load must win", w_i, w_q));
     check_refine_cycles(1'b0);
 
-    // a correction for a window that started count_before the move is ignored
+    // a correction for a window that started before the move is ignored. DECISION_DELAY 2 reaches back to a
+    // record of the old carrier, which the load leaves in place and marks invalid
     offsets = {-1, 0, 1};
     errors_i = {1400, 1900, -2000};
     errors_q = {1000, -1600, 1500};
-    refine_symbol(720, offsets, errors_i, errors_q, 1'b0, "DR12 first symbol after the move");
+    reg_write(A_DECISION_DELAY, 2);
+    refine_symbol(720, offsets, errors_i, errors_q, 1'b0, "DR12 first symbol after the move, DECISION_DELAY 2");
+    reg_write(A_DECISION_DELAY, 1);
     wait_edges(2 * 1536 + 300);
     refine_symbol(720, offsets, errors_i, errors_q, 1'b1, "DR12 after two window starts");
 
@@ -3067,19 +3114,28 @@ module nbis_tb;
     run_start(SCENE_MIX, 300);
     reg_write(A_OUTPUT_DELAY, 384);
     detection_setup(3072, 12, 205, 1, value_code(1.0e9));
+    reg_write(A_EXC_CONTROL, EXC_ENABLE);
     wait_aligned(5000);
     detection_enable(first);
 
-    // a full list: eight of ten, strongest first, the two weakest dropped
+    // a full list: eight of ten, strongest first, the two weakest dropped. The allocator takes all eight
+    // and gives the strongest three to the cancellers; without ADAPT their weights stay 0 and leave the
+    // output as it is
     f = first;
     for (int j = 0; j < 3; j++) begin
       wait_list_of_frame(f);
       model_upto(f);
       check_fft_cycles();
       check_list(model_average, $sformatf("ten carriers, frame %0d", f));
+      if (exact_list_bins.size() == 8) begin
+        int entries [NUM_CANCELLERS];
+        for (int c = 0; c < NUM_CANCELLERS; c++) entries[c] = exact_list_bins[c];
+        expect_cancellers(entries, $sformatf("full list, frame %0d", f));
+      end
       f++;
     end
     if (exact_list_bins.size() != 8) fail($sformatf("ten carriers give %0d list entries in the model", exact_list_bins.size()));
+    reg_write(A_EXC_CONTROL, 0);
 
     // the same frame again and again: a threshold equal to the average does not list its bin, one below does,
     // and the band ends are inclusive
@@ -3203,6 +3259,50 @@ module nbis_tb;
     return int'(r);
   endfunction
 
+  localparam int REFINE_SYMBOLS = 3;
+  localparam int REFINE_BURST = 24;
+
+  function automatic int saturate_to(input longint value, input int bits);
+    longint high;
+    high = (longint'(1) << (bits - 1)) - 1;
+    if (value > high) return int'(high);
+    if (value < -high - 1) return int'(-high - 1);
+    return int'(value);
+  endfunction
+
+  // one symbol's correction of a bin-centred canceller on tone tone_c: the sum of (conj(K) * e) >>> 14 over
+  // the tones within REFINE_RADIUS, turned by the 6-bit cosine and sine recorded at sample phase phase,
+  // shifted by 5 + REFINE_SHIFT and added to the weights
+  task automatic refine_exact(input int tone_c, input int phase, input int tones [$], input int errors_i [$],
+                              input int errors_q [$], input int symbols [$], input int symbol,
+                              inout int w_i, inout int w_q);
+    int sum_re;
+    int sum_im;
+    int record_cos;
+    int record_sin;
+    longint turned_i;
+    longint turned_q;
+    sum_re = 0;
+    sum_im = 0;
+    foreach (tones[j]) begin
+      int d;
+      int kr;
+      int ki;
+      d = tones[j] - tone_c;
+      if (symbols[j] != symbol || d < -set_radius || d > set_radius) continue;
+      kr = int'(signed'(probe_words[(d + 4) * 32][15:0]));
+      ki = int'(signed'(probe_words[(d + 4) * 32][31:16]));
+      sum_re = saturate_to(longint'(sum_re) + ((kr * errors_i[j] + ki * errors_q[j]) >>> 14), 18);
+      sum_im = saturate_to(longint'(sum_im) + ((kr * errors_q[j] - ki * errors_i[j]) >>> 14), 18);
+    end
+    record_cos = nco_sine((phase + 256) & 1023) >>> 10;
+    record_sin = nco_sine(phase) >>> 10;
+    turned_i = longint'(sum_re) * record_cos + longint'(sum_im) * record_sin;
+    turned_q = longint'(sum_re) * record_sin - longint'(sum_im) * record_cos;
+    w_i = saturate_to(longint'(w_i) + saturate_to(turned_i >>> (5 + set_refine_shift), 18), 16);
+    w_q = saturate_to(longint'(w_q) + saturate_to(turned_q >>> (5 + set_refine_shift), 18), 16);
+  endtask
+
   task automatic run_estimate();
     int first;
     bit active;
@@ -3218,6 +3318,11 @@ module nbis_tb;
     bit found;
     int mismatches;
     int candidate_bins [3] = '{57, 70, 85};
+    int refine_offsets [$] = '{-4, -3, -1, 0, 2, 3};
+    int refine_tone [$];
+    int refine_error_i [$];
+    int refine_error_q [$];
+    int refine_symbol_of [$];
     watchdog_ns = 1000000.0;
     set_carrier(0, 400.0, 6.0 * 57, 0.7);
     set_carrier(1, 320.0, 6.0 * 70, 2.1);
@@ -3251,23 +3356,52 @@ module nbis_tb;
     noise_amplitude = 3.0;
     exact_mode = 1'b0;
 
-    // two window starts after the loads, then two symbols of corrections near every canceller
-    wait_edges(2 * 1536 + 300);
-    for (int symbol = 0; symbol < 2; symbol++) begin
+    // four window starts after the loads, then three symbols of corrections near every canceller, read
+    // through DECISION_DELAY 3, 2 and 1. Radius 3 puts tones 3 away inside the window and 4 away outside
+    reg_write(A_REFINE_RADIUS, 3);
+    wait_edges(4 * 1536 + 300);
+    for (int symbol = 0; symbol < REFINE_SYMBOLS; symbol++) begin
+      reg_write(A_DECISION_DELAY, 3 - symbol);
       for (int c = 0; c < NUM_CANCELLERS; c++)
-        for (int d = -1; d <= 1; d += 2) begin
+        foreach (refine_offsets[j]) begin
           int e_i;
           int e_q;
           e_i = random_range(-1900, 1900);
           e_q = random_range(-1900, 1900);
-          decision_queue.push_back(decision_word(c == NUM_CANCELLERS - 1 && d == 1, 6 * centres[c] + d,
-                                                 e_i + 1024, e_q - 1024, 1, -1));
+          refine_tone.push_back(6 * centres[c] + refine_offsets[j]);
+          refine_error_i.push_back(e_i);
+          refine_error_q.push_back(e_q);
+          refine_symbol_of.push_back(symbol);
+          decision_queue.push_back(decision_word(c == NUM_CANCELLERS - 1 && j == refine_offsets.size() - 1,
+                                                 6 * centres[c] + refine_offsets[j], e_i + 1024, e_q - 1024, 1, -1));
         end
       @(decision_last_taken);
       wait_core(40);
       check_refine_cycles();
       wait_edges(1536);
     end
+
+    // lone decisions with last set one a cycle, each a symbol of its own, so the queue fills behind the
+    // rotation of the one before
+    for (int j = 0; j < REFINE_BURST; j++) begin
+      int c;
+      int d;
+      int e_i;
+      int e_q;
+      c = j % NUM_CANCELLERS;
+      d = refine_offsets[random_range(0, refine_offsets.size() - 1)];
+      e_i = random_range(-1900, 1900);
+      e_q = random_range(-1900, 1900);
+      refine_tone.push_back(6 * centres[c] + d);
+      refine_error_i.push_back(e_i);
+      refine_error_q.push_back(e_q);
+      refine_symbol_of.push_back(REFINE_SYMBOLS + j);
+      decision_queue.push_back(decision_word(1'b1, 6 * centres[c] + d, e_i + 1024, e_q - 1024, 1, -1));
+    end
+    wait_decisions_drained();
+    wait_core(40);
+    check_refine_cycles(1'b0);
+
     for (int c = 0; c < NUM_CANCELLERS; c++) begin
       read_weight(c, w_i[c], w_q[c]);
       note($sformatf("canceller %0d on bin %0d holds weights %0d %0d", c, centres[c], w_i[c], w_q[c]));
@@ -3315,6 +3449,23 @@ module nbis_tb;
       note($sformatf("%0d residuals compared to the bit with origins %0d %0d %0d, %0d differ", samples.size(),
                      origin[0] % 512, origin[NUM_CANCELLERS > 1 ? 1 : 0] - origin[0],
                      origin[NUM_CANCELLERS > 2 ? 2 : 0] - origin[0], mismatches));
+
+      // the origins give the phase recorded at every window start, the same in each symbol since
+      // 1,536 samples turn a bin-centred carrier a whole number of times
+      for (int c = 0; c < NUM_CANCELLERS; c++) begin
+        int phase;
+        int model_i;
+        int model_q;
+        phase = ((k0 + set_window_start - origin[c]) * 2 * centres[c]) & 1023;
+        model_i = 0;
+        model_q = 0;
+        for (int symbol = 0; symbol < REFINE_SYMBOLS + REFINE_BURST; symbol++)
+          refine_exact(6 * centres[c], phase, refine_tone, refine_error_i, refine_error_q, refine_symbol_of,
+                       symbol, model_i, model_q);
+        if (model_i != w_i[c] || model_q != w_q[c])
+          fail($sformatf("canceller %0d after %0d corrected symbols holds weights %0d %0d, the exact model gives %0d %0d",
+                         c, REFINE_SYMBOLS + REFINE_BURST, w_i[c], w_q[c], model_i, model_q));
+      end
     end
     finish_status("estimate");
   endtask

@@ -150,3 +150,118 @@ Not checked
 -----------
 
 The phase accumulator's low 23 bits stay 0 in the estimate run, since a bin-centred canceller without adaptation never sets them, so a fault there shows only in the steps run's frequency reads. The bench's detector model starts its running mean at the adc release, while the front end holds the mean at 0 until the settings have arrived; no run places an impulse where the two differ, and the interface leaves open whether those lost samples move the mean.
+
+Excise's draw
+-------------
+
+The same bench measured at ``excise`` (``signoff run signoff/excise.toml --only lock,design,bench,mutants -j 4``) caught 22 of the 30 mutants drawn over all modules, against a bar of 26, and 14 of 20 in control logic (``build/bench2/mut-excise-1``). Most survivors sat in the refinement unit and the cancellers' records, which the bench judged only by the magnitude of a weight move within 4.5 percent, and only on canceller 0 with ``DECISION_DELAY`` 1 and even radii.
+
+The ``estimate`` run already finds the phase origin of every canceller to the bit. Since 1,536 samples turn a bin-centred carrier a whole number of times, the origin also gives the 6-bit cosine and sine that each canceller records at every window start. The run now sends corrections at ``REFINE_RADIUS`` 3 on tones -4 to 3 away from each of the three cancellers, in three symbols closed with ``DECISION_DELAY`` 3, 2 and 1, and then 24 lone decisions with ``last`` set one a cycle. The bench models each symbol's sum of ``(conj(K) * e) >>> 14``, the turn, the shift and the saturations, and compares all three cancellers' weights to the bit. The weights are then the input of the existing 3,000-residual check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - aimed at
+   * - ``estimate``
+     - weights of all three cancellers to the bit after 27 corrected symbols
+     - refinement products and sums, radius, kernel address, the records of each canceller
+   * - ``spectrum``
+     - ``ENABLE`` during the ten-carrier frames, so that a list of eight is allocated; the three strongest bins must hold cancellers 0 to 2
+     - the list count at eight entries
+   * - ``allocation``
+     - a carrier three bins above a held canceller, with the bench's allocator model after each of four frames; the run fails if no list holds both bins
+     - the distance compare of the allocator
+   * - ``move``
+     - the first symbol after canceller 0 is reloaded is closed with ``DECISION_DELAY`` 2, whose record is from the old carrier and must be ignored
+     - the validity of the third record
+
+All twelve runs pass, coverage is 3 of 3 items, and the runs took 12.2 s together (``build/bench2/mut-excise-2``)::
+
+    PASS  mutants      all 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+                       control 80 % (at least 70), 16 of 20 caught (2 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (``build/bench2/mut-excise-1``)
+     - after (``build/bench2/mut-excise-2``)
+     - bar
+   * - all modules
+     - 22 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 14 of 20
+     - 16 of 20
+     - 14
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - failing run and line
+   * - 4
+     - ``product_cd[6]`` stuck at 1 in lane 0 of the turn
+     - ``estimate``: canceller 0 after 27 corrected symbols holds weights 2494 2313, the exact model gives 2494 2351
+   * - 13
+     - ``radius[0]`` stuck at 0 in the lower window bound
+     - ``estimate``: canceller 0 after 27 corrected symbols holds weights 363 1529, the exact model gives 2494 2351
+   * - 15
+     - ``record_valid[2]`` of canceller 0 stuck at 1
+     - ``move``: DR12 first symbol after the move, DECISION_DELAY 2: weight moved by 23.1, expected 0.0
+   * - 23
+     - ``distance == 2`` read as ``distance == 3`` in the allocator
+     - ``allocation``: carrier at bin 83, frame 24: canceller 1 active 0 bin 80, expected bin 83
+   * - 31
+     - ``frequency[17]`` of canceller 2 stuck at 1 in the tone position
+     - ``estimate``: canceller 2 after 27 corrected symbols holds weights -1348 -462, the exact model gives -228 1349
+   * - 96 (control)
+     - ``list_count[3]`` stuck at 0
+     - ``spectrum``: full list, frame 4: canceller 0 active 0 bin 0, expected bin 190
+   * - 108 (control)
+     - record enable of canceller 1's cosine inverted
+     - ``estimate``: canceller 1 after 27 corrected symbols holds weights -4509 -3357, the exact model gives -1022 8132
+
+Excise's survivors
+~~~~~~~~~~~~~~~~~~
+
+These were read in the RTL, and in the case of mutant 19 in the mutated netlist. None was proved by the tool, so all stay survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test sees it
+   * - 7
+     - ``flag_line`` of the residual tree never reset
+     - during reset the line shifts in ``sample_flag``, which is held at 0, and the shortest core reset of the specification (8 cycles, plus the synchronizer and the partition's retiming) outlasts the 6 stages. A shorter reset would only change ``res_flag`` beside a low ``res_valid``, which the predictor ignores
+   * - 19
+     - bit 3 of ``record_sin[0]`` of canceller 2 inverted at the record mux
+     - in the mutated netlist this input is selected only when ``decision_delay`` is 0, and the register is reset to 1 and stores 1 for a write of 0. The tool's start of zeros skips the reset, which is why it finds a difference
+   * - 29
+     - ``hit1`` of canceller 1 stuck at 0
+     - the second lane serves a second canceller near the same tone. Cancellers are loaded at least three bins (18 tones) apart and a window reaches 4 tones, so only frequency adaptation of about 10 tones can bring two windows together, and no run does this (``refine.sv`` lines 312 and 313 are the uncovered branches)
+   * - 90 (control)
+     - ``kernel_pending_write`` loaded in every cycle
+     - the flop follows ``request_write``, which changes only when the register file captures a new access, and that waits for the acknowledge of the pending kernel access
+   * - 92 (control)
+     - ``final_pass`` stuck at 1
+     - false only when three cancellers are near one tone, the same case as mutant 29
+   * - 98 (control)
+     - canceller 2's clock gate held open by its load input
+     - an inactive canceller then advances only its phase, sine lookup and sign lines. Its estimate, steps, records and corrections stay gated by ``own_*`` and ``active``, and a load zeroes the phase and the record valid bits
+   * - 109 (control)
+     - ``pop`` stuck at 0 for the queue shift
+     - this matters only when two decisions wait in the queue. By the ready logic as read, a lone decision with ``last`` set stalls the head for one cycle and ``dcs_ready`` falls with one entry waiting, so the queue holds two only while a head needs a second pass, the case of mutant 92. The burst of lone symbols in ``estimate`` did not catch it either
+
+Note that the pending rows ``excise:mutants`` and ``excise:gatesim`` now fail as having nothing under them.
+
+Not checked
+~~~~~~~~~~~
+
+The second refinement lane and the three-canceller pass have no test. The exact refinement check covers bin-centred cancellers only, so the fractional offset part of the kernel address is exercised only by the mutant that sets it.

@@ -261,6 +261,31 @@ These were read in the RTL, and in the case of mutant 19 in the mutated netlist.
 
 Note that the pending rows ``excise:mutants`` and ``excise:gatesim`` now fail as having nothing under them.
 
+The top's draw after these changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's draw holds none of the mutants that the new checks catch, so it reads as before (``build/bench2/mut-nbis-1``, with coverage at 98.593 % of lines and 97.63 % of branches)::
+
+    OPEN  mutants      all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent, 1 set aside)
+                       control 18 of 20
+
+Its survivors are those of ``build/bench/mut3`` above. The two that the earlier record left open were read in the RTL, and both stay survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test sees it
+   * - 23
+     - ``u_excise.request`` never reset
+     - the flop copies ``excise_cfg_req`` at every edge. The register file clears that request with the same ``core_reset_n`` that resets ``excise``, and raises it only from its decode state, at least two edges after the release. The partition's own reset is released one edge after ``core_reset_n``, so at every edge while the registers behind the flop are in reset, and at the first edge after, the flop loads 0 as the reset would
+   * - 96 (control)
+     - ``u_excise.list_valid`` never reset
+     - the same for ``jam_valid``, which ``detect`` clears with its own retimed copy of the same reset and raises only after a frame has been processed
+
+The draw over all modules still misses its bar at the top, and the survivors there are in ``detect`` and the top's crossings, which this work did not take up.
+
 Not checked
 ~~~~~~~~~~~
 

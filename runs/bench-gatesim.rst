@@ -46,9 +46,13 @@ Results
    * - excise, bench with the exact refinement checks (see bench-mutants)
      - 12 of 12 on the synthesized netlist, final netlist not run
      - ``build/bench2/gatesim-excise-3``
+   * - nbis, the same bench
+     - 12 of 12 on the synthesized netlist, final netlist not run
+     - ``build/bench2/mut-nbis-1``
 
 With all 24 items passed, excise's gatesim check reads ``nothing fails under the pending row excise:gatesim: remove the row``, so that row of the pending list must go.
 
-The third run came after ``signoff/excise.toml`` had moved its routed database to the ECO variant, which had not been built yet, so the final netlist was not simulated with the later bench::
+The last two runs came after ``signoff/excise.toml`` and ``signoff/nbis.toml`` had moved their routed databases to the ECO variant, which had not been built yet, so neither final netlist was simulated with the later bench::
 
     error final/build: files.odb: there is no file build/flow/excise/results/sky130hd/excise/eco/6_final.odb
+    error final/build: files.odb: there is no file build/flow/nbis/results/sky130hd/nbis/eco/6_final.odb

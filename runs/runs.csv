@@ -27,3 +27,7 @@ signoff-1,excise,signoff,-0.121,,0.032,,0,528700,86950
 signoff-1,nbis,signoff,0.279,,0.066,,,124361,11174
 detect-grt-3,detect,grt,-0.004,0.0,0.049,0,,281173,41455
 detect-route-3,detect,route,-0.03,-0.03,0.04,0,0,293903,41805
+eco-1,detect,eco,0.22,0.0,,,0,,
+signoff-2,detect,signoff,0.164,,0.011,,0,283802,42210
+signoff-2,excise,signoff,-1.013,-7.842,-0.005,,0,,87132
+nbis-route-2,nbis,route,-0.53,-0.53,,0,0,,

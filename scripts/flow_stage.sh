@@ -128,6 +128,7 @@ case $stage in
       echo "$level eco: the round wrote no database"
       exit 1
     fi
+    cp "$eco/6_1_fill.sdc" "$eco/6_final.sdc"
     orfs FLOW_VARIANT=eco do-6_report
     orfs FLOW_VARIANT=eco do-gds
     ;;

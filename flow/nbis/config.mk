@@ -49,11 +49,18 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(NBIS_SCRIPTS)/pre_detail_place_top.tcl
 
+# routing
+# 27 edges stayed one over capacity in the register file's channel between
+# the partitions, at 8% of all tracks in use; they are left to the detailed
+# router rather than stopping the flow
+export PRE_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/pre_global_route_top.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # clock tree
 # a designed core_clk trunk from the OCC to each partition and to the top's
 # own sinks; the extra inverter pairs delay a branch against the partitions'
 # trees
 export PRE_CTS_TCL = $(NBIS_SCRIPTS)/pre_cts_top.tcl
 export NBIS_TRUNK_STEP = 400
-export NBIS_TRUNK_EXTRA = top 8 u_decision_port 12
+export NBIS_TRUNK_EXTRA = top 8 u_decision_port 11
 export NBIS_TRUNK_GROUPS = u_decision_port

@@ -142,6 +142,11 @@ if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
 
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+
+# the padding kept conb_1 clear of its neighbours while legalizing, and the
+# fillers may abut it
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -8,17 +8,17 @@ The design has three levels: the partitions `detect` (frame collector, FFT, aver
 
 The top level after detailed routing against the partitions' views (run `nbis-route-1`): delay lines in the northwest, `excise` north centre, `detect` southeast, ADC front end, FIFO and OCCs in the southwest region by their pins.
 
-**The design is not signed off.** The RTL is frozen and the die size is fixed (2,875.92 x 2,061.76 um). `excise` and the top are routed with no router violations; `excise` has its GDS and a full sign-off run, the top a full run without its GDS, which waits for `detect`'s. `detect` is not routed: its first detailed route stalled (`detect-route-1`), and at a lower placement density global routing stayed congested (`detect-route-2`). Its outline is now 120 um wider, inside the fixed die, and routed globally with no overflow and -0.004 ns (`detect-grt-3`); its detailed route is the next run. Every open item stands in `signoff/pending`.
+**The design is not signed off.** The RTL is frozen and the die size is fixed (2,875.92 x 2,061.76 um). All three levels are routed with no router violations and have their GDS: `detect` on its wider outline (`detect-route-3`), `excise` (`excise-route-1`) and the top, which merges both (`nbis-route-2`). A first ECO round on the routed partitions (`eco-1`) sized its new repeaters on nets without parasitics and made slew and excise's setup worse; sign-off of those databases (`signoff-2`) passes layout, DRC, LVS, equivalence, crossings, constraints, bench, gate-level runs and drop at both partitions, and misses on electrical rules, excise's setup, detect's size, detect's mutants and a few clock pins. The top's sign-off on its new layout has not finished. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
-Each figure names the run that gave it; the run records in `runs/` describe each. The routed runs used this commit's RTL logic (later commits changed only assertions and documents), and every run of `detect` except `detect-grt-3`, and the top's, used `detect`'s first outline. Placement slack is at the slow corner with placement parasitics and ideal clocks; routed slack is with extracted parasitics and propagated clocks. All carry 5% derates and the specification's setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
+Each figure names the run that gave it; the run records in `runs/` describe each. The routed runs used the frozen RTL. `detect-grt-3`, `detect-route-3`, `eco-1`, `signoff-2` and `nbis-route-2` used `detect`'s wider outline; the earlier runs of `detect` and the top's `nbis-route-1` and `signoff-1` used its first one. Placement slack is at the slow corner with placement parasitics and ideal clocks; routed slack is with extracted parasitics and propagated clocks. All carry 5% derates and the specification's setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core_clk, placed | 12.0 ns at ss; placed WNS no worse than -0.60 ns | detect +0.041 ns, excise +0.122 ns, nbis +1.227 ns | `detect-place-4`, `excise-place-5`, `nbis-place-4` |
-| core_clk, routed | 12.0 ns at ss and ff in every mode | excise -0.121 ns on 9 of 6,884 endpoints in func and capture (sign-off); nbis +0.279 ns, met in every mode and corner against the partitions' views (sign-off); detect +0.014 ns after its tree, not routed | `excise-route-1`, `nbis-route-1`, `detect-route-2` |
-| hold | met at ff in every mode | excise +0.032 ns, nbis +0.066 ns, every mode (sign-off) | `signoff-1` |
+| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.164 ns (sign-off after the ECO round); excise -0.121 ns on 9 endpoints before the ECO round and -1.013 ns on 21 after it (sign-off); nbis +0.279 ns against the partitions' views on its earlier layout (sign-off) | `signoff-2`, `signoff-1` |
+| hold | met at ff in every mode | detect +0.011 ns; excise met at ff, removal -0.005 ns at tt after the ECO round; nbis +0.066 ns on its earlier layout (sign-off) | `signoff-2`, `signoff-1` |
 | adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis met after placement (+4.132, +8.874 ns) | `nbis-place-3` |
 | insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 4.959 to 7.400 ns (missed), adc_clk 2.519 to 2.590 ns | flat clock report after the trees (`nbis-route-1`) |
 | skew | 0.6 ns per domain, flat | core_clk 2.441 ns (missed), adc_clk 0.071 ns, reg_clk 0.008 ns | flat clock report after the trees |
@@ -29,8 +29,8 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |
 | throughput | one sample a core cycle | 1.000 samples a cycle | bench `test=fullrate` |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.6% of branches (12 runs) | `signoff-1` |
-| mutants | 26 of 30, 14 of 20 in control | top 21 of 30 and 18 of 20; excise's modules 22 of 30 and 14 of 20 | `runs/bench-mutants.rst`, `signoff-1` |
-| static IR drop | 2.0% top, 1.0% each partition | excise 0.044% over its met5 pins (estimate); the top's run needs detect's GDS | `signoff-1` |
+| mutants | 26 of 30, 14 of 20 in control | excise's modules 27 of 30 and 16 of 20 (met); detect's 23 of 30 and 17 of 20; top 21 of 30 and 18 of 20 | `signoff-2`, `runs/bench-mutants.rst` |
+| static IR drop | 2.0% top, 1.0% each partition | detect 0.041%, excise 0.044% over their met5 pins (estimates: typical-only SRAM); the top's run has not finished | `signoff-2` |
 
 ## State
 
@@ -41,8 +41,8 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
 | clock trees | partitions by the flow's tree builder; the top with a designed clkinv_16 trunk from its OCC |
-| routing and GDS | excise routed with GDS; the top routed, its GDS waiting for detect's; detect through global routing on its wider outline, not routed in detail |
-| sign-off | full runs of excise and the top; their misses are in `signoff/pending` |
+| routing and GDS | every level routed with no router violations and streamed to GDS; the partitions also through one ECO round (`eco-1`) |
+| sign-off | full runs of detect and excise after the ECO round (`signoff-2`) and of the top on its earlier layout (`signoff-1`); their misses are in `signoff/pending` |
 | own checks | OCC, four-state and scan shift simulations; flat timing, clock report and design figures; each seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/check-floorplan-bad-input.rst`) |
 
 ## Use
@@ -53,7 +53,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs `signoff run` on each level with its own output folder, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim` on the final netlists). `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode). Neither target has run end to end yet, because `detect` does not route. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish` and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs `signoff run` on each level with its own output folder, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim` on the final netlists). `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode). Neither target has run end to end yet. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 

@@ -95,11 +95,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/post_global_route.tcl
 
 # repair on the routed database (scripts/flow_stage.sh LEVEL eco)
-# the margins leave room for the difference between the round's extraction
-# and sign-off's
-export NBIS_ECO_SLEW_MARGIN = 10
-export NBIS_ECO_CAP_MARGIN = 10
-export NBIS_ECO_SETUP_MARGIN = 0.03
+# the margins cover the difference between global-route parasitics and
+# sign-off's extraction (727 slew and load misses against 880 on detect)
+export NBIS_ECO_SLEW_MARGIN = 20
+export NBIS_ECO_CAP_MARGIN = 20
+export NBIS_ECO_SETUP_MARGIN = 0.05
 export NBIS_ECO_HOLD_MARGIN = 0.03
 
 # final report

@@ -116,13 +116,12 @@ case $stage in
   eco)
     # the round works on a copy, so the base database stays as routed
     eco=$work/results/sky130hd/$level/eco
+    # only the round's own database is cleared, so that a failed round leaves
+    # the last results in place for the levels that read them
     mkdir -p "$eco"
-    rm -f "$eco"/6_*
+    rm -f "$eco/6_1_fill.odb" "$eco/6_1_fill.sdc"
     cp "$results/6_final.odb" "$eco/6_0_eco_in.odb"
     cp "$results/6_final.sdc" "$eco/6_0_eco_in.sdc"
-    export NBIS_ECO_STEP=extract
-    orfs FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco_extract run
-    export NBIS_ECO_STEP=repair
     orfs FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
     if [ ! -f "$eco/6_1_fill.odb" ]; then
       echo "$level eco: the round wrote no database"

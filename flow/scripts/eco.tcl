@@ -1,6 +1,6 @@
-# The base flow repairs on estimated parasitics before the antenna diodes go
-# in, so this round repairs again on the extracted routed database and
-# routes only the nets it touched.
+# The base flow repairs before the antenna diodes go in, so this round
+# repairs the routed database again with its diodes and routes only the nets
+# it touched.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 
@@ -12,9 +12,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# kit extraction rules, maximum for slow and minimum for fast. The
-# extraction runs in a session of its own, because it reorders the wires
-# and the detailed router then stops on non-orthogonal segments (DRT-1010)
 proc eco_report {tag} {
   puts "eco $tag:"
   report_worst_slack -max -digits 3
@@ -28,20 +25,6 @@ proc eco_report {tag} {
   close $handle
   puts "eco $tag: $violations slew, load and fanout violations"
 }
-
-if {$::env(NBIS_ECO_STEP) eq "extract"} {
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-  define_process_corner -ext_model_index 0 X
-  foreach {corner model} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules.$model.calibre
-    write_spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
-  }
-  exit
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
-}
-eco_report before
 
 # placement before the edits
 set block [ord::get_db_block]
@@ -57,8 +40,21 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
 }
 
+# the buffers at the output ports stay, which repair would otherwise take out
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
+# Repair reads global-route parasitics with the diodes in place. Extracted
+# nets cannot be mixed with estimates of the nets that repair makes
+# (EST-0104), and without estimates those read as bare wires.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
+eco_report before
 
 # slew and load, then setup and hold
 repair_design -slew_margin $::env(NBIS_ECO_SLEW_MARGIN) -cap_margin $::env(NBIS_ECO_CAP_MARGIN) -verbose
@@ -126,6 +122,8 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $rewired nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+estimate_parasitics -global_routing
+eco_report repaired
 
 # detailed route of the open nets, with antenna repair
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -133,7 +131,7 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 30
   detailed_route {*}$route_args
 }

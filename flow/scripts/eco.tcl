@@ -51,6 +51,16 @@ foreach bterm [$block getBTerms] {
 # nets cannot be mixed with estimates of the nets that repair makes
 # (EST-0104), and without estimates those read as bare wires.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# Incremental global routing lost count of an edge's usage during setup
+# repair on excise (GRT-0228, usage 65534), as it does around the tree's
+# non-default rules, so the rules are dropped first. The clock nets keep their
+# routed wires.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing

@@ -52,10 +52,8 @@ foreach bterm [$block getBTerms] {
 # (EST-0104), and without estimates those read as bare wires.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# Incremental global routing lost count of an edge's usage during setup
-# repair on excise (GRT-0228, usage 65534), as it does around the tree's
-# non-default rules, so the rules are dropped first. The clock nets keep their
-# routed wires.
+# incremental global routing is known to fail around the tree's non-default
+# rules, so they are dropped; the clock nets keep their routed wires
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -68,7 +66,10 @@ eco_report before
 
 # slew and load, then setup and hold
 repair_design -slew_margin $::env(NBIS_ECO_SLEW_MARGIN) -cap_margin $::env(NBIS_ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(NBIS_ECO_SETUP_MARGIN) -verbose
+# setup is mended by sizing and pin swaps only, because new buffers on
+# excise's reset tree made incremental global routing lose count of an
+# edge's usage (GRT-0228, usage 65534)
+repair_timing -setup -setup_margin $::env(NBIS_ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $::env(NBIS_ECO_HOLD_MARGIN) -verbose
 
 # only new and resized cells are legalized

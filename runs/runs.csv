@@ -31,3 +31,4 @@ eco-1,detect,eco,0.22,0.0,,,0,,
 signoff-2,detect,signoff,0.164,,0.011,,0,283802,42210
 signoff-2,excise,signoff,-1.013,-7.842,-0.005,,0,,87132
 nbis-route-2,nbis,route,-0.53,-0.53,,0,0,,
+eco-2,detect,signoff,0.039,,0.049,,0,,42088

@@ -101,6 +101,9 @@ export NBIS_ECO_SLEW_MARGIN = 20
 export NBIS_ECO_CAP_MARGIN = 20
 export NBIS_ECO_SETUP_MARGIN = 0.05
 export NBIS_ECO_HOLD_MARGIN = 0.03
+# a register farther than this (um) from the driver of a tree net between
+# levels moves to the nearest leaf net
+export NBIS_ECO_SINK_REACH = 100
 
 # final report
 # the supplies are VPWR and VGND; their drop is judged by sign-off from the

@@ -122,7 +122,10 @@ case $stage in
     rm -f "$eco/6_1_fill.odb" "$eco/6_1_fill.sdc"
     cp "$results/6_final.odb" "$eco/6_0_eco_in.odb"
     cp "$results/6_final.sdc" "$eco/6_0_eco_in.sdc"
-    orfs FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+    # OpenROAD reads its script as it goes: the round runs a copy of it
+    script=$(cd "$eco" && pwd)/6_0_eco.tcl
+    cp "$root/flow/scripts/eco.tcl" "$script"
+    orfs FLOW_VARIANT=eco RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=6_0_eco run
     if [ ! -f "$eco/6_1_fill.odb" ]; then
       echo "$level eco: the round wrote no database"
       exit 1

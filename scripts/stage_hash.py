@@ -44,6 +44,7 @@ OWN = {
     "NBIS_ECO_CAP_MARGIN": ["eco"],
     "NBIS_ECO_SETUP_MARGIN": ["eco"],
     "NBIS_ECO_HOLD_MARGIN": ["eco"],
+    "NBIS_ECO_SINK_REACH": ["eco"],
 }
 
 # the ECO round reads what the final report reads, and its own settings

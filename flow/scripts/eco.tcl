@@ -40,10 +40,14 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
 }
 
-# the buffers at the output ports stay, which repair would otherwise take out
+# the buffers at the ports stay, which repair would otherwise take out
+# (round 1 removed the one at scan_out[0], round 2 the one at scan_in[0])
+set port_nets {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+  if {[$bterm getIoType] in {INPUT OUTPUT} && [$bterm getNet] ne "NULL"
+      && [[$bterm getNet] getSigType] ni {POWER GROUND} && ![[$bterm getNet] isDoNotTouch]} {
     [$bterm getNet] setDoNotTouch 1
+    lappend port_nets [$bterm getNet]
   }
 }
 
@@ -61,6 +65,73 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
+
+# (after the start of incremental routing, which then sees the change)
+# A register that the tree hung on a net between its levels, far from that
+# net's driver, gets a slow clock edge (detect's u_collector/start_half, 534 um
+# from clkbuf_3_4_0_core_clk_regs, broke the clock slew limit). Such a
+# register moves to the nearest leaf net of the same tree. Clock gates stay
+# where the tree put them.
+proc eco_tree_name {net_name} {
+  regsub {^clknet_(leaf_)?[0-9]+(_[0-9]+)*_+(leaf_)?} $net_name {} tree
+  return $tree
+}
+set leaf_drivers [dict create]
+foreach net [$block getNets] {
+  if {![string match clknet_*leaf_* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend leaf_drivers [eco_tree_name [$net getName]] [list $net [$iterm getInst]]
+    }
+  }
+}
+set reach [expr {$::env(NBIS_ECO_SINK_REACH) * [$block getDbUnitsPerMicron]}]
+set moved_sinks 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![string match clknet_* $name] || [string match clknet_*leaf_* $name]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  set tree [eco_tree_name $name]
+  if {$driver eq "" || ![dict exists $leaf_drivers $tree]} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+      continue
+    }
+    set best ""
+    foreach candidate [dict get $leaf_drivers $tree] {
+      lassign $candidate leaf leaf_driver
+      lassign [$leaf_driver getLocation] lx ly
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $name to [$best getName]"
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+  }
+}
+puts "eco: $moved_sinks registers moved to a leaf of their tree"
+
 estimate_parasitics -global_routing
 eco_report before
 
@@ -71,6 +142,10 @@ repair_design -slew_margin $::env(NBIS_ECO_SLEW_MARGIN) -cap_margin $::env(NBIS_
 # edge's usage (GRT-0228, usage 65534)
 repair_timing -setup -setup_margin $::env(NBIS_ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $::env(NBIS_ECO_HOLD_MARGIN) -verbose
+# antenna repair may still put diodes on the port nets
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # only new and resized cells are legalized
 set locked {}

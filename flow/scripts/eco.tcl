@@ -166,6 +166,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved_sinks registers moved to a leaf of their tree"
 
+# the new nets need global routes before they can be estimated (EST-0005)
+global_route -end_incremental
+global_route -start_incremental
+
 estimate_parasitics -global_routing
 eco_report before
 

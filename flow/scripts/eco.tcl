@@ -40,6 +40,32 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
 }
 
+# The buffers at the ports stay, which repair would otherwise take out (round
+# 1 removed the one at scan_out[0], round 2 the one at scan_in[0]). An input
+# that meets logic with no buffer stays free for repair to buffer: scan
+# stitching joined excise's scan_in[4] to a flop 800 um away.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match *diode* [$master getName]]} continue
+      $master getName
+    }]
+    if {[llength $loads] != 1 || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [lindex $loads 0]]} {
+      puts "eco: input [$bterm getName] left to repair, ahead of [lsort -unique $loads]"
+      continue
+    }
+  }
+  $net setDoNotTouch 1
+  lappend port_nets $net
+}
+
 # Repair reads global-route parasitics with the diodes in place. Extracted
 # nets cannot be mixed with estimates of the nets that repair makes
 # (EST-0104), and without estimates those read as bare wires.
@@ -55,57 +81,12 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# the edits below come after the start of incremental routing, which then
-# sees them
-
-# Scan stitching joined some scan_in ports straight to a flop after the flow
-# had buffered the ports (excise's scan_in[4] runs 800 um to its first flop
-# with 49 diodes), so such an input gets a buffer at its pin.
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set port_buffers 0
-set port_loads [dict create]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
-      || [string match *clk* [$bterm getName]]} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match *diode* [$master getName]]} continue
-    set master
-  }]
-  if {[llength $loads] == 0
-      || ([llength $loads] == 1 && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[lindex $loads 0] getName]])} {
-    continue
-  }
-  dict incr port_loads [lsort -unique [lmap master $loads { $master getName }]]
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu) / double($dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location [list $x $y] \
-    -buffer_name port_buffer
-  incr port_buffers
-}
-puts "eco: $port_buffers input ports buffered, ahead of $port_loads"
-
-# the buffers at the ports stay, which repair would otherwise take out
-# (round 1 removed the one at scan_out[0], round 2 the one at scan_in[0])
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] in {INPUT OUTPUT} && [$bterm getNet] ne "NULL"
-      && [[$bterm getNet] getSigType] ni {POWER GROUND} && ![[$bterm getNet] isDoNotTouch]} {
-    [$bterm getNet] setDoNotTouch 1
-    lappend port_nets [$bterm getNet]
-  }
-}
-
 # A register that the tree hung on a net between its levels, far from that
 # net's driver, gets a slow clock edge (detect's u_collector/start_half, 534 um
 # from clkbuf_3_4_0_core_clk_regs, broke the clock slew limit). Such a
 # register moves to the nearest leaf net of the same tree. Clock gates stay
-# where the tree put them.
+# where the tree put them. The move is made inside the incremental session,
+# which then routes it.
 proc eco_tree_name {net_name} {
   regsub {^clknet_(leaf_)?[0-9]+(_[0-9]+)*_+(leaf_)?} $net_name {} tree
   return $tree
@@ -166,9 +147,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved_sinks registers moved to a leaf of their tree"
 
-# the new nets need global routes before they can be estimated (EST-0005)
-global_route -end_incremental
-global_route -start_incremental
 
 estimate_parasitics -global_routing
 eco_report before

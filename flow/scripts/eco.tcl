@@ -40,27 +40,40 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
 }
 
-# The buffers at the ports stay, which repair would otherwise take out (round
-# 1 removed the one at scan_out[0], round 2 the one at scan_in[0]). An input
-# that meets logic with no buffer stays free for repair to buffer: scan
-# stitching joined excise's scan_in[4] to a flop 800 um away.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
-      || [$net isDoNotTouch]} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
+# inputs whose net meets logic with no buffer between
+proc eco_unbuffered_inputs {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+        || [string match *clk* [$bterm getName]]} {
+      continue
+    }
     set loads [lmap iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[string match *diode* [$master getName]]} continue
       $master getName
     }]
-    if {[llength $loads] != 1 || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [lindex $loads 0]]} {
-      puts "eco: input [$bterm getName] left to repair, ahead of [lsort -unique $loads]"
+    if {[llength $loads] == 0
+        || ([llength $loads] == 1 && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [lindex $loads 0]])} {
       continue
     }
+    lappend ports $bterm
+  }
+  return $ports
+}
+
+# The buffers at the ports stay, which repair would otherwise take out (round
+# 1 removed the one at scan_out[0], round 2 the one at scan_in[0]). An input
+# that meets logic with no buffer stays free for repair, and gets a buffer
+# after it: scan stitching joined excise's scan_in[4] to a flop 800 um away.
+set unbuffered [eco_unbuffered_inputs $block]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [$net isDoNotTouch] || $bterm in $unbuffered} {
+    continue
   }
   $net setDoNotTouch 1
   lappend port_nets $net
@@ -161,6 +174,30 @@ repair_timing -hold -hold_margin $::env(NBIS_ECO_HOLD_MARGIN) -verbose
 # antenna repair may still put diodes on the port nets
 foreach net $port_nets {
   $net setDoNotTouch 0
+}
+
+# Inputs still without a buffer get one at their pin. It goes in only now,
+# because its net has no global route until the session ends (EST-0005), and
+# by odb, since insert_buffer stopped in the placer's legality check.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [eco_unbuffered_inputs $block] {
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
+  set net [$bterm getNet]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] port_buffer_$name]
+  set output [odb::dbNet_create $block port_buffer_${name}_out]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: buffer at input [$bterm getName]"
 }
 
 # only new and resized cells are legalized

@@ -24,8 +24,6 @@ set_max_transition 0.75 [current_design]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-# the top drives core_clk from the last clkinv_16 of its trunk (clock_trunk_u_detect_6)
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkinv_16 -pin Y [get_ports core_clk]
 set_load 0.020 [all_outputs]
 
 # partition ports, registered on both sides

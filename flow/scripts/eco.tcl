@@ -200,6 +200,44 @@ foreach bterm [eco_unbuffered_inputs $block] {
   puts "eco: buffer at input [$bterm getName]"
 }
 
+# A clock input whose own net still breaks the slew limit gets a clkbuf_16 at
+# its pin, as the top's clock ports have. detect's core_clk runs 1,270 um from
+# its pin to clkbuf_0_core_clk (1.007 ns at ss in sign-off). The buffer moves
+# both branches of the port net by about the same delay.
+set report $::env(REPORTS_DIR)/6_0_eco_clock_ports.rpt
+sta::redirect_file_begin $report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set handle [open $report]
+set over [lmap line [split [read $handle] "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+  set pin
+}]
+close $handle
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match *clk* [$bterm getName]]
+      || [$bterm getName] ni $over} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 20 * $dbu)}]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] port_buffer_$name]
+  set output [odb::dbNet_create $block port_buffer_${name}_out]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: clkbuf_16 at clock input [$bterm getName]"
+}
+
 # only new and resized cells are legalized
 set locked {}
 foreach inst [$block getInsts] {

@@ -12,6 +12,24 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# pins over the slew limit in a report of report_check_types
+proc eco_slew_violators {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (\w+)} $line -> section]} {
+      continue
+    }
+    if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc eco_report {tag} {
   puts "eco $tag:"
   report_worst_slack -max -digits 3
@@ -23,6 +41,7 @@ proc eco_report {tag} {
   sta::redirect_file_end
   set violations [regexp -all {VIOLATED} [read [set handle [open $report]]]]
   close $handle
+  set ::eco_slow_pins [eco_slew_violators $report]
   puts "eco $tag: $violations slew, load and fanout violations"
 }
 
@@ -41,6 +60,24 @@ foreach net [$block getNets] {
 }
 
 # inputs whose net meets logic with no buffer between
+# outputs driven by logic with no buffer between
+proc eco_unbuffered_outputs {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]
+          && ![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+      }
+    }
+  }
+  return $ports
+}
+
 proc eco_unbuffered_inputs {block} {
   set ports {}
   foreach bterm [$block getBTerms] {
@@ -61,22 +98,6 @@ proc eco_unbuffered_inputs {block} {
     lappend ports $bterm
   }
   return $ports
-}
-
-# The buffers at the ports stay, which repair would otherwise take out (round
-# 1 removed the one at scan_out[0], round 2 the one at scan_in[0]). An input
-# that meets logic with no buffer stays free for repair, and gets a buffer
-# after it: scan stitching joined excise's scan_in[4] to a flop 800 um away.
-set unbuffered [eco_unbuffered_inputs $block]
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
-      || [$net isDoNotTouch] || $bterm in $unbuffered} {
-    continue
-  }
-  $net setDoNotTouch 1
-  lappend port_nets $net
 }
 
 # Repair reads global-route parasitics with the diodes in place. Extracted
@@ -164,6 +185,24 @@ puts "eco: $moved_sinks registers moved to a leaf of their tree"
 estimate_parasitics -global_routing
 eco_report before
 
+# The buffers at the ports stay, which repair would otherwise take out (round
+# 1 removed the one at scan_out[0], round 2 the one at scan_in[0]). A port net
+# over the slew limit and an input that meets logic with no buffer stay free
+# for repair, and get a buffer after it if they have none: scan stitching
+# joined excise's scan_in[4] to a flop 800 um away, and the top's scan_out
+# nets run from their buffers to the pins at 0.87 ns.
+set unbuffered [eco_unbuffered_inputs $block]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [$net isDoNotTouch] || $bterm in $unbuffered || [$bterm getName] in $::eco_slow_pins} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend port_nets $net
+}
+
 # slew and load, then setup and hold
 repair_design -slew_margin $::env(NBIS_ECO_SLEW_MARGIN) -cap_margin $::env(NBIS_ECO_CAP_MARGIN) -verbose
 # setup is mended by sizing and pin swaps only, because new buffers on
@@ -199,6 +238,24 @@ foreach bterm [eco_unbuffered_inputs $block] {
   $buffer setPlacementStatus PLACED
   puts "eco: buffer at input [$bterm getName]"
 }
+foreach bterm [eco_unbuffered_outputs $block] {
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  set net [$bterm getNet]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] port_buffer_$name]
+  set input [odb::dbNet_create $block port_buffer_${name}_in]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: buffer at output [$bterm getName]"
+}
 
 # A clock input whose own net still breaks the slew limit gets a clkbuf_16 at
 # its pin, as the top's clock ports have. detect's core_clk runs 1,270 um from
@@ -208,12 +265,7 @@ set report $::env(REPORTS_DIR)/6_0_eco_clock_ports.rpt
 sta::redirect_file_begin $report
 report_check_types -max_slew -violators
 sta::redirect_file_end
-set handle [open $report]
-set over [lmap line [split [read $handle] "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
-  set pin
-}]
-close $handle
+set over [eco_slew_violators $report]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match *clk* [$bterm getName]]
@@ -236,6 +288,71 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "eco: clkbuf_16 at clock input [$bterm getName]"
+}
+
+# A tree net whose registers or macro clock pins break the slew limit is
+# split: a copy of its driver, fed from the same net, is placed among those
+# sinks and takes them over. The top's decision port leaf spans 860 um, and
+# its delay-line SRAMs hang on a first-level net 900 um from its buffer.
+set sink_pins [dict create]
+foreach net [$block getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^sky130_fd_sc_hd__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {$iterm ne $driver && ([$master isSequential] || [$master isBlock])} {
+      dict set sink_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] [list $net $driver $iterm]
+    }
+  }
+}
+set far_sinks [dict create]
+foreach pin $over {
+  if {[dict exists $sink_pins $pin]} {
+    lassign [dict get $sink_pins $pin] net driver iterm
+    dict lappend far_sinks [$net getName] $iterm
+  }
+}
+dict for {name iterms} $far_sinks {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set feed [[$driver findITerm A] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set output [odb::dbNet_create $block ${name}_split]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect $feed
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts "eco: [llength $iterms] sinks of $name moved to a copy of [$driver getName]"
 }
 
 # only new and resized cells are legalized

@@ -471,9 +471,9 @@ module nbis_tb;
 
   int lead_until = 1 << 30;
   int carriers = 0;
-  real carrier_amplitude [10];
-  real carrier_cycles [10];
-  real carrier_phase [10];
+  real carrier_amplitude [100];
+  real carrier_cycles [100];
+  real carrier_phase [100];
   real noise_amplitude = 0.0;
   int impulse_at [int];
   bit exact_mode = 1'b1;
@@ -1273,22 +1273,8 @@ module nbis_tb;
 
   int exact_scaled_stages = 0;
 
-  task automatic exact_frame(input int first_edge, input bit first, input int shift);
-    int re [256];
-    int im [256];
-    int samples [512];
-    bit flags [512];
-    int exponent;
-    int listed [$];
-    for (int n = 0; n < 512; n++) begin
-      samples[n] = int'(x_hist[first_edge + n]);
-      flags[n] = flag_hist[first_edge + n];
-    end
-    frame_words(samples, flags, re, im);
-    fft_stages(re, im, exponent, exact_scaled_stages);
-    exact_exponent = exponent;
-
-    // real-input split, always scaled, then power with the exponent restored
+  // real-input split, always scaled, and the sums of squares before the exponent is restored
+  function automatic void split_power(input int re [256], input int im [256], output longint power [256]);
     for (int k = 0; k <= 128; k++) begin
       int zk;
       int zm;
@@ -1309,10 +1295,57 @@ module nbis_tb;
       di = longint'(im[zk]) + im[zm];
       gr = sat_word((c * di - sn * dr + 16384) >>> 15);
       gi = sat_word((-c * dr - sn * di + 16384) >>> 15);
-      exact_power[k] = (longint'(er + gr) * (er + gr) + longint'(ei + gi) * (ei + gi)) << (2 * exponent);
+      power[k] = longint'(er + gr) * (er + gr) + longint'(ei + gi) * (ei + gi);
       if (k != 0 && k != 128)
-        exact_power[256 - k] = (longint'(er - gr) * (er - gr) + longint'(gi - ei) * (gi - ei)) << (2 * exponent);
+        power[256 - k] = longint'(er - gr) * (er - gr) + longint'(gi - ei) * (gi - ei);
     end
+  endfunction
+
+  // a frame of the carriers alone, as generate_sample forms it with no noise, and its first-frame codes
+  function automatic void carrier_frame(input int first_edge, output longint squares [256], output int codes [256],
+                                        output int exponent);
+    int samples [512];
+    bit flags [512];
+    int re [256];
+    int im [256];
+    int scaled;
+    for (int n = 0; n < 512; n++) begin
+      real v;
+      int sample;
+      v = 0.0;
+      for (int c = 0; c < carriers; c++)
+        v += carrier_amplitude[c] * $cos(2.0 * 3.14159265358979 * carrier_cycles[c] * real'(first_edge + n) + carrier_phase[c]);
+      sample = int'($floor(v + 0.5));
+      if (sample > 2047) sample = 2047;
+      if (sample < -2048) sample = -2048;
+      samples[n] = sample;
+      flags[n] = 1'b0;
+    end
+    frame_words(samples, flags, re, im);
+    fft_stages(re, im, exponent, scaled);
+    split_power(re, im, squares);
+    for (int k = 0; k < 256; k++) codes[k] = encode_power(squares[k] << (2 * exponent));
+  endfunction
+
+  task automatic exact_frame(input int first_edge, input bit first, input int shift);
+    int re [256];
+    int im [256];
+    int samples [512];
+    bit flags [512];
+    int exponent;
+    int listed [$];
+    longint squares [256];
+    for (int n = 0; n < 512; n++) begin
+      samples[n] = int'(x_hist[first_edge + n]);
+      flags[n] = flag_hist[first_edge + n];
+    end
+    frame_words(samples, flags, re, im);
+    fft_stages(re, im, exponent, exact_scaled_stages);
+    exact_exponent = exponent;
+
+    // power with the exponent restored
+    split_power(re, im, squares);
+    for (int k = 0; k < 256; k++) exact_power[k] = squares[k] << (2 * exponent);
 
     // averaging on the stored codes, then marking on the codes just written
     for (int k = 0; k < 256; k++) begin
@@ -3102,7 +3135,10 @@ module nbis_tb;
     int codes [256];
     real gains [$];
     int gain_patterns [$];
-    watchdog_ns = 2500000.0;
+    logic [15:0] high_threshold;
+    logic [31:0] data;
+    int comb_reset_cycles [4] = '{1150, 1201, 1252, 1303};
+    watchdog_ns = 4000000.0;
 
     // ten carriers on bin centres, their strength unrelated to the order in which their bins are decided
     amplitude = 396.0;
@@ -3163,6 +3199,18 @@ module nbis_tb;
     if (contains(exact_list_bins, 110) || !contains(exact_list_bins, 45) || !contains(exact_list_bins, 20)
         || contains(exact_list_bins, 160) || exact_list_bins.size() != 7)
       fail($sformatf("the steady frame does not put the limits where intended, the model lists %p", exact_list_bins));
+
+    // every averaged power and threshold, read back with detection stopped before the next frame
+    reg_write(A_DET_CONTROL, 0);
+    if (index_now() >= (first + 1) * set_stride)
+      fail("bench late to stop detection before the next frame");
+    reg_write(A_TABLE_INDEX, 0);
+    for (int k = 0; k < 256; k++) begin
+      reg_read(A_SPECTRUM_DATA, data);
+      if (int'(data[31:16]) != exact_code[k] || int'(data[15:0]) != thresholds[k])
+        fail($sformatf("steady frame: SPECTRUM_DATA of bin %0d reads 0x%08h, the exact model gives 0x%04h%04h", k, data,
+                       16'(exact_code[k]), 16'(thresholds[k])));
+    end
     reg_write(A_BAND_START, 12);
     reg_write(A_BAND_END, 205);
     write_thresholds(45, 45, value_code(1.0e9));
@@ -3224,6 +3272,143 @@ module nbis_tb;
     wait_list_of_frame(first);
     model_upto(first);
     check_list_exact("first list after a core reset in the split");
+
+    // a carrier at bin 129, the first of the high half, whose sum of squares after the split lies between
+    // 2^28 and 2^29, past the guard level, which only a last stage left unscaled gives
+    reg_write(A_DET_CONTROL, 0);
+    reg_write(A_AVERAGE_SHIFT, 0);
+    for (int c = 0; c < carriers; c++) carrier_amplitude[c] = 0.0;
+    begin
+      longint squares [256];
+      int predicted [256];
+      int exponent;
+      int frame_edge;
+      bit found;
+      real level;
+      found = 1'b0;
+      frame_edge = k0 + next_frame() * set_stride;
+      level = 2000.0;
+      for (int step = 0; step < 150 && !found; step++) begin
+        set_carrier(0, level, 6.0 * 129, 0.7);
+        carrier_frame(frame_edge, squares, predicted, exponent);
+        if (squares[129] >= (64'sd1 <<< 28) && squares[129] < (64'sd1 <<< 29)) found = 1'b1;
+        else level = level * 0.98;
+      end
+      if (!found) fail("no level of a carrier at bin 129 gives a sum of squares between 2^28 and 2^29");
+
+      // bin 129 is marked last but one, after bin 128 has arrived, so its threshold waits longer than any
+      // other. It lies below the average by 256 codes, or by one code with bit 8 clear, so that bit 8
+      // decides the mark
+      high_threshold = predicted[129][8] ? 16'(predicted[129] - 256) : 16'(predicted[129] - 1);
+      if (high_threshold[8]) fail($sformatf("bin 129 gets code 0x%04h, whose threshold cannot rest on bit 8", predicted[129]));
+      write_thresholds(129, 129, int'(high_threshold));
+      detection_enable(first);
+      wait_list_of_frame(first);
+      model_upto(first);
+      check_list_exact($sformatf("carrier at bin 129, level %0.1f, threshold 0x%04h", level, high_threshold));
+      if (exact_list_bins.size() == 0 || exact_list_bins[0] != 129)
+        fail($sformatf("a carrier at bin 129 is not first in the model's list %p", exact_list_bins));
+      write_thresholds(129, 129, value_code(1.0e9));
+    end
+
+    // bin 128 is decided last, after both halves. Against its left neighbour it is marked on an equal code
+    // and not on a code one below, with the same neighbour code in both frames, so that every bit of that
+    // code decides one of the two
+    reg_write(A_DET_CONTROL, 0);
+    carrier_amplitude[0] = 0.0;
+    begin
+      longint squares [256];
+      int predicted [256];
+      int exponent;
+      int frame_edge;
+      real level_equal;
+      real level_below;
+      int left_code;
+      bit found;
+      frame_edge = k0 + next_frame() * set_stride;
+      found = 1'b0;
+      for (int outer = 0; outer < 8 && !found; outer++) begin
+        real left_level;
+        real equal_levels [int];
+        real below_levels [int];
+        left_level = 600.0 + 7.0 * outer;
+        for (int step = 0; step < 400; step++) begin
+          real level;
+          level = left_level * (0.96 + 0.0002 * step);
+          set_carrier(0, left_level, 6.0 * 127, 0.4);
+          set_carrier(1, level, 6.0 * 128, 1.5);
+          carrier_frame(frame_edge, squares, predicted, exponent);
+          if (predicted[128] > predicted[129] && predicted[128] > thresholds[128]) begin
+            if (predicted[128] == predicted[127]) equal_levels[predicted[127]] = level;
+            if (predicted[128] == predicted[127] - 1) below_levels[predicted[127]] = level;
+          end
+        end
+        foreach (equal_levels[code]) begin
+          if (!found && below_levels.exists(code)) begin
+            found = 1'b1;
+            left_code = code;
+            level_equal = equal_levels[code];
+            level_below = below_levels[code];
+            set_carrier(0, left_level, 6.0 * 127, 0.4);
+          end
+        end
+      end
+      if (!found) fail("no pair of levels puts bin 128 on and one below the code of bin 127");
+      for (int j = 0; j < 2 && found; j++) begin
+        string relation;
+        if (j == 0) relation = "level with";
+        else relation = "one code below";
+        set_carrier(1, (j == 0) ? level_equal : level_below, 6.0 * 128, 1.5);
+        detection_enable(first);
+        wait_list_of_frame(first);
+        model_upto(first);
+        check_list_exact($sformatf("bin 128 %s bin 127 at code 0x%04h", relation, left_code));
+        if (exact_code[127] != left_code || contains(exact_list_bins, 128) != (j == 0))
+          fail($sformatf("bins 127 and 128 not where intended, codes 0x%04h 0x%04h, the model lists %p", exact_code[127],
+                         exact_code[128], exact_list_bins));
+        reg_write(A_DET_CONTROL, 0);
+      end
+    end
+
+    // a comb on the even bins, each one a peak, and a core reset at points of the averaging pass. Neighbours
+    // are in opposite phase at every frame start, so the window leaves nothing in the odd bins, and the comb
+    // frame is the first after ENABLE rises, so its averages are its own powers. After each reset only a
+    // carrier above the band remains, so the mark of a bin whose decision the reset cut off must not reach
+    // the next list. That carrier is strong and off its bin centre so that the output finds its place again
+    // after the reset, which a silent or periodic input would not allow
+    carrier_amplitude[0] = 0.0;
+    carrier_amplitude[1] = 0.0;
+    foreach (comb_reset_cycles[j]) begin
+      reg_write(A_DET_CONTROL, 0);
+      carrier_amplitude[97] = 0.0;
+      for (int b = 12; b <= 204; b += 2)
+        set_carrier((b - 12) / 2, 21.0, 6.0 * b,
+                    (((b / 2) % 2 == 1) ? 3.14159265358979 : 0.0) - 2.0 * 3.14159265358979 * real'((b * k0) % 512) / 512.0);
+      detection_enable(first);
+      begin
+        longint squares [256];
+        int predicted [256];
+        int exponent;
+        int peaks;
+        carrier_frame(k0 + first * set_stride, squares, predicted, exponent);
+        peaks = 0;
+        for (int b = 12; b <= 204; b += 2)
+          if (predicted[b] > thresholds[b] && predicted[b] >= predicted[b - 1] && predicted[b] > predicted[b + 1]) peaks++;
+        if (peaks != 97) fail($sformatf("the comb marks %0d of its 97 bins", peaks));
+      end
+      wait_index(frame_last_index(first) + 1);
+      wait_core(comb_reset_cycles[j]);
+      #(3.1);
+      reset_in_traffic(RESET_CORE);
+      for (int c = 0; c < carriers; c++) carrier_amplitude[c] = 0.0;
+      set_carrier(97, 1500.0, 6.0 * 240.37, 0.9);
+      recovered("core reset during the averaging pass");
+      detection_enable(first);
+      wait_list_of_frame(first);
+      model_upto(first);
+      check_list_exact($sformatf("carrier above the band after a core reset %0d cycles into a comb frame", comb_reset_cycles[j]));
+      if (exact_list_bins.size() != 0) fail("a carrier above the band lists bins in the model");
+    end
     finish_status("spectrum");
   endtask
 

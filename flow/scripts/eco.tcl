@@ -105,10 +105,14 @@ proc eco_unbuffered_inputs {block} {
 # (EST-0104), and without estimates those read as bare wires.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# incremental global routing is known to fail around the tree's non-default
-# rules, so they are dropped; the clock nets keep their routed wires
+# Incremental global routing is known to fail around the tree's non-default
+# rules, so they are dropped until it ends. The clock nets keep their routed
+# wires, and get their rules back before detailed routing, which otherwise
+# left two of the top's trunk nets open.
+set rules {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rules $net [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
   }
 }
@@ -416,6 +420,9 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $rewired nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
 estimate_parasitics -global_routing
 eco_report repaired
 

@@ -43,7 +43,7 @@ The bench now models the detection engine in the partition's own arithmetic (fra
      - three cancellers with corrected weights, 3,000 residuals compared to the bit
      - the estimate multipliers, sine tables and adder tree
 
-The two new runs stand in ``[[extra_bench]]`` of ``signoff/nbis.toml`` with the same bench file, because the run list of the design file belongs to its owner. An extra bench does not count at a release, so the two runs are to move into the design's run list before then.
+The two new runs first stood in an extra bench of ``signoff/nbis.toml`` with the same bench file. Both are now in the design's run list, so they count at a release like the other ten.
 
 Results
 -------
@@ -290,3 +290,31 @@ Not checked
 ~~~~~~~~~~~
 
 The second refinement lane and the three-canceller pass have no test. The exact refinement check covers bin-centred cancellers only, so the fractional offset part of the kernel address is exercised only by the mutant that sets it.
+
+The top's draw after detect's checks
+------------------------------------
+
+The spectrum run gained the exact checks of the detect draw (bench-mutants-detect). Its core resets in the averaging pass of a comb frame also catch mutant 30 of the top's draw, which the table of survivors above still lists. With ``valid1`` of the power stage stuck through the reset, the first edge of the next frame sends a stale bin down the pipeline, and the list after the reset holds a bin of the comb (``signoff run signoff/nbis.toml --only lock,design,bench,mutants -j 2 --out build/bench/nbis-mut1``)::
+
+    OPEN  mutants      1 of 2 items passed, 1821 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent, 1 set aside)
+
+    30  spectrum: carrier above the band after a core reset 1252 cycles into a comb frame: JAMMER_COUNT 1, the exact model lists 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (``build/bench2/mut-nbis-1``)
+     - after (``build/bench/nbis-mut1``)
+     - bar
+   * - all modules
+     - 21 of 30
+     - 22 of 30
+     - 26
+   * - control logic
+     - 18 of 20
+     - 18 of 20
+     - 14
+
+The draw over all modules still misses its bar by four. The eight survivors are mutants 1, 7, 8, 16, 17, 31 and 32 of the first table of survivors and mutant 23 of the later one, with the reasons given there. As far as the RTL was read, none of them changes a value that a port or register of ``nbis`` shows. Mutants 8, 16 and 23 would show only after a core reset with no clock edge inside it, which is shorter than the specification's minimum length. The pending row ``nbis:mutants`` reads 21 of 30 and is to follow this run.

@@ -32,3 +32,6 @@ signoff-2,detect,signoff,0.164,,0.011,,0,283802,42210
 signoff-2,excise,signoff,-1.013,-7.842,-0.005,,0,,87132
 nbis-route-2,nbis,route,-0.53,-0.53,,0,0,,
 eco-2,detect,signoff,0.039,,0.049,,0,,42088
+eco-3,detect,signoff,0.099,,0.042,,0,284774,42072
+eco-3,excise,signoff,-0.228,-1.892,-0.038,,0,530923,87116
+eco-3,nbis,signoff,0.247,,-0.142,,2,128409,10700

@@ -125,4 +125,4 @@ None of these was proved by the tool, so all stay survivors.
 Not checked
 -----------
 
-The local mutant runs that led to these checks used builds of the bench with the mutated netlists of detect-3 and of the top's last draw, outside the repository. The coverage and gate-level checks were not run with the changed bench.
+The local mutant runs that led to these checks used builds of the bench with the mutated netlists of detect-3 and of the top's last draw, outside the repository. Coverage of detect with the changed bench stays at 99.349 % of lines and 99.022 % of branches (``signoff run signoff/detect.toml --only lock,design,coverage -j 4 --out build/bench/detect-cov1``), as in detect-3. The gate-level runs and excise's draw were not run with the changed bench.

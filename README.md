@@ -4,11 +4,11 @@ Cittadella-NBIS is the narrowband interference suppressor in the receive chain o
 
 The design has three levels: the partitions `detect` (frame collector, FFT, averaging, marking and jammer list, four 256x32 SRAMs) and `excise` (allocator, three cancellers, residual tree and refinement, one 512x32 SRAM), and the top `nbis` (ADC front end and impulse detector, sample FIFO, predictor with two 512x32 SRAMs, ports, register block, OCCs and reset synchronizers).
 
-![nbis routed](runs/nbis-route-1.png)
+![nbis after its ECO round](runs/eco-3.png)
 
-The top level after detailed routing against the partitions' views (run `nbis-route-1`): delay lines in the northwest, `excise` north centre, `detect` southeast, ADC front end, FIFO and OCCs in the southwest region by their pins.
+The top level after its third ECO round (run `eco-3`): delay lines in the northwest, `excise` north centre, `detect` southeast, ADC front end, FIFO and OCCs in the southwest region by their pins.
 
-**The design is not signed off.** The RTL is frozen and the die size is fixed (2,875.92 x 2,061.76 um). All three levels are routed with no router violations and have their GDS: `detect` on its wider outline (`detect-route-3`), `excise` (`excise-route-1`) and the top, which merges both (`nbis-route-2`). A first ECO round on the routed partitions (`eco-1`) sized its new repeaters on nets without parasitics and made slew and excise's setup worse; sign-off of those databases (`signoff-2`) passes layout, DRC, LVS, equivalence, crossings, constraints, bench, gate-level runs and drop at both partitions, and misses on electrical rules, excise's setup, detect's size, detect's mutants and a few clock pins. A second round on global-route parasitics (`eco-2`) took `detect` to +0.039 ns setup, +0.049 ns hold, no load miss and 51 slew misses at the slow corner, all on its clock input net; `excise`'s and the top's second rounds and the top's sign-off on its new layout have not finished. Every open item stands in `signoff/pending`.
+**The design is not signed off.** The RTL is frozen and the die size is fixed (2,875.92 x 2,061.76 um). All three levels are routed with no router violations, repaired on their routed databases by a scripted ECO stage and streamed to GDS, and each has a full sign-off run. After the third ECO round (`eco-3`) `detect` passes timing (+0.099 ns setup, +0.042 ns hold), layout, DRC, LVS, equivalence, bench, gate-level runs and mutants, and misses its size, 49 slew pins on leaf-buffer inputs and one clock pin; `excise` misses setup by 0.228 ns on 17 endpoints, a few slew pins and one port buffer. The top's first sign-off on its new layout found two trunk nets left open by the ECO's routing; that is mended and the top was routed again (see `signoff/pending` for its state). Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -17,8 +17,8 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | target | specification | measured | run |
 |---|---|---|---|
 | core_clk, placed | 12.0 ns at ss; placed WNS no worse than -0.60 ns | detect +0.041 ns, excise +0.122 ns, nbis +1.227 ns | `detect-place-4`, `excise-place-5`, `nbis-place-4` |
-| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.039 ns after the second ECO round (sign-off, `eco-2`); excise -0.121 ns on 9 endpoints before the ECO round and -1.013 ns on 21 after it (sign-off); nbis +0.279 ns against the partitions' views on its earlier layout (sign-off) | `signoff-2`, `signoff-1` |
-| hold | met at ff in every mode | detect +0.049 ns (`eco-2`); excise met at ff, removal -0.005 ns at tt after the ECO round; nbis +0.066 ns on its earlier layout (sign-off) | `signoff-2`, `signoff-1` |
+| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.099 ns, excise -0.228 ns on 17 endpoints (sign-off after the third ECO round); nbis: see `signoff/pending` | `eco-3` |
+| hold | met at ff in every mode | detect +0.042 ns; excise +0.019 ns at ff, removal -0.038 ns at ss in shift on 2 endpoints; nbis: see `signoff/pending` | `eco-3` |
 | adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis met after placement (+4.132, +8.874 ns) | `nbis-place-3` |
 | insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 4.959 to 7.400 ns (missed), adc_clk 2.519 to 2.590 ns | flat clock report after the trees (`nbis-route-1`) |
 | skew | 0.6 ns per domain, flat | core_clk 2.441 ns (missed), adc_clk 0.071 ns, reg_clk 0.008 ns | flat clock report after the trees |
@@ -29,8 +29,8 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |
 | throughput | one sample a core cycle | 1.000 samples a cycle | bench `test=fullrate` |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.6% of branches (12 runs) | `signoff-1` |
-| mutants | 26 of 30, 14 of 20 in control | excise's modules 27 of 30 and 16 of 20 (met); detect's 23 of 30 and 17 of 20; top 21 of 30 and 18 of 20 | `signoff-2`, `runs/bench-mutants.rst` |
-| static IR drop | 2.0% top, 1.0% each partition | detect 0.041%, excise 0.044% over their met5 pins (estimates: typical-only SRAM); the top's run has not finished | `signoff-2` |
+| mutants | 26 of 30, 14 of 20 in control | detect 26 of 30 and 17 of 20 (met, `eco-3`); excise 27 of 30 and 16 of 20 (met, `eco-3`); top 22 of 30 and 18 of 20 | `eco-3`, `runs/bench-mutants.rst` |
+| static IR drop | 2.0% top, 1.0% each partition | detect 0.041%, excise 0.044%, top 0.230% with the supply at the met5 strap ends (estimates: typical-only SRAM) | `eco-3` |
 
 ## State
 
@@ -41,9 +41,9 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
 | clock trees | partitions by the flow's tree builder; the top with a designed clkinv_16 trunk from its OCC |
-| routing and GDS | every level routed with no router violations and streamed to GDS; the partitions and the top also through ECO rounds (`eco-1`, `eco-2`) |
-| sign-off | full runs of detect and excise after the ECO round (`signoff-2`) and of the top on its earlier layout (`signoff-1`); their misses are in `signoff/pending` |
-| own checks | OCC, four-state and scan shift simulations; flat timing, clock report and design figures; each seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/check-floorplan-bad-input.rst`) |
+| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-3`) |
+| sign-off | full runs of every level after the third ECO round (`eco-3`); their misses are in `signoff/pending` |
+| own checks | OCC, four-state and scan shift simulations pass on the final netlists of the third ECO round (`eco-3`); flat timing and clock report on them, design figures; each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/check-floorplan-bad-input.rst`) |
 
 ## Use
 

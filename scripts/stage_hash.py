@@ -100,6 +100,8 @@ def main():
 
     # what went in, a line per input, so that a changed hash can be traced
     inputs = []
+    own = values.get("WORK_HOME", "").rstrip("/")
+    own = own + "/" if own else ""
     for name in sorted(values):
         if name in IGNORED:
             continue
@@ -110,6 +112,11 @@ def main():
         digest.update(f"{name}={value}\n".encode())
         inputs.append(f"{name}={value}")
         for word in shlex.split(value) if value.count('"') % 2 == 0 else value.split():
+            # the level's own products are inputs through the upstream stamp;
+            # hashing them here would change a stage's hash once a later
+            # stage (or the stage itself) has written them
+            if own and word.startswith(own):
+                continue
             if word.startswith("/") and os.path.isfile(word):
                 file_digest(word, digest)
                 inputs.append(f"  {word} {file_hash(word)}")

@@ -21,3 +21,9 @@ export NBIS_SCAN_CHAINS = core_clk {0 1 2 3 4 5 6 7}
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/pre_global_route_excise.tcl
+# Sign-off read 0.19 ns less setup slack than the ECO round's global-route
+# estimate on excise's worst paths (-0.228 ns against -0.041 ns in eco-3, from
+# u_refine/queue_count into u_registers/read_data), so the repairs before
+# routing and in the ECO round aim that far above zero.
+export SETUP_SLACK_MARGIN = 0.2
+export NBIS_ECO_SETUP_MARGIN = 0.2

@@ -10,7 +10,12 @@ report_worst_slack -min
 repair_design -verbose
 
 # shift paths are timed on the functional clocks here, with scan_en free
-repair_timing -setup_margin 0 -hold_margin $::env(NBIS_HOLD_MARGIN) -verbose
+# with the level's setup margin (SETUP_SLACK_MARGIN), where it sets one
+set setup_margin 0
+if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+repair_timing -setup_margin $setup_margin -hold_margin $::env(NBIS_HOLD_MARGIN) -verbose
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect

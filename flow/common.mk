@@ -102,8 +102,21 @@ export NBIS_ECO_CAP_MARGIN = 20
 export NBIS_ECO_SETUP_MARGIN = 0.05
 export NBIS_ECO_HOLD_MARGIN = 0.03
 # a register farther than this (um) from the driver of a tree net between
-# levels moves to the nearest leaf net
-export NBIS_ECO_SINK_REACH = 100
+# levels moves to the nearest leaf net; at 100 um detect's u_window/read_data0
+# [28], 51 um from its driver, stayed and broke the clock-pin slew limit at tt
+# (301.66 ps, eco-3), so every register hung between levels moves
+export NBIS_ECO_SINK_REACH = 0
+# the clock trees' pins are judged against this slew (ns) at ss, below the
+# specification's 0.75 ns, since sign-off's extraction read up to 0.2 ns more
+# on them than the round's global-route estimate (eco-3)
+export NBIS_ECO_CLOCK_SLEW = 0.55
+# the round repairs hold at the typical corner too, where sign-off found
+# misses that the slow and fast corners did not show (the top's decision port
+# at -0.142 ns and excise's reset retiming flop at -0.005 ns, eco-3)
+export NBIS_ECO_CORNERS = slow fast typical
+ifeq ($(FLOW_VARIANT),eco)
+export CORNERS = $(NBIS_ECO_CORNERS)
+endif
 
 # final report
 # the supplies are VPWR and VGND; their drop is judged by sign-off from the

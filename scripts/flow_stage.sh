@@ -60,7 +60,7 @@ case $stage in
   route)     upstream=$stamps/grt;       yaml_stage=route;             product=$results/5_route.odb ;;
   finish)    upstream=$stamps/route;     yaml_stage=final;             product=$results/6_final.gds ;;
   eco)       upstream=$stamps/finish;    yaml_stage=eco;               product=$work/results/sky130hd/$level/eco/6_final.gds
-             extra="flow/scripts/eco.tcl" ;;
+             extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl" ;;
   abstract)  upstream=$stamps/$source;   yaml_stage=generate_abstract; product=$work/abstract/$level.lef ;;
   *) echo "unknown stage $stage"; exit 2 ;;
 esac
@@ -119,13 +119,28 @@ case $stage in
     # only the round's own database is cleared, so that a failed round leaves
     # the last results in place for the levels that read them
     mkdir -p "$eco"
-    rm -f "$eco/6_1_fill.odb" "$eco/6_1_fill.sdc"
+    rm -f "$eco/6_1_fill.odb" "$eco/6_1_fill.sdc" "$eco/6_0_eco_clock.odb"
     cp "$results/6_final.odb" "$eco/6_0_eco_in.odb"
     cp "$results/6_final.sdc" "$eco/6_0_eco_in.sdc"
-    # OpenROAD reads its script as it goes: the round runs a copy of it
-    script=$(cd "$eco" && pwd)/6_0_eco.tcl
-    cp "$root/flow/scripts/eco.tcl" "$script"
-    orfs FLOW_VARIANT=eco RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=6_0_eco run
+    # the final report's extraction, from which the round reads the clock
+    # trees' slew
+    rm -f "$eco/6_0_eco_in.spef"
+    if [ -f "$results/6_final.spef" ]; then
+      cp "$results/6_final.spef" "$eco/6_0_eco_in.spef"
+    fi
+    # OpenROAD reads its script as it goes: the round runs copies of its
+    # scripts. The first session edits the clock trees and routes them, the
+    # second repairs on that database.
+    here=$(cd "$eco" && pwd)
+    cp "$root/flow/scripts/eco_procs.tcl" "$here/eco_procs.tcl"
+    cp "$root/flow/scripts/eco_clock.tcl" "$here/6_0_eco_clock.tcl"
+    cp "$root/flow/scripts/eco.tcl" "$here/6_0_eco.tcl"
+    orfs FLOW_VARIANT=eco RUN_SCRIPT="$here/6_0_eco_clock.tcl" RUN_LOG_NAME_STEM=6_0_eco_clock run
+    if [ ! -f "$eco/6_0_eco_clock.odb" ]; then
+      echo "$level eco: the clock session wrote no database"
+      exit 1
+    fi
+    orfs FLOW_VARIANT=eco RUN_SCRIPT="$here/6_0_eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
     if [ ! -f "$eco/6_1_fill.odb" ]; then
       echo "$level eco: the round wrote no database"
       exit 1

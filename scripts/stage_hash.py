@@ -19,6 +19,9 @@ IGNORED = {
     "NUM_CORES", "FLOW_HOME", "DESIGN_CONFIG", "DESIGN_DIR", "UTILS_DIR",
     "SCRIPTS_DIR", "TEST_DIR", "PLATFORM_HOME", "DESIGN_HOME", "SYNTH_STATS",
     "SDC_FILE_CLOCK_PERIOD", "GUI_TIMING",
+    # lists of the products that the results folder holds, which grow as the
+    # stages run
+    "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V",
 }
 
 
@@ -45,6 +48,8 @@ OWN = {
     "NBIS_ECO_SETUP_MARGIN": ["eco"],
     "NBIS_ECO_HOLD_MARGIN": ["eco"],
     "NBIS_ECO_SINK_REACH": ["eco"],
+    "NBIS_ECO_CORNERS": ["eco"],
+    "NBIS_ECO_CLOCK_SLEW": ["eco"],
 }
 
 # the ECO round reads what the final report reads, and its own settings

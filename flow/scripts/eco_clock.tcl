@@ -186,7 +186,9 @@ dict for {name iterms} $far_sinks {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]
+              && ![string match clkload* [[$iterm getInst] getName]]} {
+      # the tree's dummy loads go with the driver
       lappend all $iterm
     }
   }
@@ -206,6 +208,19 @@ dict for {name iterms} $far_sinks {
     $driver setLocation $kx $ky
     $driver setPlacementStatus PLACED
     puts "eco: [$driver getName] moved among [llength $kept] of its sinks"
+    foreach iterm [$net getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        [$iterm getInst] setLocation $kx $ky
+        [$iterm getInst] setPlacementStatus PLACED
+      }
+    }
+  } else {
+    set iterms [lsearch -all -inline -not [lmap iterm $iterms {
+      expr {[string match clkload* [[$iterm getInst] getName]] ? "" : $iterm}
+    }] ""]
+  }
+  if {[llength $iterms] == 0} {
+    continue
   }
   lassign [eco_centroid $iterms] x y
   set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]

@@ -230,16 +230,46 @@ proc eco_end_incremental {tag} {
   }
 }
 
+# The router can stop on a pin that it finds no access point for, on a net
+# that the round did not touch (DRT-1231, excise's
+# g_canceller[1].u_canceller/frequency[6] RESET_B in the first clock session).
+# The wires of that cell's nets are then taken up and the route runs again.
+proc eco_detailed_route_once {route_args} {
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for $pin ($message)"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] taken up for $pin"
+      }
+    }
+  }
+  error "eco: detailed routing failed on pin access five times"
+}
+
 # detailed route of the open nets, with antenna repair
 proc eco_detailed_route {tag} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -droute_end_iter 64 -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$route_args
+  eco_detailed_route_once $route_args
   for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
-    detailed_route {*}$route_args
+    eco_detailed_route_once $route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
   if {![design_is_routed]} {

@@ -1,6 +1,11 @@
 LEVELS = detect excise nbis
 STAGES = synth floorplan place cts grt route finish eco abstract
-THREADS ?= 4
+# Each level runs at its own pinned thread count, which is part of every
+# stage's hash (OPENROAD_ARGS), so that a stage repeats exactly and a chain
+# started from the top does not redo the partitions at another count.
+THREADS_detect = 6
+THREADS_excise = 8
+THREADS_nbis = 8
 
 # the stage whose database gives the partitions' views to the top
 export NBIS_ABSTRACT_FROM ?= eco
@@ -21,25 +26,25 @@ platform:
 define level_rules
 $(1): $(1)-eco
 $(1)-synth: platform
-	scripts/flow_stage.sh $(1) synth $$(THREADS)
+	scripts/flow_stage.sh $(1) synth $$(THREADS_$(1))
 $(1)-floorplan: $(1)-synth
-	scripts/flow_stage.sh $(1) floorplan $$(THREADS)
+	scripts/flow_stage.sh $(1) floorplan $$(THREADS_$(1))
 $(1)-place: $(1)-floorplan
-	scripts/flow_stage.sh $(1) place $$(THREADS)
+	scripts/flow_stage.sh $(1) place $$(THREADS_$(1))
 $(1)-cts: $(1)-place
-	scripts/flow_stage.sh $(1) cts $$(THREADS)
+	scripts/flow_stage.sh $(1) cts $$(THREADS_$(1))
 $(1)-grt: $(1)-cts
-	scripts/flow_stage.sh $(1) grt $$(THREADS)
+	scripts/flow_stage.sh $(1) grt $$(THREADS_$(1))
 $(1)-route: $(1)-grt
-	scripts/flow_stage.sh $(1) route $$(THREADS)
+	scripts/flow_stage.sh $(1) route $$(THREADS_$(1))
 $(1)-finish: $(1)-route
-	scripts/flow_stage.sh $(1) finish $$(THREADS)
+	scripts/flow_stage.sh $(1) finish $$(THREADS_$(1))
 $(1)-eco: $(1)-finish
-	scripts/flow_stage.sh $(1) eco $$(THREADS)
+	scripts/flow_stage.sh $(1) eco $$(THREADS_$(1))
 $(1)-abstract: $(1)-$(NBIS_ABSTRACT_FROM)
-	scripts/flow_stage.sh $(1) abstract $$(THREADS)
+	scripts/flow_stage.sh $(1) abstract $$(THREADS_$(1))
 $(1)-report: $(1)-place
-	scripts/flow_report.sh $(1) $$(THREADS)
+	scripts/flow_report.sh $(1) $$(THREADS_$(1))
 $(1)-image: $(1)-place
 	scripts/flow_image.sh $(1)
 $(1)-check: $(1)-place

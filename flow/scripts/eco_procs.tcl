@@ -109,6 +109,11 @@ proc eco_clock_sinks {block} {
     if {$driver eq "" || ![regexp {^sky130_fd_sc_hd__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    # synthesis also uses clkbuf and clkinv cells in logic: only the trees'
+    # nets count (the top's round upsized 18 logic buffers before this test)
+    if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet_|clock_trunk_|port_buffer_)} [$net getName]]} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {$iterm ne $driver && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
         dict set sink_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] [list $net $driver $iterm]

@@ -35,3 +35,5 @@ eco-2,detect,signoff,0.039,,0.049,,0,,42088
 eco-3,detect,signoff,0.099,,0.042,,0,284774,42072
 eco-3,excise,signoff,-0.228,-1.892,-0.038,,0,530923,87116
 eco-3,nbis,signoff,0.247,,-0.142,,2,128409,10700
+eco-4,detect,signoff,0.313,,-0.003,,0,285350,
+eco-4,excise,signoff,-0.385,-2.264,-0.013,,0,532950,

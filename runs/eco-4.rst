@@ -1,0 +1,121 @@
+eco-4: every level rebuilt from an empty build folder, with the ECO round in two sessions
+=======================================================================================
+
+Every level was built again from synthesis in an empty build folder (``scripts/flow_stage.sh`` for each stage; detect on 6 threads, excise and the top on 8), with four changes against ``eco-3``:
+
+* **Stage hashes.** The first rebuild showed that a stage's hash changed once later stages had run: the hash took in the results folder's own products (``clock_period.txt``, ``6_final.gds``) and the flow's lists of them (``RESULTS_V``, ``RESULTS_GDS``, ``RESULTS_DEF``), so a second ``make`` would have redone every level. Both are left out now, and the thread count of each level is pinned in the Makefile, since it is part of every stage's hash (``OPENROAD_ARGS``): a chain started from the top at 8 threads had begun to redo detect, built at 6.
+* **excise's setup margin.** Sign-off had read 0.19 ns less than the ECO's global-route estimate on excise (``eco-3``: -0.228 against -0.041 ns), so excise's repairs at floorplan, after the tree, after global routing and in the ECO aim at +0.2 ns (``SETUP_SLACK_MARGIN``, ``NBIS_ECO_SETUP_MARGIN``).
+* **ECO round in two sessions.** The clock edits were made after hold repair in ``eco-3``, because a new net cannot be estimated inside the incremental global-routing session. The first session (``flow/scripts/eco_clock.tcl``) now makes them and routes them; the second (``flow/scripts/eco.tcl``) repairs slew, load, setup and hold on that database. The clock edits read the final report's extraction (``6_final.spef``), since the global-route estimate had kept the leaf buffers' inputs under 0.75 ns where sign-off read 0.91 ns. A tree pin over 0.55 ns gets the largest driver of its kind; where the driver is already the largest, the net is split by a copy of its driver, and where most of its sinks are over, the sinks are halved along the wider side of their spread and the driver moves among the first half. The tree's dummy loads go with the driver, and the top's designed trunk is left alone. Every register hung on a net between the tree's levels now moves to the nearest leaf (``NBIS_ECO_SINK_REACH`` 0, was 100 um). Repair loads the typical corner too (``NBIS_ECO_CORNERS``), where sign-off had found hold misses that the slow and fast corners hid.
+* **Pin access.** excise's clock session stopped in detailed routing on a flop that no edit touched (``DRT-1231``, ``g_canceller[1].u_canceller/frequency[6]`` ``RESET_B``). The route now takes up the wires of such a cell's nets and runs again, which routed it clean at the second attempt.
+
+Stage times (seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synth
+     - floorplan
+     - place
+     - cts
+     - grt
+     - route
+     - finish
+     - eco (both sessions)
+   * - detect (6 threads)
+     - 31
+     - 14
+     - 232
+     - 75
+     - 247
+     - 2,270
+     - 81
+     - 1,810
+   * - excise (8 threads)
+     - 53
+     - 35
+     - 551
+     - 222
+     - 583
+     - 2,674
+     - 144
+     - 2,452
+
+detect's base folder was rebuilt once more at 8 threads by a chain started from the top, up to its tree, before that chain was stopped; its ECO database, views and sign-off come from the 6-thread build above, and its stamps were removed so that the next ``make`` rebuilds it whole.
+
+ECO figures
+-----------
+
+.. list-table:: each session's edits, and the repair session's estimate
+   :header-rows: 1
+
+   * - level
+     - clock session
+     - slew, load and fanout misses before and after repair
+     - setup and hold (ns) before and after repair
+     - cells added
+   * - detect
+     - 2 registers to leaves, ``clkbuf_16`` at ``core_clk``, ``clknet_4_14_0_engine_clk`` (26 leaf buffers over 740 um) halved, ``clknet_3_1_0_core_clk_regs`` split
+     - 792, 0
+     - -0.004 and -0.113, then +0.070 and +0.034
+     - 3 and 138
+   * - excise
+     - ``clkbuf_16`` at ``core_clk``, two fourth-level ``refine_clk`` nets and three third-level ``core_clk_regs`` nets halved
+     - 441, 15
+     - -0.043 and -0.195, then +0.034 and +0.029
+     - 6 and 195
+
+Sign-off of the partitions
+--------------------------
+
+Both were signed off in full on the round's databases (``build/signoff/detect-5``, 4 jobs, and ``excise-5``, 5 jobs) with the committed testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - detect-4 (eco-3)
+     - detect-5 (eco-4)
+     - excise-4 (eco-3)
+     - excise-5 (eco-4)
+   * - setup (ns)
+     - +0.099
+     - +0.313
+     - -0.228 on 17 endpoints
+     - -0.385 on 11 endpoints (``dcs_data[32]`` into ``decision[32]``)
+   * - hold (ns)
+     - +0.042
+     - -0.003 at ff on 2 endpoints
+     - +0.019, removal -0.038 at ss in shift
+     - -0.013 at ff on 2 endpoints, no removal miss
+   * - slew over 0.75 ns at ss
+     - 49 pins, 0.913 ns, engine_clk's leaf-buffer inputs
+     - 21 pins, 0.808 ns, scan-enable loads (``SCE``) and their diodes
+     - 57 pins, 0.883 ns, refine_clk's leaf-buffer inputs
+     - 41 pins, 1.091 ns, refine_clk's fourth-level buffer inputs
+   * - clocks
+     - clock-pin slew 301.66 ps at tt on one pin
+     - port-register skew 0.530 ns (7 of 117 over 0.5)
+     - pass
+     - pass
+   * - port buffers and load
+     - pass
+     - pass
+     - no buffer at ``scan_out[0]``; an SRAM output at 28.02 fF
+     - pass
+   * - antenna, DRC, LVS, equivalence, crossings, gate-level runs, drop
+     - pass
+     - pass (drop 0.041%, 50.3 mW)
+     - pass
+     - pass (42.8 mW)
+   * - mutants
+     - 26 of 30
+     - 27 of 30, 17 of 20 in control
+     - 27 of 30
+     - 27 of 30, 16 of 20 in control
+
+What the partitions show:
+
+* detect's clock trees now pass: engine_clk's halved net and the register moved off ``clknet_3_1_0`` removed both of ``eco-3``'s clock misses, and setup rose to +0.313 ns. The clock edits shifted arrival at the port registers, whose spread is now 0.530 ns, and two hold paths at ff miss by 3 ps against the repair's 30 ps margin on its estimate.
+* excise's clock session halved nets whose fourth-level drivers the tree had put up to 750 um from their leaf buffers (``clkbuf_4_4_0_refine_clk`` at x 1,146 um, its leaves at 250 to 424 um). The drivers now sit among their leaves, but the second-level net that feeds them is the longer for it and reaches 1.09 ns: the mend belongs in the tree builder's placement of those levels, not in the ECO.
+* On both partitions the extracted result is worse than the repair session's global-route estimate by 0.2 to 0.4 ns of setup (excise) and of slew (detect's scan enable, 0.6 ns estimated against 0.81 ns extracted). The margins cover part of that gap; the estimate itself should be checked against the extraction layer by layer.

@@ -267,11 +267,7 @@ proc eco_detailed_route_once {route_args} {
 
 # detailed route of the open nets, with antenna repair
 proc eco_detailed_route {tag} {
-  # the routes' guides are written back, so that the next session's
-  # incremental global routing starts from the nets as routed here; without
-  # them the top's repair session stopped on a net whose pins the clock
-  # session had moved (RSZ-0074, found route to 8 pins, expected 9)
-  set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates]
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -droute_end_iter 64 -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }

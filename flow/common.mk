@@ -110,6 +110,9 @@ export NBIS_ECO_SINK_REACH = 0
 # specification's 0.75 ns, since sign-off's extraction read up to 0.2 ns more
 # on them than the round's global-route estimate (eco-3)
 export NBIS_ECO_CLOCK_SLEW = 0.55
+# whether the round's first session edits the clock trees (1) or leaves them
+# as routed (0)
+export NBIS_ECO_CLOCK ?= 1
 # the round repairs hold at the typical corner too, where sign-off found
 # misses that the slow and fast corners did not show (the top's decision port
 # at -0.142 ns and excise's reset retiming flop at -0.005 ns, eco-3)

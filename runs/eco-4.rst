@@ -119,3 +119,14 @@ What the partitions show:
 * detect's clock trees now pass: engine_clk's halved net and the register moved off ``clknet_3_1_0`` removed both of ``eco-3``'s clock misses, and setup rose to +0.313 ns. The clock edits shifted arrival at the port registers, whose spread is now 0.530 ns, and two hold paths at ff miss by 3 ps against the repair's 30 ps margin on its estimate.
 * excise's clock session halved nets whose fourth-level drivers the tree had put up to 750 um from their leaf buffers (``clkbuf_4_4_0_refine_clk`` at x 1,146 um, its leaves at 250 to 424 um). The drivers now sit among their leaves, but the second-level net that feeds them is the longer for it and reaches 1.09 ns: the mend belongs in the tree builder's placement of those levels, not in the ECO.
 * On both partitions the extracted result is worse than the repair session's global-route estimate by 0.2 to 0.4 ns of setup (excise) and of slew (detect's scan enable, 0.6 ns estimated against 0.81 ns extracted). The margins cover part of that gap; the estimate itself should be checked against the extraction layer by layer.
+
+The top's round
+---------------
+
+The top was built on the partitions' views above (synthesis 10 s, floorplan 13 s, placement 90 s, tree 30 s, global route 95 s, detailed route 1,043 s, finish 46 s on 8 threads). Its round needed three attempts:
+
+1. The clock session treated every net driven by a ``clkbuf`` or ``clkinv`` cell as a tree net. Synthesis uses those cells in logic too, so it upsized 18 logic buffers to ``clkbuf_16`` and split their nets. The repair session then stopped (``RSZ-0074``, ``u_register_file/detect_ack``: found route to 8 pins, expected 9): the guides stored with the database are the base flow's, and miss the pins that the clock session moved, and repair does not touch tree nets but does touch logic nets. Only the trees' nets count now.
+2. With detailed routing writing its guides back (``-save_guide_updates``), the repair session found most nets without routes (``RSZ-0074`` on ``u_predictor/net208``, 1 of 8 pins). That option is gone again; a fresh full global route in the repair session did not mend the guides either and was not kept.
+3. The third attempt ran both sessions as the partitions did.
+
+In the second and third attempts the clock session halved twelve leaf nets of the decision port's trunk branch, whose register clock pins read 1.70 ns of slew in the base flow's extraction, and two first-level nets of the top's own trunk branch; the designed trunk itself is left alone.

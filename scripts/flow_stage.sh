@@ -135,7 +135,15 @@ case $stage in
     cp "$root/flow/scripts/eco_procs.tcl" "$here/eco_procs.tcl"
     cp "$root/flow/scripts/eco_clock.tcl" "$here/6_0_eco_clock.tcl"
     cp "$root/flow/scripts/eco.tcl" "$here/6_0_eco.tcl"
-    orfs FLOW_VARIANT=eco RUN_SCRIPT="$here/6_0_eco_clock.tcl" RUN_LOG_NAME_STEM=6_0_eco_clock run
+    eco_clock=$(sed -n 's/^export NBIS_ECO_CLOCK="\(.*\)"$/\1/p' "$work/objects/sky130hd/$level/$variant/vars.sh")
+    rm -f "$eco/6_0_eco_slow_ports.txt"
+    if [ "${eco_clock:-1}" = 1 ]; then
+      orfs FLOW_VARIANT=eco RUN_SCRIPT="$here/6_0_eco_clock.tcl" RUN_LOG_NAME_STEM=6_0_eco_clock run
+    else
+      # the level leaves its trees as routed (NBIS_ECO_CLOCK = 0)
+      cp "$eco/6_0_eco_in.odb" "$eco/6_0_eco_clock.odb"
+      : > "$eco/6_0_eco_slow_ports.txt"
+    fi
     if [ ! -f "$eco/6_0_eco_clock.odb" ]; then
       echo "$level eco: the clock session wrote no database"
       exit 1

@@ -50,6 +50,7 @@ OWN = {
     "NBIS_ECO_SINK_REACH": ["eco"],
     "NBIS_ECO_CORNERS": ["eco"],
     "NBIS_ECO_CLOCK_SLEW": ["eco"],
+    "NBIS_ECO_CLOCK": ["eco"],
 }
 
 # the ECO round reads what the final report reads, and its own settings

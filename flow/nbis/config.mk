@@ -64,3 +64,8 @@ export PRE_CTS_TCL = $(NBIS_SCRIPTS)/pre_cts_top.tcl
 export NBIS_TRUNK_STEP = 400
 export NBIS_TRUNK_EXTRA = top 8 u_decision_port 11
 export NBIS_TRUNK_GROUPS = u_decision_port
+# The top's ECO round leaves its trees as routed: after its clock session
+# (twelve decision-port leaf nets halved) the repair session's router left the
+# trunk net clock_trunk_u_detect_5_out unconnected (DRT-0206 checkConnectivity,
+# eco-4), so the decision port's clock slew stays a listed miss.
+export NBIS_ECO_CLOCK = 0

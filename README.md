@@ -8,7 +8,7 @@ The design has three levels: the partitions `detect` (frame collector, FFT, aver
 
 The top level after its third ECO round (run `eco-3`): delay lines in the northwest, `excise` north centre, `detect` southeast, ADC front end, FIFO and OCCs in the southwest region by their pins.
 
-**The design is not signed off.** The RTL is frozen and the die size is fixed (2,875.92 x 2,061.76 um). All three levels are routed with no router violations, repaired on their routed databases by a scripted ECO stage and streamed to GDS, and each has a full sign-off run. After the third ECO round (`eco-3`) `detect` passes timing (+0.099 ns setup, +0.042 ns hold), layout, DRC, LVS, equivalence, bench, gate-level runs and mutants, and misses its size, 49 slew pins on leaf-buffer inputs and one clock pin; `excise` misses setup by 0.228 ns on 17 endpoints, a few slew pins and one port buffer. The top's first sign-off on its new layout found two trunk nets left open by the ECO's routing; that is mended and the top was routed again (see `signoff/pending` for its state). Every open item stands in `signoff/pending`.
+**The design is not signed off.** The RTL is frozen and the die size is fixed (2,875.92 x 2,061.76 um). Every level was rebuilt from an empty build folder in run `eco-4`, routed with no router violations, repaired on its routed database by a scripted ECO stage (the partitions' clock trees first, then slew, load, setup and hold at the slow, typical and fast corners) and streamed to GDS. `detect` passes setup (+0.313 ns), its clock trees, layout, DRC, LVS, equivalence, bench, gate-level runs and mutants, and misses hold by 3 ps on 2 endpoints, port-register skew (0.530 ns), 21 scan-enable slew pins and its size; `excise` misses setup by 0.385 ns on 11 endpoints, hold by 13 ps on 2, and 41 slew pins on refine_clk's upper tree. The top's state after its round is in `signoff/pending`. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -17,8 +17,8 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | target | specification | measured | run |
 |---|---|---|---|
 | core_clk, placed | 12.0 ns at ss; placed WNS no worse than -0.60 ns | detect +0.041 ns, excise +0.122 ns, nbis +1.227 ns | `detect-place-4`, `excise-place-5`, `nbis-place-4` |
-| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.099 ns, excise -0.228 ns on 17 endpoints (sign-off after the third ECO round); nbis: see `signoff/pending` | `eco-3` |
-| hold | met at ff in every mode | detect +0.042 ns; excise +0.019 ns at ff, removal -0.038 ns at ss in shift on 2 endpoints; nbis: see `signoff/pending` | `eco-3` |
+| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.313 ns, excise -0.385 ns on 11 endpoints; nbis: see `signoff/pending` | `eco-4` |
+| hold | met at ff in every mode | detect -0.003 ns on 2 endpoints, excise -0.013 ns on 2 endpoints (both at ff); nbis: see `signoff/pending` | `eco-4` |
 | adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis met after placement (+4.132, +8.874 ns) | `nbis-place-3` |
 | insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 4.959 to 7.400 ns (missed), adc_clk 2.519 to 2.590 ns | flat clock report after the trees (`nbis-route-1`) |
 | skew | 0.6 ns per domain, flat | core_clk 2.441 ns (missed), adc_clk 0.071 ns, reg_clk 0.008 ns | flat clock report after the trees |
@@ -29,8 +29,8 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |
 | throughput | one sample a core cycle | 1.000 samples a cycle | bench `test=fullrate` |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.6% of branches (12 runs) | `signoff-1` |
-| mutants | 26 of 30, 14 of 20 in control | detect 26 of 30 and 17 of 20 (met, `eco-3`); excise 27 of 30 and 16 of 20 (met, `eco-3`); top 22 of 30 and 18 of 20 | `eco-3`, `runs/bench-mutants.rst` |
-| static IR drop | 2.0% top, 1.0% each partition | detect 0.041%, excise 0.044%, top 0.230% with the supply at the met5 strap ends (estimates: typical-only SRAM) | `eco-3` |
+| mutants | 26 of 30, 14 of 20 in control | detect 27 of 30 and 17 of 20 (met); excise 27 of 30 and 16 of 20 (met); top 22 of 30 and 18 of 20 (`eco-3`) | `eco-4`, `runs/bench-mutants.rst` |
+| static IR drop | 2.0% top, 1.0% each partition | detect and excise pass (`eco-4`; 0.041% and 0.044% in `eco-3`), top 0.230% with the supply at the met5 strap ends (`eco-3`) (estimates: typical-only SRAM) | `eco-3`, `eco-4` |
 
 ## State
 
@@ -41,9 +41,9 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
 | clock trees | partitions by the flow's tree builder; the top with a designed clkinv_16 trunk from its OCC |
-| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-3`) |
-| sign-off | full runs of every level after the third ECO round (`eco-3`); their misses are in `signoff/pending` |
-| own checks | OCC, four-state and scan shift simulations pass on the final netlists of the third ECO round (`eco-3`); flat timing and clock report on them, design figures; each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/check-floorplan-bad-input.rst`) |
+| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-4`); `eco-4` rebuilt every level from an empty build folder |
+| sign-off | full runs of the partitions after the fourth ECO round (`eco-4`), of the top after the third (`eco-3`) and fourth (see `signoff/pending`); their misses are in `signoff/pending` |
+| own checks | OCC, four-state and scan shift simulations passed on the final netlists of the third ECO round (`eco-3`), and scan shift through detect's 3 and excise's 8 chains on those of `eco-4`; the flat timing and clock report of the final netlists: see `signoff/pending` (flat_timing); each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/check-floorplan-bad-input.rst`) |
 
 ## Use
 
@@ -53,7 +53,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs `signoff run` on each level with its own output folder, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim` on the final netlists). `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode). Neither target has run end to end yet. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs `signoff run` on each level with its own output folder, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim` on the final netlists). `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode). Neither target has run end to end yet; `eco-4` ran the same stages one by one from an empty build folder. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 

@@ -123,10 +123,15 @@ What the partitions show:
 The top's round
 ---------------
 
+.. image:: eco-4.png
+
+The top of ``eco-4`` as the base flow routed it, before its ECO round (setup +0.36 ns and hold -0.16 ns in the flow's final report, no router violations): delay lines in the northwest, ``excise`` north centre, ``detect`` southeast, the ADC front end, FIFO and OCCs in the southwest region.
+
 The top was built on the partitions' views above (synthesis 10 s, floorplan 13 s, placement 90 s, tree 30 s, global route 95 s, detailed route 1,043 s, finish 46 s on 8 threads). Its round needed three attempts:
 
 1. The clock session treated every net driven by a ``clkbuf`` or ``clkinv`` cell as a tree net. Synthesis uses those cells in logic too, so it upsized 18 logic buffers to ``clkbuf_16`` and split their nets. The repair session then stopped (``RSZ-0074``, ``u_register_file/detect_ack``: found route to 8 pins, expected 9): the guides stored with the database are the base flow's, and miss the pins that the clock session moved, and repair does not touch tree nets but does touch logic nets. Only the trees' nets count now.
 2. With detailed routing writing its guides back (``-save_guide_updates``), the repair session found most nets without routes (``RSZ-0074`` on ``u_predictor/net208``, 1 of 8 pins). That option is gone again; a fresh full global route in the repair session did not mend the guides either and was not kept.
-3. The third attempt ran both sessions as the partitions did.
+3. The third attempt ran both sessions as the partitions did. The repair session's estimate read +0.005 ns of setup and +0.036 ns of hold, but its router stopped in post-processing with ``DRT-0206`` (checkConnectivity): the trunk net ``clock_trunk_u_detect_5_out`` was left in two pieces.
+4. The fourth attempt leaves the top's trees as routed (``NBIS_ECO_CLOCK = 0`` in the top's configuration) and runs the repair session alone. It read +0.061 ns of setup and +0.055 ns of hold on its estimate, with 124 slew, load and fanout misses left: 98 on the decision port's clock pins, the delay-line SRAMs' clock pins at 1.02 and 0.95 ns, ``scan_out[2]`` at 0.91 ns and antenna diodes. Its detailed routing reached zero violations after its stubborn-tile passes and went on to antenna repair, which had not finished when the session's runs ended. The top of ``eco-4`` therefore has no final database and no sign-off run; its open items stand in ``signoff/pending``.
 
 In the second and third attempts the clock session halved twelve leaf nets of the decision port's trunk branch, whose register clock pins read 1.70 ns of slew in the base flow's extraction, and two first-level nets of the top's own trunk branch; the designed trunk itself is left alone.

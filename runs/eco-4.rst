@@ -135,3 +135,45 @@ The top was built on the partitions' views above (synthesis 10 s, floorplan 13 s
 4. The fourth attempt leaves the top's trees as routed (``NBIS_ECO_CLOCK = 0`` in the top's configuration) and runs the repair session alone. It read +0.061 ns of setup and +0.055 ns of hold on its estimate, with 124 slew, load and fanout misses left: 98 on the decision port's clock pins, the delay-line SRAMs' clock pins at 1.02 and 0.95 ns, ``scan_out[2]`` at 0.91 ns and antenna diodes. Its detailed routing reached zero violations after its stubborn-tile passes and went on to antenna repair, which had not finished when the session's runs ended. The top of ``eco-4`` therefore has no final database and no sign-off run; its open items stand in ``signoff/pending``.
 
 In the second and third attempts the clock session halved twelve leaf nets of the decision port's trunk branch, whose register clock pins read 1.70 ns of slew in the base flow's extraction, and two first-level nets of the top's own trunk branch; the designed trunk itself is left alone.
+
+The fourth attempt's end
+------------------------
+
+The fourth attempt had written its final database when the session's runs ended, and only the report and GDS steps were left. Both were run on it in the next session with the same inputs (the stage's input hash was unchanged), and the top was signed off in full (``build/signoff/nbis-5``, 8 jobs). The round had broken what the base flow had routed:
+
+.. code-block:: text
+
+    FAIL  routing      4 of 8 items passed
+            fail opens: 12 of 9821 signal nets open: clock_trunk_top_3_out (clock_trunk_top_3/Y on li1
+                 at 292.793 393.738 um does not reach clock_trunk_top_4/A), ...
+            fail rules/Short/met3: 3 ... clock_trunk_u_excise_6_out and inst:u_excise at 814.199 1565.700 um
+    FAIL  parasitics   0 of 3 items passed
+            fail ss_100C_1v60: 12 of 9757 loaded nets have no or partial parasitics (unrouted or open?)
+    OPEN  drc          3 of 5 items passed
+            fail rule/m3.6: 7 ...  fail rule/m4.4a: 11 ...
+
+Every open net is a trunk net with the non-default rule. The round's detailed routing starts from 3,730 violations although it has only two nets to route, because it takes up and mends the routed wires of the whole design; on those nets it left a gap (``clock_trunk_top_10_out`` lost its met3 piece from x 820.41 to 826.62 um) and reported zero violations and no warning. The flat timing script stopped on the same nets (``unannotated: clock_trunk_top_10/Y`` and nine more).
+
+.. list-table:: the top of eco-4 after its round (nbis-5)
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup, hold (ns)
+     - +0.365 at ss; -0.086 at tt and -0.048 at ff on 2 endpoints (``u_decision_port/skid_data[32]`` into ``skid_data[29]``)
+   * - clocks
+     - decision port's clock pins at 1,570 ps at tt, port-register skew 1.460 ns at ss (116 of 151 over)
+   * - slew at ss
+     - 144 pins over 0.75 ns, worst 2.269 ns on the decision port's clock pins
+   * - routing, LVS, DRC, parasitics
+     - 12 open trunk nets, 3 met3 shorts, 18 minimum-area errors
+   * - gate-level runs
+     - 8 of 12 tests fail from seed3 on detect's ``spectrum_port0_single`` at 79.33 us
+   * - equivalence, crossings, antenna, grid, drop, power, bench, coverage
+     - pass (drop 0.25%, 133.1 mW)
+   * - mutants
+     - 22 of 30
+
+The decision port's clock misses come from its tree: its registers lie in two groups 850 um apart (y 1,115 to 1,156 um and 1,982 to 2,015 um), and the tree builder put every leaf buffer in a row at y 1,150 um, so that twelve leaf nets span both groups.
+
+Three changes follow for the next round. The round routes every net with a non-default rule again whole from its guides, as the base routing did. ``scripts/spef_opens.py`` reads the final report's extraction after the base flow's finish and after the round, and fails the stage on a net whose resistors leave a pin apart. It was seen to fail on this round's extraction (``9757 nets, 12 open``, exit 1) and to pass on the base routing's (``9708 nets, 0 open``). The top's round edits its trees again, with the feed nets above halved leaf nets halved too.

@@ -38,3 +38,4 @@ eco-3,nbis,signoff,0.247,,-0.142,,2,128409,10700
 eco-4,detect,signoff,0.313,,-0.003,,0,285350,
 eco-4,excise,signoff,-0.385,-2.264,-0.013,,0,532950,
 eco-4,nbis,final,0.36,0.0,-0.16,0,0,,
+eco-4,nbis,signoff,0.365,,-0.086,,18,128417,10719

@@ -111,6 +111,8 @@ case $stage in
     ;;
   finish)
     orfs do-finish
+    # the router can leave a net open without a warning
+    scripts/spef_opens.py "$results/6_final.spef"
     orfs do-gds
     ;;
   eco)
@@ -155,6 +157,8 @@ case $stage in
     fi
     cp "$eco/6_1_fill.sdc" "$eco/6_final.sdc"
     orfs FLOW_VARIANT=eco do-6_report
+    # the router can leave a net open without a warning
+    scripts/spef_opens.py "$eco/6_final.spef"
     orfs FLOW_VARIANT=eco do-gds
     ;;
   abstract)

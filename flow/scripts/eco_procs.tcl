@@ -228,11 +228,23 @@ proc eco_legalize {block} {
   puts "eco: $added cells added, $rewired nets to route again"
 }
 
+# The detailed router takes up and mends the routed wires of the whole
+# design in a round, and where it mended part of a net with a non-default
+# rule it left that net open without a warning (twelve of the top's trunk
+# nets in eco-4, found in the final report's extraction). Those nets'
+# wires are therefore taken up whole, and they are routed from their guides
+# as in the base flow's routing, which left none open.
 proc eco_end_incremental {tag} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${tag}.rpt
+  set rerouted 0
   foreach {net rule} $::eco_rules {
     $net setNonDefaultRule $rule
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
+  puts "eco: $rerouted nets with a non-default rule to route again whole"
 }
 
 # The router can stop on a pin that it finds no access point for, on a net
@@ -280,4 +292,67 @@ proc eco_detailed_route {tag} {
   if {![design_is_routed]} {
     error "eco: nets left unrouted"
   }
+}
+
+# Delay cells on paths whose setup slack is under BOUND are made faster, as
+# far as hold through them keeps FLOOR at every corner. Hold repair puts them
+# on paths that setup binds at the slow corner, where they take three times
+# their fast-corner delay: excise-5 missed setup by 0.385 ns through two
+# dlygate4sd3_1 on dcs_data[32], whose hold sign-off read at +0.639 ns at ff.
+# Each cell tries the faster cells of the ladder, fastest first, and keeps
+# the first that holds FLOOR and gains setup.
+proc eco_trim_delay_cells {bound floor} {
+  set ladder {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__dlymetal6s2s_1
+    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
+  set unit 1e-9
+  set cells {}
+  foreach end [find_timing_paths -path_delay max -slack_max [expr {$bound * $unit}] \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set cell [$inst liberty_cell]
+      if {$cell eq "NULL" || ![regexp {^sky130_fd_sc_hd__(dlygate|dlymetal|clkdlybuf)} [$cell name]]} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {$name ni $cells} {
+        lappend cells $name
+      }
+    }
+  }
+  set trimmed 0
+  foreach name $cells {
+    set inst [get_cells $name]
+    set pin [get_pins $name/X]
+    set original [get_property $inst ref_name]
+    set setup [[lindex [find_timing_paths -path_delay max -through $pin] 0] slack]
+    set position [lsearch $ladder $original]
+    if {$position < 0} {
+      set position [llength $ladder]
+    }
+    set kept ""
+    foreach candidate [lrange $ladder 0 [expr {$position - 1}]] {
+      if {[catch {replace_cell $inst $candidate}]} {
+        break
+      }
+      set hold [[lindex [find_timing_paths -path_delay min -through $pin] 0] slack]
+      set gained [[lindex [find_timing_paths -path_delay max -through $pin] 0] slack]
+      if {$hold >= $floor * $unit && $gained > $setup} {
+        set kept $candidate
+        break
+      }
+    }
+    if {$kept eq ""} {
+      replace_cell $inst $original
+      continue
+    }
+    puts [format "eco: %s from %s to %s, setup %.3f to %.3f ns" $name \
+            [regsub {^sky130_fd_sc_hd__} $original {}] [regsub {^sky130_fd_sc_hd__} $kept {}] \
+            [expr {$setup / $unit}] [expr {$gained / $unit}]]
+    incr trimmed
+  }
+  puts "eco: $trimmed of [llength $cells] delay cells on paths under $bound ns made faster"
 }

@@ -97,10 +97,24 @@ export POST_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/post_global_route.tcl
 # repair on the routed database (scripts/flow_stage.sh LEVEL eco)
 # the margins cover the difference between global-route parasitics and
 # sign-off's extraction (727 slew and load misses against 880 on detect)
-export NBIS_ECO_SLEW_MARGIN = 20
+# (eco-2); sign-off of detect-5 read the scan-enable loads at 0.808 ns where
+# the estimate had 0.6 (35% more), so slew aims at 65% of the limit
+export NBIS_ECO_SLEW_MARGIN = 35
 export NBIS_ECO_CAP_MARGIN = 20
 export NBIS_ECO_SETUP_MARGIN = 0.05
-export NBIS_ECO_HOLD_MARGIN = 0.03
+# hold: sign-off read detect-5 3 ps and excise-5 13 ps under zero at ff after
+# a margin of 0.03 ns on the estimate
+export NBIS_ECO_HOLD_MARGIN = 0.06
+# Delay cells on paths whose setup slack at ss is under NBIS_ECO_TRIM_SLACK
+# (ns, on the estimate) are made faster as far as hold keeps
+# NBIS_ECO_TRIM_HOLD (ns) at every corner: excise-5 missed setup by 0.385 ns
+# through two dlygate4sd3_1 on dcs_data[32], whose hold sign-off read at
+# +0.639 ns at ff.
+export NBIS_ECO_TRIM_SLACK = 0.8
+export NBIS_ECO_TRIM_HOLD = 0.15
+# whether a tree net that feeds a driver which the clock session moved among
+# its sinks is halved as well (1) or left (0)
+export NBIS_ECO_SPLIT_FEED ?= 0
 # a register farther than this (um) from the driver of a tree net between
 # levels moves to the nearest leaf net; at 100 um detect's u_window/read_data0
 # [28], 51 um from its driver, stayed and broke the clock-pin slew limit at tt

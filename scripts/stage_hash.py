@@ -51,6 +51,9 @@ OWN = {
     "NBIS_ECO_CORNERS": ["eco"],
     "NBIS_ECO_CLOCK_SLEW": ["eco"],
     "NBIS_ECO_CLOCK": ["eco"],
+    "NBIS_ECO_TRIM_SLACK": ["eco"],
+    "NBIS_ECO_TRIM_HOLD": ["eco"],
+    "NBIS_ECO_SPLIT_FEED": ["eco"],
 }
 
 # the ECO round reads what the final report reads, and its own settings

@@ -27,3 +27,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/pre_global_route_excise.tcl
 # routing and in the ECO round aim that far above zero.
 export SETUP_SLACK_MARGIN = 0.2
 export NBIS_ECO_SETUP_MARGIN = 0.2
+# refine_clk's second-level net fed four fourth-level buffers and their two
+# copies at 0.95 ns after the clock session of round 4 had moved them among
+# their leaves (sign-off of excise-5): such a feed net is halved as well
+export NBIS_ECO_SPLIT_FEED = 1

@@ -64,8 +64,13 @@ export PRE_CTS_TCL = $(NBIS_SCRIPTS)/pre_cts_top.tcl
 export NBIS_TRUNK_STEP = 400
 export NBIS_TRUNK_EXTRA = top 8 u_decision_port 11
 export NBIS_TRUNK_GROUPS = u_decision_port
-# The top's ECO round leaves its trees as routed: after its clock session
-# (twelve decision-port leaf nets halved) the repair session's router left the
-# trunk net clock_trunk_u_detect_5_out unconnected (DRT-0206 checkConnectivity,
-# eco-4), so the decision port's clock slew stays a listed miss.
-export NBIS_ECO_CLOCK = 0
+# The top's ECO round edits its trees again (NBIS_ECO_CLOCK as in common.mk):
+# in eco-4 the router had left trunk nets open after both its sessions, on
+# nets with a non-default rule that it mended in part (DRT-0206 on
+# clock_trunk_u_detect_5_out after the clock session, twelve open trunk nets
+# without a warning after the repair session alone). Those nets are now
+# routed again whole, and the stage checks the final extraction for opens.
+# The decision port's registers lie in two groups 850 um apart (y 1,115 to
+# 1,156 um and 1,982 to 2,015 um) under leaf buffers in a row at y 1,150 um,
+# so its leaf nets are halved and the second-level nets above them as well.
+export NBIS_ECO_SPLIT_FEED = 1

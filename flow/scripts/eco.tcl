@@ -51,6 +51,7 @@ foreach bterm [$block getBTerms] {
 
 # slew and load, then setup and hold
 repair_design -slew_margin $::env(NBIS_ECO_SLEW_MARGIN) -cap_margin $::env(NBIS_ECO_CAP_MARGIN) -verbose
+eco_trim_delay_cells $::env(NBIS_ECO_TRIM_SLACK) $::env(NBIS_ECO_TRIM_HOLD)
 # setup is mended by sizing and pin swaps only, because new buffers on
 # excise's reset tree made incremental global routing lose count of an
 # edge's usage (GRT-0228, usage 65534)

@@ -179,10 +179,14 @@ foreach pin $::eco_largest_driver_pins {
     dict lappend far_sinks [$net getName] $iterm
   }
 }
-dict for {name iterms} $far_sinks {
+# Splits the tree net NAME: a copy of its driver takes ITERMS over, or, where
+# they are at least half of four or more sinks, the sinks are halved. Returns
+# the net that feeds the driver when the driver moved, else "".
+proc eco_split {block name iterms} {
   set net [$block findNet $name]
   set driver ""
   set all {}
+  set moved ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -207,6 +211,7 @@ dict for {name iterms} $far_sinks {
     lassign [eco_centroid $kept] kx ky
     $driver setLocation $kx $ky
     $driver setPlacementStatus PLACED
+    set moved [$feed getName]
     puts "eco: [$driver getName] moved among [llength $kept] of its sinks"
     foreach iterm [$net getITerms] {
       if {[string match clkload* [[$iterm getInst] getName]]} {
@@ -220,7 +225,7 @@ dict for {name iterms} $far_sinks {
     }] ""]
   }
   if {[llength $iterms] == 0} {
-    continue
+    return $moved
   }
   lassign [eco_centroid $iterms] x y
   set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
@@ -239,6 +244,47 @@ dict for {name iterms} $far_sinks {
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   puts "eco: [llength $iterms] sinks of $name moved to a copy of [$driver getName]"
+  return $moved
+}
+
+set feeds {}
+dict for {name iterms} $far_sinks {
+  set feed [eco_split $block $name $iterms]
+  if {$feed ne "" && $feed ni $feeds} {
+    lappend feeds $feed
+  }
+}
+
+# A driver that moved among its sinks lengthens the net that feeds it, which
+# then carries one more buffer: excise's clknet_2_1_0_refine_clk drove four
+# fourth-level buffers and their two copies at 0.95 ns after round 4 had
+# moved them (sign-off of excise-5). With NBIS_ECO_SPLIT_FEED, such a feed
+# net whose driver is of the largest size is halved in turn, one level up
+# only, and never on the top's designed trunk.
+if {[env_var_equals NBIS_ECO_SPLIT_FEED 1]} {
+  foreach name $feeds {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [string match clock_trunk_* $name] || [string match port_buffer_* $name]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]
+                && ![string match clkload* [[$iterm getInst] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![dict exists $::before [$driver getName]]
+        || ![regexp {^sky130_fd_sc_hd__clk(buf|inv)_16$} [[$driver getMaster] getName]]
+        || [llength $sinks] < 4} {
+      continue
+    }
+    puts "eco: feed net $name of [llength $sinks] sinks halved"
+    eco_split $block $name $sinks
+  }
 }
 
 eco_legalize $block

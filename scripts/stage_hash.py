@@ -41,6 +41,8 @@ OWN = {
     "NBIS_TRUNK_STEP": ["cts"],
     "NBIS_TRUNK_EXTRA": ["cts"],
     "NBIS_TRUNK_GROUPS": ["cts"],
+    "NBIS_TRUNK_SPLIT": ["cts"],
+    "NBIS_TRUNK_BALANCE": ["cts"],
     "NBIS_SDC": ["cts"],
     "NBIS_HOLD_MARGIN": ["cts", "grt"],
     "NBIS_ECO_SLEW_MARGIN": ["eco"],

@@ -64,6 +64,10 @@ export PRE_CTS_TCL = $(NBIS_SCRIPTS)/pre_cts_top.tcl
 export NBIS_TRUNK_STEP = 400
 export NBIS_TRUNK_EXTRA = top 8 u_decision_port 11
 export NBIS_TRUNK_GROUPS = u_decision_port
+# a group whose sinks leave a gap wider than this (um) gets two branches
+export NBIS_TRUNK_SPLIT = 400
+# and its branches are balanced at their taps to this (ns) at ss
+export NBIS_TRUNK_BALANCE = 0.1
 # The top's ECO round edits its trees again (NBIS_ECO_CLOCK as in common.mk):
 # in eco-4 the router had left trunk nets open after both its sessions, on
 # nets with a non-default rule that it mended in part (DRT-0206 on

@@ -57,6 +57,45 @@ foreach iterm [$root_net getITerms] {
   dict lappend branches $branch $iterm
 }
 
+# A group whose sinks lie in two places gets a branch to each. The decision
+# port's registers stand 850 um apart, half by the dec_data pins and half by
+# excise, and one tree over both left leaf nets spanning the gap (1.57 ns of
+# clock slew at tt in eco-4). Both branches get the same number of stages.
+set split_branches [dict create]
+if {[info exists ::env(NBIS_TRUNK_SPLIT)]} {
+  set gap_limit [expr {$::env(NBIS_TRUNK_SPLIT) * $dbu}]
+  foreach group $groups {
+    if {![dict exists $branches $group]} {
+      continue
+    }
+    set sinks [dict get $branches $group]
+    set best_gap 0
+    foreach axis {0 1} {
+      set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getAvgXY] [expr {$axis + 1}]] - [lindex [$b getAvgXY] [expr {$axis + 1}]] < 0 ? -1 : 1}
+      }} $axis] $sinks]
+      for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex [[lindex $sorted $i] getAvgXY] [expr {$axis + 1}]]
+                       - [lindex [[lindex $sorted [expr {$i - 1}]] getAvgXY] [expr {$axis + 1}]]}]
+        if {$gap > $best_gap} {
+          set best_gap $gap
+          set first [lrange $sorted 0 [expr {$i - 1}]]
+          set second [lrange $sorted $i end]
+        }
+      }
+    }
+    if {$best_gap < $gap_limit} {
+      continue
+    }
+    dict unset branches $group
+    dict set branches ${group}_near $first
+    dict set branches ${group}_far $second
+    dict set split_branches ${group}_near $group
+    dict set split_branches ${group}_far $group
+    puts [format "clock trunk %s split across a gap of %.1f um" $group [expr {$best_gap / $dbu}]]
+  }
+}
+
 # the OCC's output mux is too weak for the trunk's first stages
 set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_trunk_root]
 trunk_location $root_buffer $root_x $root_y
@@ -71,10 +110,10 @@ foreach {branch pairs} $::env(NBIS_TRUNK_EXTRA) {
   dict set extra $branch $pairs
 }
 
-set tap_nets {}
-set ::trunk_cells {}
+# the branch ends at the block pin, or at the centroid of the top's sinks
+set ends [dict create]
+set stage_counts [dict create]
 dict for {branch sinks} $branches {
-  # the branch ends at the block pin, or at the centroid of the top's sinks
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $sinks {
@@ -86,9 +125,30 @@ dict for {branch sinks} $branches {
   set end_y [expr {$sum_y / [llength $sinks]}]
   set length [expr {abs($end_x - $root_x) + abs($end_y - $root_y)}]
   set stages [expr {2 * max(1, int(ceil($length / $step / 2.0)))}]
-  if {[dict exists $extra $branch]} {
-    incr stages [expr {2 * [dict get $extra $branch]}]
+  set group $branch
+  if {[dict exists $split_branches $branch]} {
+    set group [dict get $split_branches $branch]
   }
+  if {[dict exists $extra $group]} {
+    incr stages [expr {2 * [dict get $extra $group]}]
+  }
+  dict set ends $branch [list $end_x $end_y $length]
+  dict set stage_counts $branch $stages
+}
+dict for {branch group} $split_branches {
+  foreach other [dict keys $split_branches] {
+    if {[dict get $split_branches $other] eq $group && [dict get $stage_counts $other] > [dict get $stage_counts $branch]} {
+      dict set stage_counts $branch [dict get $stage_counts $other]
+    }
+  }
+}
+
+set tap_nets {}
+set split_taps [dict create]
+set ::trunk_cells {}
+dict for {branch sinks} $branches {
+  lassign [dict get $ends $branch] end_x end_y length
+  set stages [dict get $stage_counts $branch]
 
   # inverters along x first, then along y
   set net $trunk_root
@@ -117,8 +177,93 @@ dict for {branch sinks} $branches {
     $iterm connect $net
   }
   puts [format "clock trunk %-10s %3d sinks, %7.1f um, %2d inverters" $branch [llength $sinks] [expr {$length / $dbu}] $stages]
-  if {$branch eq "top" || $branch in $groups} {
+  if {[dict exists $split_branches $branch]} {
+    dict set split_taps $branch [list $net $stages $end_x $end_y]
+  } elseif {$branch eq "top" || $branch in $groups} {
     lappend tap_nets [$net getName]
+  }
+}
+
+# The two branches of a split group have the same stages but not the same
+# wire, and the shorter one arrived 1.0 ns early with placement parasitics.
+# The early branch gets inverter pairs at its end until it is within
+# NBIS_TRUNK_BALANCE (ns) of the other at the slow corner.
+proc trunk_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\(clock prop\)} [$path tag]]} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq {} || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+if {[dict size $split_branches] > 0} {
+  set_propagated_clock [all_clocks]
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    dict for {branch tap} $split_taps {
+      set driver ""
+      foreach iterm [[lindex $tap 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      dict set arrivals $branch [trunk_arrival [get_pins [$driver getName]/Y]]
+    }
+    set added 0
+    dict for {branch group} $split_branches {
+      set latest 0
+      dict for {other other_group} $split_branches {
+        if {$other_group eq $group} {
+          set latest [expr {max($latest, [dict get $arrivals $other])}]
+        }
+      }
+      if {$latest - [dict get $arrivals $branch] <= $::env(NBIS_TRUNK_BALANCE)} {
+        continue
+      }
+      lassign [dict get $split_taps $branch] net stages end_x end_y
+      set name [string map {/ _} $branch]
+      set sinks [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? "" : $iterm}
+      }] ""]
+      foreach i [list [expr {$stages + 1}] [expr {$stages + 2}]] {
+        set inst [odb::dbInst_create $block $inverter "clock_trunk_${name}_$i"]
+        trunk_location $inst $end_x $end_y
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block "clock_trunk_${name}_${i}_out"]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        lappend ::trunk_cells $inst
+        assign_ndr -ndr trunk -net [$net getName]
+      }
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict set split_taps $branch [list $net [expr {$stages + 2}] $end_x $end_y]
+      puts [format "clock trunk %s %.3f ns before %.3f ns, one pair added" $branch [dict get $arrivals $branch] $latest]
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  dict for {branch arrival} $arrivals {
+    puts [format "clock trunk %s tap at %.3f ns" $branch $arrival]
+  }
+  unset_propagated_clock [all_clocks]
+  dict for {branch tap} $split_taps {
+    lappend tap_nets [[lindex $tap 0] getName]
   }
 }
 assign_ndr -ndr trunk -net [$root_net getName]

@@ -63,6 +63,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_CTS_TCL = $(NBIS_SCRIPTS)/pre_cts_top.tcl
 export NBIS_TRUNK_STEP = 400
 export NBIS_TRUNK_EXTRA = top 8 u_decision_port 11
+export PRE_IO_PLACEMENT_TCL = $(NBIS_SCRIPTS)/pin_sides_top.tcl
 export NBIS_TRUNK_GROUPS = u_decision_port
 # a group whose sinks leave a gap wider than this (um) gets two branches
 export NBIS_TRUNK_SPLIT = 400

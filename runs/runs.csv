@@ -39,3 +39,6 @@ eco-4,detect,signoff,0.313,,-0.003,,0,285350,
 eco-4,excise,signoff,-0.385,-2.264,-0.013,,0,532950,
 eco-4,nbis,final,0.36,0.0,-0.16,0,0,,
 eco-4,nbis,signoff,0.365,,-0.086,,18,128417,10719
+eco-5,detect,signoff,0.252,,0.041,,0,289983,42336
+eco-5,excise,signoff,0.063,,-0.023,,0,539344,87541
+eco-5,nbis,signoff,0.767,,0.045,,0,130556,10675

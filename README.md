@@ -4,11 +4,11 @@ Cittadella-NBIS is the narrowband interference suppressor in the receive chain o
 
 The design has three levels: the partitions `detect` (frame collector, FFT, averaging, marking and jammer list, four 256x32 SRAMs) and `excise` (allocator, three cancellers, residual tree and refinement, one 512x32 SRAM), and the top `nbis` (ADC front end and impulse detector, sample FIFO, predictor with two 512x32 SRAMs, ports, register block, OCCs and reset synchronizers).
 
-![nbis after its ECO round](runs/eco-3.png)
+![nbis after its ECO round](runs/eco-5.png)
 
-The top level after its third ECO round (run `eco-3`): delay lines in the northwest, `excise` north centre, `detect` southeast, ADC front end, FIFO and OCCs in the southwest region by their pins.
+The top level after its fifth ECO round (run `eco-5`): delay lines in the northwest, `excise` north centre, `detect` southeast, ADC front end, FIFO and OCCs in the southwest region by their pins, host and test pins on the east edge above `detect`.
 
-**The design is not signed off.** The RTL is frozen and the die size is fixed (2,875.92 x 2,061.76 um). Every level was rebuilt from an empty build folder in run `eco-4`, routed with no router violations, repaired on its routed database by a scripted ECO stage (the partitions' clock trees first, then slew, load, setup and hold at the slow, typical and fast corners) and streamed to GDS. `detect` passes setup (+0.313 ns), its clock trees, layout, DRC, LVS, equivalence, bench, gate-level runs and mutants, and misses hold by 3 ps on 2 endpoints, port-register skew (0.530 ns), 21 scan-enable slew pins and its size; `excise` misses setup by 0.385 ns on 11 endpoints, hold by 13 ps on 2, and 41 slew pins on refine_clk's upper tree. The top's state after its round is in `signoff/pending`. Every open item stands in `signoff/pending`.
+**The design is not signed off.** The RTL is frozen and the die size is fixed (2,875.92 x 2,061.76 um). Every level was rebuilt from an empty build folder in run `eco-4`. In run `eco-5` the partitions' ECO rounds were run again on those routed databases and the top was rebuilt from synthesis on their views; each level is repaired on its routed database by a scripted ECO stage (clock trees first, then slew, load, setup and hold at the slow, typical and fast corners) and streamed to GDS. Every level now meets setup and slew and passes DRC, LVS, routing and drop. `detect` (sign-off `detect-6`) misses only its port-register skew, by 23 ps, and its size. `excise` (`excise-6`) misses hold by 23 ps on 5 endpoints, removal in shift by 16 ps, and port-register skew (0.639 ns). The top (`nbis-6`) misses clock-pin slew at tt on 3 pins, slew on 6 scan_out pins, one register start of the gate-level runs (traced to detect's engine clock gate during reset, an RTL change for the next rebuild) and its mutant bar. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -17,20 +17,20 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | target | specification | measured | run |
 |---|---|---|---|
 | core_clk, placed | 12.0 ns at ss; placed WNS no worse than -0.60 ns | detect +0.041 ns, excise +0.122 ns, nbis +1.227 ns | `detect-place-4`, `excise-place-5`, `nbis-place-4` |
-| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.313 ns, excise -0.385 ns on 11 endpoints; nbis: see `signoff/pending` | `eco-4` |
-| hold | met at ff in every mode | detect -0.003 ns on 2 endpoints, excise -0.013 ns on 2 endpoints (both at ff); nbis: see `signoff/pending` | `eco-4` |
+| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.252 ns, excise +0.063 ns, nbis +0.767 ns (the partitions as their views); flat +0.064 ns | `eco-5` (`detect-6`, `excise-6`, `nbis-6`, flat timing) |
+| hold | met at ff in every mode | detect +0.041 ns, excise -0.023 ns on 5 endpoints and removal -0.016 ns in shift, nbis +0.045 ns; flat -0.254 ns at ff on 26 endpoints (`out_ready` into the stream output) | `eco-5` |
 | adc_clk, reg_clk | 13.333 ns, 20.0 ns | nbis met after placement (+4.132, +8.874 ns) | `nbis-place-3` |
-| insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 4.959 to 7.400 ns (missed), adc_clk 2.519 to 2.590 ns | flat clock report after the trees (`nbis-route-1`) |
-| skew | 0.6 ns per domain, flat | core_clk 2.441 ns (missed), adc_clk 0.071 ns, reg_clk 0.008 ns | flat clock report after the trees |
-| placed cells, all levels | about 38,000 | 134,528 after the trees (detect 40,215, excise 84,763, nbis 9,550); missed, see `runs/synthesis-mapping.rst` | flat figures after the trees (`flat-timing`) |
+| insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 5.055 to 7.034 ns (missed), adc_clk 2.376 to 2.457 ns | flat clock report of the final netlists (`eco-5`) |
+| skew | 0.6 ns per domain, flat | core_clk 1.979 ns (missed), adc_clk 0.081 ns, reg_clk 0.032 ns | flat clock report of the final netlists (`eco-5`) |
+| placed cells, all levels | about 38,000 | 140,552 without taps, fill and decap (detect 42,336, excise 87,541, nbis 10,675); missed, see `runs/synthesis-mapping.rst` | design figures of the final databases (`eco-5`) |
 | NUM_CANCELLERS | 3 to 6, nearest 38,000 cells | 3 | first synthesis |
-| utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | 44.7%, core 2,855.68 x 2,040.00 um (1.400), die 2,875.92 x 2,061.76 um (1.395) | design figures after the trees; Specification, RTL freeze and die size |
+| utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | 44.7% after the trees, 45.3% on the final databases (`eco-5`); core 2,855.68 x 2,040.00 um (1.400), die 2,875.92 x 2,061.76 um (1.395) | design figures; Specification, RTL freeze and die size |
 | FFT cycles | at most 1,600 | 1,375 | bench `test=workload` |
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |
 | throughput | one sample a core cycle | 1.000 samples a cycle | bench `test=fullrate` |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.6% of branches (12 runs) | `signoff-1` |
-| mutants | 26 of 30, 14 of 20 in control | detect 27 of 30 and 17 of 20 (met); excise 27 of 30 and 16 of 20 (met); top 22 of 30 and 18 of 20 (`eco-3`) | `eco-4`, `runs/bench-mutants.rst` |
-| static IR drop | 2.0% top, 1.0% each partition | detect and excise pass (`eco-4`; 0.041% and 0.044% in `eco-3`), top 0.230% with the supply at the met5 strap ends (`eco-3`) (estimates: typical-only SRAM) | `eco-3`, `eco-4` |
+| mutants | 26 of 30, 14 of 20 in control | detect 27 of 30 and 17 of 20 (met); excise 27 of 30 and 16 of 20 (met); top 22 of 30 (missed) | `eco-5`, `runs/bench-mutants.rst` |
+| static IR drop | 2.0% top, 1.0% each partition | detect 0.041%, excise 0.044%, top 0.216% with the supply at the met5 strap ends (estimates: typical-only SRAM) | `eco-5` |
 
 ## State
 
@@ -41,9 +41,9 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
 | clock trees | partitions by the flow's tree builder; the top with a designed clkinv_16 trunk from its OCC |
-| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-4`); `eco-4` rebuilt every level from an empty build folder |
-| sign-off | full runs of the partitions after the fourth ECO round (`eco-4`), of the top after the third (`eco-3`) and fourth (see `signoff/pending`); their misses are in `signoff/pending` |
-| own checks | OCC, four-state and scan shift simulations passed on the final netlists of the third ECO round (`eco-3`), and scan shift through detect's 3 and excise's 8 chains on those of `eco-4`; the flat timing and clock report of the final netlists: see `signoff/pending` (flat_timing); each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/check-floorplan-bad-input.rst`) |
+| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-5`); `eco-4` rebuilt every level from an empty build folder; finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
+| sign-off | full runs of every level after the fifth ECO round (`detect-6`, `excise-6`, `nbis-6` in `eco-5`); their misses are in `signoff/pending` |
+| own checks | on the final netlists of `eco-5`: scan shift through all 16 chains and the four-state run pass, the OCC run passes on the RTL and the synthesized top; flat timing, the clock report and the design figures ran and miss as listed in `signoff/pending`; each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
 
 ## Use
 
@@ -53,7 +53,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs `signoff run` on each level with its own output folder, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim` on the final netlists). `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode). Neither target has run end to end yet; `eco-4` ran the same stages one by one from an empty build folder. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs `signoff run` on each level with its own output folder, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim` on the final netlists). `make views` collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode). Neither target has run end to end yet; `eco-4` ran the same stages one by one from an empty build folder, and `eco-5` the ECO rounds and the top again. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 

@@ -35,12 +35,18 @@ set_output_delay {*}$outside -max 8.4 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # reset
-# the reset pin reaches the retiming flop and, in test mode, every flop's reset and every clock gate's enable around
-# it; it is bounded as the top bounds its reset pins and as in capture, not against the port budget, which left up
-# to 2.93 ns of setup to the gates' enables after the tree (func sign-off still times the pin against its budget)
-set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# In functional mode the reset pin reaches only the retiming flop. It arrives with the mean clock arrival, so that the
+# flow repairs the flop's removal as sign-off's func mode judges it (excise-8 missed it by 0.086 ns with hold taken
+# off this pin); func sign-off also times its recovery against the port budget, which the short path meets with
+# margin. In test mode the pin passes the bypass to every flop's reset and every clock gate's enable around the
+# retiming flop. The tester changes it only while no clock pulses, so that path is bounded at 12 ns as the top bounds
+# its reset pins and as in capture, and is not checked for hold: against the port budget it left up to 2.93 ns of
+# setup to the gates' enables after the tree.
+set reset_bypass [get_pins u_reset_bypass/u_cell/A1]
+if {[llength $reset_bypass] != 1} { error "flow.sdc: the reset bypass's test input u_reset_bypass/u_cell/A1 is not in the netlist" }
+set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports core_rst_n] -through $reset_bypass
+set_false_path -hold -from [get_ports core_rst_n] -through $reset_bypass
 
 # test controls
 # test_mode and scan_en stay free here, so that the scan paths are timed on the functional clock and get hold repair.

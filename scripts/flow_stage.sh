@@ -60,7 +60,7 @@ case $stage in
   route)     upstream=$stamps/grt;       yaml_stage=route;             product=$results/5_route.odb ;;
   finish)    upstream=$stamps/route;     yaml_stage=final;             product=$results/6_final.gds ;;
   eco)       upstream=$stamps/finish;    yaml_stage=eco;               product=$work/results/sky130hd/$level/eco/6_final.gds
-             extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl" ;;
+             extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_skew.tcl" ;;
   abstract)  upstream=$stamps/$source;   yaml_stage=generate_abstract; product=$work/abstract/$level.lef
              extra="scripts/clock_latency.tcl scripts/abstract_views.sh" ;;
   *) echo "unknown stage $stage"; exit 2 ;;
@@ -138,15 +138,11 @@ case $stage in
     cp "$root/flow/scripts/eco_procs.tcl" "$here/eco_procs.tcl"
     cp "$root/flow/scripts/eco_clock.tcl" "$here/6_0_eco_clock.tcl"
     cp "$root/flow/scripts/eco.tcl" "$here/6_0_eco.tcl"
-    eco_clock=$(sed -n 's/^export NBIS_ECO_CLOCK="\(.*\)"$/\1/p' "$work/objects/sky130hd/$level/$variant/vars.sh")
+    cp "$root/flow/scripts/eco_skew.tcl" "$here/eco_skew.tcl"
+    # the first session also names the ports over its slew bound on the
+    # extraction; with NBIS_ECO_CLOCK 0 it leaves the trees as routed
     rm -f "$eco/6_0_eco_slow_ports.txt"
-    if [ "${eco_clock:-1}" = 1 ]; then
-      orfs FLOW_VARIANT=eco RUN_SCRIPT="$here/6_0_eco_clock.tcl" RUN_LOG_NAME_STEM=6_0_eco_clock run
-    else
-      # the level leaves its trees as routed (NBIS_ECO_CLOCK = 0)
-      cp "$eco/6_0_eco_in.odb" "$eco/6_0_eco_clock.odb"
-      : > "$eco/6_0_eco_slow_ports.txt"
-    fi
+    orfs FLOW_VARIANT=eco RUN_SCRIPT="$here/6_0_eco_clock.tcl" RUN_LOG_NAME_STEM=6_0_eco_clock run
     if [ ! -f "$eco/6_0_eco_clock.odb" ]; then
       echo "$level eco: the clock session wrote no database"
       exit 1

@@ -29,9 +29,37 @@ set handle [open $::env(RESULTS_DIR)/6_0_eco_slow_ports.txt w]
 puts $handle [join [lsearch -all -inline -not $::eco_clock_pins */*] "\n"]
 close $handle
 
+# The top trims its clock arrivals on the extraction (eco_skew.tcl).
+set skew_plan {}
+if {[env_var_exists_and_non_empty NBIS_ECO_SKEW_WINDOW]} {
+  source [file join [file dirname [info script]] eco_skew.tcl]
+  set skew_plan [eco_skew_plan $block $::env(NBIS_ECO_SKEW_WINDOW)]
+}
+
+# With NBIS_ECO_CLOCK 0 the trees stay as routed, and this session only names
+# the ports over the bound on the extraction, whose nets the repair session
+# then frees, and makes the top's trim. In eco-6 every port net stayed
+# untouched, and sign-off read detect's cfg_rdata[17], 426 um from its
+# buffer, at 0.778 ns.
+if {!$::env(NBIS_ECO_CLOCK) && [llength $skew_plan] == 0} {
+  puts "eco: the trees stay as routed (NBIS_ECO_CLOCK 0)"
+  file copy -force $::env(RESULTS_DIR)/6_0_eco_in.odb $::env(RESULTS_DIR)/6_0_eco_clock.odb
+  exit
+}
+
 eco_snapshot $block
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 eco_start $block
+if {[llength $skew_plan] > 0} {
+  eco_skew_apply $block $skew_plan
+  # new nets have no parasitics yet, so this reads them as bare pins
+  set after [eco_skew_targets $block]
+  puts [format "eco skew after: %.3f to %.3f ns at ss, new nets unextracted" \
+    [tcl::mathfunc::min {*}[lmap t $after {lindex $t 1}]] [tcl::mathfunc::max {*}[lmap t $after {lindex $t 2}]]]
+}
+
+# the edits of the trees themselves, with NBIS_ECO_CLOCK set
+if {$::env(NBIS_ECO_CLOCK)} {
 
 # A register that the tree hung on a net between its levels, far from that
 # net's driver, gets a slow clock edge (detect's u_collector/start_half, 534 um
@@ -298,6 +326,8 @@ if {[env_var_equals NBIS_ECO_SPLIT_FEED 1]} {
     puts "eco: feed net $name of [llength $sinks] sinks halved"
     eco_split $block $name $sinks
   }
+}
+
 }
 
 eco_legalize $block

@@ -72,7 +72,8 @@ export NBIS_TRUNK_STEP = 400
 export NBIS_TRUNK_VIA = 783.8 1126
 # a tree net of the top whose loads see more than this (ns) at ss is split
 # before the leaves are balanced
-export NBIS_SPLIT_SLEW = 0.45
+export NBIS_SPLIT_SLEW = 0.25
+export NBIS_SPLIT_ROUNDS = 3
 export PRE_IO_PLACEMENT_TCL = $(NBIS_SCRIPTS)/pin_sides_top.tcl
 export NBIS_TRUNK_GROUPS = u_decision_port u_register_file u_sample_fifo u_predictor
 # a group whose sinks leave a gap wider than this (um) gets two branches
@@ -94,3 +95,10 @@ export NBIS_ECO_SPLIT_FEED = 1
 # stopped with a segmentation fault in Path::minMax inside it, and the top's
 # setup is not bound by delay cells
 export NBIS_ECO_TRIM_SLACK = -100
+# the ECO round trims the clock arrivals on the extraction until every sink
+# lies within this (ns) of the latest (eco_skew.tcl)
+export NBIS_ECO_SKEW_WINDOW = 0.4
+# the sign-off extraction read the predictor's u_line0 SRAM output dout1[5] at
+# 27.82 fF against 27.56 where the round's estimate had kept it under the
+# common 20% margin (eco-6), so the top's round aims 30% under the limit
+export NBIS_ECO_CAP_MARGIN = 30

@@ -125,7 +125,18 @@ foreach inst [$block getInsts] {
   puts [format "clock leaves: %-40s %5d registers, %3d groups" [$inst getName] [llength $sinks] [llength $groups]]
 }
 
-# ungated registers on the roots: a buffer for each group
+# ungated registers on the roots: a buffer for each group. At the top the
+# trunk's taps are roots too: in eco-6 their registers were left to the tree
+# builder's clustering, whose nets ran up to 1,300 um (u_reg_reset_to_core's
+# first stage hung 1,000 um from its driver, 372.66 ps of clock slew at tt).
+if {[info exists ::clock_tree_nets]} {
+  foreach name $::clock_tree_nets {
+    set net [$block findNet $name]
+    if {[string match clock_trunk_* $name] && $net ne "NULL" && [lsearch -exact $roots $net] < 0} {
+      lappend roots $net
+    }
+  }
+}
 set leaf_buffers 0
 foreach root $roots {
   set sinks [register_clock_pins $root]

@@ -20,51 +20,72 @@ proc load_slew {net} {
 }
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+# A net is halved at the median of its loads along its longer side, and the
+# half farther from the driver goes to the copy at that half's centroid. In
+# eco-6 the farther half by distance lay on both sides of the driver, and its
+# copy between them still ran 1,300 um. The halves are judged again until none
+# is over the bound, for at most NBIS_SPLIT_ROUNDS rounds.
 set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match clock_trunk_* [$net getName]]} {
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
+for {set round 1} {$round <= $::env(NBIS_SPLIT_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set round_splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clock_trunk_* [$net getName]]} {
+      continue
     }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || ![string match *clkbuf_16 [[$driver getMaster] getName]]
+        || [string match clock_trunk_* [$driver getName]]} {
+      continue
+    }
+    set slew [load_slew $net]
+    if {$slew <= $::env(NBIS_SPLIT_SLEW)} {
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+    set driver_at [expr {$axis == 1 ? [[$driver getBBox] xMin] : [[$driver getBBox] yMin]}]
+    set middle [lindex [lindex $sorted $half] 0]
+    set far [expr {$driver_at < $middle ? $high : $low}]
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$round"]
+    set output [odb::dbNet_create $block "[$net getName]_split$round"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $output
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $copy setPlacementStatus PLACED
+    puts [format "clock split %d: %s at %.3f ns, %d of %d loads to a copy of %s" $round [$net getName] $slew [llength $far] [llength $loads] [$driver getName]]
+    incr round_splits
   }
-  if {$driver eq "" || [llength $loads] < 4 || ![string match *clkbuf_16 [[$driver getMaster] getName]]
-      || [string match clock_trunk_* [$driver getName]] || [load_slew $net] <= $::env(NBIS_SPLIT_SLEW)} {
-    continue
+  incr splits $round_splits
+  if {$round_splits == 0} {
+    break
   }
-  set driver_x [[$driver getBBox] xMin]
-  set driver_y [[$driver getBBox] yMin]
-  set by_distance [lsort -real -index 0 [lmap iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
-  }]]
-  set far [lmap entry [lrange $by_distance [expr {[llength $loads] / 2}] end] {lindex $entry 1}]
-  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
-  set output [odb::dbNet_create $block "[$net getName]_split"]
-  $output setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm X] connect $output
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
-  $copy setPlacementStatus PLACED
-  puts [format "clock split: %s, %d of %d loads to a copy of %s" [$net getName] [llength $far] [llength $loads] [$driver getName]]
-  incr splits
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
 }
 puts "clock split: $splits nets"
 

@@ -120,19 +120,12 @@ proc level_spans {top_pins} {
       lassign [partition_latency $level] low high
       dict set levels $level [list [expr {$arrival + $low}] [expr {$arrival + $high}] [list $branch]]
     } elseif {[dict exists $top_pins $branch]} {
+      # each of the top's branches is a level of its own: taken together in
+      # eco-6, the fine step slowed one branch by 0.33 ns and left the top's
+      # own registers 0.666 ns apart
       set arrivals [lmap pin [dict get $top_pins $branch] {clock_arrival $pin}]
       set arrivals [lsearch -all -inline -not $arrivals {}]
-      set low [tcl::mathfunc::min {*}$arrivals]
-      set high [tcl::mathfunc::max {*}$arrivals]
-      if {[dict exists $levels top]} {
-        lassign [dict get $levels top] top_low top_high branches
-        set low [expr {min($low, $top_low)}]
-        set high [expr {max($high, $top_high)}]
-        lappend branches $branch
-      } else {
-        set branches [list $branch]
-      }
-      dict set levels top [list $low $high $branches]
+      dict set levels top:$branch [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [list $branch]]
     }
   }
   return $levels
@@ -155,8 +148,9 @@ proc report_levels {levels stage} {
 }
 
 # Whole buffers toward the latest midpoint at the start, never past it by
-# more than half a buffer. The cells of each branch are kept for the fine
-# step.
+# more than a quarter of a buffer (half a buffer let the predictor's branch
+# pass it by 0.1 ns in the top's trial, and the fine step then chased the new
+# latest). The cells of each branch are kept for the fine step.
 set ::branch_cells [dict create]
 dict for {branch tap} $::trunk_taps {
   set name [string map {/ _} $branch]
@@ -175,7 +169,7 @@ for {set round 1} {$round <= 20} {incr round} {
   set added {}
   dict for {level entry} $levels {
     lassign $entry low high branches
-    if {$target - ($low + $high) / 2.0 <= $step / 2.0} {
+    if {$target - ($low + $high) / 2.0 <= 0.75 * $step} {
       continue
     }
     foreach branch $branches {
@@ -203,40 +197,72 @@ for {set round 1} {$round <= 20} {incr round} {
   }
 }
 
-# Then a branch still early by more than NBIS_TRUNK_BALANCE has one of its
-# 16-drive cells, delay buffers first, changed to drive 8 per round, which
-# adds a few tens of picoseconds.
+# Then the level earliest on that midpoint, if by more than
+# NBIS_TRUNK_BALANCE, has one of its 16-drive cells, delay buffers first,
+# changed to drive 8, which adds a few tens of picoseconds, one cell a round.
+# A swap is taken back unless it brings its level nearer the midpoint without
+# widening the range of all levels together: in the top's trial one swap moved
+# the predictor's branch by 0.2 ns and past the latest register.
+proc level_range {levels} {
+  set lows {}
+  set highs {}
+  dict for {level entry} $levels {
+    lassign $entry low high
+    lappend lows $low
+    lappend highs $high
+  }
+  return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
+}
 set tried [dict create]
-for {set round 1} {$round <= 12} {incr round} {
-  set latest [latest_midpoint $levels]
-  set swapped 0
+for {set round 1} {$round <= 40} {incr round} {
+  set earliest ""
+  set gap $::env(NBIS_TRUNK_BALANCE)
+  set cell ""
   dict for {level entry} $levels {
     lassign $entry low high branches
-    if {$latest - ($low + $high) / 2.0 <= $::env(NBIS_TRUNK_BALANCE)} {
+    set level_gap [expr {$target - ($low + $high) / 2.0}]
+    if {$level_gap <= $gap} {
       continue
     }
     foreach branch $branches {
       foreach name [dict get $::branch_cells $branch] {
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $tried $name] || ![regexp {^(sky130_fd_sc_hd__clk(buf|inv))_16$} $master -> family]} {
-          continue
+        set master [[[$block findInst $name] getMaster] getName]
+        if {![dict exists $tried $name] && [regexp {^sky130_fd_sc_hd__clk(buf|inv)_16$} $master]} {
+          set earliest $level
+          set gap $level_gap
+          set cell $name
+          break
         }
-        dict set tried $name 1
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst swapMaster [[ord::get_db] findMaster ${family}_8]
-        $inst setDoNotTouch $kept
-        incr swapped
+      }
+      if {$cell eq $name} {
         break
       }
     }
   }
-  if {$swapped == 0} {
+  if {$earliest eq ""} {
     break
   }
+  dict set tried $cell 1
+  set inst [$block findInst $cell]
+  set master [[$inst getMaster] getName]
+  regexp {^(sky130_fd_sc_hd__clk(buf|inv))_16$} $master -> family
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster ${family}_8]
+  $inst setDoNotTouch $kept
+  set before $levels
   set levels [level_spans $top_pins]
-  report_levels $levels "fine $round"
+  lassign [dict get $levels $earliest] low high
+  set new_gap [expr {abs($target - ($low + $high) / 2.0)}]
+  if {$new_gap >= $gap || [level_range $levels] > [level_range $before] + 0.001} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+    set levels $before
+    puts [format "trunk balance fine %d: %s of %s taken back (midpoint %.3f, range %.3f ns)" $round $cell $earliest [expr {($low + $high) / 2.0}] [level_range [level_spans $top_pins]]]
+    continue
+  }
+  puts [format "trunk balance fine %d: %s of %s to drive 8, midpoint %.3f, range %.3f ns" $round $cell $earliest [expr {($low + $high) / 2.0}] [level_range $levels]]
 }
 report_levels $levels final
 

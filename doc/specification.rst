@@ -452,7 +452,9 @@ Clock plan
 
 ``core_clk`` leaves its OCC at the southwest corner on a designed trunk of ``sky130_fd_sc_hd__clkinv_16`` repeaters at about 400 um, with double width and spacing on met3 and met4. The trunk has a branch to each partition's clock pin, one to the top's own registers and two to the decision port's register groups. The partitions' branches run north in the column between the delay lines and the partitions and then east along the channel between ``detect`` and ``excise``, whose clock pins stand at the middle of the edges that face that channel, ``detect`` directly below ``excise``.
 
-Each level has one tree from its clock pin or trunk tap. Every register group of at most 16 clock pins within 150 um has a leaf driver of its own, a ``clkbuf_16``, fed from a copy of the group's functional clock gate (sharing the gate's enable and test enable) where the group is gated. Before the leaves are balanced, a tree net of the top whose loads see more than 0.45 ns of slew at ss is split. The tree builder works only from the pin to these leaf drivers and the SRAM clock pins. After the tree, every leaf driver and SRAM clock pin whose registers arrive early is delayed by clock buffers until it lies within 0.05 ns of the latest of its level at ss, or no shorter cell exists (0.17 ns at ss). Then the trunk delays each level's branch until the midpoints of the levels' earliest and latest arrivals agree within 0.1 ns. A partition's earliest and latest latency from its pin at ss and ff is written beside its views, and the trunk balances on the ss figures. The OCC gates and the ``reg_clk`` test mux are not functional gates and are not copied.
+Each level has one tree from its clock pin or trunk tap. Every register group of at most 16 clock pins within 150 um has a leaf driver of its own, a ``clkbuf_16``, fed from a copy of the group's functional clock gate (sharing the gate's enable and test enable) where the group is gated. At the top the registers under the trunk's taps get leaf drivers in the same way. The tree builder works only from the pin or tap to these leaf drivers and the SRAM clock pins. Before the leaves are balanced, a tree net of the top whose loads see more than 0.25 ns of slew at ss on placement parasitics is halved at the median of its loads along its longer side, in up to three rounds, since the clock-pin slew limit of 150 ps at tt corresponds to about 0.25 ns at ss. After the tree, every leaf driver and SRAM clock pin whose registers arrive early is delayed by clock buffers until it lies within 0.05 ns of the latest of its level at ss, or no shorter cell exists (0.17 ns at ss). Then the trunk delays each partition's branch and each of the top's branches until the midpoints of their earliest and latest arrivals agree within 0.1 ns. A partition's earliest and latest latency from its pin at ss and ff is written beside its views, and the trunk balances on the ss figures. The OCC gates and the ``reg_clk`` test mux are not functional gates and are not copied.
+
+Placement parasitics read the trunk's double-width wires slower than the extraction of the routed top (0.22 to 0.25 ns on the partitions' branches and 0.40 ns on the register file's in eco-6) and the deep tree under the predictor's tap only 0.08 ns slower, so a balance on the estimate alone left 0.666 ns of flat skew. The top's ECO round therefore reads its arrivals on the extraction and puts delay cells in front of every leaf driver, clock pin or partition clock pin whose earliest register arrives more than 0.4 ns before the latest register of the design, without moving its own latest register past that latest.
 
 The budget at ss is derived from measured parts. The OCC (pin buffer, fast gate and output mux) takes 0.80 ns and the trunk's root buffer 0.44 ns (flat clock report of eco-5). The trunk takes 0.45 ns/mm (eco-5, 6 repeaters over 1,930 um in 0.88 ns), and the route to the partition pins is about 2.3 mm. A one-tree trial on ``excise``'s placement, with the pin at the middle of its south edge and the leaves balanced, gave 3.06 to 3.27 ns from the port, of which about 0.23 ns is the port model (run record clock-tree-trial).
 

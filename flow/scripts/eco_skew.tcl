@@ -154,10 +154,12 @@ proc eco_skew_plan {block window} {
     set cells {}
     set sum 0.0
     if {$kind eq "partition"} {
-      # a partition's clock pin is driven by a clkbuf_16, 0.2 ns each
-      while {$sum + 0.2 <= $room && $sum < $need} {
+      # a clkbuf_16 in front of a partition's clock pin added 0.255 and
+      # 0.267 ns in the top's trial on eco-6, and may pass the latest by a
+      # little
+      while {$sum + 0.26 <= $room + 0.05 && $sum < $need} {
         lappend cells sky130_fd_sc_hd__clkbuf_16
-        set sum [expr {$sum + 0.2}]
+        set sum [expr {$sum + 0.26}]
       }
     } else {
       foreach {master delay} $delays {

@@ -1,41 +1,531 @@
 #!/usr/bin/env bash
-# hand_off_views.sh OUT LEVEL...
-# Collects each level's hand-off views from the flow's results.
+# hand_off_views.sh [--signoff LEVEL=DIR]... OUT LEVEL...
+# Views of each level for the chip team, from the final databases under
+# NBIS_VIEWS_ROOT (this repository by default) and the sign-off extraction in
+# DIR/parasitics (NBIS_VIEWS_ROOT/build/signoff/LEVEL by default).
 set -euo pipefail
-out=$1
+
+die() {
+  echo "hand_off_views: $*" >&2
+  exit 1
+}
+
+usage() {
+  die "usage: hand_off_views.sh [--signoff LEVEL=DIR]... OUT LEVEL..."
+}
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+root=${NBIS_VIEWS_ROOT:-$repo}
+[ -d "$root" ] || die "NBIS_VIEWS_ROOT $root is not a folder"
+root=$(cd "$root" && pwd)
+threads=${NBIS_VIEWS_THREADS:-4}
+[ -n "${PDK_ROOT:-}" ] || die "PDK_ROOT is not set"
+
+declare -A signoff=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --signoff)
+      [ $# -ge 2 ] && [[ $2 == ?*=?* ]] || usage
+      [ -d "${2#*=}" ] || die "sign-off folder ${2#*=} of ${2%%=*} does not exist"
+      signoff[${2%%=*}]=$(cd "${2#*=}" && pwd)
+      shift 2 ;;
+    -*) usage ;;
+    *) break ;;
+  esac
+done
+[ $# -ge 2 ] || usage
+mkdir -p "$1"
+out=$(cd "$1" && pwd)
 shift
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-for level in "$@"; do
-  results=build/flow/$level/results/sky130hd/$level/eco
-  abstract=build/flow/$level/abstract
-  dest=$out/$level
-  mkdir -p "$dest"
-  for file in "$results/6_final.gds" "$results/6_final.v" "$results/6_final.spef"; do
-    [ -f "$file" ] || { echo "$level: $file missing"; exit 1; }
+levels=("$@")
+
+top=nbis
+partitions=(detect excise)
+modes=(func shift capture)
+corners=(slow typical fast)
+declare -A extraction=([slow]=ss_100C_1v60 [typical]=tt_025C_1v80 [fast]=ff_n40C_1v95)
+cell_libraries=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
+sram_gds=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds
+
+final() {
+  echo "$root/build/flow/$1/results/sky130hd/$1/eco/6_final.$2"
+}
+
+abstract() {
+  echo "$root/build/flow/$1/abstract"
+}
+
+parasitics() {
+  echo "${signoff[$1]:-$root/build/signoff/$1}/parasitics/${extraction[$2]}.spef"
+}
+
+for level in "${levels[@]}"; do
+  [ "$level" = "$top" ] || [[ " ${partitions[*]} " == *" $level "* ]] || die "unknown level $level"
+done
+for level in "${!signoff[@]}"; do
+  [[ " ${levels[*]} " == *" $level "* ]] || die "--signoff names $level, which is not among the levels"
+done
+if [[ " ${levels[*]} " != *" $top "* ]]; then
+  top=""
+fi
+
+# the previous run's views and manifest go first, so that a failed run
+# leaves no manifest behind
+rm -f "$out/manifest.tsv"
+for level in "${levels[@]}"; do
+  rm -rf "${out:?}/$level"
+  mkdir -p "$out/$level"
+done
+rm -rf "$out/logs"
+mkdir -p "$out/logs"
+cd "$out"
+echo "hand_off_views: inputs from $root, views in $out"
+
+record() {
+  printf '%s\t%s\t%s\t%s\t%s\n' "$@" >> logs/manifest.rows
+}
+
+step() {
+  step_name=$1
+  step_start=$(date +%s.%N)
+  echo "hand_off_views: $step_name"
+}
+
+step_end() {
+  local seconds
+  seconds=$(awk -v start="$step_start" -v now="$(date +%s.%N)" 'BEGIN { printf "%.1f", now - start }')
+  printf '%s\t%s\n' "$step_name" "$seconds" >> logs/steps.tsv
+  echo "hand_off_views: $step_name took $seconds s"
+}
+
+# an openroad session whose log shows no timer warning and no error
+session() {
+  local name=$1
+  openroad -exit -no_init -no_splash -threads "$threads" "logs/$name.tcl" > "logs/$name.log" 2>&1 \
+    || { tail -20 "logs/$name.log" >&2; die "openroad session $name failed, logs/$name.log"; }
+  if grep -E '^\[(WARNING STA|ERROR)' "logs/$name.log" >&2; then
+    die "openroad session $name reported the lines above, logs/$name.log"
+  fi
+}
+
+# inputs
+step inputs
+needed=()
+for level in "${levels[@]}"; do
+  needed+=("$(final "$level" v)" "$(final "$level" odb)")
+  for mode in "${modes[@]}"; do
+    needed+=("$repo/constraints/$level/$mode.sdc")
   done
-  cp "$results/6_final.gds" "$dest/$level.gds"
-  cp "$results/6_final.v" "$dest/$level.v"
-  cp "$results/6_final.spef" "$dest/$level.spef"
-  for mode in func shift capture; do
-    cp "constraints/$level/$mode.sdc" "$dest/$level.$mode.sdc"
+  for corner in "${corners[@]}"; do
+    needed+=("$(parasitics "$level" "$corner")")
+  done
+done
+for level in "${partitions[@]}"; do
+  [ -n "$top" ] || [[ " ${levels[*]} " == *" $level "* ]] || continue
+  needed+=("$(final "$level" v)" "$(abstract "$level")/$level.lef")
+  for corner in "${corners[@]}"; do
+    needed+=("$(abstract "$level")/${level}_$corner.lib")
+  done
+  [ -z "$top" ] || needed+=("$(final "$level" gds)")
+done
+[ -z "$top" ] || needed+=("$(final $top gds)")
+for corner in "${corners[@]}"; do
+  needed+=("$cell_libraries/sky130_fd_sc_hd__${extraction[$corner]}.lib")
+done
+missing=0
+for file in "${needed[@]}"; do
+  [ -s "$file" ] || { echo "hand_off_views: missing $file" >&2; missing=1; }
+done
+[ "$missing" -eq 0 ] || die "inputs missing"
+for tool in openroad yosys "${PYTHON_EXE:-}"; do
+  command -v "$tool" > /dev/null || die "tool '$tool' not found (PYTHON_EXE must name a python with the klayout module)"
+done
+
+# SRAM macros in every level's netlist, with their run-time views
+srams=$(for level in "${levels[@]}" ${top:+"${partitions[@]}"}; do grep -ohE '^ *sky130_sram_[a-z0-9_]+ ' "$(final "$level" v)" || true; done | tr -d ' ' | sort -u)
+[ -n "$srams" ] || die "no SRAM instance found in the netlists"
+for macro in $srams; do
+  for file in "$root/build/platform/sram/$macro.lef" "$sram_gds/$macro.gds" \
+    "$root/build/platform/sram/${macro}_slow.lib" "$root/build/platform/sram/${macro}_typical.lib" \
+    "$root/build/platform/sram/${macro}_fast.lib"; do
+    [ -s "$file" ] || die "missing $file"
+  done
+done
+step_end
+
+# netlists
+step netlists
+for level in "${levels[@]}"; do
+  cp "$(final "$level" v)" "$level/$level.v"
+  record netlist "$level" - "$level/$level.v" "cp $(final "$level" v)"
+done
+if [ -n "$top" ]; then
+  {
+    cat "$(final $top v)"
+    for level in "${partitions[@]}"; do
+      cat "$(final "$level" v)"
+    done
+  } > $top/${top}_hierarchical.v
+
+  # every instance must find its module and every connection its port
+  libraries=$cell_libraries/sky130_fd_sc_hd__tt_025C_1v80.lib
+  for macro in $srams; do
+    libraries="$libraries $root/build/platform/sram/${macro}_typical.lib"
+  done
+  yosys -p "read_liberty -lib $libraries; read_verilog $top/${top}_hierarchical.v; hierarchy -check -top $top" \
+    > logs/hierarchical_netlist.log 2>&1 \
+    || { grep -m5 ERROR logs/hierarchical_netlist.log >&2 || tail -5 logs/hierarchical_netlist.log >&2; die "hierarchical netlist does not link"; }
+  if grep -i 'warning' logs/hierarchical_netlist.log >&2; then
+    die "hierarchical netlist links with the warnings above"
+  fi
+  for level in "${partitions[@]}"; do
+    grep -q "^Used module: *\\\\$level\$" logs/hierarchical_netlist.log || die "$top does not instantiate $level in the hierarchical netlist"
+  done
+  sources="$(final $top v)"
+  for level in "${partitions[@]}"; do
+    sources="$sources $(final "$level" v)"
+  done
+  record netlist $top hierarchical $top/${top}_hierarchical.v "cat $sources (linked by yosys hierarchy -check, logs/hierarchical_netlist.log)"
+fi
+step_end
+
+# constraints
+step constraints
+for level in "${levels[@]}"; do
+  for mode in "${modes[@]}"; do
+    cp "$repo/constraints/$level/$mode.sdc" "$level/$level.$mode.sdc"
+    record sdc "$level" "$mode" "$level/$level.$mode.sdc" "cp $repo/constraints/$level/$mode.sdc"
+  done
+done
+step_end
+
+# check that a level's drivers with loads all have parasitics, in a session
+# that has read the SPEF
+cat > logs/annotation.tcl <<'EOF'
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {[regexp -all {Found [0-9]+ (partially )?unannotated drivers} $report] != 2} {
+    error "report_parasitic_annotation gave no counts:\n$report"
+  }
+  set loaded {}
+  set count 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^ +(\S+)} $line -> name]} continue
+    incr count
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "unannotated driver $name not found in the network"
+    }
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {$other ne $pin && [$other is_load]} {
+        lappend loaded $name
+        break
+      }
+    }
+    $pins finish
+  }
+  if {[llength $loaded]} {
+    error "[llength $loaded] drivers with loads have no parasitics, first [lrange $loaded 0 9]"
+  }
+  puts "annotation: $count unannotated drivers, none with loads"
+}
+EOF
+
+# parasitics
+step parasitics
+for level in "${levels[@]}"; do
+  level_srams=$(grep -ohE '^ *sky130_sram_[a-z0-9_]+ ' "$(final "$level" v)" | tr -d ' ' | sort -u || true)
+  for corner in "${corners[@]}"; do
+    spef=$(parasitics "$level" "$corner")
+    head -3 "$spef" | grep -q "^\*DESIGN \"$level\"" || die "$spef is not an extraction of $level"
+    cp "$spef" "$level/${level}_${extraction[$corner]}.spef"
+    record spef "$level" "${extraction[$corner]}" "$level/${level}_${extraction[$corner]}.spef" "cp $spef"
+
+    # the top's extraction is read by its Liberty sessions
+    [ "$level" != "$top" ] || continue
+    {
+      echo "source logs/annotation.tcl"
+      echo "read_liberty $cell_libraries/sky130_fd_sc_hd__${extraction[$corner]}.lib"
+      for macro in $level_srams; do
+        echo "read_liberty $root/build/platform/sram/${macro}_$corner.lib"
+      done
+      echo "read_db $(final "$level" odb)"
+      echo "read_spef $level/${level}_${extraction[$corner]}.spef"
+      echo "check_annotation"
+    } > "logs/${level}_parasitics_$corner.tcl"
+    session "${level}_parasitics_$corner"
+  done
+done
+step_end
+
+# partition abstracts
+step abstracts
+for level in "${levels[@]}"; do
+  [ "$level" != "$top" ] || continue
+  cp "$(abstract "$level")/$level.lef" "$level/$level.lef"
+  record lef "$level" - "$level/$level.lef" "cp $(abstract "$level")/$level.lef"
+  for corner in "${corners[@]}"; do
+    cp "$(abstract "$level")/${level}_$corner.lib" "$level/${level}_$corner.lib"
+    record liberty "$level" "${extraction[$corner]}" "$level/${level}_$corner.lib" "cp $(abstract "$level")/${level}_$corner.lib"
+  done
+done
+step_end
+
+# top layout
+if [ -n "$top" ]; then
+  step gds
+  cp "$(final $top gds)" $top/$top.gds
+
+  # each partition and SRAM is placed as often as the netlists say, spans its
+  # LEF outline, and it and every cell below it carry the geometry of its own
+  # GDS
+  expected=()
+  for level in "${partitions[@]}"; do
+    count=$(grep -cE "^ *$level " "$(final $top v)" || true)
+    expected+=("$level:$count:$(final "$level" gds):$(abstract "$level")/$level.lef")
+  done
+  for macro in $srams; do
+    count=$(grep -cE "^ *$macro " "$(final $top v)" || true)
+    for level in "${partitions[@]}"; do
+      count=$((count + $(grep -cE "^ *$macro " "$(final "$level" v)" || true)))
+    done
+    expected+=("$macro:$count:$sram_gds/$macro.gds:$root/build/platform/sram/$macro.lef")
+  done
+  cat > logs/gds_check.py <<'EOF'
+import re
+import sys
+
+import klayout.db as db
+
+
+def layers(layout):
+    return {(layout.get_info(index).layer, layout.get_info(index).datatype): index for index in layout.layer_indexes()}
+
+
+def content(layout, indexes, cell, key):
+    if key not in indexes:
+        return db.Region(), set(), 0
+    shapes = cell.shapes(indexes[key])
+    texts = {(shape.text_string, str(shape.text_trans)) for shape in shapes.each(db.Shapes.STexts)}
+    return db.Region(shapes), texts, shapes.size()
+
+
+def placement(layout, inst):
+    array = inst.cell_inst
+    shape = (str(array.a), str(array.b), array.na, array.nb) if array.is_regular_array() else ()
+    return (layout.cell(inst.cell_index).name, str(array.cplx_trans)) + shape
+
+
+# geometry is compared as merged regions and texts as sets, so shapes that a
+# merge wrote twice count as extra shapes and not as a difference
+def compare(merged, cell, reference, source):
+    merged_layers, reference_layers = layers(merged), layers(reference)
+    differences, extra = [], 0
+    for key in sorted(set(merged_layers) | set(reference_layers)):
+        region, texts, count = content(merged, merged_layers, cell, key)
+        own_region, own_texts, own_count = content(reference, reference_layers, source, key)
+        if not (region ^ own_region).is_empty() or texts != own_texts:
+            differences.append(f"{key[0]}/{key[1]}")
+        extra += count - own_count
+    instances = {placement(merged, inst) for inst in cell.each_inst()}
+    own_instances = {placement(reference, inst) for inst in source.each_inst()}
+    if instances != own_instances:
+        differences.append("instances")
+    return differences, extra
+
+
+def placements(layout, cell, memo):
+    if cell.cell_index() not in memo:
+        total = 1 if cell.is_top() else 0
+        for parent in cell.each_parent_inst():
+            total += parent.inst().size() * placements(layout, layout.cell(parent.parent_cell_index()), memo)
+        memo[cell.cell_index()] = total
+    return memo[cell.cell_index()]
+
+
+path, top_name = sys.argv[1], sys.argv[2]
+layout = db.Layout()
+layout.read(path)
+errors = []
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [top_name]:
+    errors.append(f"top cells {tops}, expected [{top_name}]")
+ghosts = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+if ghosts:
+    errors.append(f"{len(ghosts)} cells referenced but not defined, first {ghosts[:10]}")
+
+memo = {}
+print(f"{'cell':36} {'placed':>6} {'netlists':>8} {'width':>8} {'height':>8} {'cells':>6} {'differ':>6} {'extra shapes':>12}")
+for entry in sys.argv[3:]:
+    name, count, own_path, lef = entry.split(":")
+    cell = layout.cell(name)
+    if cell is None:
+        errors.append(f"{name}: no cell in {path}")
+        continue
+    if cell.is_empty() or cell.is_ghost_cell():
+        errors.append(f"{name}: cell has no geometry")
+        continue
+    placed = placements(layout, cell, memo)
+    if placed != int(count):
+        errors.append(f"{name}: placed {placed} times, the netlists have {count}")
+    size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", open(lef).read(), re.M)
+    if size is None:
+        errors.append(f"{name}: no SIZE in {lef}")
+        continue
+    box = cell.dbbox()
+    if abs(box.width() - float(size[1])) > 0.005 or abs(box.height() - float(size[2])) > 0.005:
+        errors.append(f"{name}: GDS spans {box.width():.3f} x {box.height():.3f} um, LEF {size[1]} x {size[2]}")
+
+    # the cell and every cell below it against its own GDS
+    own = db.Layout()
+    own.read(own_path)
+    source = own.cell(name)
+    if source is None:
+        errors.append(f"{name}: no cell of that name in {own_path}")
+        continue
+    checked, differing, extra = 0, 0, 0
+    for index in [source.cell_index()] + list(source.called_cells()):
+        reference = own.cell(index)
+        merged = layout.cell(reference.name)
+        checked += 1
+        if merged is None:
+            errors.append(f"{name}: {reference.name} of {own_path} missing")
+            differing += 1
+            continue
+        differences, more = compare(layout, merged, own, reference)
+        extra += more
+        if differences:
+            differing += 1
+            errors.append(f"{name}: {reference.name} differs from {own_path} on {', '.join(differences[:10])}")
+    print(f"{name:36} {placed:>6} {count:>8} {box.width():>8.2f} {box.height():>8.2f} {checked:>6} {differing:>6} {extra:>12}")
+
+for error in errors[:20]:
+    print(f"error: {error}")
+if len(errors) > 20:
+    print(f"error: {len(errors) - 20} more")
+sys.exit(1 if errors else 0)
+EOF
+  "$PYTHON_EXE" logs/gds_check.py $top/$top.gds $top "${expected[@]}" > logs/gds_check.log 2>&1 \
+    || { cat logs/gds_check.log >&2; die "$top.gds is not a complete merged layout"; }
+  cat logs/gds_check.log
+  record gds $top - $top/$top.gds "cp $(final $top gds) (merge checked by logs/gds_check.py, logs/gds_check.log)"
+  step_end
+
+  # top abstract
+  step lef
+  cat > logs/${top}_lef.tcl <<EOF
+read_db $(final $top odb)
+set block [ord::get_db_block]
+set die [\$block getDieArea]
+set microns [\$block getDbUnitsPerMicron]
+puts "outline: [expr {double([\$die dx]) / \$microns}] [expr {double([\$die dy]) / \$microns}]"
+puts "ports: [llength [\$block getBTerms]]"
+write_abstract_lef -bloat_occupied_layers $top/$top.lef
+EOF
+  session ${top}_lef
+  read -r _ width height < <(grep '^outline: ' logs/${top}_lef.log)
+  ports=$(awk '/^ports: / { print $2 }' logs/${top}_lef.log)
+  grep -q "^MACRO $top\$" $top/$top.lef || die "$top.lef has no MACRO $top"
+  awk -v w="$width" -v h="$height" '/^  SIZE / { found = 1; if ($2 + 0 != w + 0 || $4 + 0 != h + 0) exit 1 } END { exit !found }' $top/$top.lef \
+    || die "$top.lef SIZE differs from the die area $width x $height"
+  [ "$(grep -c '^  PIN ' $top/$top.lef)" = "$ports" ] || die "$top.lef has $(grep -c '^  PIN ' $top/$top.lef) pins, the database $ports ports"
+  for supply in VPWR VGND; do
+    sed -n "/^  PIN $supply\$/,/^  END $supply\$/p" $top/$top.lef | grep -q 'LAYER met5' || die "$top.lef has no met5 pin $supply"
+  done
+  grep -q '^  OBS' $top/$top.lef || die "$top.lef has no obstructions"
+  record lef $top - $top/$top.lef "openroad -exit -no_init -threads $threads logs/${top}_lef.tcl (write_abstract_lef -bloat_occupied_layers)"
+  step_end
+
+  # top timing models
+  # write_timing_model counts the clock port's driving cell into every arc,
+  # so the driving cells are left out of the functional constraints
+  grep -v '^set_driving_cell ' "$repo/constraints/$top/func.sdc" > logs/$top.func.sdc
+  if grep -q 'set_driving_cell' logs/$top.func.sdc; then
+    die "a set_driving_cell of $top/func.sdc is left after the filter"
+  fi
+  for corner in "${corners[@]}"; do
+    step "liberty $corner"
+    # one corner a session, since with several corners loaded the fast
+    # model takes the slow clock-to-output and hides hold
+    {
+      echo "source logs/annotation.tcl"
+      echo "read_liberty $cell_libraries/sky130_fd_sc_hd__${extraction[$corner]}.lib"
+      for macro in $srams; do
+        echo "read_liberty $root/build/platform/sram/${macro}_$corner.lib"
+      done
+      for level in "${partitions[@]}"; do
+        echo "read_liberty $(abstract "$level")/${level}_$corner.lib"
+      done
+      echo "read_db $(final $top odb)"
+      echo "read_spef $top/${top}_${extraction[$corner]}.spef"
+      echo "check_annotation"
+      echo "set ::clock_tree_built 1"
+      echo "read_sdc logs/$top.func.sdc"
+      echo "set_propagated_clock [all_clocks]"
+      echo "write_timing_model -library_name ${top}_$corner -cell_name $top $top/${top}_$corner.lib"
+      # the written file is read back under another library name, since the
+      # session keeps the model it wrote under its own
+      cat <<EOF
+set model [open $top/${top}_$corner.lib]
+set text [read \$model]
+close \$model
+if {![regsub {^library \(${top}_$corner\)} \$text {library (${top}_${corner}_written)} text]} {
+  error "$top/${top}_$corner.lib does not start with library (${top}_$corner)"
+}
+set copy [open logs/${top}_${corner}_written.lib w]
+puts -nonewline \$copy \$text
+close \$copy
+read_liberty logs/${top}_${corner}_written.lib
+set missing {}
+foreach port [get_ports *] {
+  if {[get_lib_pins -quiet ${top}_${corner}_written/$top/[get_full_name \$port]] eq ""} {
+    lappend missing [get_full_name \$port]
+  }
+}
+if {[llength \$missing]} {
+  error "[llength \$missing] ports are not in the model, first [lrange \$missing 0 9]"
+}
+puts "model: [llength [get_ports *]] ports"
+EOF
+    } > logs/${top}_liberty_$corner.tcl
+    session ${top}_liberty_$corner
+    record liberty $top "${extraction[$corner]}" $top/${top}_$corner.lib \
+      "openroad -exit -no_init -threads $threads logs/${top}_liberty_$corner.tcl (write_timing_model, func.sdc without set_driving_cell)"
+    step_end
   done
 
-  # a partition's abstract comes from the flow; the top's is written here
-  if [ -f "$abstract/$level.lef" ]; then
-    cp "$abstract/$level.lef" "$dest/$level.lef"
-    for corner in slow typical fast; do
-      cp "$abstract/${level}_$corner.lib" "$dest/${level}_$corner.lib"
-    done
-  else
-    # one corner a session, or the fast view gets the slow clock-to-output
-    : > "$dest/abstract.log"
-    for corner in slow typical fast; do
-      make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" FLOW_VARIANT=eco \
-        ABSTRACT_SOURCE=6_final CORNERS=$corner do-generate_abstract >> "$dest/abstract.log" 2>&1
-      cp "$results/${level}_$corner.lib" "$dest/${level}_$corner.lib"
-    done
-    cp "$results/$level.lef" "$dest/$level.lef"
-  fi
-  echo "$level: views in $dest"
-done
+  # clock-to-output must fall from slow to fast, since equal figures mean
+  # that a model took another corner's delays
+  step "liberty corners"
+  for corner in "${corners[@]}"; do
+    awk '
+      /timing_type : rising_edge;/ { edge = 1 }
+      /^      }/ { edge = 0 }
+      edge && /cell_(rise|fall)\(/ { table = 1 }
+      table && /values\(/ { gsub(/.*values\("|".*/, ""); split($0, value, ","); sum += value[1]; count++; table = 0 }
+      END { if (count == 0) exit 1; printf "%s %d %.4f\n", FILENAME, count, sum / count }
+    ' $top/${top}_$corner.lib || die "$top/${top}_$corner.lib has no clock-to-output arc"
+  done > logs/clock_to_output.txt
+  cat logs/clock_to_output.txt
+  awk '{ mean[NR] = $3; arcs[NR] = $2 }
+    END { exit !(NR == 3 && arcs[1] == arcs[2] && arcs[2] == arcs[3] && mean[1] > mean[2] && mean[2] > mean[3]) }' logs/clock_to_output.txt \
+    || die "clock-to-output of the models does not fall from slow through typical to fast (logs/clock_to_output.txt)"
+  step_end
+fi
+
+# manifest
+step manifest
+printf 'view\tlevel\tcorner_or_mode\tpath\tbytes\tcommand\n' > logs/manifest.tsv
+while IFS=$'\t' read -r view level corner path command; do
+  [ -s "$path" ] || die "$path is missing or empty"
+  printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$view" "$level" "$corner" "$path" "$(stat -c %s "$path")" "$command" >> logs/manifest.tsv
+done < logs/manifest.rows
+mv logs/manifest.tsv manifest.tsv
+step_end
+echo "hand_off_views: $(($(wc -l < manifest.tsv) - 1)) views in $out, listed in manifest.tsv"

@@ -344,12 +344,18 @@ proc eco_trim_delay_cells {bound floor} {
       if {[catch {replace_cell $inst $candidate}]} {
         break
       }
+      # each search frees the paths of the one before, so a slack is read at once
+      # (reading both after the second search stopped detect's round with a
+      # segmentation fault)
       set hold_path [lindex [find_timing_paths -path_delay min -through $pin] 0]
-      set setup_path [lindex [find_timing_paths -path_delay max -through $pin] 0]
-      if {$hold_path eq "" || $setup_path eq ""} {
+      if {$hold_path eq ""} {
         break
       }
       set hold [$hold_path slack]
+      set setup_path [lindex [find_timing_paths -path_delay max -through $pin] 0]
+      if {$setup_path eq ""} {
+        break
+      }
       set gained [$setup_path slack]
       if {$hold >= $floor * $unit && $gained > $setup} {
         set kept $candidate

@@ -91,9 +91,8 @@ export NBIS_TRUNK_BALANCE = 0.1
 # 1,156 um and 1,982 to 2,015 um) under leaf buffers in a row at y 1,150 um,
 # so its leaf nets are halved and the second-level nets above them as well.
 export NBIS_ECO_SPLIT_FEED = 1
-# the delay-cell trim is left out at the top: on eco-6's routed top OpenSTA
-# stopped with a segmentation fault in Path::minMax inside it, and the top's
-# setup is not bound by delay cells
+# the delay-cell trim is left out at the top, whose setup is not bound by
+# delay cells
 export NBIS_ECO_TRIM_SLACK = -100
 # the ECO round trims the clock arrivals on the extraction until every sink
 # lies within this (ns) of the latest (eco_skew.tcl)

@@ -157,9 +157,17 @@ proc eco_skew_plan {block window} {
       # a clkbuf_16 in front of a partition's clock pin added 0.255 and
       # 0.267 ns in the top's trial on eco-6, and may pass the latest by a
       # little
-      while {$sum + 0.26 <= $room + 0.05 && $sum < $need} {
+      # a buffer that carries the partition past the latest still goes in
+      # where it narrows the whole range (in the top's eco-7 round, detect
+      # needed 0.178 ns with 0.185 ns of room and stayed at 0.579 ns)
+      while {$sum < $need} {
+        set step [expr {$sum + 0.26}]
+        if {$step > $room + 0.05
+            && max($latest, $high + $step) - min($floor, $low + $step) >= $latest - ($low + $sum)} {
+          break
+        }
         lappend cells sky130_fd_sc_hd__clkbuf_16
-        set sum [expr {$sum + 0.26}]
+        set sum $step
       }
     } else {
       foreach {master delay} $delays {

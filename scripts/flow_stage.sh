@@ -60,7 +60,9 @@ case $stage in
   route)     upstream=$stamps/grt;       yaml_stage=route;             product=$results/5_route.odb ;;
   finish)    upstream=$stamps/route;     yaml_stage=final;             product=$results/6_final.gds ;;
   eco)       upstream=$stamps/finish;    yaml_stage=eco;               product=$work/results/sky130hd/$level/eco/6_final.gds
-             extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_skew.tcl" ;;
+             extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl"
+             # only the top sets NBIS_ECO_SKEW_WINDOW, which sources the trim
+             [ "$level" = nbis ] && extra="$extra flow/scripts/eco_skew.tcl" ;;
   abstract)  upstream=$stamps/$source;   yaml_stage=generate_abstract; product=$work/abstract/$level.lef
              extra="scripts/clock_latency.tcl scripts/abstract_views.sh" ;;
   *) echo "unknown stage $stage"; exit 2 ;;
@@ -76,6 +78,24 @@ hash=$(STAGE_HASH_INPUTS=$stamps/$stage.inputs.new scripts/stage_hash.py "$yaml_
 
 if [ -f "$stamps/$stage" ] && [ "$(cut -d' ' -f1 "$stamps/$stage")" = "$hash" ] && [ -f "$product" ]; then
   echo "$level $stage: inputs unchanged, kept"
+  exit 0
+fi
+
+# NBIS_RESTAMP=1 takes the present hash for a stage whose product exists and
+# whose inputs, as the stage reads them, have not changed, after a correction
+# of the list of inputs alone (a variable or script added to the hash that
+# the run already used at its present value). The old stamp is kept beside.
+if [ "${NBIS_RESTAMP:-0}" = 1 ]; then
+  [ -f "$product" ] || { echo "$level $stage: no product to restamp"; exit 1; }
+  if [ -f "$stamps/$stage" ]; then
+    cp "$stamps/$stage" "$stamps/$stage.before_restamp"
+    rest=$(cut -d' ' -f2- "$stamps/$stage")
+  else
+    rest="restamped"
+  fi
+  echo "$hash $rest restamped $(date -u +%Y-%m-%dT%H:%M:%SZ)" > "$stamps/$stage"
+  mv "$stamps/$stage.inputs.new" "$stamps/$stage.inputs"
+  echo "$level $stage: restamped"
   exit 0
 fi
 

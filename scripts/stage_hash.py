@@ -49,6 +49,7 @@ OWN = {
     "NBIS_LEAF_BUFFER": ["cts"],
     "NBIS_BALANCE_TOLERANCE": ["cts"],
     "NBIS_SPLIT_SLEW": ["cts"],
+    "NBIS_SPLIT_ROUNDS": ["cts"],
     "NBIS_SDC": ["cts"],
     "NBIS_HOLD_MARGIN": ["cts", "grt"],
     "NBIS_ECO_SLEW_MARGIN": ["eco"],
@@ -62,6 +63,7 @@ OWN = {
     "NBIS_ECO_TRIM_SLACK": ["eco"],
     "NBIS_ECO_TRIM_HOLD": ["eco"],
     "NBIS_ECO_SPLIT_FEED": ["eco"],
+    "NBIS_ECO_SKEW_WINDOW": ["eco"],
 }
 
 # the ECO round reads what the final report reads, and its own settings

@@ -20,15 +20,23 @@ Hand-off views
    * - Liberty
      - timing model of ``nbis`` at ss, tt and ff, written one corner a session
    * - netlist
-     - the final Verilog netlist of each level, with scan
+     - the final Verilog netlist of each level, with scan, and one hierarchical netlist of ``nbis`` with both partitions' modules
    * - SPEF
-     - parasitics of each level's final layout
+     - parasitics of each level's final layout at ss, tt and ff (max, nominal and min RC), from the sign-off extraction
    * - SDC
      - the constraints of each level for func, shift and capture
    * - OCC description
      - Clock control and scan
 
-``make views`` collects the views of all three levels from the final databases into ``build/views``. It has not run yet, so no Liberty or LEF of ``nbis`` exists. Figures of the SRAM macros in any Liberty view rest on their typical-only models and are estimates.
+``make views`` writes the views of all three levels into ``build/views`` with a manifest of every file, its size and the command that made it. It reads the final databases and the sign-off runs of ``make signoff``, whose extraction gives the SPEF, and it stops on any missing input. It checks that the merged GDS holds every partition and SRAM cell with the geometry of its own GDS, that the LEF has one pin for each of the 206 ports, that each Liberty view has every port and that clock-to-output falls from ss to ff, and that the hierarchical netlist links.
+
+Note the following about the views:
+
+* The Liberty views of ``nbis`` model the functional mode only, with propagated clocks, so their arcs include the block's clock latency at each corner. They are written from ``func.sdc`` without its driving cells, one corner a session. On the eco-6 databases their clock-to-output lay up to 0.68 ns below the flat latest arrival at ss (median 0.07 ns, on ``scan_out`` and ``out_data``) and up to 0.49 ns above the flat earliest arrival at ff, so chip-level checks against them are optimistic by up to those amounts. The SRAMs inside rest on typical-only models.
+* The partitions' Liberty views come from their abstract stage and rest on each partition's flow constraints, not its ``func.sdc``.
+* The netlists leave out the antenna diodes, which the SPEF files carry, so a reader of both finds the diodes' pins unconnected (1,328 in ``detect``, 2,775 in ``excise`` and 519 in ``nbis`` on eco-6).
+* The SDC files source the arrival helper of the sign-off tool (``/opt/signoff/sdc.tcl``) for the port budgets against the mean clock arrival. A chip team that reads them elsewhere must replace those budgets with fixed input and output delays from the tables below.
+* The merged GDS carries every cell that more than one source GDS defines once from each source, with the same geometry (about 790,000 duplicate shapes on eco-6).
 
 Pins
 ----

@@ -118,12 +118,12 @@ Some cases were worked without finding a fault. The gate copies share the gate's
      - In the first full pass the ``adc_clk`` tree read 2.38 ns from the pin for 354 sinks within 400 um of its OCC. ``excise`` cannot move toward the OCC, so from a west-edge pin its trunk branch stays about 1,700 um (0.78 ns) and its east sinks lie about 1,985 um from the pin, at least 0.65 ns more than the ``adc_clk`` tree spans. That is 2.38 + 0.65 + 0.78 = 3.81 ns against 3.8 ns before the larger sink count and the gate stage.
      - serious
      - The budget is derived from measured parts and a one-tree trial on ``excise``'s placement (run record clock-tree-trial). The partitions' clock pins stand at the middle of the edges that face the channel between them, every register group of at most 16 clock pins within 150 um has its own leaf driver, and the leaves are balanced. The figure that this reaches (5.1 to 5.3 ns against 3.8 ns) and what limits it are recorded in the Specification, Clock plan.
-     - to be covered by the flat clock report (``make clock-report``) after the top's clock-tree stage of the rebuilt design, and by the latency figures of ``excise``'s clock-tree stage. Trial J (3.06 to 3.27 ns from the port, with placement parasitics) is not that coverage.
+     - flat clock report of eco-7: ``core_clk`` 5.167 to 5.939 ns, missed as the Specification, Clock plan derives; ``excise``'s latency from its pin 2.448 to 2.713 ns on its final extraction (run record eco-7)
    * - DR19
      - ``detect``'s registers at 3.40 to 3.45 ns with SRAM and port-register outliers at 3.65 ns (mean about 3.43 ns) and ``excise``'s at 3.20 to 3.25 ns with outliers at 3.00 ns (mean about 3.23 ns) meet a balance of the means to 0.20 ns, yet give 0.65 ns of flat skew against 0.6 ns.
      - moderate
      - The levels are balanced on the midpoint of their earliest and latest arrivals to within 0.1 ns, and each level's own spread, the top's trees and SRAM clock pins included, stays within 0.25 ns. Leaves and SRAM clock pins are delayed to within 0.05 ns of their level's latest, and the trunk delays each level's branch from the partitions' latency files and the top's own arrivals.
-     - to be covered by the flat clock report of the rebuilt design (skew over all levels and SRAM clock pins)
+     - flat clock report of eco-7: 0.772 ns, missed. The midpoints agreed within 0.07 ns at the top's tree stage on placement parasitics, but the routed extraction moved the levels apart (run record eco-7)
    * - DR20
      - In ``test_mode`` the reset synchronizers are bypassed. A capture pattern with N = 2 that holds ``core_rst_n`` low for 1 us would pass about 83 ``core_clk`` pulses through an OCC fast gate that opened in reset, so flops without reset capture 83 times where ATPG expects 2, and a reset still low when ``scan_en`` falls can leave a phase under 45% of the period.
      - moderate
@@ -133,12 +133,12 @@ Some cases were worked without finding a fault. The gate copies share the gate's
      - In the top trial 15 of the 16 fourth-level nets of the top's tree arrive at about 4.4 to 4.7 ns before the trunk's delays, and ``clkbuf_4_3_0_clock_trunk_top_6_out`` at 4.9 ns with 0.81 ns of slew, over the 0.75 ns limit, so its leaf buffers take 0.64 ns instead of about 0.3 ns. Its 14 leaves were the only ones left without balance cells. The other 160 were given 643 cells to reach them and the top's registers ended at 5.55 to 5.79 ns (midpoint 5.67 ns). The trunk balance can only add delay, so both partitions must then follow, about 0.45 ns above the middle of the budget's 5.1 to 5.3 ns, and every path between levels carries the derate on that much more clock.
      - moderate
      - Proposed: before the leaves are balanced, a tree net over the slew limit is repaired or the stage fails. Built: at the top, a tree net whose loads see more than 0.45 ns at ss is split, a copy of its driver taking the farther half of its loads, and the leaves are then balanced again from the start (``flow/scripts/clock_split_top.tcl``). In the second top trial three nets were split. The partitions' trials showed no such net, and their leaves drive at most 16 registers each through a ``clkbuf_16``.
-     - to be covered by the clock-balance and trunk-balance lines of the top's clock-tree stage log, and by the flat clock report of the rebuilt design
+     - the top's clock-tree stage of eco-7, where leaf buffers under every tap and a median split at 0.25 ns in up to three rounds replaced this split, and sign-off of the top in eco-7, which passes clock-pin slew at tt (15 pins over in eco-6)
    * - DR22
      - The trunk adds one ``clkbuf_16`` to a late branch each round, about 0.19 to 0.22 ns in the top trial, against a tolerance of 0.1 ns. Two levels 0.106 ns apart then trade places every round (0.106 ns one way, then 0.21 - 0.106 = 0.104 ns the other), and every level gains one step every two rounds until the rounds run out. The script now stops at half a step, so the midpoints can end up to about 0.11 ns apart (0.104 ns in the top trial), and after its 20 rounds it ends without an error whatever the midpoints are.
      - minor
      - Proposed: finer steps, and a failing stage when the midpoints end more than 0.1 ns apart. Built: whole buffers toward the latest midpoint at the start, never past it by more than half a buffer, then a fine step that changes one of the late branch's drive-16 cells to drive 8 per round. The last top trial ended with the midpoints at 6.184, 6.234 and 6.214 ns. The stage does not fail on a wider result; the flat clock report judges the skew.
-     - to be covered by the trunk-balance lines of the top's clock-tree stage log and the flat clock report
+     - the top's clock-tree stage of eco-7, which balances each of the top's branches as a level of its own and takes back a swap that widens the range (midpoints within 0.07 ns); the flat clock report of eco-7 still misses skew
    * - DR23
      - Every level runs the ECO round's clock session (``NBIS_ECO_CLOCK`` 1), and ``excise`` and the top also halve feed nets (``NBIS_ECO_SPLIT_FEED`` 1). In ``eco-5`` that step made ``excise``'s decision registers' branch 0.64 ns late against the mean (run record eco-5), two and a half times the 0.25 ns that a level may spread. A partition's latency file is written after its round, so the trunk sees the new figures, but nothing restores the level's own spread. At the top the round runs after the trunk balance, so the top's midpoint moves against the partitions' and nothing measures it before sign-off.
      - moderate
@@ -147,5 +147,5 @@ Some cases were worked without finding a fault. The gate copies share the gate's
    * - DR24
      - The trunk balance adds a partition's latency, taken on its extraction with an ideal edge at the clock pin, to the top's own arrivals on placement parasitics. On ``excise``'s eco-5 database the extraction moves register clock arrivals by -0.16 to +0.17 ns against the placement estimate (median -0.08 ns, 2.3%), and in the top trial the trunk drives the partition pins with 0.12 ns of slew, which adds about 0.05 ns to the first ``clkbuf_16`` against an ideal edge. If the top's 4.3 ns after the root moves as ``excise``'s tree did, both errors make the top early by about 0.1 ns after routing, the whole tolerance of the midpoints.
      - minor
-     - Proposed, not built: latency files written with the trunk's slew at the clock pin, and the midpoints compared again on the top's routed extraction with the taps trimmed in its ECO round.
-     - to be covered by the flat clock report of the routed top
+     - Built in eco-7: the top's ECO round reads its arrivals on the routed extraction and delays every target more than 0.4 ns early (``flow/scripts/eco_skew.tcl``). It plans on the flow's nominal-RC extraction, which read ``detect`` 0.27 ns earlier than the clock report's max-RC extraction, so the planning extraction must change.
+     - flat clock report of eco-7: 0.772 ns, missed (run record eco-7)

@@ -3,7 +3,7 @@ Integration
 
 ``nbis`` is delivered as a hard block of 2,875.92 x 2,061.76 um (core 2,855.68 x 2,040.00 um), fixed at RTL freeze (Specification, RTL freeze and die size). Its signal pins are on met2 and met3 at its edges, and its supply is on met5 straps that cross the whole block. The block uses met1 to met4 for signals and met5 for supply over its whole area, so the chip routes nothing over it. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, its test logic in Clock control and scan, and its floorplan and budgets in Specification.
 
-All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from run eco-5, from the sign-off of the top (``nbis-6``) on its routed database with both partitions as their views, and from the project's flat timing and clock report on the routed netlists of all three levels.
+All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-5 and eco-7, as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing and clock report on the routed netlists of all three levels. The port timing tables still give eco-5's figures.
 
 Hand-off views
 --------------
@@ -390,34 +390,26 @@ The slacks below are the worst at each port group over all its bits. The externa
 
 The flat run takes the mean over the registers of all three levels. The partitions' registers arrive earlier than the top's, so its ``core_clk`` budgets count from an earlier edge, and ``out_ready`` reads hold misses there that the sign-off of the top does not show.
 
-.. list-table:: Flat timing, run eco-5
+.. list-table:: Flat timing on the final netlists of all three levels, run eco-7
    :header-rows: 1
 
    * - mode and corner
-     - worst setup
-     - worst hold
-     - hold misses
-     - ``core_clk`` budgets count from
+     - setup
+     - hold
    * - func and capture, ss
-     - +0.064 ns
-     - -0.161 ns on 3 endpoints
-     - ``out_ready`` into ``u_predictor/u_stream_output``, ``scan_in[11]`` into ``u_predictor/tag_value[0][31]`` (-0.02 ns)
-     - ``u_excise/u_kernel/u_macro/clk0``
+     - +0.178 ns
+     - +0.184 ns
    * - func and capture, ff
-     - +3.954 ns
-     - -0.254 ns on 26 endpoints
-     - ``out_ready`` into ``u_predictor/u_stream_output``
-     - ``u_excise/u_refine/sum_real[48]``, 2.069 ns after the pin
+     - +3.513 ns
+     - +0.063 ns
    * - shift, ss
-     - +5.063 ns
-     - -0.072 ns on 1 endpoint
-     - ``out_ready`` into ``u_predictor/u_stream_output/out_valid``
-     -
+     - +0.492 ns
+     - +0.422 ns
    * - shift, ff
-     - +9.280 ns
-     - -0.224 ns on 12 endpoints
-     - ``out_ready`` into ``u_predictor/u_stream_output``, ``scan_in[11]`` into ``u_predictor/tag_value[0][31]``
-     -
+     - +7.726 ns
+     - +0.063 ns
+
+No endpoint fails in any mode. Run eco-5 had missed hold at ff by 0.254 ns on 26 endpoints (``out_ready`` into ``u_predictor/u_stream_output``), with the table below.
 
 .. list-table:: Earliest change of out_ready at ff, measured from the core_clk pin, run eco-5
    :header-rows: 1

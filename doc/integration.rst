@@ -115,7 +115,7 @@ Hold uncertainty is 0.05 ns on all clocks. The three functional clocks are mutua
 
 The chip's clock tree sees each clock pin of the block as one sink with the arrivals below behind it. The port budgets count from the mean arrival at the top's own registers, so a chip register that exchanges data with the block gets the full budget when the chip clocks it at that arrival.
 
-.. list-table:: Clock arrival inside the block, run eco-5 (late arrivals and skew over all levels from the flat clock report, means from sign-off nbis-6)
+.. list-table:: Clock arrival inside the block, run eco-7 (late arrivals and skew over all levels from the flat clock report, means of the port registers from the top's sign-off)
    :header-rows: 1
 
    * - clock
@@ -128,46 +128,46 @@ The chip's clock tree sees each clock pin of the block as one sink with the arri
      - mean at ff
    * - ``core_clk``
      - 7,548, of them 14 SRAM clock pins
-     - 5.055 ns
-     - 7.034 ns
-     - 1.979 ns
-     - 6.358 ns
-     - 3.643 ns
-     - 2.495 ns
+     - 5.167 ns
+     - 5.939 ns
+     - 0.772 ns
+     - 5.123 ns
+     - 2.855 ns
+     - 1.915 ns
    * - ``core_clk``, OCC flops
      - 7
-     - 0.283 ns
-     - 0.284 ns
+     - 0.286 ns
+     - 0.287 ns
      - 0.001 ns
      -
      -
      -
    * - ``adc_clk``
      - 354
-     - 2.376 ns
-     - 2.457 ns
-     - 0.081 ns
-     - 2.263 ns
-     - 1.229 ns
-     - 0.816 ns
+     - 2.260 ns
+     - 2.395 ns
+     - 0.136 ns
+     - 2.193 ns
+     - 1.182 ns
+     - 0.782 ns
    * - ``adc_clk``, OCC flops
      - 7
-     - 0.291 ns
-     - 0.292 ns
+     - 0.296 ns
+     - 0.297 ns
      - 0.001 ns
      -
      -
      -
    * - ``reg_clk``
      - 85
-     - 1.399 ns
-     - 1.431 ns
-     - 0.032 ns
-     - 1.345 ns
-     - 0.739 ns
-     - 0.499 ns
+     - 1.287 ns
+     - 1.304 ns
+     - 0.017 ns
+     - 1.233 ns
+     - 0.674 ns
+     - 0.452 ns
 
-The means cover the top's own registers only, because the sign-off of the top reads the partitions as their views. The specification allows 3.8 ns of insertion delay on ``core_clk``, 3.3 ns on ``adc_clk`` and 0.6 ns of skew in each domain, counted flat with the OCC included. ``core_clk`` misses both, and both misses stay open in the sign-off. The arrival of ``scan_clk`` at each tree in shift is given in Clock control and scan (Chains).
+The means cover the top's own port registers only, because the sign-off of the top reads the partitions as their views. The flat figures rest on the kit's max-RC extraction and the sign-off's means on its own, so the two differ by a few tens of picoseconds. The specification allows 3.8 ns of insertion delay on ``core_clk``, 3.3 ns on ``adc_clk`` and 0.6 ns of skew in each domain, counted flat with the OCC included. ``core_clk`` misses both, and both misses stay open in the sign-off. The arrival of ``scan_clk`` at each tree in shift is given in Clock control and scan (Chains).
 
 Port timing
 -----------
@@ -566,10 +566,10 @@ The flat timing and the clock report read the partitions as their routed netlist
 Not run
 -------
 
-* ``make views`` and ``make signoff`` have not run end to end. No level is signed off.
+* ``make signoff`` has not run from a clean checkout with an empty build folder, and ``make views`` ran only on a copy of eco-6's databases. ``detect`` and ``excise`` are signed off (eco-7); the top is not.
 * The flat clock report gives arrivals at ss only. At tt and ff only the means of the top's own registers are known.
 * The flat timing ran at ss and ff, not at tt.
-* No gate-level simulation with back-annotated delays has been run.
+* Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on eco-7's routed top.
 * Current density on the supply nets is not judged, only the static drop.
 * The four-state run covers the three resets asserted and released together. A reset of one domain alone was not simulated at gate level.
 * The OCC and test-mode runs, and what they leave out, are listed in Clock control and scan (Results).

@@ -42,3 +42,6 @@ eco-4,nbis,signoff,0.365,,-0.086,,18,128417,10719
 eco-5,detect,signoff,0.252,,0.041,,0,289983,42336
 eco-5,excise,signoff,0.063,,-0.023,,0,539344,87541
 eco-5,nbis,signoff,0.767,,0.045,,0,130556,10675
+eco-7,detect,signoff,0.505,,0.061,,0,285300,40647
+eco-7,excise,signoff,0.179,,0.058,,0,540170,87846
+eco-7,nbis,signoff,-1.090,,0.079,0,0,126130,9955

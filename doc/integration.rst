@@ -566,7 +566,7 @@ The flat timing and the clock report read the partitions as their routed netlist
 Not run
 -------
 
-* ``make signoff`` has not run from a clean checkout with an empty build folder, and ``make views`` ran only on a copy of eco-6's databases. ``detect`` and ``excise`` are signed off (eco-7); the top is not.
+* ``make signoff`` has not run from a clean checkout with an empty build folder. The views were written from eco-7's databases by the script that ``make views`` runs (run record views-eco7). ``detect`` and ``excise`` are signed off (eco-7); the top is not.
 * The flat clock report gives arrivals at ss only. At tt and ff only the means of the top's own registers are known.
 * The flat timing ran at ss and ff, not at tt.
 * Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on eco-7's routed top.

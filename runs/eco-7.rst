@@ -190,5 +190,5 @@ Not run or still open
 * The partitions' timing views are written with ``test_mode`` free, so ``detect``'s view carries the test-mode reset path as a setup arc at ``core_rst_n``, which fails the top's func mode by 1.090 ns. The views need ``test_mode`` held at 0, and the top must be rebuilt on them.
 * Four scan-enable pins of the register file's request-gate copies read 0.756 ns of slew at the top.
 * ``make signoff`` did not run from a clean checkout with an empty build folder. Every level ran from synthesis in the existing one. The top's stages from placement to finish and both partitions' ECO and abstract stages took a corrected hash without a rerun (``NBIS_RESTAMP``), as described at the top of this record; the top's synthesis and floorplan ran again on the corrected hash before that was done, and ``excise``'s abstract once more.
-* ``make views`` ran only on a copy of eco-6's databases.
+* The hand-off views were written from eco-7's databases by the script that ``make views`` runs, not through ``make views`` itself (run record views-eco7).
 * The own simulations on the final netlists: the OCC run on the RTL and the synthesized top (8 seeds each), the four-state run (pass at 8,007 ns) and the scan shift through all 16 chains passed. The OCC gate-level run passed at ss and ff.

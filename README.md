@@ -53,7 +53,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level.
 
-`make signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists). `make views` then writes the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner from the sign-off extraction and the SDC of each mode) with a manifest, as the Integration notes describe. `make signoff` has not run from a clean checkout with an empty build folder; `eco-7` ran its stages in the existing build folder, every level from synthesis. `make views` was tried only on a copy of eco-6's databases. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists). `make views` then writes the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner from the sign-off extraction and the SDC of each mode) with a manifest, as the Integration notes describe. `make signoff` has not run from a clean checkout with an empty build folder; `eco-7` ran its stages in the existing build folder, every level from synthesis. The views of eco-7 were written by the script that `make views` runs (`runs/views-eco7.rst`, 35 views in 2 min 34 s). Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 

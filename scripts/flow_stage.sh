@@ -62,9 +62,9 @@ case $stage in
   eco)       upstream=$stamps/finish;    yaml_stage=eco;               product=$work/results/sky130hd/$level/eco/6_final.gds
              extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl"
              # only the top sets NBIS_ECO_SKEW_WINDOW, which sources the trim
-             [ "$level" = nbis ] && extra="$extra flow/scripts/eco_skew.tcl" ;;
+             [ "$level" = nbis ] && extra="$extra flow/scripts/eco_skew.tcl build/flow/detect/abstract/detect_clock_slow_slews.txt build/flow/excise/abstract/excise_clock_slow_slews.txt" ;;
   abstract)  upstream=$stamps/$source;   yaml_stage=generate_abstract; product=$work/abstract/$level.lef
-             extra="scripts/clock_latency.tcl scripts/abstract_views.sh" ;;
+             extra="scripts/clock_latency.tcl scripts/abstract_views.sh scripts/views_sdc.sh" ;;
   *) echo "unknown stage $stage"; exit 2 ;;
 esac
 
@@ -188,11 +188,10 @@ case $stage in
       eco) from=6_final; view_variant=eco; results=$work/results/sky130hd/$level/eco ;;
       *) echo "no abstract from $source"; exit 2 ;;
     esac
-    # the views are written without the ports' driving cells, which
-    # write_timing_model would count into every arc of the clock port
+    # the views' constraints: no driving cells, test_mode held at 0
     views=${from}_views
     ln -sfn "$from.odb" "$results/$views.odb"
-    grep -v '^set_driving_cell ' "$results/$from.sdc" > "$results/$views.sdc"
+    scripts/views_sdc.sh "$results/$from.sdc" "$results/$views.sdc"
     if [ -f "$results/$from.spef" ]; then
       ln -sfn "$from.spef" "$results/$views.spef"
     fi
@@ -202,14 +201,23 @@ case $stage in
     scripts/abstract_views.sh "$level" "$results" "$work/abstract"
 
     # the tree's minimum and maximum latency from the clock pin, for the
-    # top's trunk, one corner a session
+    # top's trunk and ECO trim, one corner a session; a routed database is
+    # extracted with the kit's rules at max RC for slow and min RC for fast,
+    # as the flat clock report and sign-off read it
     spef=""
     if [ -f "$results/$from.spef" ]; then
       spef=$results/$from.spef
     fi
     for corner in slow fast; do
+      rcx=""
+      case $from in
+        6_final)
+          rc=max; [ "$corner" = fast ] && rc=min
+          rcx=$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+          [ -f "$rcx" ] || { echo "no extraction rules $rcx"; exit 1; } ;;
+      esac
       LATENCY_DB=$results/$from.odb LATENCY_SDC=$results/$views.sdc LATENCY_CORNER=$corner \
-        LATENCY_SPEF=$spef LATENCY_OUT=$work/abstract/${level}_clock_$corner.txt \
+        LATENCY_SPEF=$spef LATENCY_RCX=$rcx LATENCY_OUT=$work/abstract/${level}_clock_$corner.txt \
         openroad -exit -no_init -threads "$threads" scripts/clock_latency.tcl > "$work/abstract/${level}_clock_$corner.log" 2>&1 \
         || { tail -5 "$work/abstract/${level}_clock_$corner.log"; exit 1; }
       cat "$work/abstract/${level}_clock_$corner.txt"

@@ -64,6 +64,8 @@ OWN = {
     "NBIS_ECO_TRIM_HOLD": ["eco"],
     "NBIS_ECO_SPLIT_FEED": ["eco"],
     "NBIS_ECO_SKEW_WINDOW": ["eco"],
+    "NBIS_ECO_FAR_SLEW": ["eco"],
+    "NBIS_ECO_FAR_REACH": ["eco"],
 }
 
 # the ECO round reads what the final report reads, and its own settings

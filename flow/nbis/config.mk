@@ -97,6 +97,12 @@ export NBIS_ECO_TRIM_SLACK = -100
 # the ECO round trims the clock arrivals on the extraction until every sink
 # lies within this (ns) of the latest (eco_skew.tcl)
 export NBIS_ECO_SKEW_WINDOW = 0.4
+# and buffers signal nets whose loads beyond NBIS_ECO_FAR_REACH (um) of the
+# driver read over NBIS_ECO_FAR_SLEW (ns) at ss on the max-RC extraction,
+# half-way to them: sign-off read the four request-gate copies' SCE pins at
+# 0.756 ns in eco-7, 1,100 um from their driver (eco_skew.tcl)
+export NBIS_ECO_FAR_SLEW = 0.65
+export NBIS_ECO_FAR_REACH = 400
 # the sign-off extraction read the predictor's u_line0 SRAM output dout1[5] at
 # 27.82 fF against 27.56 where the round's estimate had kept it under the
 # common 20% margin (eco-6), so the top's round aims 30% under the limit

@@ -169,10 +169,26 @@ proc eco_skew_plan {block window} {
   if {![file exists $rules]} {
     error "eco skew: no extraction rules $rules"
   }
-  define_process_corner -ext_model_index 0 max
-  extract_parasitics -ext_model_file $rules
+  # The extraction runs in a session of its own on the round's input
+  # database, which this session has not changed yet: OpenRCX rewrites the
+  # routed wires that it reads, and the router of this session then stopped
+  # on them (DRT-1010, non-orthogonal wires on 27 nets).
   set max $::env(RESULTS_DIR)/6_0_eco_skew_max.spef
-  write_spef $max
+  set script $::env(RESULTS_DIR)/6_0_eco_skew_max.tcl
+  set handle [open $script w]
+  puts $handle "read_db $::env(RESULTS_DIR)/6_0_eco_in.odb"
+  puts $handle "define_process_corner -ext_model_index 0 max"
+  puts $handle "extract_parasitics -ext_model_file $rules"
+  puts $handle "write_spef $max.tmp"
+  puts $handle "file rename -force $max.tmp $max"
+  close $handle
+  file delete -force $max
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    > $::env(LOG_DIR)/6_0_eco_skew_max.log 2>@1
+  if {![file exists $max]} {
+    error "eco skew: the max-RC extraction wrote no $max"
+  }
   read_spef $max
   set plan [eco_skew_choose $block $window]
   set plan [concat $plan [eco_far_loads $block]]

@@ -3,7 +3,7 @@ Integration
 
 ``nbis`` is delivered as a hard block of 2,875.92 x 2,061.76 um (core 2,855.68 x 2,040.00 um), fixed at RTL freeze (Specification, RTL freeze and die size). Its signal pins are on met2 and met3 at its edges, and its supply is on met5 straps that cross the whole block. The block uses met1 to met4 for signals and met5 for supply over its whole area, so the chip routes nothing over it. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, its test logic in Clock control and scan, and its floorplan and budgets in Specification.
 
-All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-5 and eco-7, as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing and clock report on the routed netlists of all three levels. The port timing tables still give eco-5's figures.
+All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-5, eco-7 and eco-8, as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing and clock report on the routed netlists of all three levels. The port timing tables still give eco-5's figures.
 
 Hand-off views
 --------------
@@ -115,7 +115,7 @@ Hold uncertainty is 0.05 ns on all clocks. The three functional clocks are mutua
 
 The chip's clock tree sees each clock pin of the block as one sink with the arrivals below behind it. The port budgets count from the mean arrival at the top's own registers, so a chip register that exchanges data with the block gets the full budget when the chip clocks it at that arrival.
 
-.. list-table:: Clock arrival inside the block, run eco-7 (late arrivals and skew over all levels from the flat clock report, means of the port registers from the top's sign-off)
+.. list-table:: Clock arrival inside the block, run eco-8 (late arrivals and skew over all levels from the flat clock report, means of the port registers from the top's sign-off)
    :header-rows: 1
 
    * - clock
@@ -128,46 +128,46 @@ The chip's clock tree sees each clock pin of the block as one sink with the arri
      - mean at ff
    * - ``core_clk``
      - 7,548, of them 14 SRAM clock pins
-     - 5.167 ns
-     - 5.939 ns
-     - 0.772 ns
-     - 5.123 ns
-     - 2.855 ns
-     - 1.915 ns
+     - 5.469 ns
+     - 6.002 ns
+     - 0.533 ns
+     - 5.302 ns
+     - 2.959 ns
+     - 1.985 ns
    * - ``core_clk``, OCC flops
      - 7
-     - 0.286 ns
-     - 0.287 ns
+     - 0.282 ns
+     - 0.283 ns
      - 0.001 ns
      -
      -
      -
    * - ``adc_clk``
      - 354
-     - 2.260 ns
-     - 2.395 ns
-     - 0.136 ns
-     - 2.193 ns
-     - 1.182 ns
-     - 0.782 ns
+     - 2.254 ns
+     - 2.393 ns
+     - 0.138 ns
+     - 2.191 ns
+     - 1.178 ns
+     - 0.779 ns
    * - ``adc_clk``, OCC flops
      - 7
-     - 0.296 ns
-     - 0.297 ns
+     - 0.298 ns
+     - 0.298 ns
      - 0.001 ns
      -
      -
      -
    * - ``reg_clk``
      - 85
-     - 1.287 ns
-     - 1.304 ns
-     - 0.017 ns
-     - 1.233 ns
-     - 0.674 ns
-     - 0.452 ns
+     - 1.275 ns
+     - 1.289 ns
+     - 0.014 ns
+     - 1.221 ns
+     - 0.668 ns
+     - 0.449 ns
 
-The means cover the top's own port registers only, because the sign-off of the top reads the partitions as their views. The flat figures rest on the kit's max-RC extraction and the sign-off's means on its own, so the two differ by a few tens of picoseconds. The specification allows 3.8 ns of insertion delay on ``core_clk``, 3.3 ns on ``adc_clk`` and 0.6 ns of skew in each domain, counted flat with the OCC included. ``core_clk`` misses both, and both misses stay open in the sign-off. The arrival of ``scan_clk`` at each tree in shift is given in Clock control and scan (Chains).
+The means cover the top's own port registers only, because the sign-off of the top reads the partitions as their views. The flat figures rest on the kit's max-RC extraction and the sign-off's means on its own, so the two differ by a few tens of picoseconds. The specification allows 3.8 ns of insertion delay on ``core_clk``, 3.3 ns on ``adc_clk`` and 0.6 ns of skew in each domain, counted flat with the OCC included. ``core_clk`` misses the insertion delay, which stays open in the sign-off, and meets the skew. The arrival of ``scan_clk`` at each tree in shift is given in Clock control and scan (Chains).
 
 Port timing
 -----------
@@ -390,7 +390,7 @@ The slacks below are the worst at each port group over all its bits. The externa
 
 The flat run takes the mean over the registers of all three levels. The partitions' registers arrive earlier than the top's, so its ``core_clk`` budgets count from an earlier edge, and ``out_ready`` reads hold misses there that the sign-off of the top does not show.
 
-.. list-table:: Flat timing on the final netlists of all three levels, run eco-7
+.. list-table:: Flat timing on the final netlists of all three levels, run eco-8
    :header-rows: 1
 
    * - mode and corner
@@ -398,16 +398,16 @@ The flat run takes the mean over the registers of all three levels. The partitio
      - hold
    * - func and capture, ss
      - +0.178 ns
-     - +0.184 ns
+     - +0.198 ns
    * - func and capture, ff
-     - +3.513 ns
-     - +0.063 ns
+     - +3.568 ns
+     - +0.055 ns
    * - shift, ss
-     - +0.492 ns
-     - +0.422 ns
+     - +0.963 ns
+     - +0.356 ns
    * - shift, ff
-     - +7.726 ns
-     - +0.063 ns
+     - +7.894 ns
+     - +0.055 ns
 
 No endpoint fails in any mode. Run eco-5 had missed hold at ff by 0.254 ns on 26 endpoints (``out_ready`` into ``u_predictor/u_stream_output``), with the table below.
 
@@ -566,10 +566,11 @@ The flat timing and the clock report read the partitions as their routed netlist
 Not run
 -------
 
-* ``make signoff`` has not run from a clean checkout with an empty build folder. The views were written from eco-7's databases by the script that ``make views`` runs (run record views-eco7). ``detect`` and ``excise`` are signed off (eco-7); the top is not.
+* ``make signoff`` has not run from a clean checkout with an empty build folder. The views were written from eco-7's databases by the script that ``make views`` runs (run record views-eco7). ``detect`` and ``excise`` are signed off (eco-7); the top is not: its sign-off is open on its mutant bar and its record alone (eco-8).
 * The flat clock report gives arrivals at ss only. At tt and ff only the means of the top's own registers are known.
 * The flat timing ran at ss and ff, not at tt.
-* Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on eco-7's routed top.
+* Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on eco-7's and again on eco-8's routed top.
+* ``scan_en`` and ``test_mode`` are held constant in every sign-off mode, so their trees are timed only against the flow's 12 ns bound. In eco-8 ``scan_en`` reaches its last scan flop at 13.159 ns flat at ss with max RC, which misses that bound and meets the 18 ns that the shift entry leaves before the next ``scan_clk`` edge (Clock control and scan).
 * Current density on the supply nets is not judged, only the static drop.
 * The four-state run covers the three resets asserted and released together. A reset of one domain alone was not simulated at gate level.
 * The OCC and test-mode runs, and what they leave out, are listed in Clock control and scan (Results).

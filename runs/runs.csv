@@ -45,3 +45,4 @@ eco-5,nbis,signoff,0.767,,0.045,,0,130556,10675
 eco-7,detect,signoff,0.505,,0.061,,0,285300,40647
 eco-7,excise,signoff,0.179,,0.058,,0,540170,87846
 eco-7,nbis,signoff,-1.090,,0.079,0,0,126130,9955
+eco-8,nbis,signoff,0.743,,0.057,0,0,126853,9994

@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 for corner in slow fast typical; do
   sed "1s/^library *( *$level *)/library (${level}_$corner)/" "$results/${level}_$corner.lib" > "$out/${level}_$corner.lib"
-  head -1 "$out/${level}_$corner.lib" | grep -q "${level}_$corner" || { echo "$level $corner: library not renamed"; exit 1; }
+  head -1 "$out/${level}_$corner.lib" | grep "${level}_$corner" >/dev/null || { echo "$level $corner: library not renamed"; exit 1; }
 done
 
 awk '
@@ -24,7 +24,9 @@ awk '
 ' "$results/$level.lef" > "$out/$level.lef"
 
 grep -q "LAYER met5" "$out/$level.lef" || { echo "$level.lef: no met5 supply pins"; exit 1; }
-if sed -n '/^  OBS/,/^  END/p' "$out/$level.lef" | grep -q "LAYER met5"; then
+# grep reads to the end: with -q it could stop early, and sed's broken pipe
+# would then make the test false under pipefail
+if sed -n '/^  OBS/,/^  END/p' "$out/$level.lef" | grep "LAYER met5" >/dev/null; then
   echo "$level.lef: met5 obstruction left"
   exit 1
 fi

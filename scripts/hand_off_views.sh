@@ -243,7 +243,7 @@ for level in "${levels[@]}"; do
   level_srams=$(grep -ohE '^ *sky130_sram_[a-z0-9_]+ ' "$(final "$level" v)" | tr -d ' ' | sort -u || true)
   for corner in "${corners[@]}"; do
     spef=$(parasitics "$level" "$corner")
-    head -3 "$spef" | grep -q "^\*DESIGN \"$level\"" || die "$spef is not an extraction of $level"
+    head -3 "$spef" | grep "^\*DESIGN \"$level\"" >/dev/null || die "$spef is not an extraction of $level"
     cp "$spef" "$level/${level}_${extraction[$corner]}.spef"
     record spef "$level" "${extraction[$corner]}" "$level/${level}_${extraction[$corner]}.spef" "cp $spef"
 
@@ -436,7 +436,9 @@ EOF
     || die "$top.lef SIZE differs from the die area $width x $height"
   [ "$(grep -c '^  PIN ' $top/$top.lef)" = "$ports" ] || die "$top.lef has $(grep -c '^  PIN ' $top/$top.lef) pins, the database $ports ports"
   for supply in VPWR VGND; do
-    sed -n "/^  PIN $supply\$/,/^  END $supply\$/p" $top/$top.lef | grep -q 'LAYER met5' || die "$top.lef has no met5 pin $supply"
+    # grep reads to the end: with -q it could stop early and fail the
+    # pipeline on sed's broken pipe
+    sed -n "/^  PIN $supply\$/,/^  END $supply\$/p" $top/$top.lef | grep 'LAYER met5' >/dev/null || die "$top.lef has no met5 pin $supply"
   done
   grep -q '^  OBS' $top/$top.lef || die "$top.lef has no obstructions"
   record lef $top - $top/$top.lef "openroad -exit -no_init -threads $threads logs/${top}_lef.tcl (write_abstract_lef -bloat_occupied_layers)"

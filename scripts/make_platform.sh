@@ -41,7 +41,7 @@ for macro in $macros; do
     ! grep -q 'max_transition *: *0\.04' "$copy" || { echo "0.04 ns limit left in $copy"; exit 1; }
     removed=$(( $(wc -l < "$sram/lib/${macro}_TT_1p8V_25C.lib") - $(wc -l < "$copy") ))
     [ "$removed" -eq 3 ] || { echo "$copy: expected 3 lines removed, got $removed"; exit 1; }
-    head -1 "$copy" | grep -q "_$corner)" || { echo "$copy: library not renamed"; exit 1; }
+    head -1 "$copy" | grep "_$corner)" >/dev/null || { echo "$copy: library not renamed"; exit 1; }
   done
 done
 

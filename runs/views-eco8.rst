@@ -19,7 +19,7 @@ The second ``make views`` took 9 min 52 s in all. It first ran the partitions' a
     hand_off_views: liberty fast took 9.4 s
     hand_off_views: 35 views in /work/main/build/views, listed in manifest.tsv
 
-.. list-table:: Views whose size changed from eco-7 (bytes)
+.. list-table:: The top's views, rebuilt from eco-8 (bytes; the partitions' views are eco-7's)
    :header-rows: 1
 
    * - view

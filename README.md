@@ -42,7 +42,7 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
 | clock trees | one tree from each clock pin or trunk tap, with gate copies and buffers as leaf drivers and balanced leaves; the top with a designed clkinv_16 trunk from its OCC, balanced on each level's midpoint at the tree stage and trimmed on the max-RC extraction in its ECO round (Specification, Clock plan); the top's flow bound of 12 ns on `scan_en` is missed (13.159 ns flat, `eco-8`), a bound that no sign-off mode times |
 | routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-8`); `eco-7` rebuilt every level from synthesis in the existing build folder, `eco-8` the top; finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
-| sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), the top SIGNOFF OPEN on its mutants and record alone (`eco-8`); the misses are in `signoff/pending` |
+| sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), and SIGNOFF PASS under the release bars (`runs/release-checks.rst`); the top SIGNOFF OPEN on its mutants and record alone (`eco-8`); the misses are in `signoff/pending` |
 | own checks | on the final netlists of `eco-8`: flat timing passes in every mode, the clock report misses `core_clk` insertion and meets every skew, scan shift passes through all 16 chains, the four-state run and the OCC runs (RTL and synthesized top, 8 seeds each; gate level with extracted delays, 172 trials at ss and at ff) pass; each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/occ-gate-sim.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
 
 ## Use
@@ -53,7 +53,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level.
 
-`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner from the sign-off extraction and the SDC of each mode) with a manifest, as the Integration notes describe. `make signoff` has not yet completed from a clean checkout with an empty build folder; `eco-7` ran its stages in the existing build folder, every level from synthesis, and `eco-8` the top's. The views of eco-7 were written by the script that `make views` runs (`runs/views-eco7.rst`, 35 views in 2 min 34 s). Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner from the sign-off extraction and the SDC of each mode) with a manifest, as the Integration notes describe. `make -k -j2 signoff` from a clean checkout of commit `8227e7f` with an empty build folder is running as this is written; on its way it reproduced `detect`'s and `excise`'s sign-off (SIGNOFF PASS, setup +0.505 and +0.179 ns, the recorded figures) and the top's ECO trim line for line; `eco-7` ran its stages in the existing build folder, every level from synthesis, and `eco-8` the top's. The views of eco-7 were written by the script that `make views` runs (`runs/views-eco7.rst`, 35 views in 2 min 34 s). Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 

@@ -3,7 +3,7 @@ Integration
 
 ``nbis`` is delivered as a hard block of 2,875.92 x 2,061.76 um (core 2,855.68 x 2,040.00 um), fixed at RTL freeze (Specification, RTL freeze and die size). Its signal pins are on met2 and met3 at its edges, and its supply is on met5 straps that cross the whole block. The block uses met1 to met4 for signals and met5 for supply over its whole area, so the chip routes nothing over it. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, its test logic in Clock control and scan, and its floorplan and budgets in Specification.
 
-All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-5, eco-7 and eco-8, as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing and clock report on the routed netlists of all three levels. The port timing tables still give eco-5's figures.
+All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-7 (partitions) and eco-8 (top), as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing, clock report and simulations on the routed netlists of all three levels. The clean-checkout run of release 1.0 repeated every one of these figures.
 
 Hand-off views
 --------------
@@ -36,48 +36,48 @@ Note the following about the views:
 * The partitions' Liberty views come from their abstract stage and rest on each partition's flow constraints, not its ``func.sdc``, without the ports' driving cells and with ``test_mode`` held at 0 (``scripts/views_sdc.sh``). A view has one arc for each pair of pins, so with ``test_mode`` free ``detect``'s view carried the test-mode path through its reset bypass as a setup arc of 5.49 ns at ``core_rst_n``, which the top then timed in func mode (eco-7). ``scan_en`` stays free, so the scan paths keep their arcs. The test-mode reset path across the boundary is timed in flat timing, which reads the partitions' netlists.
 * The netlists leave out the antenna diodes, which the SPEF files carry, so a reader of both finds the diodes' pins unconnected (1,328 in ``detect``, 2,775 in ``excise`` and 519 in ``nbis`` on eco-6).
 * The SDC files source the arrival helper of the sign-off tool (``/opt/signoff/sdc.tcl``) for the port budgets against the mean clock arrival. A chip team that reads them elsewhere must replace those budgets with fixed input and output delays from the tables below.
-* The merged GDS carries every cell that more than one source GDS defines once from each source, with the same geometry (about 790,000 duplicate shapes on eco-6).
+* The merged GDS carries every cell that more than one source GDS defines once from each source, with the same geometry (788,029 duplicate shapes in the views of eco-8).
 
 Pins
 ----
 
-.. list-table:: Pin positions in the routed database of run eco-5
+.. list-table:: Pin positions in the routed database of run eco-8
    :header-rows: 1
 
    * - pins
      - edge
      - layer
      - position (um)
-   * - ``adc_rst_n``, ``adc_clk``, ``core_clk``, ``core_rst_n``
+   * - ``adc_clk``, ``core_clk``, ``adc_rst_n``, ``core_rst_n``
      - west
      - met3
-     - y = 340.34, 358.02, 397.46, 398.82
+     - y = 386.58, 396.10, 397.46, 398.82
    * - ``adc_data[11:0]``
      - south
      - met2
-     - x = 283.59 to 372.83
+     - x = 311.19 to 378.35
    * - ``out_data[15:0]``, ``out_valid``, ``out_ready``
      - north
      - met2
-     - x = 787.75 to 803.39
+     - x = 786.83 to 808.91
    * - ``dec_data[55:0]``, ``dec_valid``, ``dec_ready``
      - north
      - met2
-     - x = 1,266.15 to 1,992.95
+     - x = 1,242.23 to 1,992.03
    * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
      - east
      - met3
-     - y = 1,103.30 to 1,224.34
+     - y = 1,103.30 to 1,243.38
    * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - east
      - met3
-     - y = 1,104.66 to 1,545.30
+     - y = 1,111.46 to 1,443.30
    * - ``VPWR``, ``VGND``
      - west and east
      - met5
      - strap ends (see Supply)
 
-The pins are placed by script from their sides, so a rebuild may move them along their edge. The clock, reset and ADC pins stay within 400 um of the southwest corner, and the host and test pins start 20 um above the outline of ``detect``.
+The positions are the pin centres that ``scripts/pin_positions.tcl`` reads from the database. The pins are placed by script from their sides, so a rebuild may move them along their edge. The clock, reset and ADC pins stay within 400 um of the southwest corner, and the host and test pins start 20 um above the outline of ``detect``.
 
 Clocks
 ------
@@ -248,7 +248,7 @@ Port timing
 
 Except for ``adc_data``, every external delay counts from the clock edge at the register whose arrival is nearest the mean arrival of its clock over the registers that the timer sees (``at_mean_arrival`` from the sign-off command's SDC procedures). The budget of a port is therefore measured from that edge and not from the clock pin. In the sign-off of the top the timer sees the top's own registers, and the table below names the register at each corner. Every input is driven by ``sky130_fd_sc_hd__buf_4`` or a weaker equivalent, and every output is loaded with at most 20 fF.
 
-.. list-table:: Registers that the budgets count from, sign-off nbis-6 of run eco-5 (arrival after the clock pin)
+.. list-table:: Registers that the budgets count from, sign-off of the top in run eco-8 (arrival after the clock pin, the same in func and capture)
    :header-rows: 1
 
    * - clock
@@ -256,21 +256,21 @@ Except for ``adc_data``, every external delay counts from the clock edge at the 
      - tt
      - ff
    * - ``core_clk``
-     - ``u_predictor/u_stream_output/buffer[0][4]``, 6.359 ns
-     - ``u_predictor/tag_valid[1]``, 3.642 ns
-     - ``u_predictor/u_step_divider/remainder[6]``, 2.495 ns
+     - ``u_predictor/u_stream_output/buffer[4][14]``, 5.302 ns
+     - ``u_register_file/detect_rdata[29]``, 2.959 ns
+     - ``u_register_file/excise_rdata[16]``, 1.985 ns
    * - ``adc_clk`` (scan ports of chain 13)
-     - ``u_front_end/stage_data[2]``, 2.263 ns
-     - ``u_front_end/sample_data[1]``, 1.229 ns
-     - ``u_front_end/bound_high[1]``, 0.816 ns
+     - ``u_front_end/bound_high[3]``, 2.193 ns
+     - ``u_front_end/bound_low[0]``, 1.178 ns
+     - ``u_front_end/stage_data[8]``, 0.779 ns
    * - ``reg_clk``
-     - ``u_register_port/request_address[1]``, 1.345 ns
-     - ``u_register_port/request_address[1]``, 0.739 ns
-     - ``u_register_port/request_data[30]``, 0.499 ns
+     - ``u_register_port/request_address[0]``, 1.221 ns
+     - ``u_register_port/reg_ack``, 0.668 ns
+     - ``u_register_port/reg_rdata[19]``, 0.449 ns
 
-The slacks below are the worst at each port group over all its bits. The external delay that the block still meets is the budget plus the setup slack for the maximum, and the minimum budget less the hold slack for the minimum. Func and capture read the same figures.
+The slacks below are the worst at each port group over all its bits, as ``scripts/port_timing.py`` reads them from the sign-off's timing tables. The external delay that the block still meets is the budget plus the setup slack for the maximum, and the minimum budget less the hold slack for the minimum. Func and capture read the same figures, except on the reset pins.
 
-.. list-table:: Port timing in func and capture, sign-off nbis-6 of run eco-5
+.. list-table:: Port timing in func and capture, sign-off of the top in run eco-8
    :header-rows: 1
 
    * - ports
@@ -280,113 +280,115 @@ The slacks below are the worst at each port group over all its bits. The externa
      - external delay met, max and min
    * - ``adc_data``
      - 5.5 and 2.0 ns
-     - +7.564 ns
-     - +1.015 ns (ss)
-     - 13.064 and 0.985 ns
+     - +7.421 ns
+     - +0.198 ns (ss)
+     - 12.921 and 1.802 ns
    * - ``dec_data``, ``dec_valid``
      - 4.8 and 0.0 ns
-     - +2.983 ns
-     - not reported apart, at least +0.045 ns (the mode's worst)
-     - 7.783 ns, minimum not reported
+     - +2.320 ns
+     - +0.248 ns (ff)
+     - 7.120 and -0.248 ns
    * - ``dec_ready``
      - 4.8 and 0.0 ns
-     - +5.554 ns
-     - +0.359 ns (ff)
-     - 10.354 and -0.359 ns
+     - +5.263 ns
+     - +0.478 ns (ff)
+     - 10.063 and -0.478 ns
    * - ``out_ready``
      - 6.6 and 0.0 ns
-     - +0.767 ns
-     - +0.045 ns (ff)
-     - 7.367 and -0.045 ns
+     - +0.743 ns
+     - +0.246 ns (ff)
+     - 7.343 and -0.246 ns
    * - ``out_data``, ``out_valid``
      - 6.6 and 0.0 ns
-     - +2.919 ns
-     - +0.389 ns (ff)
-     - 9.519 and -0.389 ns
+     - +3.022 ns
+     - +0.335 ns (ff)
+     - 9.622 and -0.335 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 8.0 and 0.0 ns
-     - +9.725 ns
-     - +0.116 ns (ff)
-     - 17.725 and -0.116 ns
+     - +9.546 ns
+     - +0.087 ns (ff)
+     - 17.546 and -0.087 ns
    * - ``reg_ack``, ``reg_rdata``
      - 8.0 and 0.0 ns
-     - +9.887 ns
-     - +0.348 ns (ff)
-     - 17.887 and -0.348 ns
+     - +9.683 ns
+     - +0.339 ns (ff)
+     - 17.683 and -0.339 ns
    * - ``scan_in[12:0]``
      - 4.8 and 0.0 ns
-     - +1.073 ns
-     - +0.164 ns (ff)
-     - 5.873 and -0.164 ns
+     - +3.332 ns
+     - +0.274 ns (ff)
+     - 8.132 and -0.274 ns
    * - ``scan_out[12:0]``
      - 4.8 and 0.0 ns
-     - +3.550 ns
-     - +0.137 ns (ff)
-     - 8.350 and -0.137 ns
+     - +3.504 ns
+     - +0.321 ns (ff)
+     - 8.304 and -0.321 ns
    * - ``scan_in[13]``
      - 5.333 and 0.0 ns
-     - +4.428 ns
-     - +0.726 ns (ff)
-     - 9.761 and -0.726 ns
+     - +3.021 ns
+     - +1.244 ns (ff)
+     - 8.354 and -1.244 ns
    * - ``scan_out[13]``
      - 5.333 and 0.0 ns
-     - +3.127 ns
-     - +1.343 ns (ff)
-     - 8.460 and -1.343 ns
+     - +2.662 ns
+     - +1.491 ns (ff)
+     - 7.995 and -1.491 ns
    * - ``scan_in[14]``
      - 8.0 and 0.0 ns
-     - +10.060 ns
-     - +0.155 ns (ff)
-     - 18.060 and -0.155 ns
+     - +10.154 ns
+     - +0.110 ns (ff)
+     - 18.154 and -0.110 ns
    * - ``scan_out[14]``
      - 8.0 and 0.0 ns
-     - +10.046 ns
-     - +0.283 ns (ff)
-     - 18.046 and -0.283 ns
+     - +10.089 ns
+     - +0.317 ns (ff)
+     - 18.089 and -0.317 ns
    * - reset pins, func
      - 12.0 ns maximum delay
-     - +9.082 ns
+     - +9.172 ns
      - not checked
      -
    * - reset pins, capture (through the synchronizer bypass)
      - 12.0 ns maximum delay
-     - +7.561 ns
+     - +7.229 ns
      - not checked
      -
 
-.. list-table:: Port timing in shift, sign-off nbis-6 of run eco-5 (budget 16.0 ns and 0.0 ns each way)
+The sign-off lists the worst path of each endpoint only, so an input appears where it starts that path. Every bit of every group above appears in setup. In hold ``dec_data`` appears on 18 of its 57 bits. The others end at registers whose worst hold path starts elsewhere, so their hold slack is at least that of the mode, +0.057 ns at ff.
+
+.. list-table:: Port timing in shift, sign-off of the top in run eco-8 (budget 16.0 ns and 0.0 ns each way)
    :header-rows: 1
 
    * - ports
      - setup slack at ss
      - hold slack, worst corner
    * - ``scan_in[12:0]``
-     - +17.087 ns
-     - +0.203 ns (ff)
+     - +19.351 ns
+     - +0.311 ns (ff)
    * - ``scan_out[12:0]``
-     - +19.541 ns
-     - +0.125 ns (ff)
+     - +19.490 ns
+     - +0.312 ns (ff)
    * - ``scan_in[13]``
-     - +19.702 ns
-     - +0.777 ns (ff)
+     - +18.304 ns
+     - +1.296 ns (ff)
    * - ``scan_out[13]``
-     - +18.369 ns
-     - +1.330 ns (ff)
+     - +17.900 ns
+     - +1.479 ns (ff)
    * - ``scan_in[14]``
-     - +21.522 ns
-     - +0.176 ns (ff)
+     - +21.612 ns
+     - +0.131 ns (ff)
    * - ``scan_out[14]``
-     - +21.446 ns
-     - +0.283 ns (ff)
+     - +21.489 ns
+     - +0.317 ns (ff)
    * - ``scan_in[15]``
-     - +19.532 ns
-     - +0.711 ns (ff)
+     - +19.374 ns
+     - +0.755 ns (ff)
    * - ``scan_out[15]``
-     - +16.929 ns
-     - +1.741 ns (ff)
+     - +16.833 ns
+     - +1.801 ns (ff)
    * - functional ports
-     - at least +18.581 ns (``out_ready``)
-     - at least +0.085 ns (``out_ready``, ff)
+     - at least +18.339 ns (``dec_data``)
+     - at least +0.102 ns (``adc_data``, ff)
 
 The flat run takes the mean over the registers of all three levels. The partitions' registers arrive earlier than the top's, so its ``core_clk`` budgets count from an earlier edge, and ``out_ready`` reads hold misses there that the sign-off of the top does not show.
 
@@ -409,43 +411,9 @@ The flat run takes the mean over the registers of all three levels. The partitio
      - +7.894 ns
      - +0.055 ns
 
-No endpoint fails in any mode. Run eco-5 had missed hold at ff by 0.254 ns on 26 endpoints (``out_ready`` into ``u_predictor/u_stream_output``), with the table below.
+No endpoint fails in any mode. The ``out_ready`` paths into ``u_predictor/u_stream_output``, which read a hold miss of 0.254 ns in eco-5's flat run, are not among the ten worst ``core_clk`` hold endpoints at ff in eco-8, whose tenth reads +0.08 ns. An input that keeps the budget's minimum of 0.0 ns from the sign-off's edge therefore meets both readings.
 
-.. list-table:: Earliest change of out_ready at ff, measured from the core_clk pin, run eco-5
-   :header-rows: 1
-
-   * - run
-     - edge counted from
-     - hold slack
-     - earliest change
-   * - flat timing
-     - 2.069 ns
-     - -0.254 ns
-     - 2.323 ns
-   * - sign-off nbis-6
-     - 2.495 ns
-     - +0.045 ns
-     - 2.450 ns
-
-An input that keeps the budget's minimum of 0.0 ns from the sign-off's edge therefore meets both readings.
-
-.. list-table:: Output slew over 0.75 ns at ss with 20 fF, sign-off nbis-6 of run eco-5 (six pins over the limit, five of them ports)
-   :header-rows: 1
-
-   * - port
-     - slew
-   * - ``scan_out[0]``
-     - 1.062 ns
-   * - ``scan_out[1]``
-     - 1.034 ns
-   * - ``scan_out[2]``
-     - 0.845 ns
-   * - ``scan_out[11]``
-     - 0.838 ns
-   * - ``scan_out[4]``
-     - 0.823 ns
-
-A chip load on these pins adds to their slew, so the chip should keep the tester's wire on them short or buffer them near the pins.
+No pin of the top is over the 0.75 ns slew limit at ss with 20 fF on every output in eco-8. The worst pin is an SRAM address input at 0.447 ns. A chip load above 20 fF on an output adds to its slew, so the chip should keep the tester's wire on the ``scan_out`` pins short or buffer them near the pins.
 
 Resets
 ------
@@ -470,7 +438,7 @@ The three resets are active low and asynchronous at the pins. Each is asserted a
 
 The other domains see an assertion late by up to the crossing bound and three of their own cycles. After release each domain leaves reset two of its own edges after its pin. After ``core_rst_n`` or ``adc_rst_n`` ends, the core side sends the impulse detector its settings again, and captured samples are dropped without a status bit until they arrive. After ``reg_rst_n`` or ``core_rst_n`` ends, ``reg_ack`` stays low until both domains are out of reset, and a request still high then is carried out once more. A host should therefore raise no request before both resets have ended, and should read ``STATUS`` and write the tables and settings again after any reset of the core domain.
 
-.. list-table:: Four-state run on the routed netlists of all three levels, run eco-5
+.. list-table:: Four-state run on the routed netlists of all three levels, run eco-8
    :header-rows: 1
 
    * - item
@@ -515,7 +483,7 @@ The block's supplies are ``VPWR`` and ``VGND``, and the SRAMs' ``vccd1`` and ``v
 
 Static drop is at most 3% of the supply from the strap ends to any cell, shared as 2.0% in ``nbis`` itself and 1.0% in each partition, because the drops of the levels add. The drop of the chip's ring and bumps up to the strap ends comes on top, and the chip's own budget must leave the block its 3%.
 
-.. list-table:: Static drop at 1.80 V with the power of the bench workload, sign-off runs of eco-5
+.. list-table:: Static drop at 1.80 V with the power of the bench workload, sign-off runs of eco-7 (partitions) and eco-8 (top)
    :header-rows: 1
 
    * - level
@@ -523,24 +491,24 @@ Static drop is at most 3% of the supply from the strap ends to any cell, shared 
      - measured
      - worst place
      - power in the analysis
-   * - ``nbis`` (nbis-6)
+   * - ``nbis``
      - 2.0%, 36 mV
-     - 0.216%, 3.89 mV
-     - clock trunk buffers of the decision port, near (1,573.7, 1,991.0) um on ``VGND`` and (1,572.3, 1,993.8) um on ``VPWR``
-     - 133.6 mW, the partitions included
-   * - ``detect`` (detect-6)
+     - 0.295%, 5.32 mV
+     - clock trunk buffers at the centre of the block, near (1,311.0, 1,131.5) um on ``VGND`` and (1,307.8, 1,128.8) um on ``VPWR``
+     - 135.3 mW, the partitions included
+   * - ``detect``
      - 1.0%, 18 mV
      - 0.041%, 0.736 mV
      -
-     - 50.4 mW
-   * - ``excise`` (excise-6)
+     - 52.3 mW
+   * - ``excise``
      - 1.0%, 18 mV
      - 0.044%, 0.799 mV
      -
-     - 43.1 mW
+     - 43.2 mW
    * - block, top and worst partition added
      - 3.0%, 54 mV
-     - at most 0.261%
+     - at most 0.340%
      -
      -
 
@@ -555,8 +523,8 @@ Estimates
    * - every slack on a path from or to an SRAM pin, in both the sign-off and the flat runs
      - the SRAMs' typical-only Liberty, used at all corners with 10% derates either way
    * - static drop and power
-     - the SRAMs' typical-only power model, with the specification's 5 mW added to each SRAM (9.6 mW for each 512x32 macro in the analyses of nbis-6 and excise-6)
-   * - port slacks, mean arrivals and reference registers of ``nbis-6``
+     - the SRAMs' typical-only power model, with the specification's 5 mW added to each SRAM (9.6 mW for each 512x32 macro in the analyses of the top and of ``excise``)
+   * - port slacks, mean arrivals and reference registers of the top's sign-off
      - the partitions as their Liberty and LEF abstracts, one corner a session, so that their registers are left out of the means
    * - any figure read from the hand-off Liberty of ``nbis``
      - an abstract of the block, and the SRAMs' typical-only models
@@ -566,7 +534,7 @@ The flat timing and the clock report read the partitions as their routed netlist
 Not run
 -------
 
-* ``make signoff`` has not run from a clean checkout with an empty build folder. The views were written from eco-7's databases by the script that ``make views`` runs (run record views-eco7). ``detect`` and ``excise`` are signed off (eco-7); the top is not: its sign-off is open on its mutant bar and its record alone (eco-8).
+* The top is not signed off. Its sign-off is open on its mutant bar and its record alone (eco-8, and the clean-checkout run of release 1.0). ``detect`` and ``excise`` are signed off. The views were written by ``make views`` from the databases of that run (run record views-eco8).
 * The flat clock report gives arrivals at ss only. At tt and ff only the means of the top's own registers are known.
 * The flat timing ran at ss and ff, not at tt.
 * Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on eco-7's and again on eco-8's routed top.

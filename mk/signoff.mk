@@ -40,3 +40,4 @@ VIEWS = build/views
 
 views: nbis-eco detect-abstract excise-abstract
 	scripts/hand_off_views.sh $(VIEWS) $(LEVELS)
+	sta/model_check.py $(VIEWS) build/platform/sram $(VIEWS)/model_check

@@ -34,7 +34,7 @@ Note the following about the views:
 
 * The Liberty views of ``nbis`` model the functional mode only, with propagated clocks, so their arcs include the block's clock latency at each corner. They are written from ``func.sdc`` without its driving cells, one corner a session. In eco-8's views their clock-to-output lies up to 0.43 ns below the flat latest arrival at ss (on ``scan_out``, and up to 0.25 ns on ``out_data``, median 0.01 ns) and up to 0.53 ns above the flat earliest arrival at ff (median 0.15 ns), so chip-level checks against them are optimistic by up to those amounts. ``make views`` measures this with ``sta/model_check.py``. The clock pins carry the block's latency as clock-tree-path arcs, so the chip must time the block with propagated clocks. With an ideal clock the timer takes that latency off the clock-to-output. The SRAMs inside rest on typical-only models.
 * The partitions' Liberty views come from their abstract stage and rest on each partition's flow constraints, not its ``func.sdc``, without the ports' driving cells and with ``test_mode`` held at 0 (``scripts/views_sdc.sh``). A view has one arc for each pair of pins, so with ``test_mode`` free ``detect``'s view carried the test-mode path through its reset bypass as a setup arc of 5.49 ns at ``core_rst_n``, which the top then timed in func mode (eco-7). ``scan_en`` stays free, so the scan paths keep their arcs. The test-mode reset path across the boundary is timed in flat timing, which reads the partitions' netlists.
-* The netlists leave out the antenna diodes, which the SPEF files carry, so a reader of both finds the diodes' pins unconnected (1,328 in ``detect``, 2,775 in ``excise`` and 519 in ``nbis`` on eco-6).
+* The netlists leave out the antenna diodes, which the SPEF files carry, so a reader of both finds the diodes' pins unconnected (1,376 in ``detect``, 2,732 in ``excise`` and 428 in ``nbis`` in the ss SPEF of the eco-8 views).
 * The SDC files source the arrival helper of the sign-off tool (``/opt/signoff/sdc.tcl``) for the port budgets against the mean clock arrival. A chip team that reads them elsewhere must replace those budgets with fixed input and output delays from the tables below.
 * The merged GDS carries every cell that more than one source GDS defines once from each source, with the same geometry (788,029 duplicate shapes in the views of eco-8).
 
@@ -167,7 +167,7 @@ The chip's clock tree sees each clock pin of the block as one sink with the arri
      - 0.668 ns
      - 0.449 ns
 
-The means cover the top's own port registers only, because the sign-off of the top reads the partitions as their views. The flat figures rest on the kit's max-RC extraction and the sign-off's means on its own, so the two differ by a few tens of picoseconds. The specification allows 3.8 ns of insertion delay on ``core_clk``, 3.3 ns on ``adc_clk`` and 0.6 ns of skew in each domain, counted flat with the OCC included. ``core_clk`` misses the insertion delay, which stays open in the sign-off, and meets the skew. The arrival of ``scan_clk`` at each tree in shift is given in Clock control and scan (Chains).
+The means cover the top's own port registers only, because the sign-off of the top reads the partitions as their views. The flat figures rest on the kit's max-RC extraction and the sign-off's means on its own, so the two differ by a few tens of picoseconds. The specification allows 3.8 ns of insertion delay on ``core_clk``, 3.3 ns on ``adc_clk`` and 0.6 ns of skew in each domain, counted flat with the OCC included. ``core_clk`` misses the insertion delay, which stays on the pending list, and meets the skew. The arrival of ``scan_clk`` at each tree in shift is given in Clock control and scan (Chains).
 
 Port timing
 -----------

@@ -35,6 +35,8 @@ OWN = {
     "NBIS_SCAN_EXCLUDE": ["floorplan"],
     "NBIS_SCAN_CHAINS": ["cts"],
     "NBIS_SOUTHWEST": ["floorplan"],
+    "NBIS_SCAN_ENABLE_LOADS": ["place"],
+    "NBIS_SCAN_ENABLE_BRANCHES": ["place"],
     "SRAM_TYPICAL_LIBS": ["generate_abstract"],
     "TYPICAL_LIB_FILES": ["generate_abstract"],
     "NBIS_TYPICAL_BLOCK_LIBS": ["generate_abstract"],

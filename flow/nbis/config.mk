@@ -48,6 +48,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # met timing by 1.2 ns at placement, and repair follows the placement anyway
 export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(NBIS_SCRIPTS)/pre_detail_place_top.tcl
+# scan_en gets a two-level tree by position ahead of the repair, about 40
+# loads a leaf buffer and six branches
+export PRE_RESIZE_TCL = $(NBIS_SCRIPTS)/scan_enable_tree.tcl
+export NBIS_SCAN_ENABLE_LOADS = 40
+export NBIS_SCAN_ENABLE_BRANCHES = 6
 
 # routing
 # 27 edges stayed one over capacity in the register file's channel between

@@ -123,7 +123,7 @@ Some cases were worked without finding a fault. The gate copies share the gate's
      - ``detect``'s registers at 3.40 to 3.45 ns with SRAM and port-register outliers at 3.65 ns (mean about 3.43 ns) and ``excise``'s at 3.20 to 3.25 ns with outliers at 3.00 ns (mean about 3.23 ns) meet a balance of the means to 0.20 ns, yet give 0.65 ns of flat skew against 0.6 ns.
      - moderate
      - The levels are balanced on the midpoint of their earliest and latest arrivals to within 0.1 ns, and each level's own spread, the top's trees and SRAM clock pins included, stays within 0.25 ns. Leaves and SRAM clock pins are delayed to within 0.05 ns of their level's latest, and the trunk delays each level's branch from the partitions' latency files and the top's own arrivals.
-     - flat clock report of eco-8: 0.533 ns, met. In eco-7 the midpoints agreed within 0.07 ns at the top's tree stage on placement parasitics, but the routed extraction moved the levels apart (0.772 ns); the ECO trim now plans on the clock report's extraction (run records eco-7, eco-8)
+     - flat clock report of eco-9: 0.469 ns, met (eco-8: 0.533 ns). In eco-7 the midpoints agreed within 0.07 ns at the top's tree stage on placement parasitics, but the routed extraction moved the levels apart (0.772 ns); the ECO trim now plans on the clock report's extraction (run records eco-7, eco-8, eco-9)
    * - DR20
      - In ``test_mode`` the reset synchronizers are bypassed. A capture pattern with N = 2 that holds ``core_rst_n`` low for 1 us would pass about 83 ``core_clk`` pulses through an OCC fast gate that opened in reset, so flops without reset capture 83 times where ATPG expects 2, and a reset still low when ``scan_en`` falls can leave a phase under 45% of the period.
      - moderate
@@ -148,4 +148,4 @@ Some cases were worked without finding a fault. The gate copies share the gate's
      - The trunk balance adds a partition's latency, taken on its extraction with an ideal edge at the clock pin, to the top's own arrivals on placement parasitics. On ``excise``'s eco-5 database the extraction moves register clock arrivals by -0.16 to +0.17 ns against the placement estimate (median -0.08 ns, 2.3%), and in the top trial the trunk drives the partition pins with 0.12 ns of slew, which adds about 0.05 ns to the first ``clkbuf_16`` against an ideal edge. If the top's 4.3 ns after the root moves as ``excise``'s tree did, both errors make the top early by about 0.1 ns after routing, the whole tolerance of the midpoints.
      - minor
      - Built in eco-7: the top's ECO round reads its arrivals on the routed extraction and delays every target more than 0.4 ns early (``flow/scripts/eco_skew.tcl``). In eco-7 it planned on the flow's nominal-RC extraction, which read ``detect`` 0.27 ns earlier than the clock report's max-RC extraction. Since eco-8 it plans on a max-RC extraction of the routed top, with each partition's latency on its own max-RC extraction at the transition that the trunk gives its pin.
-     - flat clock report of eco-8: 0.533 ns, met; the plan read 5.167 to 5.919 ns on eco-7's final top, where the clock report read 5.167 to 5.939 ns (run record eco-8)
+     - flat clock report of eco-9: 0.469 ns, met (eco-8: 0.533 ns); the plan read 5.167 to 5.919 ns on eco-7's final top, where the clock report read 5.167 to 5.939 ns (run records eco-8, eco-9)

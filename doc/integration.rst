@@ -3,7 +3,7 @@ Integration
 
 ``nbis`` is delivered as a hard block of 2,875.92 x 2,061.76 um (core 2,855.68 x 2,040.00 um), fixed at RTL freeze (Specification, RTL freeze and die size). Its signal pins are on met2 and met3 at its edges, and its supply is on met5 straps that cross the whole block. The block uses met1 to met4 for signals and met5 for supply over its whole area, so the chip routes nothing over it. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, its test logic in Clock control and scan, and its floorplan and budgets in Specification.
 
-All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-7 (partitions) and eco-8 (top), as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing, clock report and simulations on the routed netlists of all three levels. The clean-checkout run of release 1.0 repeated every one of these figures.
+All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-7 (partitions) and eco-9 (top), as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing, clock report and simulations on the routed netlists of all three levels. The clean-checkout run of release 1.0 repeated every one of these figures.
 
 Hand-off views
 --------------
@@ -41,7 +41,7 @@ Note the following about the views:
 Pins
 ----
 
-.. list-table:: Pin positions in the routed database of run eco-8
+.. list-table:: Pin positions in the routed database of run eco-9
    :header-rows: 1
 
    * - pins
@@ -115,7 +115,7 @@ Hold uncertainty is 0.05 ns on all clocks. The three functional clocks are mutua
 
 The chip's clock tree sees each clock pin of the block as one sink with the arrivals below behind it. The port budgets count from the mean arrival at the top's own registers, so a chip register that exchanges data with the block gets the full budget when the chip clocks it at that arrival.
 
-.. list-table:: Clock arrival inside the block, run eco-8 (late arrivals and skew over all levels from the flat clock report, means of the port registers from the top's sign-off)
+.. list-table:: Clock arrival inside the block, run eco-9 (late arrivals and skew over all levels from the flat clock report, means of the port registers from the top's sign-off)
    :header-rows: 1
 
    * - clock
@@ -128,12 +128,12 @@ The chip's clock tree sees each clock pin of the block as one sink with the arri
      - mean at ff
    * - ``core_clk``
      - 7,548, of them 14 SRAM clock pins
-     - 5.469 ns
-     - 6.002 ns
-     - 0.533 ns
-     - 5.302 ns
-     - 2.959 ns
-     - 1.985 ns
+     - 5.219 ns
+     - 5.688 ns
+     - 0.469 ns
+     - 5.168 ns
+     - 2.892 ns
+     - 1.943 ns
    * - ``core_clk``, OCC flops
      - 7
      - 0.282 ns
@@ -144,28 +144,28 @@ The chip's clock tree sees each clock pin of the block as one sink with the arri
      -
    * - ``adc_clk``
      - 354
-     - 2.254 ns
-     - 2.393 ns
-     - 0.138 ns
-     - 2.191 ns
-     - 1.178 ns
-     - 0.779 ns
+     - 2.277 ns
+     - 2.407 ns
+     - 0.129 ns
+     - 2.208 ns
+     - 1.190 ns
+     - 0.786 ns
    * - ``adc_clk``, OCC flops
      - 7
-     - 0.298 ns
-     - 0.298 ns
-     - 0.001 ns
+     - 0.295 ns
+     - 0.295 ns
+     - 0.000 ns
      -
      -
      -
    * - ``reg_clk``
      - 85
-     - 1.275 ns
-     - 1.289 ns
-     - 0.014 ns
-     - 1.221 ns
-     - 0.668 ns
-     - 0.449 ns
+     - 1.269 ns
+     - 1.285 ns
+     - 0.017 ns
+     - 1.215 ns
+     - 0.663 ns
+     - 0.445 ns
 
 The means cover the top's own port registers only, because the sign-off of the top reads the partitions as their views. The flat figures rest on the kit's max-RC extraction and the sign-off's means on its own, so the two differ by a few tens of picoseconds. The specification allows 3.8 ns of insertion delay on ``core_clk``, 3.3 ns on ``adc_clk`` and 0.6 ns of skew in each domain, counted flat with the OCC included. ``core_clk`` misses the insertion delay, which stays on the pending list, and meets the skew. The arrival of ``scan_clk`` at each tree in shift is given in Clock control and scan (Chains).
 
@@ -248,7 +248,7 @@ Port timing
 
 Except for ``adc_data``, every external delay counts from the clock edge at the register whose arrival is nearest the mean arrival of its clock over the registers that the timer sees (``at_mean_arrival`` from the sign-off command's SDC procedures). The budget of a port is therefore measured from that edge and not from the clock pin. In the sign-off of the top the timer sees the top's own registers, and the table below names the register at each corner. Every input is driven by ``sky130_fd_sc_hd__buf_4`` or a weaker equivalent, and every output is loaded with at most 20 fF.
 
-.. list-table:: Registers that the budgets count from, sign-off of the top in run eco-8 (arrival after the clock pin, the same in func and capture)
+.. list-table:: Registers that the budgets count from, sign-off of the top in run eco-9 (arrival after the clock pin, the same in func and capture)
    :header-rows: 1
 
    * - clock
@@ -256,21 +256,21 @@ Except for ``adc_data``, every external delay counts from the clock edge at the 
      - tt
      - ff
    * - ``core_clk``
-     - ``u_predictor/u_stream_output/buffer[4][14]``, 5.302 ns
-     - ``u_register_file/detect_rdata[29]``, 2.959 ns
-     - ``u_register_file/excise_rdata[16]``, 1.985 ns
+     - ``u_predictor/burst_active``, 5.167 ns
+     - ``u_predictor/replacement_held[11]``, 2.898 ns
+     - ``u_predictor/u_line0/read_data1[20]``, 1.943 ns
    * - ``adc_clk`` (scan ports of chain 13)
-     - ``u_front_end/bound_high[3]``, 2.193 ns
-     - ``u_front_end/bound_low[0]``, 1.178 ns
-     - ``u_front_end/stage_data[8]``, 0.779 ns
+     - ``u_settings/adc_threshold[10]``, 2.224 ns
+     - ``u_settings/adc_threshold[10]``, 1.199 ns
+     - ``u_settings/adc_threshold[10]``, 0.791 ns
    * - ``reg_clk``
-     - ``u_register_port/request_address[0]``, 1.221 ns
-     - ``u_register_port/reg_ack``, 0.668 ns
-     - ``u_register_port/reg_rdata[19]``, 0.449 ns
+     - ``u_register_port/reg_rdata[9]``, 1.215 ns
+     - ``u_register_port/request_data[28]``, 0.663 ns
+     - ``u_register_port/reg_rdata[19]``, 0.445 ns
 
 The slacks below are the worst at each port group over all its bits, as ``scripts/port_timing.py`` reads them from the sign-off's timing tables. The external delay that the block still meets is the budget plus the setup slack for the maximum, and the minimum budget less the hold slack for the minimum. Func and capture read the same figures, except on the reset pins.
 
-.. list-table:: Port timing in func and capture, sign-off of the top in run eco-8
+.. list-table:: Port timing in func and capture, sign-off of the top in run eco-9
    :header-rows: 1
 
    * - ports
@@ -280,119 +280,119 @@ The slacks below are the worst at each port group over all its bits, as ``script
      - external delay met, max and min
    * - ``adc_data``
      - 5.5 and 2.0 ns
-     - +7.421 ns
-     - +0.198 ns (ss)
-     - 12.921 and 1.802 ns
+     - +7.424 ns
+     - +0.190 ns (ss)
+     - 12.924 and 1.810 ns
    * - ``dec_data``, ``dec_valid``
      - 4.8 and 0.0 ns
-     - +2.320 ns
-     - +0.248 ns (ff)
-     - 7.120 and -0.248 ns
+     - +2.356 ns
+     - +0.317 ns (ff)
+     - 7.156 and -0.317 ns
    * - ``dec_ready``
      - 4.8 and 0.0 ns
-     - +5.263 ns
-     - +0.478 ns (ff)
-     - 10.063 and -0.478 ns
+     - +5.164 ns
+     - +0.499 ns (ff)
+     - 9.964 and -0.499 ns
    * - ``out_ready``
      - 6.6 and 0.0 ns
-     - +0.743 ns
-     - +0.246 ns (ff)
-     - 7.343 and -0.246 ns
+     - +0.731 ns
+     - +0.269 ns (ff)
+     - 7.331 and -0.269 ns
    * - ``out_data``, ``out_valid``
      - 6.6 and 0.0 ns
-     - +3.022 ns
-     - +0.335 ns (ff)
-     - 9.622 and -0.335 ns
+     - +3.156 ns
+     - +0.292 ns (ff)
+     - 9.756 and -0.292 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 8.0 and 0.0 ns
-     - +9.546 ns
-     - +0.087 ns (ff)
-     - 17.546 and -0.087 ns
+     - +9.569 ns
+     - +0.083 ns (ff)
+     - 17.569 and -0.083 ns
    * - ``reg_ack``, ``reg_rdata``
      - 8.0 and 0.0 ns
-     - +9.683 ns
-     - +0.339 ns (ff)
-     - 17.683 and -0.339 ns
+     - +9.665 ns
+     - +0.327 ns (ff)
+     - 17.665 and -0.327 ns
    * - ``scan_in[12:0]``
      - 4.8 and 0.0 ns
-     - +3.332 ns
-     - +0.274 ns (ff)
-     - 8.132 and -0.274 ns
+     - +3.226 ns
+     - +0.321 ns (ff)
+     - 8.026 and -0.321 ns
    * - ``scan_out[12:0]``
      - 4.8 and 0.0 ns
-     - +3.504 ns
-     - +0.321 ns (ff)
-     - 8.304 and -0.321 ns
+     - +3.657 ns
+     - +0.314 ns (ff)
+     - 8.457 and -0.314 ns
    * - ``scan_in[13]``
      - 5.333 and 0.0 ns
-     - +3.021 ns
-     - +1.244 ns (ff)
-     - 8.354 and -1.244 ns
+     - +3.176 ns
+     - +1.173 ns (ff)
+     - 8.509 and -1.173 ns
    * - ``scan_out[13]``
      - 5.333 and 0.0 ns
-     - +2.662 ns
-     - +1.491 ns (ff)
-     - 7.995 and -1.491 ns
+     - +3.178 ns
+     - +1.279 ns (ff)
+     - 8.511 and -1.279 ns
    * - ``scan_in[14]``
      - 8.0 and 0.0 ns
-     - +10.154 ns
-     - +0.110 ns (ff)
-     - 18.154 and -0.110 ns
+     - +10.152 ns
+     - +0.112 ns (ff)
+     - 18.152 and -0.112 ns
    * - ``scan_out[14]``
      - 8.0 and 0.0 ns
-     - +10.089 ns
+     - +10.029 ns
      - +0.317 ns (ff)
-     - 18.089 and -0.317 ns
+     - 18.029 and -0.317 ns
    * - reset pins, func
      - 12.0 ns maximum delay
-     - +9.172 ns
+     - +9.030 ns
      - not checked
      -
    * - reset pins, capture (through the synchronizer bypass)
      - 12.0 ns maximum delay
-     - +7.229 ns
+     - +7.382 ns
      - not checked
      -
 
-The sign-off lists the worst path of each endpoint only, so an input appears where it starts that path. Every bit of every group above appears in setup. In hold ``dec_data`` appears on 18 of its 57 bits. The others end at registers whose worst hold path starts elsewhere, so their hold slack is at least that of the mode, +0.057 ns at ff.
+The sign-off lists the worst path of each endpoint only, so an input appears where it starts that path. Every bit of every group above appears in setup. In hold ``dec_data`` appears on 2 of its 57 bits. The others end at registers whose worst hold path starts elsewhere, so their hold slack is at least that of the mode, +0.025 ns at ff.
 
-.. list-table:: Port timing in shift, sign-off of the top in run eco-8 (budget 16.0 ns and 0.0 ns each way)
+.. list-table:: Port timing in shift, sign-off of the top in run eco-9 (budget 16.0 ns and 0.0 ns each way)
    :header-rows: 1
 
    * - ports
      - setup slack at ss
      - hold slack, worst corner
    * - ``scan_in[12:0]``
-     - +19.351 ns
-     - +0.311 ns (ff)
+     - +19.246 ns
+     - +0.358 ns (ff)
    * - ``scan_out[12:0]``
-     - +19.490 ns
-     - +0.312 ns (ff)
+     - +19.643 ns
+     - +0.305 ns (ff)
    * - ``scan_in[13]``
-     - +18.304 ns
-     - +1.296 ns (ff)
+     - +18.476 ns
+     - +1.222 ns (ff)
    * - ``scan_out[13]``
-     - +17.900 ns
-     - +1.479 ns (ff)
+     - +18.400 ns
+     - +1.271 ns (ff)
    * - ``scan_in[14]``
-     - +21.612 ns
+     - +21.610 ns
      - +0.131 ns (ff)
    * - ``scan_out[14]``
-     - +21.489 ns
+     - +21.429 ns
      - +0.317 ns (ff)
    * - ``scan_in[15]``
-     - +19.374 ns
-     - +0.755 ns (ff)
+     - +19.610 ns
+     - +0.683 ns (ff)
    * - ``scan_out[15]``
-     - +16.833 ns
-     - +1.801 ns (ff)
+     - +16.869 ns
+     - +1.779 ns (ff)
    * - functional ports
-     - at least +18.339 ns (``dec_data``)
-     - at least +0.102 ns (``adc_data``, ff)
+     - at least +18.375 ns (``dec_data``)
+     - at least +0.103 ns (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ff)
 
 The flat run takes the mean over the registers of all three levels. The partitions' registers arrive earlier than the top's, so its ``core_clk`` budgets count from an earlier edge, and ``out_ready`` reads hold misses there that the sign-off of the top does not show.
 
-.. list-table:: Flat timing on the final netlists of all three levels, run eco-8
+.. list-table:: Flat timing on the final netlists of all three levels, run eco-9
    :header-rows: 1
 
    * - mode and corner
@@ -400,20 +400,20 @@ The flat run takes the mean over the registers of all three levels. The partitio
      - hold
    * - func and capture, ss
      - +0.178 ns
-     - +0.198 ns
+     - +0.191 ns
    * - func and capture, ff
-     - +3.568 ns
-     - +0.055 ns
+     - +3.618 ns
+     - +0.025 ns
    * - shift, ss
-     - +0.963 ns
-     - +0.356 ns
+     - +1.039 ns
+     - +0.384 ns
    * - shift, ff
-     - +7.894 ns
-     - +0.055 ns
+     - +7.939 ns
+     - +0.025 ns
 
-No endpoint fails in any mode. The ``out_ready`` paths into ``u_predictor/u_stream_output``, which read a hold miss of 0.254 ns in eco-5's flat run, are not among the ten worst ``core_clk`` hold endpoints at ff in eco-8, whose tenth reads +0.08 ns. An input that keeps the budget's minimum of 0.0 ns from the sign-off's edge therefore meets both readings.
+No endpoint fails in any mode. The ``out_ready`` paths into ``u_predictor/u_stream_output``, which read a hold miss of 0.254 ns in eco-5's flat run, are not among the ten worst ``core_clk`` hold endpoints at ff in eco-9, whose tenth reads +0.10 ns. An input that keeps the budget's minimum of 0.0 ns from the sign-off's edge therefore meets both readings.
 
-No pin of the top is over the 0.75 ns slew limit at ss with 20 fF on every output in eco-8. The worst pin is an SRAM address input at 0.447 ns. A chip load above 20 fF on an output adds to its slew, so the chip should keep the tester's wire on the ``scan_out`` pins short or buffer them near the pins.
+No pin of the top is over the 0.75 ns slew limit at ss with 20 fF on every output in eco-9. The worst pin is an SRAM write-mask input at 0.388 ns. A chip load above 20 fF on an output adds to its slew, so the chip should keep the tester's wire on the ``scan_out`` pins short or buffer them near the pins.
 
 Resets
 ------
@@ -438,7 +438,7 @@ The three resets are active low and asynchronous at the pins. Each is asserted a
 
 The other domains see an assertion late by up to the crossing bound and three of their own cycles. After release each domain leaves reset two of its own edges after its pin. After ``core_rst_n`` or ``adc_rst_n`` ends, the core side sends the impulse detector its settings again, and captured samples are dropped without a status bit until they arrive. After ``reg_rst_n`` or ``core_rst_n`` ends, ``reg_ack`` stays low until both domains are out of reset, and a request still high then is carried out once more. A host should therefore raise no request before both resets have ended, and should read ``STATUS`` and write the tables and settings again after any reset of the core domain.
 
-.. list-table:: Four-state run on the routed netlists of all three levels, run eco-8
+.. list-table:: Four-state run on the routed netlists of all three levels, run eco-9
    :header-rows: 1
 
    * - item
@@ -483,7 +483,7 @@ The block's supplies are ``VPWR`` and ``VGND``, and the SRAMs' ``vccd1`` and ``v
 
 Static drop is at most 3% of the supply from the strap ends to any cell, shared as 2.0% in ``nbis`` itself and 1.0% in each partition, because the drops of the levels add. The drop of the chip's ring and bumps up to the strap ends comes on top, and the chip's own budget must leave the block its 3%.
 
-.. list-table:: Static drop at 1.80 V with the power of the bench workload, sign-off runs of eco-7 (partitions) and eco-8 (top)
+.. list-table:: Static drop at 1.80 V with the power of the bench workload, sign-off runs of eco-7 (partitions) and eco-9 (top)
    :header-rows: 1
 
    * - level
@@ -493,9 +493,9 @@ Static drop is at most 3% of the supply from the strap ends to any cell, shared 
      - power in the analysis
    * - ``nbis``
      - 2.0%, 36 mV
-     - 0.295%, 5.32 mV
-     - clock trunk buffers at the centre of the block, near (1,311.0, 1,131.5) um on ``VGND`` and (1,307.8, 1,128.8) um on ``VPWR``
-     - 135.3 mW, the partitions included
+     - 0.291%, 5.24 mV
+     - a clock trunk buffer at the centre of the block, near (1,307.8, 1,131.5) um on ``VGND`` and (1,307.8, 1,128.8) um on ``VPWR``
+     - 135.2 mW, the partitions included
    * - ``detect``
      - 1.0%, 18 mV
      - 0.041%, 0.736 mV
@@ -508,7 +508,7 @@ Static drop is at most 3% of the supply from the strap ends to any cell, shared 
      - 43.2 mW
    * - block, top and worst partition added
      - 3.0%, 54 mV
-     - at most 0.340%
+     - at most 0.336%
      -
      -
 
@@ -534,11 +534,11 @@ The flat timing and the clock report read the partitions as their routed netlist
 Not run
 -------
 
-* The top is not signed off. Its sign-off is open on its mutant bar and its record alone (eco-8, and the clean-checkout run of release 1.0). ``detect`` and ``excise`` are signed off. The views were written by ``make views`` from the databases of that run (run record views-eco8).
+* The top is not signed off. Its sign-off is open on its mutant bar and its record alone (eco-9, and the clean-checkout run of release 1.1). ``detect`` and ``excise`` are signed off. The views were written by ``make views`` from the databases of that run (run record signoff-release-1-1).
 * The flat clock report gives arrivals at ss only. At tt and ff only the means of the top's own registers are known.
 * The flat timing ran at ss and ff, not at tt.
-* Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on eco-7's and again on eco-8's routed top.
-* ``scan_en`` and ``test_mode`` are held constant in every sign-off mode, so their trees are timed only against the flow's 12 ns bound. In eco-8 ``scan_en`` reaches its last scan flop at 13.159 ns flat at ss with max RC, which misses that bound and meets the 18 ns that the shift entry leaves before the next ``scan_clk`` edge (Clock control and scan).
+* Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on the routed tops of eco-7, eco-8 and eco-9.
+* ``scan_en`` and ``test_mode`` are held constant in every sign-off mode, so their trees are timed only against the flow's 12 ns bound, by ``sta/test_controls.tcl``. In eco-9, flat at ss with max RC, ``scan_en`` reaches its latest load at 7.791 ns and ``test_mode`` at 11.620 ns, so both meet that bound and the 18 ns that the shift entry leaves before the next ``scan_clk`` edge (Clock control and scan).
 * Current density on the supply nets is not judged, only the static drop.
 * The four-state run covers the three resets asserted and released together. A reset of one domain alone was not simulated at gate level.
 * The OCC and test-mode runs, and what they leave out, are listed in Clock control and scan (Results).

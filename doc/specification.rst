@@ -186,7 +186,7 @@ Each fast clock has one OCC beside its pin at the southwest corner. In func it p
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every functional flop is a scan flop. There are 16 chains (see Interface, Scan and test). A chain holds at most 1,000 flops, never mixes clock domains, starts and ends inside one level and never ends on a synchronizer's first stage. Lockup latches stand wherever a chain crosses from one clock tree to another. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper with the test enable on ``scan_en``. They stand at each canceller (a disabled canceller is gated), the FFT engine, the refinement unit, the predictor's interpolator and the register file's request, answer and configuration registers.
+Every functional flop is a scan flop. There are 16 chains (see Interface, Scan and test). A chain holds at most 1,000 flops, never mixes clock domains, starts and ends inside one level and never ends on a synchronizer's first stage. Lockup latches stand wherever a chain crosses from one clock tree to another. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper with the test enable on ``scan_en``. At the top, ``scan_en`` reaches its 1,841 loads through a tree that the placement stage builds by position ahead of the repair, with a ``buf_8`` for about 40 loads and six ``buf_16`` branches over those, so that it meets the flow's 12 ns bound on the test controls. They stand at each canceller (a disabled canceller is gated), the FFT engine, the refinement unit, the predictor's interpolator and the register file's request, answer and configuration registers.
 
 Resets
 ------
@@ -454,7 +454,7 @@ Clock plan
 
 Each level has one tree from its clock pin or trunk tap. Every register group of at most 16 clock pins within 150 um has a leaf driver of its own, a ``clkbuf_16``, fed from a copy of the group's functional clock gate (sharing the gate's enable and test enable) where the group is gated. At the top the registers under the trunk's taps get leaf drivers in the same way. The tree builder works only from the pin or tap to these leaf drivers and the SRAM clock pins. Before the leaves are balanced, a tree net of the top whose loads see more than 0.25 ns of slew at ss on placement parasitics is halved at the median of its loads along its longer side, in up to three rounds, since the clock-pin slew limit of 150 ps at tt corresponds to about 0.25 ns at ss. After the tree, every leaf driver and SRAM clock pin whose registers arrive early is delayed by clock buffers until it lies within 0.05 ns of the latest of its level at ss, or no shorter cell exists (0.17 ns at ss). Then the trunk delays each partition's branch and each of the top's branches until the midpoints of their earliest and latest arrivals agree within 0.1 ns. A partition's earliest and latest latency from its pin at ss and ff is written beside its views, and the trunk balances on the ss figures. The OCC gates and the ``reg_clk`` test mux are not functional gates and are not copied.
 
-Placement parasitics read the trunk's double-width wires slower than the extraction of the routed top (0.22 to 0.25 ns on the partitions' branches and 0.40 ns on the register file's in eco-6) and the deep tree under the predictor's tap only 0.08 ns slower, so a balance on the estimate alone left 0.666 ns of flat skew. The top's ECO round therefore reads its arrivals on the kit's max-RC extraction of the routed top, the one that the flat clock report reads, and puts delay cells in front of every leaf driver, clock pin or partition clock pin whose earliest register arrives more than 0.4 ns before the latest register of the design, without moving its own latest register past that latest. A partition's registers count at its pin's arrival plus its own latency on its max-RC extraction, taken at the transition that the trunk gives the pin (about 0.047 ns more for each 0.1 ns of transition). The flat ``core_clk`` skew was 0.772 ns with the plan on the flow's nominal-RC extraction (eco-7) and is 0.533 ns with this plan (eco-8).
+Placement parasitics read the trunk's double-width wires slower than the extraction of the routed top (0.22 to 0.25 ns on the partitions' branches and 0.40 ns on the register file's in eco-6) and the deep tree under the predictor's tap only 0.08 ns slower, so a balance on the estimate alone left 0.666 ns of flat skew. The top's ECO round therefore reads its arrivals on the kit's max-RC extraction of the routed top, the one that the flat clock report reads, and puts delay cells in front of every leaf driver, clock pin or partition clock pin whose earliest register arrives more than 0.4 ns before the latest register of the design, without moving its own latest register past that latest. A partition's registers count at its pin's arrival plus its own latency on its max-RC extraction, taken at the transition that the trunk gives the pin (about 0.047 ns more for each 0.1 ns of transition). The flat ``core_clk`` skew was 0.772 ns with the plan on the flow's nominal-RC extraction (eco-7), and 0.533 ns (eco-8) and 0.469 ns (eco-9) with this plan.
 
 The budget at ss is derived from measured parts. The OCC (pin buffer, fast gate and output mux) takes 0.80 ns and the trunk's root buffer 0.44 ns (flat clock report of eco-5). The trunk takes 0.45 ns/mm (eco-5, 6 repeaters over 1,930 um in 0.88 ns), and the route to the partition pins is about 2.3 mm. A one-tree trial on ``excise``'s placement, with the pin at the middle of its south edge and the leaves balanced, gave 3.06 to 3.27 ns from the port, of which about 0.23 ns is the port model (run record clock-tree-trial).
 

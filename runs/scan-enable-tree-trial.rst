@@ -29,7 +29,7 @@ The design area is unchanged to 10 um2 (3,558,717 against 3,558,727 um2). The si
 
 On eco-8 the arrival grew from 10.84 ns at placement to 13.159 ns flat at max RC after routing. A tree that reads 3.91 ns at placement has 8.09 ns left to the bound, three times that growth of 2.32 ns.
 
-Not run
--------
+After the trial
+---------------
 
-The tree is not in the flow. Adding it changes the top's placement and every stage after it, and the release run from a clean checkout was already under way at the time, so the top was not rebuilt with it and the pending row ``flow_scan_en`` stays. The trial did not go past placement, so its effect on the tree's arrival after routing, on hold in shift and on the top's other paths was not measured.
+The tree went into the top's placement stage (``flow/scripts/scan_enable_tree.tcl``) with the loads placed by their pins rather than their cells' centres, which moved the groups slightly (24 leaves on the predictor's branch). Run record eco-9 gives its effect through routing: the flow's bound is met, and ``scan_en`` reaches its latest load, a clock gate inside ``excise``, at 7.791 ns flat at max RC.

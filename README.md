@@ -4,11 +4,11 @@ Cittadella-NBIS is the narrowband interference suppressor in the receive chain o
 
 The design has three levels: the partitions `detect` (frame collector, FFT, averaging, marking and jammer list, four 256x32 SRAMs) and `excise` (allocator, three cancellers, residual tree and refinement, one 512x32 SRAM), and the top `nbis` (ADC front end and impulse detector, sample FIFO, predictor with two 512x32 SRAMs, ports, register block, OCCs and reset synchronizers).
 
-![nbis after its ECO round](runs/eco-8.png)
+![nbis after its ECO round](runs/eco-9.png)
 
-The top level after run `eco-8`: delay lines in the northwest, `excise` north centre, `detect` directly below it, both clock pins facing the channel between them, ADC front end, FIFO and OCCs in the southwest region by their pins, host and test pins on the east edge.
+The top level after run `eco-9`: delay lines in the northwest, `excise` north centre, `detect` directly below it, both clock pins facing the channel between them, ADC front end, FIFO and OCCs in the southwest region by their pins, host and test pins on the east edge.
 
-**`detect` and `excise` are signed off; the top is not.** `detect` and `excise` give SIGNOFF PASS in every mode and corner, with their runs recorded in `runs/signoff.csv` (run `eco-7`, `runs/eco-7.rst`: setup +0.505 and +0.179 ns at ss, hold +0.061 and +0.058 ns at ff). Run `eco-8` (`runs/eco-8.rst`, flow commit `adfd2e1`) rebuilt the top from synthesis on new views of those partitions. The top (`nbis`) gives SIGNOFF OPEN: 29 checks pass, among them setup (+0.743 ns at ss), hold (+0.057 ns at ff), slew, clocks, LVS, DRC, grid, drop (0.295%) and its gate-level runs. Two stay open, both on the pending list: its mutant bar (22 of 30 against 26; each survivor is read in `runs/bench-mutants-top.rst`, and none can be shown by a stimulus within the specification) and so its record. Flat timing on the final netlists of all three levels passes in func, shift and capture at ss and ff (setup +0.178 ns, hold +0.055 ns). Flat `core_clk` skew meets its limit at 0.533 ns; insertion, 5.469 to 6.002 ns against 3.8 ns, is missed in this clock structure. The RTL is frozen except for the clock gates' enables in reset (a failing gate-level test), and the die size is fixed (2,875.92 x 2,061.76 um). Every open item stands in `signoff/pending`.
+**`detect` and `excise` are signed off; the top is not.** `detect` and `excise` give SIGNOFF PASS in every mode and corner, with their runs recorded in `runs/signoff.csv` (run `eco-7`, `runs/eco-7.rst`: setup +0.505 and +0.179 ns at ss, hold +0.061 and +0.058 ns at ff). Run `eco-9` (`runs/eco-9.rst`, flow commit `38e265f`) rebuilt the top from placement with a `scan_en` tree of its own. The top (`nbis`) gives SIGNOFF OPEN: 29 checks pass, among them setup (+0.731 ns at ss), hold (+0.025 ns at ff), slew, clocks, LVS, DRC, grid, drop (0.291%) and its gate-level runs. Two stay open, both on the pending list: its mutant bar (22 of 30 against 26; each survivor is read in `runs/bench-mutants-top.rst`, and none can be shown by a stimulus within the specification) and so its record. Flat timing on the final netlists of all three levels passes in func, shift and capture at ss and ff (setup +0.178 ns, hold +0.025 ns). Flat `core_clk` skew meets its limit at 0.469 ns; insertion, 5.219 to 5.688 ns against 3.8 ns, is missed in this clock structure. The RTL is frozen except for the clock gates' enables in reset (a failing gate-level test), and the die size is fixed (2,875.92 x 2,061.76 um). Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -17,20 +17,20 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | target | specification | measured | run |
 |---|---|---|---|
 | core_clk, placed | 12.0 ns at ss; placed WNS no worse than -0.60 ns | detect +0.041 ns, excise +0.122 ns, nbis +1.227 ns | `detect-place-4`, `excise-place-5`, `nbis-place-4` |
-| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.505 ns, excise +0.179 ns (signed off, `eco-7`), nbis +0.743 ns (the partitions as their views, `eco-8`); flat +0.178 ns (`eco-8`) | sign-off of each level, flat timing |
-| hold | met at ff in every mode | detect +0.061 ns, excise +0.058 ns (`eco-7`), nbis +0.057 ns; flat +0.055 ns at ff in every mode (`eco-8`) | sign-off of each level, flat timing |
-| adc_clk, reg_clk | 13.333 ns, 20.0 ns | met in the routed sign-off of the top and in flat timing (every mode at ss and ff) | `eco-8` |
-| insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 5.469 to 6.002 ns (missed, after three structures, see the specification's Clock plan), adc_clk 2.254 to 2.393 ns | flat clock report of the final netlists (`eco-8`) |
-| skew | 0.6 ns per domain, flat | core_clk 0.533 ns (eco-7 0.772 ns, eco-5 1.979 ns), adc_clk 0.138 ns, reg_clk 0.014 ns | flat clock report of the final netlists (`eco-8`) |
-| placed cells, all levels | about 38,000 at kickoff; corrected to about 124,500 after the first synthesis (detect 36,000, excise 81,000, top 7,500) | 138,487 without taps, fill and decap (detect 40,647, excise 87,846, nbis 9,994); the kickoff's figure is missed because the multipliers and adders map into small cells to close 12 ns at ss, see `runs/synthesis-mapping.rst` | design figures of the final databases (`eco-8`) |
+| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.505 ns, excise +0.179 ns (signed off, `eco-7`), nbis +0.731 ns (the partitions as their views, `eco-9`); flat +0.178 ns (`eco-9`) | sign-off of each level, flat timing |
+| hold | met at ff in every mode | detect +0.061 ns, excise +0.058 ns (`eco-7`), nbis +0.025 ns; flat +0.025 ns at ff in every mode (`eco-9`) | sign-off of each level, flat timing |
+| adc_clk, reg_clk | 13.333 ns, 20.0 ns | met in the routed sign-off of the top and in flat timing (every mode at ss and ff) | `eco-9` |
+| insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 5.219 to 5.688 ns (missed, after three structures, see the specification's Clock plan), adc_clk 2.277 to 2.407 ns | flat clock report of the final netlists (`eco-9`) |
+| skew | 0.6 ns per domain, flat | core_clk 0.469 ns (eco-8 0.533 ns, eco-7 0.772 ns, eco-5 1.979 ns), adc_clk 0.129 ns, reg_clk 0.017 ns | flat clock report of the final netlists (`eco-9`) |
+| placed cells, all levels | about 38,000 at kickoff; corrected to about 124,500 after the first synthesis (detect 36,000, excise 81,000, top 7,500) | 138,428 without taps, fill and decap (detect 40,647, excise 87,846, nbis 9,935); the kickoff's figure is missed because the multipliers and adders map into small cells to close 12 ns at ss, see `runs/synthesis-mapping.rst` | design figures of the final databases (`eco-9`) |
 | NUM_CANCELLERS | 3 to 6, nearest 38,000 cells | 3 | first synthesis |
-| utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | 45.2% on the final databases; core 2,855.68 x 2,040.00 um (1.400), die 2,875.92 x 2,061.76 um (1.395) | design figures (`eco-8`); Specification, RTL freeze and die size |
+| utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | 45.2% on the final databases; core 2,855.68 x 2,040.00 um (1.400), die 2,875.92 x 2,061.76 um (1.395) | design figures (`eco-9`); Specification, RTL freeze and die size |
 | FFT cycles | at most 1,600 | 1,375 | bench `test=workload` |
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |
 | throughput | one sample a core cycle | 1.000 samples a cycle | bench `test=fullrate` |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (12 runs) | top's sign-off, `eco-8` |
-| mutants | 26 of 30, 14 of 20 in control | detect and excise met (their sign-off, `eco-7`); top 22 of 30, 18 of 20 in control (missed, each survivor in `runs/bench-mutants-top.rst`) | `eco-8`, `runs/bench-mutants.rst` |
-| static IR drop | 2.0% top, 1.0% each partition | detect 0.038%, excise 0.044% (`eco-7`), top 0.295% with the supply at the met5 strap ends (`eco-8`) (estimates: typical-only SRAM) | sign-off of each level |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (12 runs) | top's sign-off, `eco-9` |
+| mutants | 26 of 30, 14 of 20 in control | detect and excise met (their sign-off, `eco-7`); top 22 of 30, 18 of 20 in control (missed, each survivor in `runs/bench-mutants-top.rst`) | `eco-9`, `runs/bench-mutants.rst` |
+| static IR drop | 2.0% top, 1.0% each partition | detect 0.038%, excise 0.044% (`eco-7`), top 0.291% with the supply at the met5 strap ends (`eco-9`) (estimates: typical-only SRAM) | sign-off of each level |
 
 ## State
 
@@ -40,10 +40,10 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | testbench (12 runs, about 17 s of simulation) | every run passes on the RTL; coverage and mutants run in CI |
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
-| clock trees | one tree from each clock pin or trunk tap, with gate copies and buffers as leaf drivers and balanced leaves; the top with a designed clkinv_16 trunk from its OCC, balanced on each level's midpoint at the tree stage and trimmed on the max-RC extraction in its ECO round (Specification, Clock plan); the top's flow bound of 12 ns on `scan_en` is missed (13.159 ns flat, `eco-8`), a bound that no sign-off mode times |
-| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-8`); `eco-7` rebuilt every level from synthesis in the existing build folder, `eco-8` the top; finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
-| sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), and SIGNOFF PASS under the release bars (`runs/release-checks.rst`); the top SIGNOFF OPEN on its mutants and record alone (`eco-8`); the misses are in `signoff/pending` |
-| own checks | on the final netlists of `eco-8`: flat timing passes in every mode, the clock report misses `core_clk` insertion and meets every skew, scan shift passes through all 16 chains, the four-state run and the OCC runs (RTL and synthesized top, 8 seeds each; gate level with extracted delays, 172 trials at ss and at ff) pass; each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/occ-gate-sim.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
+| clock trees | one tree from each clock pin or trunk tap, with gate copies and buffers as leaf drivers and balanced leaves; the top with a designed clkinv_16 trunk from its OCC, balanced on each level's midpoint at the tree stage and trimmed on the max-RC extraction in its ECO round (Specification, Clock plan); `scan_en` at the top gets a two-level tree by position ahead of placement's repair, and meets the flow's 12 ns bound flat (7.791 ns, `eco-9`; 13.159 ns with the repair's own buffering in `eco-8`) |
+| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-9`); `eco-7` rebuilt every level from synthesis in the existing build folder, `eco-8` the top, and `eco-9` the top from placement; finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
+| sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), and SIGNOFF PASS under the release bars (`runs/release-checks.rst`); the top SIGNOFF OPEN on its mutants and record alone (`eco-9`); the misses are in `signoff/pending` |
+| own checks | on the final netlists of `eco-9`: flat timing passes in every mode, the clock report misses `core_clk` insertion and meets every skew, scan shift passes through all 16 chains, the four-state run and the OCC runs (RTL and synthesized top, 8 seeds each; gate level with extracted delays, 172 trials at ss and at ff) pass; each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/occ-gate-sim.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
 
 ## Use
 

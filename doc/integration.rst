@@ -3,7 +3,7 @@ Integration
 
 ``nbis`` is delivered as a hard block of 2,875.92 x 2,061.76 um (core 2,855.68 x 2,040.00 um), fixed at RTL freeze (Specification, RTL freeze and die size). Its signal pins are on met2 and met3 at its edges, and its supply is on met5 straps that cross the whole block. The block uses met1 to met4 for signals and met5 for supply over its whole area, so the chip routes nothing over it. The chip places it once, with the southwest corner toward the AFE and the modem PLL. Its ports, formats and registers are given in Interface, its test logic in Clock control and scan, and its floorplan and budgets in Specification.
 
-All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-7 (partitions) and eco-9 (top), as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing, clock report and simulations on the routed netlists of all three levels. The clean-checkout run of release 1.0 repeated every one of these figures.
+All figures below are at ss 1.60 V 100 C, tt 1.80 V 25 C or ff 1.95 V -40 C, with 5% derates on every cell and net delay. Measured figures come from runs eco-7 (partitions) and eco-9 (top), as each table's title names: from the sign-off of the top on its routed database with both partitions as their views, and from the project's flat timing, clock report and simulations on the routed netlists of all three levels. The clean-checkout run of release 1.1 repeated every one of these figures.
 
 Hand-off views
 --------------
@@ -32,11 +32,11 @@ Hand-off views
 
 Note the following about the views:
 
-* The Liberty views of ``nbis`` model the functional mode only, with propagated clocks, so their arcs include the block's clock latency at each corner. They are written from ``func.sdc`` without its driving cells, one corner a session. In eco-8's views their clock-to-output lies up to 0.43 ns below the flat latest arrival at ss (on ``scan_out``, and up to 0.25 ns on ``out_data``, median 0.01 ns) and up to 0.53 ns above the flat earliest arrival at ff (median 0.15 ns), so chip-level checks against them are optimistic by up to those amounts. ``make views`` measures this with ``sta/model_check.py``. The clock pins carry the block's latency as clock-tree-path arcs, so the chip must time the block with propagated clocks. With an ideal clock the timer takes that latency off the clock-to-output. The SRAMs inside rest on typical-only models.
+* The Liberty views of ``nbis`` model the functional mode only, with propagated clocks, so their arcs include the block's clock latency at each corner. They are written from ``func.sdc`` without its driving cells, one corner a session. In the views of release 1.1 (eco-9) their clock-to-output lies up to 0.43 ns below the flat latest arrival at ss (on ``scan_out``, and up to 0.28 ns on ``out_data``, median 0.03 ns) and up to 0.52 ns above the flat earliest arrival at ff (median 0.14 ns), so chip-level checks against them are optimistic by up to those amounts. ``make views`` measures this with ``sta/model_check.py``. The clock pins carry the block's latency as clock-tree-path arcs, so the chip must time the block with propagated clocks. With an ideal clock the timer takes that latency off the clock-to-output. The SRAMs inside rest on typical-only models.
 * The partitions' Liberty views come from their abstract stage and rest on each partition's flow constraints, not its ``func.sdc``, without the ports' driving cells and with ``test_mode`` held at 0 (``scripts/views_sdc.sh``). A view has one arc for each pair of pins, so with ``test_mode`` free ``detect``'s view carried the test-mode path through its reset bypass as a setup arc of 5.49 ns at ``core_rst_n``, which the top then timed in func mode (eco-7). ``scan_en`` stays free, so the scan paths keep their arcs. The test-mode reset path across the boundary is timed in flat timing, which reads the partitions' netlists.
-* The netlists leave out the antenna diodes, which the SPEF files carry, so a reader of both finds the diodes' pins unconnected (1,376 in ``detect``, 2,732 in ``excise`` and 428 in ``nbis`` in the ss SPEF of the eco-8 views).
+* The netlists leave out the antenna diodes, which the SPEF files carry, so a reader of both finds the diodes' pins unconnected (1,376 in ``detect``, 2,732 in ``excise`` and 404 in ``nbis`` in the ss SPEF of the release 1.1 views).
 * The SDC files source the arrival helper of the sign-off tool (``/opt/signoff/sdc.tcl``) for the port budgets against the mean clock arrival. A chip team that reads them elsewhere must replace those budgets with fixed input and output delays from the tables below.
-* The merged GDS carries every cell that more than one source GDS defines once from each source, with the same geometry (788,029 duplicate shapes in the views of eco-8).
+* The merged GDS carries every cell that more than one source GDS defines once from each source, with the same geometry (788,029 duplicate shapes in the views of eco-8 and of release 1.1).
 
 Pins
 ----

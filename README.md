@@ -53,7 +53,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level.
 
-`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner from the sign-off extraction and the SDC of each mode) with a manifest, as the Integration notes describe. `make -k -j2 signoff` ran from a clean checkout of commit `8227e7f` with an empty build folder in 222 min (`runs/signoff-final.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7` and `eco-8`. The views of eco-7 were written by the script that `make views` runs (`runs/views-eco7.rst`, 35 views in 2 min 34 s). Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner from the sign-off extraction and the SDC of each mode) with a manifest, as the Integration notes describe, and compares the top's Liberty views with flat timing of the same views (`sta/model_check.py`). `make -k -j2 signoff` ran from a clean checkout of commit `38e265f` with an empty build folder in 262 min, and `make views` after it in 5 min (`runs/signoff-release-1-1.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7` and `eco-9`. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 
@@ -61,6 +61,6 @@ Tools the project needs, all as installed on the build machine: the `signoff` co
 
 The specification is in `doc/` (reStructuredText): Specification, Interface, the unit specifications of the top, `detect` and `excise`, Constraints, Design review and Integration. Run records are in `runs/`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tag `v1.0`. Its design and scripts are those of commit `8227e7f`, from which `make -k signoff` ran on a clean checkout (`runs/signoff-final.rst`); later commits change documents, records and the pipelines of three checking scripts. `make views` ran in that same build folder (`runs/signoff-final.rst`). `detect` and `excise` are signed off and pass the release bars. The top is not signed off: its mutant bar (22 of 30 against 26) stays open, since no stimulus within the specification shows the eight survivors. Also missed are `core_clk`'s flat insertion delay (6.002 ns against 3.8 ns) and the kickoff's cell count. The hand-off views are built from the release's databases and are not committed.
+Release 1.1 is tag `v1.1`. Its design and scripts are those of commit `38e265f`, from which `make -k signoff` and `make views` ran on a clean checkout (`runs/signoff-release-1-1.rst`); later commits change documents, records, the pending list and one measuring script (`sta/test_controls.tcl`). Against release 1.0 (tag `v1.0`, commit `8227e7f`, `runs/signoff-final.rst`) the top has a `scan_en` tree of its own, which meets the flow's 12 ns bound that 1.0 missed, and `make views` also checks the Liberty views against flat timing. `detect` and `excise` are signed off and passed the release bars on the same flow (`runs/release-checks.rst`). The top is not signed off: its mutant bar (22 of 30 against 26) stays open, since no stimulus within the specification shows the eight survivors. Also missed are `core_clk`'s flat insertion delay (5.688 ns against 3.8 ns) and the specification's first cell count. The hand-off views are built from the release's databases and are not committed.

@@ -61,6 +61,13 @@ Tools the project needs, all as installed on the build machine: the `signoff` co
 
 The specification is in `doc/` (reStructuredText): Specification, Interface, the unit specifications of the top, `detect` and `excise`, Constraints, Design review and Integration. Run records are in `runs/`.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is tag `v1.1`. Its design and scripts are those of commit `38e265f`, from which `make -k signoff` and `make views` ran on a clean checkout (`runs/signoff-release-1-1.rst`); later commits change documents, records, the pending list and one measuring script (`sta/test_controls.tcl`). Against release 1.0 (tag `v1.0`, commit `8227e7f`, `runs/signoff-final.rst`) the top has a `scan_en` tree of its own, which meets the flow's 12 ns bound that 1.0 missed, and `make views` also checks the Liberty views against flat timing. `detect` and `excise` are signed off and passed the release bars on the same flow (`runs/release-checks.rst`). The top is not signed off: its mutant bar (22 of 30 against 26) stays open, since no stimulus within the specification shows the eight survivors. Also missed are `core_clk`'s flat insertion delay (5.688 ns against 3.8 ns) and the specification's first cell count. The hand-off views are built from the release's databases and are not committed.
+A release is named by the commit from which `make -k signoff` and `make views` ran on a clean checkout with an empty build folder. Its run record gives the figures. A tag, where a copy of the repository carries one, is only a second name for that commit.
+
+| release | commit | run record | tag |
+|---|---|---|---|
+| 1.0 | `8227e7fd80939a1353825372fd72ddd6299b8d69` | `runs/signoff-final.rst` | `v1.0` |
+| 1.1 | `38e265f995c8b03065d08a555e640ad4b52161e0` | `runs/signoff-release-1-1.rst` | `v1.1` |
+
+Release 1.1 differs from release 1.0 in the top's `scan_en` tree, which meets the flow's 12 ns bound that 1.0 missed, and in `make views`, which also compares the Liberty views with flat timing. Commits after a release commit change documents, records, the pending list and measuring scripts until the next release names its own. `detect` and `excise` are signed off and passed the release bars on the same flow (`runs/release-checks.rst`). The top is not signed off in either release: its mutant bar (22 of 30 against 26) stays open, since no stimulus within the specification shows the eight survivors. Also missed are `core_clk`'s flat insertion delay (5.688 ns against 3.8 ns in 1.1) and the specification's first cell count. The hand-off views are built from the release's databases and are not committed.

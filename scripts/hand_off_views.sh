@@ -68,6 +68,9 @@ done
 if [[ " ${levels[*]} " != *" $top "* ]]; then
   top=""
 fi
+for level in ${top:+"${partitions[@]}"}; do
+  [[ " ${levels[*]} " == *" $level "* ]] || die "the views of $top need those of $level, which is not among the levels"
+done
 
 # the previous run's views and manifest go first, so that a failed run
 # leaves no manifest behind
@@ -98,14 +101,53 @@ step_end() {
   echo "hand_off_views: $step_name took $seconds s"
 }
 
-# an openroad session whose log shows no timer warning and no error
+# an openroad session whose log shows no timer warning and no error, save
+# the warning numbers that a third argument lists (1010 or 1010|1011)
 session() {
-  local name=$1
-  openroad -exit -no_init -no_splash -threads "$threads" "logs/$name.tcl" > "logs/$name.log" 2>&1 \
+  local name=$1 allowed=${3:-none}
+  openroad -exit -no_init -no_splash -threads "${2:-$threads}" "logs/$name.tcl" > "logs/$name.log" 2>&1 \
     || { tail -20 "logs/$name.log" >&2; die "openroad session $name failed, logs/$name.log"; }
-  if grep -E '^\[(WARNING STA|ERROR)' "logs/$name.log" >&2; then
+  if grep -E '^\[(WARNING STA|ERROR)' "logs/$name.log" | grep -vE "^\[WARNING STA-($allowed)\]" >&2; then
     die "openroad session $name reported the lines above, logs/$name.log"
   fi
+}
+
+# the same in OpenSTA alone, whose messages begin 'Warning' or 'Error'
+sta_session() {
+  local name=$1 allowed=${3:-none}
+  sta -no_init -exit -threads "${2:-$threads}" "logs/$name.tcl" > "logs/$name.log" 2>&1 \
+    || { tail -20 "logs/$name.log" >&2; die "sta session $name failed, logs/$name.log"; }
+  if grep -E '^(Warning|Error)' "logs/$name.log" | grep -vE "^Warning ($allowed):" >&2; then
+    die "sta session $name reported the lines above, logs/$name.log"
+  fi
+}
+
+# a command in the background, at most THREADS at once, with its output in
+# logs/NAME.out and its exit status in logs/NAME.status, which settle reads
+# once all have ended
+spawned=()
+spawn() {
+  local name=$1
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+    wait -n || true
+  done
+  rm -f "logs/$name.status"
+  ( set +e; ( "$@" ) > "logs/$name.out" 2>&1; echo $? > "logs/$name.status" ) &
+  spawned+=("$name")
+}
+
+settle() {
+  local name failed=0
+  wait
+  for name in "${spawned[@]}"; do
+    if [ "$(cat "logs/$name.status" 2>/dev/null)" != 0 ]; then
+      tail -20 "logs/$name.out" >&2
+      failed=1
+    fi
+  done
+  spawned=()
+  [ "$failed" -eq 0 ] || die "$1"
 }
 
 # inputs
@@ -128,7 +170,8 @@ for level in "${partitions[@]}"; do
   done
   [ -z "$top" ] || needed+=("$(final "$level" gds)")
 done
-[ -z "$top" ] || needed+=("$(final $top gds)")
+merge_log=$root/build/flow/$top/logs/sky130hd/$top/eco/6_1_merge.log
+[ -z "$top" ] || needed+=("$(final $top gds)" "$merge_log")
 for corner in "${corners[@]}"; do
   needed+=("$cell_libraries/sky130_fd_sc_hd__${extraction[$corner]}.lib")
 done
@@ -137,7 +180,10 @@ for file in "${needed[@]}"; do
   [ -s "$file" ] || { echo "hand_off_views: missing $file" >&2; missing=1; }
 done
 [ "$missing" -eq 0 ] || die "inputs missing"
-for tool in openroad yosys "${PYTHON_EXE:-}"; do
+for script in views_gds.py views_lef_pins.py views_netlist_check.py views_sdc_timing.tcl; do
+  [ -s "$repo/scripts/$script" ] || die "missing $repo/scripts/$script"
+done
+for tool in openroad sta yosys "${PYTHON_EXE:-}"; do
   command -v "$tool" > /dev/null || die "tool '$tool' not found (PYTHON_EXE must name a python with the klayout module)"
 done
 
@@ -154,18 +200,55 @@ done
 step_end
 
 # netlists
+# the flow's 6_final.v leaves out every physical-only cell, the antenna diodes
+# too, although the extraction connects them, so the views keep the diodes and
+# leave out fill, tap and decap cells only
 step netlists
 for level in "${levels[@]}"; do
-  cp "$(final "$level" v)" "$level/$level.v"
-  record netlist "$level" - "$level/$level.v" "cp $(final "$level" v)"
+  cat > logs/${level}_netlist.tcl <<EOF
+read_db $(final "$level" odb)
+set removed {}
+set antennas {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [\$library getMasters] {
+    set type [\$master getType]
+    if {\$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* \$type] || [string match *__decap_* [\$master getName]]} {
+      lappend removed [\$master getName]
+    } elseif {\$type eq "CORE_ANTENNACELL"} {
+      lappend antennas [\$master getName]
+    }
+  }
+}
+set diodes 0
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[[\$instance getMaster] getName] in \$antennas} {
+    incr diodes
+  }
+}
+puts "antenna masters: [join \$antennas ,]"
+puts "diodes: \$diodes"
+write_verilog -remove_cells \$removed $level/$level.v
+EOF
+  session ${level}_netlist
+  masters=$(awk '/^antenna masters: / { print $3 }' logs/${level}_netlist.log)
+  diodes=$(awk '/^diodes: / { print $2 }' logs/${level}_netlist.log)
+  [ -n "$masters" ] && [ -n "$diodes" ] || die "logs/${level}_netlist.log names no antenna master or diode count"
+  spefs=()
+  for corner in "${corners[@]}"; do
+    spefs+=("$(parasitics "$level" "$corner")")
+  done
+  "$PYTHON_EXE" "$repo/scripts/views_netlist_check.py" "$level/$level.v" "$(final "$level" v)" "$diodes" "$masters" "${spefs[@]}" \
+    > logs/${level}_netlist_check.log 2>&1 || { cat logs/${level}_netlist_check.log >&2; die "$level.v is not the flow's netlist with its diodes"; }
+  cat logs/${level}_netlist_check.log
+  record netlist "$level" - "$level/$level.v" \
+    "openroad -exit -no_init -threads $threads logs/${level}_netlist.tcl (write_verilog without fill, tap and decap cells; against $(final "$level" v) by scripts/views_netlist_check.py, logs/${level}_netlist_check.log)"
 done
 if [ -n "$top" ]; then
-  {
-    cat "$(final $top v)"
-    for level in "${partitions[@]}"; do
-      cat "$(final "$level" v)"
-    done
-  } > $top/${top}_hierarchical.v
+  netlists=("$top/$top.v")
+  for level in "${partitions[@]}"; do
+    netlists+=("$level/$level.v")
+  done
+  cat "${netlists[@]}" > $top/${top}_hierarchical.v
 
   # every instance must find its module and every connection its port
   libraries=$cell_libraries/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -181,22 +264,9 @@ if [ -n "$top" ]; then
   for level in "${partitions[@]}"; do
     grep -q "^Used module: *\\\\$level\$" logs/hierarchical_netlist.log || die "$top does not instantiate $level in the hierarchical netlist"
   done
-  sources="$(final $top v)"
-  for level in "${partitions[@]}"; do
-    sources="$sources $(final "$level" v)"
-  done
-  record netlist $top hierarchical $top/${top}_hierarchical.v "cat $sources (linked by yosys hierarchy -check, logs/hierarchical_netlist.log)"
+  record netlist $top hierarchical $top/${top}_hierarchical.v \
+    "cat ${netlists[*]} (linked by yosys hierarchy -check, logs/hierarchical_netlist.log; read flat with the SPEF, logs/flat_read_*.log)"
 fi
-step_end
-
-# constraints
-step constraints
-for level in "${levels[@]}"; do
-  for mode in "${modes[@]}"; do
-    cp "$repo/constraints/$level/$mode.sdc" "$level/$level.$mode.sdc"
-    record sdc "$level" "$mode" "$level/$level.$mode.sdc" "cp $repo/constraints/$level/$mode.sdc"
-  done
-done
 step_end
 
 # check that a level's drivers with loads all have parasitics, in a session
@@ -264,6 +334,41 @@ for level in "${levels[@]}"; do
 done
 step_end
 
+# flat read
+# the hierarchical netlist with each level's SPEF of a corner, a partition's
+# on its instance, must find every pin and net that the files name
+if [ -n "$top" ]; then
+  step "flat read"
+  instances=()
+  for level in "${partitions[@]}"; do
+    instance=$(awk -v cell="$level" '$1 == cell { print $2 }' $top/$top.v)
+    [ "$(wc -w <<< "$instance")" -eq 1 ] || die "$top.v places $level other than once"
+    instances+=("$instance")
+  done
+  for corner in "${corners[@]}"; do
+    {
+      echo "source logs/annotation.tcl"
+      echo "read_liberty $cell_libraries/sky130_fd_sc_hd__${extraction[$corner]}.lib"
+      for macro in $srams; do
+        echo "read_liberty $root/build/platform/sram/${macro}_$corner.lib"
+      done
+      echo "read_verilog $top/${top}_hierarchical.v"
+      echo "link_design -no_black_boxes $top"
+      echo "read_spef $top/${top}_${extraction[$corner]}.spef"
+      for index in "${!partitions[@]}"; do
+        echo "read_spef -path ${instances[$index]} ${partitions[$index]}/${partitions[$index]}_${extraction[$corner]}.spef"
+      done
+      echo "check_annotation"
+    } > logs/flat_read_$corner.tcl
+    spawn flat_read_$corner sta_session flat_read_$corner 1
+  done
+  settle "the flat read of the netlists and SPEF failed"
+  for corner in "${corners[@]}"; do
+    echo "flat read $corner: $(grep '^annotation: ' logs/flat_read_$corner.log)"
+  done
+  step_end
+fi
+
 # partition abstracts
 step abstracts
 for level in "${levels[@]}"; do
@@ -277,10 +382,136 @@ for level in "${levels[@]}"; do
 done
 step_end
 
+# constraints
+# each mode's SDC is read with the sign-off tool's arrival helper on the final
+# layout with ss, tt and ff loaded together, and written back by write_sdc.
+# The helper then picks the register whose clock arrival lies nearest the mean
+# at all three corners, so one file serves every corner, and each port budget
+# counts from that register's clock pin by -reference_pin.
+step constraints
+
+srams_of() {
+  grep -ohE '^ *sky130_sram_[a-z0-9_]+ ' "$(final "$1" v)" | tr -d ' ' | sort -u || true
+}
+
+corner_libraries() {
+  local corner macro block
+  for corner in "${corners[@]}"; do
+    echo "read_liberty -corner $corner $cell_libraries/sky130_fd_sc_hd__${extraction[$corner]}.lib"
+    for macro in $(srams_of "$1"); do
+      echo "read_liberty -corner $corner $root/build/platform/sram/${macro}_$corner.lib"
+    done
+    if [ "$1" = "$top" ]; then
+      for block in "${partitions[@]}"; do
+        echo "read_liberty -corner $corner $(abstract "$block")/${block}_$corner.lib"
+      done
+    fi
+  done
+}
+
+corner_parasitics() {
+  local corner
+  for corner in "${corners[@]}"; do
+    echo "read_spef -corner $corner $1/${1}_${extraction[$corner]}.spef"
+  done
+}
+
+sdc_view() {
+  local level=$1 mode=$2
+  {
+    echo "source $repo/scripts/views_sdc_timing.tcl"
+    echo "define_corners ${corners[*]}"
+    corner_libraries "$level"
+    echo "read_db $(final "$level" odb)"
+    corner_parasitics "$level"
+    echo "set ::clock_tree_built 1"
+    echo "cd $repo"
+    echo "source constraints/$level/$mode.sdc"
+    echo "cd $out"
+    echo 'foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }'
+    # read again, since after the helper's first arrival query the timer
+    # keeps reduced nets that a later set_load does not reach
+    corner_parasitics "$level"
+    echo "write_sdc -no_timestamp -digits 6 logs/$level.$mode.written.sdc"
+    echo 'foreach key [lsort [array names ::clock_arrival::chosen]] { puts "reference: $key" }'
+    echo "write_timing_figures logs/$level.$mode.figures"
+  } > logs/${level}_${mode}_sdc.tcl
+  # the timer warns (1010) on paths between clocks without a common period,
+  # which only the crossings' set_max_delay bounds
+  session ${level}_${mode}_sdc 1 1010
+
+  # write_sdc names each library cell with the library that the session read,
+  # here the SRAM views renamed for each corner, so the library becomes * as in
+  # the source and each derate is kept once
+  {
+    echo "# written by write_sdc from constraints/$level/$mode.sdc on the final layout of $level (scripts/hand_off_views.sh)"
+    awk '/get_lib_cells \{/ { sub(/get_lib_cells \{[^\/}]*\//, "get_lib_cells {*/"); if (seen[$0]++) next } { print }' \
+      logs/$level.$mode.written.sdc
+  } > $level/$level.$mode.sdc
+  if grep -nE '^[[:space:]]*source|/opt/|at_mean_arrival|clock_arrival' $level/$level.$mode.sdc >&2; then
+    die "$level.$mode.sdc still needs the sign-off tool"
+  fi
+  if grep -n 'get_lib_cells {[^*]' $level/$level.$mode.sdc >&2; then
+    die "$level.$mode.sdc names a library of this session"
+  fi
+
+  # the written file alone, in OpenSTA on the level's netlist, must time as
+  # the source did
+  {
+    echo "source $repo/scripts/views_sdc_timing.tcl"
+    echo "define_corners ${corners[*]}"
+    corner_libraries "$level"
+    echo "read_verilog $level/$level.v"
+    echo "link_design -no_black_boxes $level"
+    corner_parasitics "$level"
+    echo "read_sdc $level/$level.$mode.sdc"
+    echo "compare_timing_figures logs/$level.$mode.figures"
+  } > logs/${level}_${mode}_sdc_check.tcl
+  sta_session ${level}_${mode}_sdc_check 1 1010
+}
+
+for level in "${levels[@]}"; do
+  for mode in "${modes[@]}"; do
+    spawn ${level}_${mode}_sdc_view sdc_view "$level" "$mode"
+  done
+done
+settle "an SDC view failed, see above"
+for level in "${levels[@]}"; do
+  for mode in "${modes[@]}"; do
+    echo "$level $mode: $(grep '^compared: ' logs/${level}_${mode}_sdc_check.log)"
+    record sdc "$level" "$mode" "$level/$level.$mode.sdc" \
+      "openroad -exit -no_init -threads 1 logs/${level}_${mode}_sdc.tcl (write_sdc from $repo/constraints/$level/$mode.sdc; timed alone in sta by logs/${level}_${mode}_sdc_check.tcl)"
+  done
+done
+step_end
+
 # top layout
 if [ -n "$top" ]; then
   step gds
-  cp "$(final $top gds)" $top/$top.gds
+  # the flow's merge adds each source's cells to those read before, so a cell
+  # that several sources define (the standard cells and SRAMs inside the
+  # partitions' layouts and in their own) holds the shapes of every
+  # definition. The view reads the sources again over the flow's layout, each
+  # replacing the cells it defines, the partitions first, then the SRAMs and
+  # then the cell library, so every cell keeps one copy of its own shapes.
+  merged=$(awk -F '\t' '/^\t/ { print $2 }' "$merge_log" | xargs -r realpath -m)
+  sources=()
+  resolved=()
+  cell_gds=()
+  for file in $(for level in "${partitions[@]}"; do final "$level" gds; done) $(for macro in $srams; do echo "$sram_gds/$macro.gds"; done); do
+    grep -qxF "$(realpath -m "$file")" <<< "$merged" || die "$merge_log does not list $file"
+    sources+=("$file")
+    resolved+=("$(realpath -m "$file")")
+  done
+  for file in $merged; do
+    [[ " ${resolved[*]} " == *" $file "* ]] && continue
+    [ -s "$file" ] || die "missing $file, which $merge_log lists"
+    cell_gds+=("$file")
+  done
+  [ "${#cell_gds[@]}" -gt 0 ] || die "$merge_log lists no cell library"
+  sources+=("${cell_gds[@]}")
+  "$PYTHON_EXE" "$repo/scripts/views_gds.py" merge $top/$top.gds "$(final $top gds)" $top "${sources[@]}" > logs/gds_merge.log 2>&1 \
+    || { cat logs/gds_merge.log >&2; die "the merge of $top.gds failed"; }
 
   # each partition and SRAM is placed as often as the netlists say, spans its
   # LEF outline, and it and every cell below it carry the geometry of its own
@@ -322,8 +553,8 @@ def placement(layout, inst):
     return (layout.cell(inst.cell_index).name, str(array.cplx_trans)) + shape
 
 
-# geometry is compared as merged regions and texts as sets, so shapes that a
-# merge wrote twice count as extra shapes and not as a difference
+# geometry is compared as merged regions and texts as sets, and shapes that a
+# merge wrote twice are counted apart as extra shapes
 def compare(merged, cell, reference, source):
     merged_layers, reference_layers = layers(merged), layers(reference)
     differences, extra = [], 0
@@ -403,6 +634,8 @@ for entry in sys.argv[3:]:
         if differences:
             differing += 1
             errors.append(f"{name}: {reference.name} differs from {own_path} on {', '.join(differences[:10])}")
+    if extra:
+        errors.append(f"{name}: {extra} shapes more than in {own_path}")
     print(f"{name:36} {placed:>6} {count:>8} {box.width():>8.2f} {box.height():>8.2f} {checked:>6} {differing:>6} {extra:>12}")
 
 for error in errors[:20]:
@@ -411,10 +644,15 @@ if len(errors) > 20:
     print(f"error: {len(errors) - 20} more")
 sys.exit(1 if errors else 0)
 EOF
-  "$PYTHON_EXE" logs/gds_check.py $top/$top.gds $top "${expected[@]}" > logs/gds_check.log 2>&1 \
-    || { cat logs/gds_check.log >&2; die "$top.gds is not a complete merged layout"; }
-  cat logs/gds_check.log
-  record gds $top - $top/$top.gds "cp $(final $top gds) (merge checked by logs/gds_check.py, logs/gds_check.log)"
+  spawn gds_check "$PYTHON_EXE" logs/gds_check.py $top/$top.gds $top "${expected[@]}"
+
+  # every cell as in the flow's layout but for repeated shapes, and as its
+  # own source defines it
+  spawn gds_sources "$PYTHON_EXE" "$repo/scripts/views_gds.py" check $top/$top.gds "$(final $top gds)" $top "${sources[@]}"
+  settle "$top.gds is not a complete merged layout"
+  cat logs/gds_check.out logs/gds_sources.out
+  record gds $top - $top/$top.gds \
+    "$PYTHON_EXE scripts/views_gds.py merge $top/$top.gds $(final $top gds) $top ${sources[*]} (checked by logs/gds_check.py and views_gds.py check, logs/gds_check.out, logs/gds_sources.out)"
   step_end
 
   # top abstract
@@ -441,7 +679,13 @@ EOF
     sed -n "/^  PIN $supply\$/,/^  END $supply\$/p" $top/$top.lef | grep 'LAYER met5' >/dev/null || die "$top.lef has no met5 pin $supply"
   done
   grep -q '^  OBS' $top/$top.lef || die "$top.lef has no obstructions"
-  record lef $top - $top/$top.lef "openroad -exit -no_init -threads $threads logs/${top}_lef.tcl (write_abstract_lef -bloat_occupied_layers)"
+
+  # pins against the pin shapes and labels of the layout
+  "$PYTHON_EXE" "$repo/scripts/views_lef_pins.py" $top/$top.lef $top/$top.gds $top > logs/lef_pins.log 2>&1 \
+    || { cat logs/lef_pins.log >&2; die "$top.lef pins differ from the pin shapes of $top.gds"; }
+  cat logs/lef_pins.log
+  record lef $top - $top/$top.lef \
+    "openroad -exit -no_init -threads $threads logs/${top}_lef.tcl (write_abstract_lef -bloat_occupied_layers; pins against $top.gds by scripts/views_lef_pins.py, logs/lef_pins.log)"
   step_end
 
   # top timing models

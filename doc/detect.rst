@@ -181,7 +181,9 @@ A ``FRAME_STRIDE`` write below 2,048 stores 2,048.
 Clock gate
 ----------
 
-The FFT engine, the split, the averaging pass, the marking and the list run on ``engine_clk`` from a ``clock_gate`` with ``test_enable`` on ``scan_en``. The gate is enabled from the cycle in which the collector starts the engine until the cycle of ``jam_done`` inside the engine, and is off for the rest of each frame stride (at least about 660 cycles at the shortest stride, and about 2,000 at the default stride and the ADC rate). The collector, the registers, the port registers and the macro clocks stay on ``core_clk``. The gated registers hold the list, the exponent and idle control values while the clock is stopped, and every macro enable that they drive is low then.
+The FFT engine, the split, the averaging pass, the marking and the list run on ``engine_clk`` from a ``clock_gate`` with ``test_enable`` on ``scan_en``. The gate is enabled from the cycle in which the collector starts the engine until the cycle of ``jam_done`` inside the engine, and is off for the rest of each frame stride (at least about 660 cycles at the shortest stride, and about 2,000 at the default stride and the ADC rate). It is also enabled while ``reset_retimed_n`` is low, so that the engine's clears act from any start. The collector, the registers, the port registers and the macro clocks stay on ``core_clk``. The gated registers hold the list, the exponent and idle control values while the clock is stopped, and every macro enable that they drive is low then.
+
+In functional mode ``engine_clk`` must pass no edge at the end of a cycle in which the sequencer is idle and the collector does not start the engine. This covers every cycle from the one after ``jam_done`` inside the engine to the one before the next start. Registers that hold while their unit idles must keep their values across every edge that reaches them. In the sequencer these are the stage and the twiddle angle in the idle phase. In the split they are the bin number and the two words of a pair (``low_bin``, ``low_re``, ``low_im``, ``high_re``, ``high_im``), which change only at the edge after ``pair_valid``, and the partner bin ``high_bin``, which changes only at the edge after the pair's square cycle. The assertions ``engine_clock_idle`` in ``detect``, ``stage_held_idle`` and ``angle_held_idle`` in the sequencer, and ``low_bin_held``, ``high_bin_held`` and ``words_held`` in the split check these rules in every run of the testbench.
 
 Accuracy
 --------

@@ -214,4 +214,6 @@ Registers
 Clock gates
 -----------
 
-Every canceller has its own ``clock_gate``, enabled while it is active, in its load cycle, and while samples it estimated are still in its pipeline. An inactive canceller therefore drains, outputs an estimate of 0 and stops. The refinement unit has one ``clock_gate``, enabled while ``REFINE`` is set or any decision, sum close or rotation is in progress. The test enable of every gate is ``scan_en``. The port registers, the register block, the allocator, the adder tree and the kernel macro run on ``core_clk``.
+Every canceller has its own ``clock_gate``, enabled while it is active, in its load cycle, and while samples it estimated are still in its pipeline. An inactive canceller therefore drains, outputs an estimate of 0 and stops. The refinement unit has one ``clock_gate``, enabled while ``REFINE`` is set or any decision, sum close or rotation is in progress. Every gate is also enabled while ``reset_retimed_n`` is low. The test enable of every gate is ``scan_en``. The port registers, the register block, the allocator, the adder tree and the kernel macro run on ``core_clk``.
+
+In functional mode a canceller's gate must pass no edge at the end of a cycle in which the canceller is inactive, is not loaded and has no sample that it estimated left in its pipeline, from the lookup to the step register. The refinement gate must pass no edge at the end of a cycle in which ``REFINE`` is clear, no decision is queued or in the lane pipeline, no close is pending and no rotation or correction is under way. While ``REFINE`` stays clear from the reset on, the refinement unit therefore receives no edge at all. The assertions ``canceller_clock_idle`` in each canceller and ``refine_clock_idle`` in ``excise`` check these rules in every run of the testbench.

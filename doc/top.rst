@@ -158,28 +158,33 @@ Without a table wait, ``reg_ack`` rises after two ``reg_clk`` cycles on the reg 
 Clock gates
 -----------
 
-Every functional gate is a ``clock_gate`` with its test enable on ``scan_en``.
+Every functional gate is a ``clock_gate`` with its test enable on ``scan_en``. In functional mode each gate passes an edge only at the end of a cycle named in the table.
 
 .. list-table::
    :header-rows: 1
 
    * - instance
      - registers
-     - enabled
+     - passes an edge at the end of
+     - while ``core_reset_n`` is low
    * - ``u_predictor.u_interpolator_gate``
      - accumulator and replacement value (40 flops)
-     - in a cycle that reads a burst sample
+     - a cycle that issues a read of a burst sample, at the start of the head burst or inside a burst
+     - open
    * - ``u_register_file.u_request_gate``
      - request capture and partition bus (41 flops)
-     - when a request is taken
+     - the cycle in which the idle register file takes a synchronized request while the reg domain is out of reset
+     - closed
    * - ``u_register_file.u_answer_gate``
      - answer data (32 flops)
-     - when an answer is formed
+     - the decode cycle of an access to a top register or to 0xC0 to 0xFF, and the cycle in which a partition's registered ``cfg_ack`` arrives
+     - closed
    * - ``u_register_file.u_config_gate``
      - ``CONTROL``, ``IMPULSE_THRESHOLD``, ``IMPULSE_GUARD``, ``OUTPUT_DELAY``
-     - on a write to one of them, and during the core reset
+     - the decode cycle of a write to one of them
+     - open
 
-The configuration gate also opens during the core reset, so that a simulator that sees no reset edge at time zero still loads the reset values.
+The configuration gate also opens during the core reset, so that a simulator that sees no reset edge at time zero still loads the reset values. The assertions ``interpolator_clock_burst`` in the predictor and ``request_clock_capture``, ``answer_clock_load`` and ``config_clock_write`` in the register file check the table in every run of the testbench. The request and answer checks also cover the core reset, and the other two are off while it is asserted.
 
 On-chip clock control
 ---------------------

@@ -339,4 +339,9 @@ module detect
     end
   end
 
+  // engine clock stopped between frames
+  // each gate check is clocked on the gate's output and reads the state of the cycle that the edge ends,
+  // which is the cycle whose enable the gate's latch passed
+  engine_clock_idle: assert property (@(posedge engine_clk) disable iff (!rst_n) engine_start || (u_engine.u_sequencer.phase != 2'd0));
+
 endmodule

@@ -245,4 +245,8 @@ module detect_sequencer (
   assign scale = stage_scale || phase == SPLIT || phase == TAIL;
   assign spectrum_busy = phase == SPLIT || phase == TAIL;
 
+  // stage and twiddle angle held while idle
+  stage_held_idle: assert property (@(posedge clk) disable iff (!rst_n) (phase == IDLE) && !start |=> $stable(stage));
+  angle_held_idle: assert property (@(posedge clk) disable iff (!rst_n) (phase == IDLE) && !start |=> $stable(angle));
+
 endmodule

@@ -81,4 +81,9 @@ module detect_split (
     bin <= square ? low_bin : high_bin;
   end
 
+  // held bins and words change only at their loads
+  low_bin_held: assert property (@(posedge clk) disable iff (!rst_n) !pair_valid |=> $stable(low_bin));
+  high_bin_held: assert property (@(posedge clk) disable iff (!rst_n) !square |=> $stable(high_bin));
+  words_held: assert property (@(posedge clk) disable iff (!rst_n) !pair_valid |=> $stable({low_re, low_im, high_re, high_im}));
+
 endmodule

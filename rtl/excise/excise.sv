@@ -357,4 +357,11 @@ module excise
     );
   end
 
+  // refinement clock stopped while REFINE is clear and nothing is in progress
+  refine_clock_idle: assert property (@(posedge refine_clk) disable iff (!rst_n)
+    control_refine || (u_refine.queue_count != 2'd0) || (u_refine.last_gap != '0)
+    || (|u_refine.lane_valid[0]) || (|u_refine.lane_valid[1]) || (|u_refine.lane_valid[2]) || (|u_refine.lane_valid[3])
+    || u_refine.lane_last[0] || u_refine.lane_last[1] || u_refine.lane_last[2] || u_refine.lane_last[3]
+    || u_refine.rotate_busy || (|u_refine.turn_valid));
+
 endmodule

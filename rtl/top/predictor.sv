@@ -455,4 +455,8 @@ module predictor (
     .transfer      (transfer)
   );
 
+  // interpolator clocked only by a burst sample read
+  interpolator_clock_burst: assert property (@(posedge interpolator_clk) disable iff (!core_reset_n)
+    issue && (burst_active || (head_pending && (read_pointer == head_start))));
+
 endmodule

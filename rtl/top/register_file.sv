@@ -259,4 +259,14 @@ module register_file (
     end
   end
 
+  // request and answer clocks only for their events, and never in reset
+  request_clock_capture: assert property (@(posedge request_clk) (state == IDLE) && request_seen && reg_running);
+  answer_clock_load: assert property (@(posedge answer_clk)
+    ((state == DECODE) && (region == 2'b00 || region == 2'b11)) || ((state == PARTITION) && (detect_ack || excise_ack)));
+
+  // configuration clock only for a write to its registers
+  config_clock_write: assert property (@(posedge config_clk) disable iff (!core_reset_n)
+    (state == DECODE) && (region == 2'b00) && cfg_we && reg_running
+    && (address == REG_CONTROL || address == REG_IMPULSE_THRESHOLD || address == REG_IMPULSE_GUARD || address == REG_OUTPUT_DELAY));
+
 endmodule

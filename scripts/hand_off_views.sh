@@ -689,79 +689,19 @@ EOF
   step_end
 
   # top timing models
-  # write_timing_model counts the clock port's driving cell into every arc,
-  # so the driving cells are left out of the functional constraints
-  grep -v '^set_driving_cell ' "$repo/constraints/$top/func.sdc" > logs/$top.func.sdc
-  if grep -q 'set_driving_cell' logs/$top.func.sdc; then
-    die "a set_driving_cell of $top/func.sdc is left after the filter"
-  fi
-  for corner in "${corners[@]}"; do
-    step "liberty $corner"
-    # one corner a session, since with several corners loaded the fast
-    # model takes the slow clock-to-output and hides hold
-    {
-      echo "source logs/annotation.tcl"
-      echo "read_liberty $cell_libraries/sky130_fd_sc_hd__${extraction[$corner]}.lib"
-      for macro in $srams; do
-        echo "read_liberty $root/build/platform/sram/${macro}_$corner.lib"
-      done
-      for level in "${partitions[@]}"; do
-        echo "read_liberty $(abstract "$level")/${level}_$corner.lib"
-      done
-      echo "read_db $(final $top odb)"
-      echo "read_spef $top/${top}_${extraction[$corner]}.spef"
-      echo "check_annotation"
-      echo "set ::clock_tree_built 1"
-      echo "read_sdc logs/$top.func.sdc"
-      echo "set_propagated_clock [all_clocks]"
-      echo "write_timing_model -library_name ${top}_$corner -cell_name $top $top/${top}_$corner.lib"
-      # the written file is read back under another library name, since the
-      # session keeps the model it wrote under its own
-      cat <<EOF
-set model [open $top/${top}_$corner.lib]
-set text [read \$model]
-close \$model
-if {![regsub {^library \(${top}_$corner\)} \$text {library (${top}_${corner}_written)} text]} {
-  error "$top/${top}_$corner.lib does not start with library (${top}_$corner)"
-}
-set copy [open logs/${top}_${corner}_written.lib w]
-puts -nonewline \$copy \$text
-close \$copy
-read_liberty logs/${top}_${corner}_written.lib
-set missing {}
-foreach port [get_ports *] {
-  if {[get_lib_pins -quiet ${top}_${corner}_written/$top/[get_full_name \$port]] eq ""} {
-    lappend missing [get_full_name \$port]
-  }
-}
-if {[llength \$missing]} {
-  error "[llength \$missing] ports are not in the model, first [lrange \$missing 0 9]"
-}
-puts "model: [llength [get_ports *]] ports"
-EOF
-    } > logs/${top}_liberty_$corner.tcl
-    session ${top}_liberty_$corner
-    record liberty $top "${extraction[$corner]}" $top/${top}_$corner.lib \
-      "openroad -exit -no_init -threads $threads logs/${top}_liberty_$corner.tcl (write_timing_model, func.sdc without set_driving_cell)"
-    step_end
+  # measured on the flat netlists and SPEF of these views with the derates
+  # kept, since write_timing_model leaves the derates out and gives the fast
+  # model the latest clock-to-output
+  step "liberty"
+  NBIS_MODEL_SESSIONS=$threads "$repo/scripts/timing_models.sh" "$out" "$root/build/platform/sram" > logs/timing_models.log 2>&1 \
+    || { tail -20 logs/timing_models.log >&2; die "the timing models failed, logs/timing_models.log"; }
+  grep -E '^timing_models: [0-9]+ models' logs/timing_models.log
+  for model in func:slow func:typical func:fast shift:slow shift:fast; do
+    mode=${model%%:*}
+    corner=${model##*:}
+    record liberty $top "$mode ${extraction[$corner]}" $top/${top}_${mode}_$corner.lib \
+      "scripts/timing_models.sh (sta/timing_model.tcl on the hierarchical netlist and the SPEF of all levels, $mode.sdc without port delays, loads and uncertainty; logs/timing_models.log)"
   done
-
-  # clock-to-output must fall from slow to fast, since equal figures mean
-  # that a model took another corner's delays
-  step "liberty corners"
-  for corner in "${corners[@]}"; do
-    awk '
-      /timing_type : rising_edge;/ { edge = 1 }
-      /^      }/ { edge = 0 }
-      edge && /cell_(rise|fall)\(/ { table = 1 }
-      table && /values\(/ { gsub(/.*values\("|".*/, ""); split($0, value, ","); sum += value[1]; count++; table = 0 }
-      END { if (count == 0) exit 1; printf "%s %d %.4f\n", FILENAME, count, sum / count }
-    ' $top/${top}_$corner.lib || die "$top/${top}_$corner.lib has no clock-to-output arc"
-  done > logs/clock_to_output.txt
-  cat logs/clock_to_output.txt
-  awk '{ mean[NR] = $3; arcs[NR] = $2 }
-    END { exit !(NR == 3 && arcs[1] == arcs[2] && arcs[2] == arcs[3] && mean[1] > mean[2] && mean[2] > mean[3]) }' logs/clock_to_output.txt \
-    || die "clock-to-output of the models does not fall from slow through typical to fast (logs/clock_to_output.txt)"
   step_end
 fi
 

@@ -14,29 +14,52 @@ Hand-off views
    * - view
      - contents
    * - GDS
-     - the routed block with both partitions and all seven SRAMs merged
+     - the routed block with both partitions and all seven SRAMs merged, every cell defined once
    * - LEF
      - abstract of ``nbis``: outline, pins and obstructions, with ``VPWR`` and ``VGND`` as met5 pins
    * - Liberty
-     - timing model of ``nbis`` at ss, tt and ff, written one corner a session
+     - timing models of ``nbis`` for func at ss, tt and ff and for shift at ss and ff, measured on flat timing
    * - netlist
-     - the final Verilog netlist of each level, with scan, and one hierarchical netlist of ``nbis`` with both partitions' modules
+     - the final Verilog netlist of each level, with scan and its antenna diodes, and one hierarchical netlist of ``nbis`` with both partitions' modules
    * - SPEF
      - parasitics of each level's final layout at ss, tt and ff (max, nominal and min RC), from the sign-off extraction
    * - SDC
-     - the constraints of each level for func, shift and capture
+     - the constraints of each level for func, shift and capture, written by the timer with the port budgets resolved
    * - OCC description
      - Clock control and scan
 
-``make views`` writes the views of all three levels into ``build/views`` with a manifest of every file, its size and the command that made it. It reads the final databases and the sign-off runs of ``make signoff``, whose extraction gives the SPEF, and it stops on any missing input. It checks that the merged GDS holds every partition and SRAM cell with the geometry of its own GDS, that the LEF has one pin for each of the 206 ports, that each Liberty view has every port and that clock-to-output falls from ss to ff, and that the hierarchical netlist links.
+``make views`` writes the views of all three levels into ``build/views`` with a manifest of every file, its size and the command that made it. It reads the final databases and the sign-off runs of ``make signoff``, whose extraction gives the SPEF, and it stops on any missing input or failed check. Each check below is part of the script.
 
-Note the following about the views:
+Timing models
+~~~~~~~~~~~~~
 
-* The Liberty views of ``nbis`` model the functional mode only, with propagated clocks, so their arcs include the block's clock latency at each corner. They are written from ``func.sdc`` without its driving cells, one corner a session. In the views of release 1.1 (eco-9) their clock-to-output lies up to 0.43 ns below the flat latest arrival at ss (on ``scan_out``, and up to 0.28 ns on ``out_data``, median 0.03 ns) and up to 0.52 ns above the flat earliest arrival at ff (median 0.14 ns), so chip-level checks against them are optimistic by up to those amounts. ``make views`` measures this with ``sta/model_check.py``. The clock pins carry the block's latency as clock-tree-path arcs, so the chip must time the block with propagated clocks. With an ideal clock the timer takes that latency off the clock-to-output. The SRAMs inside rest on typical-only models.
-* The partitions' Liberty views come from their abstract stage and rest on each partition's flow constraints, not its ``func.sdc``, without the ports' driving cells and with ``test_mode`` held at 0 (``scripts/views_sdc.sh``). A view has one arc for each pair of pins, so with ``test_mode`` free ``detect``'s view carried the test-mode path through its reset bypass as a setup arc of 5.49 ns at ``core_rst_n``, which the top then timed in func mode (eco-7). ``scan_en`` stays free, so the scan paths keep their arcs. The test-mode reset path across the boundary is timed in flat timing, which reads the partitions' netlists.
-* The netlists leave out the antenna diodes, which the SPEF files carry, so a reader of both finds the diodes' pins unconnected (1,376 in ``detect``, 2,732 in ``excise`` and 404 in ``nbis`` in the ss SPEF of the release 1.1 views).
-* The SDC files source the arrival helper of the sign-off tool (``/opt/signoff/sdc.tcl``) for the port budgets against the mean clock arrival. A chip team that reads them elsewhere must replace those budgets with fixed input and output delays from the tables below.
-* The merged GDS carries every cell that more than one source GDS defines once from each source, with the same geometry (788,029 duplicate shapes in the views of eco-8 and of release 1.1).
+The Liberty models of ``nbis`` are measured on flat timing of the hierarchical netlist with the SPEF of all three levels, one mode and corner a session (``scripts/timing_models.sh``). Each is written from the mode's SDC without its port delays, output loads, driving cells and clock uncertainty, so the arcs contain the block's clock latency, case analysis and exceptions, and the specification's 5% derates (10% on the delay-line SRAMs). The chip must not derate the block's arcs again, and it adds its own uncertainty. The ss and tt models carry the latest clock-to-output and the ff model the earliest, so the ss model serves setup and the ff model hold. Every model has the setup, hold, recovery and removal arcs of its own corner. Clock-to-output and output transition are tables over output loads from 0.5 fF to 0.3 pF. The clock pins carry the block's latency as clock-tree-path arcs, so the chip must time the block with propagated clocks; with an ideal clock the timer takes that latency off the clock-to-output. The arcs of the reset pins hold the block's 12 ns bound against the clock periods of the mode's SDC, so they hold only at those periods. The functional and shift modes have no combinational path from an input to an output.
+
+OpenSTA's ``write_timing_model``, which wrote the models up to release 1.1, sets the SDC's derates aside while it builds a model and keeps only the latest arrival at every corner, and it saw the partitions only through their own models. Its models lay up to 0.43 ns under the flat latest arrival at ss and up to 0.52 ns over the flat earliest at ff (release 1.1). ``sta/model_check.py`` now times each ss and ff model of func and shift in a chip-level session, with every input at zero delay against each clock and 0.020 pF on every output, and compares clock-to-output and the setup and hold slack of every input with flat timing under the same boundary. It fails when an ss arc lies more than 20 ps under flat timing or an ff arc more than 20 ps over it, or when either side times an arc that the other does not. On the databases of release 1.1 every compared arc agreed to under 1 ps (run record views-eco9).
+
+Netlists and SPEF
+~~~~~~~~~~~~~~~~~
+
+Each netlist is written from its level's final database and keeps the antenna diodes, which the flow's own netlists leave out with the other physical-only cells. Only fill and tap cells are left out. Apart from the diode instances, each netlist equals the flow's line for line, and the SPEF of every corner connects exactly these instances (1,376 diodes in ``detect``, 2,732 in ``excise`` and 404 in ``nbis`` on the databases of release 1.1, run record views-eco9). A flat read of the hierarchical netlist with the three levels' SPEF at ss, tt and ff, each partition's file read onto its instance, finds every pin and net that the files name, and every driver with loads has parasitics.
+
+A net that crosses a partition's edge has parasitics in both the top's SPEF and the partition's. OpenSTA keeps one network for each driver and does not join the two, so the arrival at such a net's loads depends on which file is read last (up to 0.7 ns on ``scan_out[1]`` at ss). The flat timing, the models and their check all read the top's file first and then the partitions'. Which order is closer to the joined network was not measured.
+
+SDC
+~~~
+
+Each SDC stands alone. It is written by ``write_sdc`` from the mode's constraints, read on the level's final layout and SPEF with ss, tt and ff loaded together and the clock tree built. Each port budget counts from the clock arrival at one register, named by ``-reference_pin``. That register is the one whose arrival lies nearest its clock's mean at all three corners, so one file serves every corner. Sign-off picks this register at each corner separately, so the worst slacks differ from its figures by up to 17 ps in setup (``nbis`` at tt) and 1.4 ps in hold. Clocks are propagated, objects are named in full, and values are in the library units (ns, pF). The files carry no comments, so the reasons for the exceptions are those of the project's constraints (Constraints). A plain OpenSTA session that reads the netlist, the Liberty views, the SPEF and the written SDC alone gives every endpoint the slack that the source constraints gave, at every corner, and times as many endpoints as sign-off.
+
+GDS and LEF
+~~~~~~~~~~~
+
+The merged GDS defines every cell once. The flow's merge adds each source's cells to those read before it, so standard cells and SRAMs held one copy of their shapes for every source that defines them (788,029 extra shapes in release 1.1). For the view, the partitions' GDS, the SRAM GDS and the cell library's GDS are read again over the flow's layout in that order, each replacing the cells it defines. Every cell then has the distinct shapes and placements of the flow's layout and exactly those of its own source, and every partition and SRAM cell is placed as often as the netlists say and spans its LEF outline. The shapes and placements that still repeat within a cell (5,386) are repeated in the kit's and the library's own GDS. DRC and LVS ran on the flow's layout, not on this file.
+
+Every pin rectangle of the LEF (785, of the 206 ports) lies on pin shapes of the same pin and metal in the top cell of the GDS, and every pin shape there lies within its pin's rectangles. Each signal pin shape carries a label of its pin. The layout labels each supply only once, on one met5 strap, so the other supply pin shapes carry no label and belong to their supply through the block's grid.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The partitions' Liberty views come from their abstract stage, one corner a session, and serve the top's flow and sign-off. They rest on each partition's flow constraints, without the ports' driving cells and with ``test_mode`` held at 0 (``scripts/views_sdc.sh``). A view has one arc for each pair of pins, so with ``test_mode`` free ``detect``'s view carried the test-mode path through its reset bypass as a setup arc of 5.49 ns at ``core_rst_n``, which the top then timed in func mode (eco-7). ``scan_en`` stays free, so the scan paths keep their arcs. They are written by ``write_timing_model``, so they carry no derates (the top's sign-off applies its own to their arcs) and their ff clock-to-output is the latest arrival. Hold across a partition's edge is therefore judged by flat timing, which reads the partitions' netlists.
 
 Pins
 ----
@@ -527,14 +550,14 @@ Estimates
    * - port slacks, mean arrivals and reference registers of the top's sign-off
      - the partitions as their Liberty and LEF abstracts, one corner a session, so that their registers are left out of the means
    * - any figure read from the hand-off Liberty of ``nbis``
-     - an abstract of the block, and the SRAMs' typical-only models
+     - flat timing at the model's load points and ideal input edges, the SRAMs' typical-only models, and one parasitic network for each net that crosses a partition's edge (Hand-off views, Netlists and SPEF)
 
 The flat timing and the clock report read the partitions as their routed netlists with their own parasitics, and so do not rest on abstracts.
 
 Not run
 -------
 
-* The top is not signed off. Its sign-off is open on its mutant bar and its record alone (eco-9, and the clean-checkout run of release 1.1). ``detect`` and ``excise`` are signed off. The views were written by ``make views`` from the databases of that run (run record signoff-release-1-1).
+* The top is not signed off. Its sign-off is open on its mutant bar and its record alone (eco-9, and the clean-checkout run of release 1.1). ``detect`` and ``excise`` are signed off. The views described here were written by the present ``scripts/hand_off_views.sh`` from the same databases (run record views-eco9), not yet from a clean-checkout run.
 * The flat clock report gives arrivals at ss only. At tt and ff only the means of the top's own registers are known.
 * The flat timing ran at ss and ff, not at tt.
 * Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on the routed tops of eco-7, eco-8 and eco-9.

@@ -8,7 +8,7 @@ The design has three levels: the partitions `detect` (frame collector, FFT, aver
 
 The top level after run `eco-9`: delay lines in the northwest, `excise` north centre, `detect` directly below it, both clock pins facing the channel between them, ADC front end, FIFO and OCCs in the southwest region by their pins, host and test pins on the east edge.
 
-**`detect` and `excise` are signed off; the top is not.** `detect` and `excise` give SIGNOFF PASS in every mode and corner, with their runs recorded in `runs/signoff.csv` (run `eco-7`, `runs/eco-7.rst`: setup +0.505 and +0.179 ns at ss, hold +0.061 and +0.058 ns at ff). Run `eco-9` (`runs/eco-9.rst`, flow commit `38e265f`) rebuilt the top from placement with a `scan_en` tree of its own. The top (`nbis`) gives SIGNOFF OPEN: 29 checks pass, among them setup (+0.731 ns at ss), hold (+0.025 ns at ff), slew, clocks, LVS, DRC, grid, drop (0.291%) and its gate-level runs. Two stay open, both on the pending list: its mutant bar (22 of 30 against 26; each survivor is read in `runs/bench-mutants-top.rst`, and none can be shown by a stimulus within the specification) and so its record. Flat timing on the final netlists of all three levels passes in func, shift and capture at ss and ff (setup +0.178 ns, hold +0.025 ns). Flat `core_clk` skew meets its limit at 0.469 ns; insertion, 5.219 to 5.688 ns against 3.8 ns, is missed in this clock structure. The RTL is frozen except for the clock gates' enables in reset (a failing gate-level test), and the die size is fixed (2,875.92 x 2,061.76 um). Every open item stands in `signoff/pending`.
+**`detect` and `excise` are signed off; the top is not.** `detect` and `excise` give SIGNOFF PASS in every mode and corner, with their runs recorded in `runs/signoff.csv` (run `eco-7`, `runs/eco-7.rst`: setup +0.505 and +0.179 ns at ss, hold +0.061 and +0.058 ns at ff). Run `eco-9` (`runs/eco-9.rst`, flow commit `38e265f`) rebuilt the top from placement with a `scan_en` tree of its own. The top (`nbis`) gives SIGNOFF OPEN: 29 checks pass, among them setup (+0.731 ns at ss), hold (+0.025 ns at ff), slew, clocks, LVS, DRC, grid, drop (0.291%) and its gate-level runs. Two stay open, both on the pending list: its mutant bar (22 of 30 against 26) and so its record. Each survivor is read in `runs/clock-gate-checks.rst`: three of them (an open refinement gate, the engine clock between frames, a held split bin that changes) are caught by the clock-gate assertions in the hierarchical RTL, but the draw simulates the flattened top without assertions, and the other five show no port difference under a stimulus within the specification. Flat timing on the final netlists of all three levels passes in func, shift and capture at ss and ff (setup +0.178 ns, hold +0.025 ns). Flat `core_clk` skew meets its limit at 0.469 ns; insertion, 5.219 to 5.688 ns against 3.8 ns, is missed in this clock structure. The RTL is frozen except for the clock gates' enables in reset (a failing gate-level test) and concurrent assertions on the clock gates and idle registers, which leave every netlist byte-identical, and the die size is fixed (2,875.92 x 2,061.76 um). Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -29,14 +29,14 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | refinement latency | at most 16 core cycles | 11 | bench `test=workload` |
 | throughput | one sample a core cycle | 1.000 samples a cycle | bench `test=fullrate` |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (12 runs) | top's sign-off, `eco-9` |
-| mutants | 26 of 30, 14 of 20 in control | detect and excise met (their sign-off, `eco-7`); top 22 of 30, 18 of 20 in control (missed, each survivor in `runs/bench-mutants-top.rst`) | `eco-9`, `runs/bench-mutants.rst` |
+| mutants | 26 of 30, 14 of 20 in control | detect and excise met (their sign-off, `eco-7`); top 22 of 30, 18 of 20 in control (missed, each survivor in `runs/clock-gate-checks.rst`); the same on the RTL with the clock-gate assertions | `eco-9`, `runs/clock-gate-checks.rst` |
 | static IR drop | 2.0% top, 1.0% each partition | detect 0.038%, excise 0.044% (`eco-7`), top 0.291% with the supply at the met5 strap ends (`eco-9`) (estimates: typical-only SRAM) | sign-off of each level |
 
 ## State
 
 | item | state |
 |---|---|
-| RTL, all units at full size | frozen; Verilator lint shows one SYNCASYNCNET warning, on detect's reset inside its assertions |
+| RTL, all units at full size | frozen; concurrent assertions check that every functional clock gate is closed in the cycles that the unit specifications call idle and that the engine's held registers stay still (`runs/clock-gate-checks.rst`); Verilator lint shows one SYNCASYNCNET warning, on detect's reset inside its assertions |
 | testbench (12 runs, about 17 s of simulation) | every run passes on the RTL; coverage and mutants run in CI |
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
@@ -53,7 +53,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level.
 
-`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner from the sign-off extraction and the SDC of each mode) with a manifest, as the Integration notes describe, and compares the top's Liberty views with flat timing of the same views (`sta/model_check.py`). `make -k -j2 signoff` ran from a clean checkout of commit `38e265f` with an empty build folder in 262 min, and `make views` after it in 5 min (`runs/signoff-release-1-1.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7` and `eco-9`. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` with a manifest, as the Integration notes (Hand-off views) describe: the merged GDS with one copy of every cell, checked against its sources, the LEF with its pins checked against the GDS, the top's Liberty models measured on flat timing (func at ss, tt and ff, shift at ss and ff), netlists with their antenna diodes, SPEF per RC corner from the sign-off extraction, and each mode's SDC written to stand alone and timed again without the sign-off tool. `sta/model_check.py` then compares the models with flat timing and fails past 20 ps (`runs/views-eco9.rst`). `make -k -j2 signoff` ran from a clean checkout of commit `38e265f` with an empty build folder in 262 min, and `make views` after it in 5 min (`runs/signoff-release-1-1.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7` and `eco-9`. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 
@@ -70,4 +70,4 @@ A release is named by the commit from which `make -k signoff` and `make views` r
 | 1.0 | `8227e7fd80939a1353825372fd72ddd6299b8d69` | `runs/signoff-final.rst` | `v1.0` |
 | 1.1 | `38e265f995c8b03065d08a555e640ad4b52161e0` | `runs/signoff-release-1-1.rst` | `v1.1` |
 
-Release 1.1 differs from release 1.0 in the top's `scan_en` tree, which meets the flow's 12 ns bound that 1.0 missed, and in `make views`, which also compares the Liberty views with flat timing. Commits after a release commit change documents, records, the pending list and measuring scripts until the next release names its own. `detect` and `excise` are signed off and passed the release bars on the same flow (`runs/release-checks.rst`). The top is not signed off in either release: its mutant bar (22 of 30 against 26) stays open, since no stimulus within the specification shows the eight survivors. Also missed are `core_clk`'s flat insertion delay (5.688 ns against 3.8 ns in 1.1) and the specification's first cell count. The hand-off views are built from the release's databases and are not committed.
+Release 1.1 differs from release 1.0 in the top's `scan_en` tree, which meets the flow's 12 ns bound that 1.0 missed, and in `make views`, which also compares the Liberty views with flat timing. Commits after a release commit change documents, records, the pending list and measuring scripts until the next release names its own. After release 1.1 the RTL gained the clock-gate assertions (netlists unchanged) and `make views` the views described above; release 1.2 will be the first clean-checkout run with both. `detect` and `excise` are signed off and passed the release bars on the same flow (`runs/release-checks.rst`). The top is not signed off in either release: its mutant bar (22 of 30 against 26) stays open, since no stimulus within the specification shows the eight survivors. Also missed are `core_clk`'s flat insertion delay (5.688 ns against 3.8 ns in 1.1) and the specification's first cell count. The hand-off views are built from the release's databases and are not committed.

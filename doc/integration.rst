@@ -42,7 +42,7 @@ Netlists and SPEF
 
 Each netlist is written from its level's final database and keeps the antenna diodes, which the flow's own netlists leave out with the other physical-only cells. Only fill and tap cells are left out. Apart from the diode instances, each netlist equals the flow's line for line, and the SPEF of every corner connects exactly these instances (1,376 diodes in ``detect``, 2,732 in ``excise`` and 404 in ``nbis`` on the databases of release 1.1, run record views-eco9). A flat read of the hierarchical netlist with the three levels' SPEF at ss, tt and ff, each partition's file read onto its instance, finds every pin and net that the files name, and every driver with loads has parasitics.
 
-A net that crosses a partition's edge has parasitics in both the top's SPEF and the partition's. OpenSTA keeps one network for each driver and does not join the two, so the arrival at such a net's loads depends on which file is read last (up to 0.7 ns on ``scan_out[1]`` at ss). The flat timing, the models and their check all read the top's file first and then the partitions'. Which order is closer to the joined network was not measured.
+A net that crosses a partition's edge has parasitics in both the top's SPEF and the partition's, which meet at the partition's pin. The order of reading matters in OpenSTA. With the top's file first and then each partition's onto its instance, every driver with loads has parasitics. Read the other way round, 627 loaded nets were left without parasitics, and reading a file a second time moved the arrival at ``scan_out[1]`` by up to 0.7 ns at ss. The flat timing, the models and their check therefore read the top's file first and each file once. Whether the joined networks equal those of one flat extraction was not measured.
 
 SDC
 ~~~

@@ -72,6 +72,6 @@ Not checked
 
 * DRC and LVS ran on the flow's GDS, not on the merged view.
 * The SDC files were read in OpenSTA only.
-* A net that crosses a partition's edge gets the network of the SPEF read last (moving ``scan_out[1]`` by up to 0.7 ns at ss). Flat timing, the models and their check all read the top's file first, so the check cannot show this.
+* A net that crosses a partition's edge is covered by the top's SPEF and the partition's. Read with the top's file first, as every script here does, every loaded net has parasitics. Read the other way round, 627 loaded nets had none (flat timing of func at ss stopped on this), and reading a file twice moved ``scan_out[1]`` by up to 0.7 ns. Whether the joined networks equal one flat extraction was not measured, and the model check reads the same files in the same order, so it cannot show it.
 * The model check compares at 0.020 pF and zero input delay only. Capture mode has no model.
 * The layout labels each supply once, so 579 supply pin shapes are matched to the LEF by the net property of the layout and not by a label.

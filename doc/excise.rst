@@ -135,7 +135,7 @@ The accumulation of the decision with ``last`` set (its final pass) closes the s
 
 This adds ``S * conj(exp(j phi0)) >>> REFINE_SHIFT`` to ``W = w_i - j w_q``, which is why ``w_q`` takes the negated imaginary part. The clamp never changes the saturated weight. The correction enters the weight adder of the canceller in one cycle, together with any step of that cycle.
 
-A canceller ignores the correction when the record was not valid, that is when the canceller was loaded after the window of that record started, or when the canceller was inactive at the close. It also ignores it when it is loaded in the close cycle or in any later cycle up to and including the one in which the correction enters its weight adder, since the window of the record then started before the assignment. For this every load flips a generation bit of its canceller, which is held with the sum at the close and travels with the rotation, and a correction whose bit differs from the current one is dropped. ``refine_done`` still pulses. Setting ``REFINE`` clears the sums. With ``REFINE`` clear, nothing closes and ``refine_done`` stays low.
+A canceller ignores the correction when the record was not valid, that is when the canceller was loaded after the window of that record started, or when the canceller was inactive at the close. It also ignores it when it is loaded in the close cycle or in any later cycle up to and including the one in which the correction enters its weight adder, since the window of the record then started before the assignment. For this every load flips a generation bit of its canceller, which is held with the sum at the close and travels with the rotation, and a correction whose bit differs from the current one is dropped. ``refine_done`` still pulses. Setting ``REFINE`` clears the sums. ``REFINE`` is read only where a decision is taken, so a decision taken while it is set completes its passes, and a symbol whose last decision was taken then still closes, rotates and corrects its cancellers when ``REFINE`` clears before the close. With ``REFINE`` clear since before a symbol's last decision was taken, nothing closes and ``refine_done`` stays low.
 
 Latency
 ~~~~~~~

@@ -77,7 +77,7 @@ Every gate closes in every one of the twelve runs, at least from the release of 
      - 7,645 (fullrate) to 171,999 (spectrum)
      - every run except closedloop, after each write
 
-No run clears ``REFINE`` while a decision, a close or a rotation is still in progress, so the refinement gate never closes at the end of such work. The idle check holds in every run, but the stretch in which ``refine_busy`` alone keeps the gate open and then lets it close is not exercised.
+The ``move`` run ends with a stretch in which ``REFINE`` is cleared five core cycles after a lone decision with ``last`` is taken at the port, kept clear for 53 cycles and set again, after which ``REFINE_CYCLES`` must read 1 to 16. The unit specification now states that such a symbol still closes and corrects its cancellers (Excise partition, Refinement), which is what the RTL does. A scratch monitor saw the refinement gate stay open on the unit's own work alone for 6 cycles and then close for the remaining 46. With the in-progress term taken out of the gate's enable in a scratch copy of the RTL, the run fails with ``REFINE_CYCLES 63, outside 1 to 16``, while the bench without the stretch passed on that copy. A guard fails the run when the decision is not taken during the register write (seen with the delay raised to 20 cycles). It cannot tell a decision taken after ``REFINE`` has already fallen, which the unit discards, so a later change of the register path's latency could quietly move the stretch off the in-progress case.
 
 Each assertion fails once
 -------------------------
@@ -264,5 +264,5 @@ Not checked
 
 * The draws cannot count any assertion, so the top's draw stays at 22 of 30 over all modules against the bar of 26.
 * Survivors marked as read were not simulated with the assertions.
-* No run clears ``REFINE`` while refinement work is in progress (see above).
+* The stretch in ``move`` is timed against the register path's present latency (see above).
 * The gate checks cover functional mode. No run raises ``scan_en`` or ``test_mode``.

@@ -2926,6 +2926,30 @@ module nbis_tb;
       note($sformatf("kernel accesses during decisions took up to %0d reg_clk cycles", latency));
     end
     wait_core(40);
+
+    // a lone last decision with REFINE cleared behind it. The write takes effect about eight core cycles
+    // after reg_req, so a decision sent three cycles after reg_req is past the compare and not yet written
+    // back when REFINE falls. The symbol must still correct the weights, so the count is judged once REFINE
+    // is set again
+    begin
+      real requested;
+      fork
+        reg_write(A_EXC_CONTROL, EXC_ENABLE);
+        begin
+          @(posedge reg_req);
+          requested = $realtime;
+          wait_core(3);
+          decision_queue.push_back(decision_word(1'b1, 720, 1024 + 900, -700, 1, 0));
+        end
+      join
+      wait_decisions_drained();
+      if (last_flag_time <= requested || last_flag_time >= last_ack_time)
+        fail($sformatf("last decision taken at %0.1f ns, outside the write of REFINE from %0.1f to %0.1f ns",
+                       last_flag_time, requested, last_ack_time));
+      wait_core(30);
+      reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
+      check_refine_cycles(1'b0);
+    end
     check_maxima();
     finish_status("move");
   endtask

@@ -259,6 +259,26 @@ Synthesis reads the RTL without its assertions, so the stages of every level sta
 
 The RTL's content is part of every stage's hash, so each stage of the three levels then took the new hash with ``NBIS_RESTAMP=1`` instead of running again, and ``scripts/stage_status.sh`` reads every stage current. The old stamps are kept beside the new ones. The databases of eco-7 (partitions) and eco-9 (top) therefore stay the released ones.
 
+Detect's port assertions at a random start
+-------------------------------------------
+
+Run record bench-reset-gates listed that detect's four older assertions (``operand0_port0_single``, ``operand1_port0_single``, ``spectrum_port0_single``, ``start_while_idle``) fire at the first ``core_clk`` edge from some random starts, before the reset has acted: the retiming flop can start at 1 while ``core_rst_n`` is low, so ``disable iff (!rst_n)`` does not hold them off. Their ``disable iff`` now also takes the pin, ``(!rst_n || !core_rst_n)``, edited in place so that no line moves. The run ``resets`` with ``+verilator+rand+reset+2`` and seeds 1 to 100, on the bench built as sign-off builds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - starts that pass
+     - failures
+   * - before
+     - 89 of 100
+     - 11, each one of the four assertions at 6 ns (seeds 13, 17, 18, 31, 35, 54, 59, 72, 92, 93, 95)
+   * - with the pin in ``disable iff``
+     - 100 of 100
+     - none
+
+Synthesis of ``detect`` and of the top gave the same netlists again (md5 as above), and their stages were restamped once more.
+
 Not checked
 -----------
 

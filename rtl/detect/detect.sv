@@ -315,10 +315,10 @@ module detect
 
   // one word a macro port a cycle, judged once the reset has acted, since
   // gate-level runs start the registers from random values
-  operand0_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n) !(collector_write_enable[0] && engine_write_enable[0]));
-  operand1_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n) !(collector_write_enable[1] && engine_write_enable[1]));
-  spectrum_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n) !(spectrum_write_enable && spectrum_table_enable));
-  start_while_idle: assert property (@(posedge core_clk) disable iff (!rst_n) !(engine_start && engine_run));
+  operand0_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n) !(collector_write_enable[0] && engine_write_enable[0]));
+  operand1_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n) !(collector_write_enable[1] && engine_write_enable[1]));
+  spectrum_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n) !(spectrum_write_enable && spectrum_table_enable));
+  start_while_idle: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n) !(engine_start && engine_run));
 
   // output port registers
   always_ff @(posedge core_clk or negedge rst_n) begin

@@ -53,7 +53,7 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, and runs `signoff run --early` on every level.
 
-`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` with a manifest, as the Integration notes (Hand-off views) describe: the merged GDS with one copy of every cell, checked against its sources, the LEF with its pins checked against the GDS, the top's Liberty models measured on flat timing (func at ss, tt and ff, shift at ss and ff), netlists with their antenna diodes, SPEF per RC corner from the sign-off extraction, and each mode's SDC written to stand alone and timed again without the sign-off tool. `sta/model_check.py` then compares the models with flat timing and fails past 20 ps (`runs/views-eco9.rst`). `make -k -j2 signoff` ran from a clean checkout of commit `38e265f` with an empty build folder in 262 min, and `make views` after it in 5 min (`runs/signoff-release-1-1.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7` and `eco-9`. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` with a manifest, as the Integration notes (Hand-off views) describe: the merged GDS with one copy of every cell, checked against its sources, the LEF with its pins checked against the GDS, the top's Liberty models measured on flat timing (func at ss, tt and ff, shift at ss and ff), netlists with their antenna diodes, SPEF per RC corner from the sign-off extraction, and each mode's SDC written to stand alone and timed again without the sign-off tool. `sta/model_check.py` then compares the models with flat timing and fails past 20 ps (`runs/views-eco9.rst`). On eco-9's databases `make views` took 22 min. `make -k -j2 signoff` ran from a clean checkout of commit `38e265f` with an empty build folder in 262 min, and `make views` after it in 5 min (`runs/signoff-release-1-1.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7` and `eco-9`. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 

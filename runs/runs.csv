@@ -47,3 +47,6 @@ eco-7,excise,signoff,0.179,,0.058,,0,540170,87846
 eco-7,nbis,signoff,-1.090,,0.079,0,0,126130,9955
 eco-8,nbis,signoff,0.743,,0.057,0,0,126853,9994
 eco-9,nbis,signoff,0.731,,0.025,0,0,126671,9935
+release-1-2,detect,signoff,0.505,,0.061,,0,285305,40647
+release-1-2,excise,signoff,0.179,,0.058,,0,540167,87846
+release-1-2,nbis,signoff,0.731,,0.025,0,0,126671,9935

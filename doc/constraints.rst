@@ -284,9 +284,9 @@ The partitions have one clock and no crossing.
 Sign-off configuration
 ----------------------
 
-The ``[files]`` of each level point at the flow's results in ``build/flow/LEVEL/results/sky130hd/LEVEL/base/``: ``1_2_yosys.v``, ``6_final.odb`` and ``6_final.gds``. At the top, ``detect`` and ``excise`` are hardened blocks whose LEF and Liberty (slow, typical and fast, one corner a session) come from ``build/flow/LEVEL/abstract/`` and whose GDS is the partition's ``6_final.gds``. The kit SRAMs are named at every level that holds one. Scan ports and ``scan_en`` are ``[[inserted]]`` at layout, with ``scan_en`` held at 0 for the functional comparison.
+The ``[files]`` of each level name the flow's synthesis netlist ``1_2_yosys.v`` in ``build/flow/LEVEL/results/sky130hd/LEVEL/base/`` and the databases of the ECO round, ``6_final.odb`` and ``6_final.gds`` in ``build/flow/LEVEL/results/sky130hd/LEVEL/eco/``. At the top, ``detect`` and ``excise`` are hardened blocks whose LEF and Liberty (slow, typical and fast, one corner a session) come from ``build/flow/LEVEL/abstract/`` and whose GDS is the partition's ``eco/6_final.gds``. The kit SRAMs are named at every level that holds one. Scan ports and ``scan_en`` are ``[[inserted]]`` at layout, with ``scan_en`` held at 0 for the functional comparison.
 
-The IR-drop check at the top is fed where the chip's supply ring meets the met5 straps, at both ends of every strap on the west and east edges of the core (x = 10.92 and 2,559.32 um). The straps stand at the same die coordinates on every level, ``VGND`` at y = 13.6 + 27.2 k and ``VPWR`` at y = 27.2 k, so the top has 67 feed rows of each net, two points a row. The partitions are fed over their met5 supply pins. Each SRAM counts as 5 mW, as the specification's limits give.
+The IR-drop check at the top is fed where the chip's supply ring meets the met5 straps, at both ends of every strap on the west and east edges of the die (x = 0.80 and 2,875.12 um). The straps stand at the same die coordinates on every level, ``VGND`` at y = 13.6 + 27.2 k and ``VPWR`` at y = 27.2 k, so the top has 75 straps of each net, two feed points a strap. The partitions are fed over their met5 supply pins. Each SRAM counts as 5 mW, as the specification's limits give.
 
 Runs
 ----

@@ -36,7 +36,7 @@ Before design work the architecture was reviewed by working concrete cases throu
      - At ss the OCC's mux and gate take about 0.95 ns and a ``clkbuf_16`` repeater about 0.65 ns/mm, so a register file at the east edge 3.5 mm from the OCC comes to about 4.0 ns against 3.8 ns.
      - serious
      - OCC budget 1.0 ns, a trunk of ``clkinv_16`` repeaters at about 0.46 ns/mm, the core-side register file between the partitions, and the farthest sink at 3.97 mm and about 3.6 ns in the core of the target (Specification, Clock plan). The core from the first synthesis brings it to 4.32 mm and 3.8 ns, with no margin left.
-     - the project's flat timing run after each clock tree, at ss (insertion delay and skew over all levels and macro clock pins, to be added as ``make flat-timing``, which is not yet in the repository), and the ``clocks`` check of each level
+     - the project's flat clock report at ss (insertion delay and skew over all levels and macro clock pins, ``make clock-report``) and flat timing (``make flat-timing``), both part of ``make signoff`` on the final databases, and the ``clocks`` check of each level
    * - DR6
      - Operand bank 0 uses ``din0`` on its bottom edge and ``dout1`` on its top with logic only to its north and east, so one 32-bit bus runs 500 to 650 um round the macro (75 to 140 fF against 27.6 fF on ``dout``), and the delay lines stand 17 um from ``excise``.
      - serious
@@ -56,12 +56,12 @@ Before design work the architecture was reviewed by working concrete cases throu
      - With N from 1 to 4 and no zero, a pattern for ``core_clk`` alone still fires the adc OCC, so FIFO words cross in an order that varies from die to die.
      - serious
      - N runs from 0 to 4 on a 3-bit register, 0 meaning no pulse, and each pattern enables one fast clock.
-     - the OCC simulation with every N from 0 to 4 on both OCCs, switching between shift and capture, which counts pulses and measures every phase against 45% of its period (to be added as ``make occ-sim``, which is not yet in the repository)
+     - the OCC simulation with every N from 0 to 4 on both OCCs, switching between shift and capture, which counts pulses and measures every phase against 45% of its period (``make occ-sim``, part of ``make signoff``)
    * - DR10
      - ``adc_rst_n`` alone clears ``wr_gray`` from 01111 while the read pointer is 7, and the core side can see 15 in passing and then 0 with the read pointer at 15, a fill of 17 in a 16-entry FIFO.
      - serious
      - Each reset is also synchronized into the other domain of every crossing it shares, listed as a reset crossing and counted in the minimum lengths, and the FIFO is emptied on both sides.
-     - bench run ``test=resets`` (each reset alone in mid-traffic, all three together, and each reset in each cycle of a register transfer) and the ``crossings`` check. The run applies 160, 106.7 and 160 ns to ``core_rst_n``, ``adc_rst_n`` and ``reg_rst_n``, longer than the minimum lengths of 96.0, 66.7 and 60.0 ns.
+     - bench run ``test=resets`` (each reset alone in mid-traffic, all three together, and each reset in each cycle of a register transfer) and the ``crossings`` check. The run applies the minimum lengths of 8, 5 and 3 cycles of each pin's own clock (96.0, 66.7 and 60.0 ns) to ``core_rst_n``, ``adc_rst_n`` and ``reg_rst_n``, and also resets of 300 to 500 ns.
    * - DR11
      - In shift, core flops see ``scan_clk`` about 4.6 ns late and reg-domain flops under 1 ns, so the scan ports of the reg, adc and clock-control chains sit 1.6 to 3.7 ns from the mean against 1.2 ns allowed.
      - serious

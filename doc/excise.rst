@@ -48,16 +48,18 @@ The table size sets the phase step to ``2^-10`` turn. The phase error is then un
 Estimate
 ~~~~~~~~
 
-For every sample the canceller takes ``theta``, advances it by ``f``, looks up ``cos`` and ``sin`` (cycle 3) and forms
+For every sample the canceller takes ``theta``, advances it by ``f``, looks up ``cos`` and ``sin`` (cycle 2) and forms
 
 ``est = (w_i * cos + w_q * sin) >>> 15``
 
 on two 16 x 16 multipliers of two stages each, with the weights held in cycle 3. The estimate is ready in cycle 5. This is the real part of ``W * exp(j theta)`` with ``W = w_i - j w_q``.
 
+In cycle 1 the canceller takes ``theta`` and advances it by ``f``. The lookup uses the ``theta`` taken, so the first sample after a load is at phase 0.
+
 Weight and frequency update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The update uses the registered residual ``r`` of the same sample. The signs of its ``cos`` and ``sin`` are delayed to meet it. A sample adapts canceller ``c`` when ``EXC_CONTROL.ADAPT`` is set, the sample is not flagged, and the sample was estimated by ``c`` since its last load. With ``sc`` and ``ss`` the signs (+1 or -1) of ``cos`` and ``sin`` of that sample:
+The update uses the registered residual ``r`` of the same sample. The signs of its ``cos`` and ``sin`` are delayed to meet it. A sample adapts canceller ``c`` when the sample is not flagged, the sample was estimated by ``c`` since its last load, and ``EXC_CONTROL.ADAPT`` is set in cycle ``6 + L`` of the sample, when its residual is registered. With ``sc`` and ``ss`` the signs (+1 or -1) of ``cos`` and ``sin`` of that sample:
 
 ``w_i = sat16(w_i + sc * (r >>> MU_SHIFT) + correction_i)``
 
@@ -92,9 +94,9 @@ The allocator stores each list from ``detect`` (at most eight entries). While th
 #. An entry within two bins of an active canceller, including one assigned earlier from the same list, counts as assigned and is skipped.
 #. Otherwise it goes to the lowest-numbered inactive canceller whose mask bit is set, which is loaded as above. With no such canceller the entry is skipped.
 
-The entries are done ten cycles after ``jam_done`` at the port. Entries that arrive at the port within nine cycles after ``jam_done`` are ignored, which cannot happen because frames are at least 2,048 samples apart. A list that ends while ``ENABLE`` is clear is ignored.
+An entry is taken only while ``ENABLE`` is set. The entries are done ten cycles after ``jam_done`` at the port. Entries that arrive at the port within nine cycles after ``jam_done`` are ignored, which cannot happen because frames are at least 2,048 samples apart. A list that ends while ``ENABLE`` is clear is ignored.
 
-Clearing ``ENABLE`` releases every canceller, and clearing a mask bit releases that canceller, in the cycle after the register write. A released canceller keeps its bin, frequency and weights in its status registers.
+Clearing ``ENABLE`` releases every canceller, and clearing a mask bit releases that canceller. A canceller released by a write that clears ``ENABLE`` is inactive from cycle 2 of the access, one released by its mask bit from cycle 3, and one released by a list from cycle 2 after ``jam_done`` at the port. A sample in the input register while the canceller is inactive gets an estimate of 0, and the samples behind it keep theirs. A released canceller keeps its bin, frequency and weights in its status registers. Whether the steps of samples in flight at the release, and a correction in flight, still reach the released canceller's frequency and weights is free.
 
 Refinement
 ----------
@@ -102,7 +104,7 @@ Refinement
 Decision intake
 ~~~~~~~~~~~~~~~
 
-A decision is transferred at an edge at which ``dcs_valid`` and ``dcs_ready`` are both high. With ``EXC_CONTROL.REFINE`` clear it is taken and discarded. Otherwise it goes to the tone compare in cycle 1, or waits in a two-entry queue when an earlier decision is still there. ``dcs_ready`` is a register, set for the next cycle when ``Q + R <= 1``, where ``Q`` is the number of decisions waiting in the next cycle and ``R`` the current ``dcs_ready``. A stream of decisions that need one pass each never waits, so ``dcs_ready`` stays high. It is low while ``core_rst_n`` is asserted and rises at the first clock edge after the release.
+A decision is transferred at an edge at which ``dcs_valid`` and ``dcs_ready`` are both high. With ``EXC_CONTROL.REFINE`` clear it is taken and discarded. Otherwise it goes to the tone compare in cycle 1, or waits in a two-entry queue when an earlier decision is still there. A waiting decision reaches the compare in the cycle after the final pass of the decision ahead of it. ``dcs_ready`` is a register, set for the next cycle when ``Q + R <= 1``, where ``Q`` is the number of decisions waiting in the next cycle and ``R`` the current ``dcs_ready``. A stream of decisions that need one pass each never waits, so ``dcs_ready`` stays high. It is low while ``core_rst_n`` is asserted and rises at the first clock edge after the release.
 
 Carrier position
 ~~~~~~~~~~~~~~~~
@@ -114,7 +116,7 @@ Passes
 
 A decision on tone ``t`` is near canceller ``c`` when ``c`` is active and ``|t - t_c| <= REFINE_RADIUS``. Each pass serves the two lowest-numbered near cancellers that it has not served yet: the first on lane 0, the second on lane 1. A decision near more than two cancellers takes one more pass for every further two, and the decisions behind it wait. A decision near none takes one pass and reads nothing. Note that two cancellers held by the allocator are at least three bins (18 tones) apart, so a decision is near more than one carrier only after the frequency updates have moved them together.
 
-For each lane the kernel word ``K`` (real part bits 15:0, imaginary part bits 31:16, 14 fraction bits) is read at index ``(t - t_c + 4) * 32 + phi``. The tone error is
+For each lane the kernel word ``K`` (real part bits 15:0, imaginary part bits 31:16, 14 fraction bits) is read at index ``(t - t_c + 4) * 32 + phi``. Each pass forms its kernel index from ``t_c`` and ``phi`` of the same registered copy as its compare, that is from ``f`` two cycles before. The tone error is
 
 ``e = sat12(soft - hard * 1024)``
 
@@ -135,7 +137,7 @@ The accumulation of the decision with ``last`` set (its final pass) closes the s
 
 This adds ``S * conj(exp(j phi0)) >>> REFINE_SHIFT`` to ``W = w_i - j w_q``, which is why ``w_q`` takes the negated imaginary part. The clamp never changes the saturated weight. The correction enters the weight adder of the canceller in one cycle, together with any step of that cycle.
 
-A canceller ignores the correction when the record was not valid, that is when the canceller was loaded after the window of that record started, or when the canceller was inactive at the close. It also ignores it when it is loaded in the close cycle or in any later cycle up to and including the one in which the correction enters its weight adder, since the window of the record then started before the assignment. For this every load flips a generation bit of its canceller, which is held with the sum at the close and travels with the rotation, and a correction whose bit differs from the current one is dropped. ``refine_done`` still pulses. Setting ``REFINE`` clears the sums. ``REFINE`` is read only where a decision is taken, so a decision taken while it is set completes its passes, and a symbol whose last decision was taken then still closes, rotates and corrects its cancellers when ``REFINE`` clears before the close. With ``REFINE`` clear since before a symbol's last decision was taken, nothing closes and ``refine_done`` stays low.
+A canceller ignores the correction when the record was not valid, that is when the canceller was loaded after the window of that record started, or when the canceller was inactive at the close. It also ignores it when it is loaded in the close cycle or in any later cycle up to and including the one in which the correction enters its weight adder, since the window of the record then started before the assignment. For this every load flips a generation bit of its canceller, which is held with the sum at the close and travels with the rotation, and a correction whose bit differs from the current one is dropped. ``refine_done`` still pulses. A write that changes ``REFINE`` from 0 to 1 clears the sums. ``REFINE`` is read only where a decision is taken, so a decision taken while it is set completes its passes, and a symbol whose last decision was taken then still closes, rotates and corrects its cancellers when ``REFINE`` clears before the close. With ``REFINE`` clear since before a symbol's last decision was taken, nothing closes and ``refine_done`` stays low.
 
 Latency
 ~~~~~~~

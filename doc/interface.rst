@@ -430,7 +430,7 @@ Where a register access and an engine meet on one memory, the outcome is:
 Status
 ~~~~~~
 
-``OVERRUN`` is set when a sample arrives at a full delay line. The sample is dropped. ``BURST_LONG`` and ``QUEUE_FULL`` are set as given under Flagged samples. ``FIFO_OVERFLOW`` is set when the sample FIFO is full at a capture, which cannot happen while ``core_clk`` runs at least as fast as ``adc_clk``, and the sample is dropped.
+``OVERRUN`` is set when a sample arrives at a full delay line. The sample is dropped. ``BURST_LONG`` and ``QUEUE_FULL`` are set as given under Flagged samples. ``FIFO_OVERFLOW`` is set when the sample FIFO is full at a capture, which cannot happen while ``core_clk`` runs at least as fast as ``adc_clk``, and the sample is dropped. A dropped sample is not written, so it is neither a good sample nor part of a burst, and ``L``, ``a`` and ``b`` count written samples only.
 
 Detection and allocation
 ------------------------

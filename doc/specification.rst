@@ -517,7 +517,7 @@ The chip's supply ring meets the met5 straps at the west and east edges, and the
      - 18 mV
      - 1 x 5 mW
 
-At 1.80 V an SRAM draws 5 / 1.8 = 2.8 mA, so the seven draw 19.4 mA. A met5 strap across the 2,550 um core has 0.0285 x 2,550 / 1.6 = 45.4 ohm, and fed at both ends under a uniform load it drops I x 45.4 / 8 at its middle. With 1,818.24 / 27.2 = 67 straps a net, the top's met5 drops 45.4 / (8 x 67) = 0.085 mV for every mA that the die draws, far below 36 mV, so the top's share goes mostly to the vias and met4. The drop analysis feeds every strap at both ends, on the west and east edges (x = 0.80 and 2,875.12 in the frozen die, 75 straps a net), as scripts/power_sources.sh writes them from the floorplan. The logic current is not known until the power check's workload run, so these figures are estimates.
+At 1.80 V an SRAM draws 5 / 1.8 = 2.8 mA, so the seven draw 19.4 mA. A met5 strap across the 2,855.68 um core has 0.0285 x 2,855.68 / 1.6 = 50.9 ohm, and fed at both ends under a uniform load it drops I x 50.9 / 8 at its middle. With 75 straps a net over the 2,061.76 um die, the top's met5 drops 50.9 / (8 x 75) = 0.085 mV for every mA that the die draws, far below 36 mV, so the top's share goes mostly to the vias and met4. The drop analysis feeds every strap at both ends, on the west and east edges (x = 0.80 and 2,875.12 in the frozen die, 75 straps a net), as scripts/power_sources.sh writes them from the floorplan. The logic current is not known until the power check's workload run, so these figures are estimates.
 
 Timing budgets
 --------------
@@ -540,7 +540,7 @@ Budgets hold at ss, 1.60 V, 100 C with 5% OCV and the specification's uncertaint
    * - multipliers
      - two pipeline stages each
    * - ADC capture
-     - ``adc_data`` valid 2.0 to 5.5 ns after ``adc_clk`` rises at the pin, checked against the pin edge. Hold needs the ``adc_clk`` latency below about 2.0 ns, and the clock plan gives 1.5 ns.
+     - ``adc_data`` valid 2.0 to 5.5 ns after ``adc_clk`` rises at the pin, checked against the pin edge. The ``adc_clk`` insertion delay is 2.38 to 2.46 ns in the clock plan and 2.277 to 2.407 ns as built (Integration, Clocks), later than the earliest data change at 2.0 ns, so hold is met by the delay of the input path from the pin to the capture register. That delay must exceed the register's clock latency less 2.0 ns, plus the hold uncertainty and the register's hold time, and leaves +0.190 ns of hold slack at ss (Integration, Port timing).
    * - decision input
      - 4.8 ns external, so 12.0 - 4.8 - 0.36 = 6.84 ns from the pin to the first register, and the same from the ``dec_ready`` register to the pin
    * - output stream

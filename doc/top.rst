@@ -112,12 +112,12 @@ The predictor takes the residual from ``u_excise`` into input registers, writes 
 Delay line
 ~~~~~~~~~~
 
-The line holds 2,048 samples of 16 bits in ``u_line0`` (positions 0 to 1023) and ``u_line1`` (1024 to 2047), two samples a word. Sample position ``p`` is in word ``p[9:1]`` of line ``p[10]``, bits 15:0 for even ``p``. A sample is written alone on port 0 with byte mask ``0011`` or ``1100``, so no pairing register is needed. Each sample is read on port 1, one word a read, from a registered address, and reaches the output two cycles later. An occupancy counter gives eligibility (a sample is read when more than ``OUTPUT_DELAY`` samples follow it in the line) and the full state. The line counts as full at 2,047 samples, because a write and a read of the same word in one cycle are undefined in the macro.
+The line holds 2,048 samples of 16 bits in ``u_line0`` (positions 0 to 1023) and ``u_line1`` (1024 to 2047), two samples a word. Sample position ``p`` is in word ``p[9:1]`` of line ``p[10]``, bits 15:0 for even ``p``. A sample is written alone on port 0 with byte mask ``0011`` or ``1100``, so no pairing register is needed. Each sample is read on port 1, one word a read, from a registered address, and reaches the output two cycles later. An occupancy counter gives eligibility (a sample is read once ``OUTPUT_DELAY`` later samples are in the line) and the full state. The line counts as full at 2,047 samples, because a write and a read of the same word in one cycle are undefined in the macro.
 
 Burst queue and divider
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The write side records each burst in a queue of four entries: start position, ``a``, length and, at the first unflagged sample, ``b``. ``CONTROL.PREDICT`` is taken when the first sample of a burst reaches the line. A burst waits in the queue from the write of its first sample until its last sample has been read from the line. A burst that starts while four are waiting is written as zeros and sets ``QUEUE_FULL``. At its 256th sample a burst is marked long and sets ``BURST_LONG``: its first 256 samples are replaced by zeros when they are read, and the rest are written as zeros.
+The write side records each burst in a queue of four entries: start position, ``a``, length and, at the first unflagged sample, ``b``. ``CONTROL.PREDICT`` is taken when the first sample of a burst reaches the line. A burst waits in the queue from the write of its first sample until its last sample has been read from the line, and a long burst leaves the queue once its first 256 samples have been read. A burst that starts while four are waiting is written as zeros and sets ``QUEUE_FULL``. At its 256th sample a burst is marked long and sets ``BURST_LONG``: its first 256 samples are replaced by zeros when they are read, and the rest are written as zeros. A burst that starts with ``PREDICT`` clear takes no queue entry, leaves as its residual and sets neither ``BURST_LONG`` nor ``QUEUE_FULL``.
 
 One sequential divider serves the queue in order. It takes the step ``((b - a) * 256) / (L + 1)`` by restoring division of the magnitude, one quotient bit a cycle for 24 bits, with one cycle each to hold the operands, subtract, prepare and apply the sign. A division holds the divider for 29 cycles, and its step reaches the read side 30 cycles after the division starts. The read side copies the head entry into registers, including ``a * 256 + step`` for the first sample, so the read decision contains no queue mux or adder. The copy follows the head one cycle after it changes. In that cycle only the sample just after the released burst can be read, and that sample never starts a queued burst, because a burst is queued only after a good sample. Reading therefore never pauses between bursts, which matters at full rate, where the input leaves no cycle in which a lost read could be made up.
 

@@ -5,7 +5,7 @@ STAGES = synth floorplan place cts grt route finish eco abstract
 # started from the top does not redo the partitions at another count.
 THREADS_detect = 6
 THREADS_excise = 8
-THREADS_nbis = 8
+THREADS_nbis = 12
 
 # the stage whose database gives the partitions' views to the top
 export NBIS_ABSTRACT_FROM ?= eco
@@ -81,7 +81,7 @@ ci-early: ci-place platform
 	signoff run signoff/nbis.toml -D partitions=rtl -j 8 --out build/ci/early-nbis \
 	  --early $(NBIS_CI_NETLIST)
 
-ci: ci-bench ci-place ci-early
+ci: ci-bench ci-place ci-early cancellers-check
 
 # own simulations and timing scripts
 -include $(wildcard mk/*.mk)

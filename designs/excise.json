@@ -54,7 +54,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=fullrate", "+test=resets +verilator+rand+reset+2 +verilator+seed+37", "+test=regport", "+test=bursts", "+test=backpressure", "+test=allocation", "+test=closedloop", "+test=move", "+test=steps", "+test=spectrum", "+test=estimate"],
+    "plusargs": [
+      "+test=workload",
+      "+test=fullrate",
+      "+test=resets,scan +verilator+rand+reset+2 +verilator+seed+37",
+      "+test=regport",
+      "+test=bursts,longburst",
+      "+test=backpressure,delaylimit",
+      "+test=allocation",
+      "+test=closedloop,latency",
+      "+test=move,pairing",
+      "+test=steps",
+      "+test=spectrum",
+      "+test=estimate"
+    ],
     "instance": "dut.u_excise"
   },
   "spec": "doc/specification.rst",

@@ -47,7 +47,7 @@
     {"port": "core_clk", "period_ns": 12.0, "target_ns": 12.0},
     {"port": "adc_clk", "period_ns": 13.333, "target_ns": 13.333},
     {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -64,13 +64,13 @@
     "plusargs": [
       "+test=workload",
       "+test=fullrate",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+37",
+      "+test=resets,scan +verilator+rand+reset+2 +verilator+seed+37",
       "+test=regport",
-      "+test=bursts",
-      "+test=backpressure",
+      "+test=bursts,longburst",
+      "+test=backpressure,delaylimit",
       "+test=allocation",
-      "+test=closedloop",
-      "+test=move",
+      "+test=closedloop,latency",
+      "+test=move,pairing",
       "+test=steps",
       "+test=spectrum",
       "+test=estimate"

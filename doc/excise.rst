@@ -3,7 +3,7 @@ Excise partition
 
 The ``excise`` partition subtracts the carriers that it tracks from every sample. It contains the allocator, ``NUM_CANCELLERS`` cancellers, the residual adder tree, the refinement unit, the excise registers and the kernel macro. Every port is registered inside the partition, and every flip-flop is reset asynchronously by ``core_rst_n`` retimed once on the partition's own tree (``reset_retimed_n``), which asserts with the pin and releases one ``core_clk`` edge later. In ``test_mode`` the pin drives the flops directly. ``scan_out`` is tied low in the RTL and ``scan_in`` is left unread, because the flow inserts the eight chains. ``jam_power`` is not used, since the list already arrives strongest first.
 
-In this chapter ``L = ceil(log2(NUM_CANCELLERS))`` is the depth of the adder tree (2 for three or four cancellers, 3 for five or six). Cycle numbers count ``core_clk`` cycles from the cycle in which a transfer is at the partition port (cycle 0). ``>>>`` is an arithmetic shift (floor), ``sat16`` limits to the 16-bit two's complement range, and ``clampN`` limits to the ``N``-bit range.
+In this chapter ``L = ceil(log2(NUM_CANCELLERS))`` is the depth of the adder tree (2 for the three or four cancellers that the design supports). Cycle numbers count ``core_clk`` cycles from the cycle in which a transfer is at the partition port (cycle 0). ``>>>`` is an arithmetic shift (floor), ``sat16`` limits to the 16-bit two's complement range, and ``clampN`` limits to the ``N``-bit range.
 
 Sample path
 -----------
@@ -174,7 +174,7 @@ Two rotation lanes turn two cancellers a cycle, so the holds are read over ``cei
    * - 11
      - ``refine_done`` high at the port
 
-In general every canceller holds its corrected weights at the end of cycle ``8 + ceil(NUM_CANCELLERS / 2)`` and ``refine_done`` is high in the cycle after (11 for three or four cancellers, 12 for five or six). The top adds its own port registers on the decision and ``refine_done`` paths.
+In general every canceller holds its corrected weights at the end of cycle ``8 + ceil(NUM_CANCELLERS / 2)`` and ``refine_done`` is high in the cycle after (11 for three or four cancellers). The top adds its own port registers on the decision and ``refine_done`` paths.
 
 Kernel macro
 ------------

@@ -234,7 +234,7 @@ Addresses are word addresses. Fields not listed read as 0 and ignore writes. ``R
      - ``OUTPUT_DELAY``
      - RW
      - 1024
-     - bits 10:0, samples. A write below 384 stores 384.
+     - bits 10:0, samples. A write below 384 stores 384, and a write above 2,045 stores 2,045.
    * - 0x06
      - ``SAMPLE_COUNT``
      - RO

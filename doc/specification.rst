@@ -67,7 +67,7 @@ The design has three levels. ``detect`` and ``excise`` are hardened partitions, 
      - 32-bit NCO, two quarter-wave sine tables of 256 entries (about 800 cells each), two 16 x 16 multipliers, sign-data LMS weight and frequency updates, four-entry phase history
      - 4,000 each
 
-``NUM_CANCELLERS`` in the package sets the number of cancellers (3 to 6). It is chosen after the first synthesis of all levels so that the placed total, standard cells of all levels without taps, fill and decap, comes nearest 38,000. The estimates give 39,000 cells at three cancellers and 43,000 at four. The package holds 4 until then. The first synthesis of the partitions (Yosys without ABC) counted far more: 36,046 cells in ``detect`` and 94,643 in ``excise`` at four cancellers, of which each canceller takes about 11,000 (3,360 of its own and 7,640 in its estimate multipliers) and each of the four lane multipliers of the refinement about 5,400. Those counts stood against the first size setting of each level (20,000 for ``detect`` and 54,000 for ``excise``), and the floorplan below shows what they do to the outline.
+``NUM_CANCELLERS`` in the package sets the number of cancellers, 3 or 4. At five or six a decision near every canceller takes three passes, the decisions behind it wait, and the refinement latency passes 16 cycles, so ``excise`` stops the elaboration at any other value. The number is chosen after the first synthesis of all levels so that the placed total, standard cells of all levels without taps, fill and decap, comes nearest 38,000. The estimates give 39,000 cells at three cancellers and 43,000 at four. The package holds 4 until then. The first synthesis of the partitions (Yosys without ABC) counted far more: 36,046 cells in ``detect`` and 94,643 in ``excise`` at four cancellers, of which each canceller takes about 11,000 (3,360 of its own and 7,640 in its estimate multipliers) and each of the four lane multipliers of the refinement about 5,400. Those counts stood against the first size setting of each level (20,000 for ``detect`` and 54,000 for ``excise``), and the floorplan below shows what they do to the outline.
 
 The planned size is corrected from the first synthesis at ``NUM_CANCELLERS`` = 3, the smallest setting: about 36,000 cells in ``detect``, 81,000 in ``excise`` and 7,500 in the top's own logic. Most of the count is in the multipliers and adders, mapped into small cells because that mapping is the one that closes 12.0 ns at ss (run record synthesis-mapping). The cell settings of the levels are twice these figures (72,000 for ``detect`` and 162,000 for ``excise``), and the top keeps 12,000. The kickoff's estimate of 38,000 placed cells stands beside the measured count in the README.
 
@@ -578,10 +578,10 @@ Throughput and latency
      - ``FFT_CYCLES_MAX``, ``bench_fft_cycles``
    * - refinement, last decision to corrected weights
      - 16 cycles
-     - top port register 1, then in ``excise`` tone compare and kernel address 1, kernel read 1, multiply 2, accumulate and close 1, rotation, shift and clamp 3 for each pair of cancellers, weight 1, with the pairs overlapped, so 11 cycles at three or four cancellers and 12 at five or six
+     - top port register 1, then in ``excise`` tone compare and kernel address 1, kernel read 1, multiply 2, accumulate and close 1, rotation, shift and clamp 3 for each pair of cancellers, weight 1, with the pairs overlapped, so 11 cycles at three or four cancellers
      - ``REFINE_CYCLES_MAX``, ``bench_refine_cycles``
    * - output latency
-     - ``OUTPUT_DELAY`` samples, 384 to 2,047
+     - ``OUTPUT_DELAY`` samples, 384 to 2,045
      - 1,024 after reset
      - output stream
 

@@ -112,12 +112,12 @@ The predictor takes the residual from ``u_excise`` into input registers, writes 
 Delay line
 ~~~~~~~~~~
 
-The line holds 2,048 samples of 16 bits in ``u_line0`` (positions 0 to 1023) and ``u_line1`` (1024 to 2047), two samples a word. Sample position ``p`` is in word ``p[9:1]`` of line ``p[10]``, bits 15:0 for even ``p``. A sample is written alone on port 0 with byte mask ``0011`` or ``1100``, so no pairing register is needed. Each sample is read on port 1, one word a read, from a registered address, and reaches the output two cycles later. An occupancy counter gives eligibility (a sample is read once ``OUTPUT_DELAY`` later samples are in the line) and the full state. The line counts as full at 2,047 samples, because a write and a read of the same word in one cycle are undefined in the macro.
+The line holds 2,048 samples of 16 bits in ``u_line0`` (positions 0 to 1023) and ``u_line1`` (1024 to 2047), two samples a word. Sample position ``p`` is in word ``p[9:1]`` of line ``p[10]``, bits 15:0 for even ``p``. A sample is written alone on port 0 with byte mask ``0011`` or ``1100``, so no pairing register is needed. Each sample is read on port 1, one word a read, from a registered address, and reaches the output two cycles later. An occupancy counter gives eligibility (a sample is read once ``OUTPUT_DELAY`` later samples are in the line) and the full state. The line counts as full at 2,047 samples, because a write and a read of the same word in one cycle are undefined in the macro. A sample written while the line holds ``OUTPUT_DELAY`` samples becomes eligible once the line holds ``OUTPUT_DELAY + 1``, which must happen before the line is full, so a write of ``OUTPUT_DELAY`` above 2,045 is lowered to 2,045.
 
 Burst queue and divider
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The write side records each burst in a queue of four entries: start position, ``a``, length and, at the first unflagged sample, ``b``. ``CONTROL.PREDICT`` is taken when the first sample of a burst reaches the line. A burst waits in the queue from the write of its first sample until its last sample has been read from the line, and a long burst leaves the queue once its first 256 samples have been read. A burst that starts while four are waiting is written as zeros and sets ``QUEUE_FULL``. At its 256th sample a burst is marked long and sets ``BURST_LONG``: its first 256 samples are replaced by zeros when they are read, and the rest are written as zeros. A burst that starts with ``PREDICT`` clear takes no queue entry, leaves as its residual and sets neither ``BURST_LONG`` nor ``QUEUE_FULL``.
+The write side records each burst in a queue of four entries: start position, ``a``, length and, at the first unflagged sample, ``b``. ``CONTROL.PREDICT`` is taken when the first sample of a burst reaches the line. A burst waits in the queue from the write of its first sample until its last sample has been read from the line, and a long burst leaves the queue once its first 256 samples have been read. A burst that starts while four are waiting is written as zeros and sets ``QUEUE_FULL``. At its 256th sample a burst is marked long and sets ``BURST_LONG``: its first 256 samples are replaced by zeros when they are read, and the rest are written as zeros. A burst that is written as zeros because the queue was full is counted in the same way and also sets ``BURST_LONG`` at its 256th sample. A burst that starts with ``PREDICT`` clear takes no queue entry, leaves as its residual and sets neither ``BURST_LONG`` nor ``QUEUE_FULL``.
 
 One sequential divider serves the queue in order. It takes the step ``((b - a) * 256) / (L + 1)`` by restoring division of the magnitude, one quotient bit a cycle for 24 bits, with one cycle each to hold the operands, subtract, prepare and apply the sign. A division holds the divider for 29 cycles, and its step reaches the read side 30 cycles after the division starts. The read side copies the head entry into registers, including ``a * 256 + step`` for the first sample, so the read decision contains no queue mux or adder. The copy follows the head one cycle after it changes. In that cycle only the sample just after the released burst can be read, and that sample never starts a queued burst, because a burst is queued only after a good sample. Reading therefore never pauses between bursts, which matters at full rate, where the input leaves no cycle in which a lost read could be made up.
 
@@ -144,7 +144,7 @@ Decision port
 
 ``dec_data`` and ``dec_valid`` enter a two-entry skid buffer: the ``dcs_valid`` and ``dcs_data`` registers that drive ``u_excise``, and one skid register. ``dec_ready`` is a register that is high when the skid register will be free, so a decision that arrives after ``u_excise`` stalls the port is kept. The data registers load without regard to ``dec_valid``, which drives only the valid flops. ``dcs_ready`` comes from a register in ``u_excise`` and is used without a further register, because the transfer is defined by both registers at one edge.
 
-``REFINE_CYCLES`` is the number of cycles from the edge that transfers a decision with ``last`` set at the port to the edge at which the corrected weights are written, which is one edge before ``refine_done`` is sampled high. A decision with ``last`` that is transferred while another is being timed is not timed. The count saturates at 255, and ``REFINE_CYCLES_MAX`` keeps the largest since the core reset.
+``REFINE_CYCLES`` is the number of cycles from the edge that transfers a decision with ``last`` set at the port to the edge at which the corrected weights of its own symbol are written, which is one edge before that symbol's ``refine_done`` is sampled high. Each decision carries its age through the skid and ``dcs_*`` registers, counted from its port transfer and saturating at 255. The port keeps a copy of ``EXC_CONTROL.REFINE``, written from ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` with the same register stages as in ``u_excise``, so that in the cycle after a decision with ``last`` leaves on ``dcs_*`` the port knows whether ``u_excise`` passes it to the refinement unit or discards it. A decision that is passed on enters a queue of 16 ages, which go on counting, and one that is discarded is not timed. Symbols close in order, so each ``refine_done`` belongs to the oldest age in the queue, which it removes and writes to ``REFINE_CYCLES``. ``REFINE_CYCLES_MAX`` keeps the largest since the core reset. When a symbol enters the queue at the edge that removes another, both take effect, and the symbol that enters is counted from its own transfer. The assertions ``symbol_before_done`` and ``symbol_room`` check that every ``refine_done`` finds its symbol and that the queue never overflows.
 
 Register block
 --------------
@@ -184,7 +184,7 @@ Every functional gate is a ``clock_gate`` with its test enable on ``scan_en``. I
      - the decode cycle of a write to one of them
      - open
 
-The configuration gate also opens during the core reset, so that a simulator that sees no reset edge at time zero still loads the reset values. The assertions ``interpolator_clock_burst`` in the predictor and ``request_clock_capture``, ``answer_clock_load`` and ``config_clock_write`` in the register file check the table in every run of the testbench. The request and answer checks also cover the core reset, and the other two are off while it is asserted.
+The configuration gate also opens during the core reset, so that a simulator that sees no reset edge at time zero still loads the reset values. The assertions ``interpolator_clock_burst`` in the predictor and ``request_clock_capture``, ``answer_clock_load`` and ``config_clock_write`` in the register file check the table in every run of the testbench while ``test_mode`` is low. The request and answer checks also cover the core reset, and the other two are off while it is asserted. In a scan session ``scan_en`` opens every gate, so the checks are off while ``test_mode`` is high.
 
 On-chip clock control
 ---------------------

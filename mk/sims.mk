@@ -45,3 +45,10 @@ scan-sim-detect: $(SCAN_DETECT)
 
 scan-sim-excise: $(SCAN_EXCISE)
 	SCAN_LEVEL=excise SCAN_EXCISE=$(SCAN_EXCISE) sim/scan/run.sh $(SIMS_BUILD)/scan-excise
+
+# the refinement bound at four cancellers, and elaboration at every count from
+# three to six, on run-time copies of the package
+.PHONY: cancellers-check
+
+cancellers-check:
+	sim/cancellers/run.sh $(SIMS_BUILD)/cancellers

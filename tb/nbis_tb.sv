@@ -49,6 +49,9 @@ module nbis_tb;
   localparam int STATUS_QUEUE_FULL = 4;
   localparam int STATUS_FIFO_OVERFLOW = 8;
 
+  localparam int DELAY_LOW = 384;
+  localparam int DELAY_HIGH = 2045;
+
   localparam int EXC_ENABLE = 1;
   localparam int EXC_ADAPT = 2;
   localparam int EXC_REFINE = 4;
@@ -156,22 +159,44 @@ module nbis_tb;
   endfunction
 
   // clocks
+  // between two tests of a list the clocks stop low and start again with their offsets from time 0,
+  // which gives every test of the list the clock phases of a run of its own
+  bit clocks_on = 1'b1;
+  int clocks_parked = 0;
+
   initial begin
     core_clk = 1'b0;
-    #(0.37);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(0.37);
+      while (clocks_on || core_clk) #(core_period / 2.0) core_clk = ~core_clk;
+      clocks_parked++;
+      wait (clocks_on);
+      clocks_parked--;
+    end
   end
 
   initial begin
     adc_clk = 1'b0;
-    #(2.11);
-    forever #(adc_period / 2.0) adc_clk = ~adc_clk;
+    forever begin
+      #(2.11);
+      while (clocks_on || adc_clk) #(adc_period / 2.0) adc_clk = ~adc_clk;
+      clocks_parked++;
+      wait (clocks_on);
+      clocks_parked--;
+    end
   end
+
+  bit reg_clock_on = 1'b1;
 
   initial begin
     reg_clk = 1'b0;
-    #(5.93);
-    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(5.93);
+      while (clocks_on || reg_clk) #(reg_period / 2.0) reg_clk = reg_clock_on ? ~reg_clk : 1'b0;
+      clocks_parked++;
+      wait (clocks_on);
+      clocks_parked--;
+    end
   end
 
   // cycle counters
@@ -279,7 +304,8 @@ module nbis_tb;
       A_OUTPUT_DELAY: begin
         int d;
         d = int'(data[10:0]);
-        if (d < 384) d = 384;
+        if (d < DELAY_LOW) d = DELAY_LOW;
+        if (d > DELAY_HIGH) d = DELAY_HIGH;
         if (d < set_delay_min) set_delay_min = d;
         set_delay = d;
         set_delay_since = edge_count;
@@ -883,6 +909,9 @@ module nbis_tb;
     next_edge = e + 1;
   endtask
 
+  // set from the entry into test mode until the resets after it
+  bit test_session = 1'b0;
+
   // a flop whose reset was already low at time 0 sees no reset edge in simulation and is cleared only at the first clock edge,
   // so the power-up reset is judged from the second edge on
   int core_edges_seen = 0;
@@ -896,7 +925,7 @@ module nbis_tb;
       if (out_valid === 1'b1) fail("out_valid high while the core domain is in reset");
       if (dec_ready === 1'b1) fail("dec_ready high while the core domain is in reset");
     end
-    if (core_rst_n && core_release_edges >= 3) begin
+    if (core_rst_n && core_release_edges >= 3 && !test_session) begin
       if ($isunknown(out_valid)) fail("out_valid unknown");
       if ($isunknown(dec_ready)) fail("dec_ready unknown");
       if (out_valid === 1'b1 && $isunknown(out_data)) fail("out_data unknown while out_valid is high");
@@ -952,10 +981,11 @@ module nbis_tb;
     end
   end
 
-  // dec_ready may fall in reset, near more than two carriers (no run places decisions so), and for up to
-  // ceil(NUM_CANCELLERS / 2) cycles after a decision with last set that follows another within the 16 cycles
-  // in which the earlier one's corrections may still be pending
+  // dec_ready may fall in reset, near more than two carriers (only the latency run places decisions so, with
+  // near_many_carriers set), and for up to ceil(NUM_CANCELLERS / 2) cycles after a decision with last set that
+  // follows another within the 16 cycles in which the earlier one's corrections may still be pending
   localparam int LAST_PAUSE = (NUM_CANCELLERS + 1) / 2;
+  bit near_many_carriers = 1'b0;
   bit dec_ready_up = 1'b0;
   longint last_taken_now = -1000;
   longint last_taken_before = -1000;
@@ -964,7 +994,7 @@ module nbis_tb;
   int pauses_seen = 0;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || test_session) begin
       dec_ready_up = 1'b0;
       pause_length = 0;
       last_taken_now = -1000;
@@ -981,7 +1011,7 @@ module nbis_tb;
         last_taken_now = core_cycles;
         pause_used = 1'b0;
       end
-    end else if (dec_ready_up) begin
+    end else if (dec_ready_up && !near_many_carriers) begin
       if (pause_length == 0) begin
         if (pause_used || last_taken_now - last_taken_before > 16 || core_cycles - last_taken_now > 4)
           fail($sformatf("dec_ready fell %0d cycles after a decision with last set, %0d cycles after the one before",
@@ -1422,11 +1452,17 @@ module nbis_tb;
 
   // common steps
 
-  // the pins start high for a moment so that the asynchronous assertion is an edge from any start state
+  // the pins start high for a moment so that the asynchronous assertion is an edge from any start state;
+  // a later test of a list finds them held low from the hold after the test before, which gave that edge
+  bit resets_held = 1'b0;
+
   task automatic apply_resets_at_start();
-    core_rst_n = 1'b1;
-    adc_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
+    if (!resets_held) begin
+      core_rst_n = 1'b1;
+      adc_rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+    end
+    resets_held = 1'b0;
     #(0.1);
     pulse(RESET_CORE | RESET_ADC | RESET_REG);
   endtask
@@ -1555,18 +1591,9 @@ module nbis_tb;
   // eight cycles in excise and one for each pair of cancellers
   localparam int REFINE_CYCLES_PLANNED = 9 + (NUM_CANCELLERS + 1) / 2;
 
-  // set for one check when the timed symbol is known to have run past the count's 255
-  bit refine_cycles_saturated = 1'b0;
-
   task automatic check_refine_cycles(input bit isolated = 1'b1);
     logic [31:0] data;
     reg_read(A_REFINE_CYCLES, data);
-    if (refine_cycles_saturated) begin
-      if (data[7:0] != 8'd255) fail($sformatf("REFINE_CYCLES %0d after a timed symbol that never closed, expected 255", data[7:0]));
-      refine_cycles_saturated = 1'b0;
-      refine_cycles_max_seen = 255;
-      return;
-    end
     if (data[7:0] == 0 || data[7:0] > 16)
       fail($sformatf("REFINE_CYCLES %0d, outside 1 to 16", data[7:0]));
     if (isolated && int'(data[7:0]) != REFINE_CYCLES_PLANNED)
@@ -1702,7 +1729,7 @@ module nbis_tb;
       fail($sformatf("FFT_CYCLES_MAX %0d, largest FFT_CYCLES read %0d", data[15:0], fft_cycles_max_seen));
     if (int'(data[15:0]) > fft_cycles_max_seen) fft_cycles_max_seen = int'(data[15:0]);
     reg_read(A_REFINE_CYCLES_MAX, data);
-    if (data[7:0] < refine_cycles_max_seen || (data[7:0] > 16 && data[7:0] != refine_cycles_max_seen))
+    if (data[7:0] < refine_cycles_max_seen || data[7:0] > 16)
       fail($sformatf("REFINE_CYCLES_MAX %0d, largest REFINE_CYCLES read %0d", data[7:0], refine_cycles_max_seen));
     if (int'(data[7:0]) > refine_cycles_max_seen) refine_cycles_max_seen = int'(data[7:0]);
   endtask
@@ -2040,7 +2067,8 @@ module nbis_tb;
         logic [31:0] written;
         written = (m == 0) ? 32'hFFFF_FFFF : (m == 1) ? 32'h0 : pattern;
         stored = written & registers[j].mask;
-        if (a == A_OUTPUT_DELAY && stored < 384) stored = 384;
+        if (a == A_OUTPUT_DELAY && stored < DELAY_LOW) stored = DELAY_LOW;
+        if (a == A_OUTPUT_DELAY && stored > DELAY_HIGH) stored = DELAY_HIGH;
         if (a == A_FRAME_STRIDE && stored < 2048) stored = 2048;
         if (a == A_REFINE_RADIUS && stored > 4) stored = 4;
         if (a == A_DECISION_DELAY && stored == 0) stored = 1;
@@ -2070,7 +2098,10 @@ module nbis_tb;
     clamp_case(A_OUTPUT_DELAY, 384, 384);
     clamp_case(A_OUTPUT_DELAY, 385, 385);
     clamp_case(A_OUTPUT_DELAY, 32'h800, 384);
-    clamp_case(A_OUTPUT_DELAY, 2047, 2047);
+    clamp_case(A_OUTPUT_DELAY, 2044, 2044);
+    clamp_case(A_OUTPUT_DELAY, 2045, 2045);
+    clamp_case(A_OUTPUT_DELAY, 2046, 2045);
+    clamp_case(A_OUTPUT_DELAY, 2047, 2045);
     clamp_case(A_OUTPUT_DELAY, 1024, 1024);
     clamp_case(A_FRAME_STRIDE, 2047, 2048);
     clamp_case(A_FRAME_STRIDE, 2048, 2048);
@@ -2781,13 +2812,12 @@ module nbis_tb;
       fail($sformatf("canceller 0: active %0d bin %0d frequency 0x%08h weights %0d %0d", active, bin_index,
                      frequency, w_i, w_q));
 
-    // a decision with last set while REFINE is clear is timed but never closes, so the count runs to 255 and
-    // ends with the next symbol
+    // a decision with last set while REFINE is clear never closes, so it is not timed and the next symbol
+    // reads the planned count
     decision_queue.push_back(decision_word(1'b1, 342, 1024, 0, 1, 0));
     wait_decisions_drained();
     wait_core(300);
     reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
-    refine_cycles_saturated = 1'b1;
 
     // corrections of a canceller assigned after the referenced window are ignored
     offsets = {0};
@@ -4137,28 +4167,675 @@ module nbis_tb;
     finish_status("resets");
   endtask
 
-  // run control
+  // delaylimit: OUTPUT_DELAY at the top of its range
 
-  initial begin
+  // lag over OUTPUT_DELAY of the outputs since first_output, which must follow each other sample by sample
+  task automatic measure_outputs(input int first_output, input string what, output int lag_low, output int lag_high);
+    int unmatched;
+    int skipped;
+    int lag;
+    int later;
+    unmatched = 0;
+    later = 0;
+    skipped = 0;
+    lag_low = NO_VALUE;
+    lag_high = -NO_VALUE;
+    for (int i = first_output; i < out_count; i++) begin
+      if (out_edge[i] < 0) begin
+        unmatched++;
+        continue;
+      end
+      if (i > first_output && out_edge[i - 1] >= 0 && out_edge[i] != out_edge[i - 1] + 1) begin
+        if (skipped == 0)
+          fail($sformatf("%s: output %0d is the sample of edge %0d, the one before it that of edge %0d",
+                         what, i, out_edge[i], out_edge[i - 1]));
+        skipped++;
+      end
+      // first sample not captured before the transfer, which only moves forward
+      if (later <= out_edge[i]) later = out_edge[i] + 1;
+      while (later < edge_count && t_capture[later] < t_out[i]) later++;
+      lag = later - out_edge[i] - 1 - set_delay;
+      if (lag < lag_low) lag_low = lag;
+      if (lag > lag_high) lag_high = lag;
+    end
+    if (unmatched > 0) fail($sformatf("%s: %0d outputs match no sample", what, unmatched));
+    if (skipped > 0) fail($sformatf("%s: %0d breaks in the sample order", what, skipped));
+  endtask
+
+  // with out_ready high, one transfer a sample at the lag measured at the reset value of OUTPUT_DELAY
+  task automatic check_stream(input int samples, input int lag_low, input int lag_high, input string what);
+    int first_output;
+    int first_edge;
+    int outputs;
+    int low;
+    int high;
+    first_output = out_count;
+    first_edge = edge_count;
+    wait_edges(samples);
+    outputs = out_count - first_output;
+    if (outputs < samples - 2 || outputs > samples + 2)
+      fail($sformatf("%s: %0d transfers while %0d samples arrived", what, outputs, edge_count - first_edge));
+    measure_outputs(first_output, what, low, high);
+    if (outputs == 0) return;
+    if (low < lag_low || high > lag_high)
+      fail($sformatf("%s: samples left %0d to %0d samples after OUTPUT_DELAY %0d, expected %0d to %0d",
+                     what, low, high, set_delay, lag_low, lag_high));
+    else note($sformatf("%s: %0d transfers for %0d samples, lag over OUTPUT_DELAY %0d to %0d", what, outputs,
+                        edge_count - first_edge, low, high));
+  endtask
+
+  task automatic run_delaylimit();
+    int lag_low;
+    int lag_high;
+    int first_output;
+    int low;
+    int high;
+    watchdog_ns = 800000.0;
+    run_start(SCENE_RAMP, 300);
+    wait_aligned(5000);
+    wait_edges(1500);
+    latency_check = 1'b1;
+
+    // reference lag at the reset value
+    first_output = out_count;
+    wait_edges(2048);
+    measure_outputs(first_output, "OUTPUT_DELAY 1024", lag_low, lag_high);
+    note($sformatf("lag over OUTPUT_DELAY 1024: %0d to %0d samples", lag_low, lag_high));
+    if (lag_low < 0 || lag_high - lag_low > 2)
+      fail($sformatf("lag over OUTPUT_DELAY 1024 from %0d to %0d samples", lag_low, lag_high));
+
+    // 2046 stores the top of the range
+    reg_write(A_OUTPUT_DELAY, 2046);
+    reg_expect(A_OUTPUT_DELAY, DELAY_HIGH, "write of 2046");
+    wait_edges(DELAY_HIGH - 1024 + 256);
+    check_stream(3 * 2048, lag_low, lag_high, "OUTPUT_DELAY written as 2046");
+    read_status_expect("OUTPUT_DELAY written as 2046");
+
+    // stalls of the whole slack, one at each phase of the sample clock against the core clock
+    first_output = out_count;
+    for (int k = 0; k < 10; k++) begin
+      wait_core(100 + k);
+      #1;
+      out_ready = 1'b0;
+      #(real'(2048 - set_delay) * adc_period);
+      out_ready = 1'b1;
+    end
+    wait_core(100);
+    measure_outputs(first_output, "stalls of 2048 - OUTPUT_DELAY sample periods", low, high);
+    read_status_expect("stalls of 2048 - OUTPUT_DELAY sample periods");
+    check_stream(2048, lag_low, lag_high, "after the stalls");
+
+    // 2047 as well
+    reg_write(A_OUTPUT_DELAY, 2047);
+    reg_expect(A_OUTPUT_DELAY, DELAY_HIGH, "write of 2047");
+    wait_edges(256);
+    check_stream(3 * 2048, lag_low, lag_high, "OUTPUT_DELAY written as 2047");
+    read_status_expect("OUTPUT_DELAY written as 2047");
+    check_sample_count("delay limit");
+  endtask
+
+  // longburst: a long burst that meets a full queue, and one that does not
+
+  task automatic schedule_burst(input int first, input int length);
+    for (int e = first; e < first + length; e++) impulse_at[e] = (random_word() & 1) ? 1500 : -1500;
+  endtask
+
+  // every sample of a burst leaves as zero
+  task automatic check_zeros(input int first, input int length, input string what);
+    int seen;
+    int nonzero;
+    seen = 0;
+    nonzero = 0;
+    for (int i = 0; i < out_count && i < MAX_OUTPUTS; i++) begin
+      if (out_edge[i] < first || out_edge[i] >= first + length) continue;
+      seen++;
+      if (out_value[i] != 0) nonzero++;
+    end
+    if (seen != length || nonzero > 0)
+      fail($sformatf("%s: %0d of its %0d samples left, %0d of them not zero", what, seen, length, nonzero));
+  endtask
+
+  task automatic run_longburst();
+    int first;
+    int long_first;
+    watchdog_ns = 400000.0;
+    run_start(SCENE_SMALL_RAMP, 300);
+    wait_aligned(5000);
+    reg_write(A_CONTROL, 1);
+    reg_write(A_OUTPUT_DELAY, 1024);
+    reg_write(A_THRESHOLD, 300);
+    reg_write(A_GUARD, 0);
+    wait_edges(200);
+    clear_status();
+    read_status_expect("before the bursts");
+
+    // four short bursts fill the queue, a long one follows
+    first = edge_count + 40;
+    for (int b = 0; b < 4; b++) schedule_burst(first + 20 * b, 3);
+    long_first = first + 120;
+    schedule_burst(long_first, 300);
+    wait_edges(long_first + 300 + 40 - edge_count);
+    if (expected_status != (STATUS_QUEUE_FULL | STATUS_BURST_LONG))
+      fail($sformatf("bench model gives STATUS 0x%01h for the bursts, they were planned to fill the queue",
+                     expected_status));
+    read_status_expect("long burst that met a full queue");
+    wait_edges(set_delay + 200);
+    check_zeros(long_first, 300, "long burst that met a full queue");
+    read_status_expect("long burst that met a full queue, after it left");
+
+    // alone
+    clear_status();
+    first = edge_count + 40;
+    schedule_burst(first, 300);
+    wait_edges(300 + 80);
+    if (expected_status != STATUS_BURST_LONG)
+      fail($sformatf("bench model gives STATUS 0x%01h for a lone long burst", expected_status));
+    read_status_expect("lone long burst");
+    wait_edges(set_delay + 200);
+    check_zeros(first, 300, "lone long burst");
+    if (exact_checked < 3000) fail($sformatf("only %0d outputs compared", exact_checked));
+    check_sample_count("long bursts");
+  endtask
+
+  // scan: a test session from functional operation, shift, capture, return to shift and exit
+  localparam real SCAN_PERIOD = 40.0;
+  localparam int CONTROL_CHAIN = 6;
+
+  // scan_clk starts 18 ns after scan_en rises, scan_out[15] is taken ahead of each rising edge
+  task automatic scan_shift(input bit bits [$], output bit seen [$]);
+    seen = {};
+    scan_in[15] = bits[0];
+    scan_en = 1'b1;
+    #18.0;
+    foreach (bits[k]) begin
+      seen.push_back(scan_out[15]);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      if (k + 1 < bits.size()) scan_in[15] = bits[k + 1];
+      #(SCAN_PERIOD / 2.0);
+    end
+  endtask
+
+  task automatic check_chain(input bit expected [$], input bit seen [$], input int from, input string what);
+    for (int k = 0; k < expected.size(); k++)
+      if (seen[from + k] !== expected[k])
+        fail($sformatf("%s: scan_out[15] bit %0d is %b, expected %b", what, from + k, seen[from + k], expected[k]));
+  endtask
+
+  task automatic run_scan();
+    bit load [$];
+    bit unload [$];
+    bit seen [$];
+    bit counts [$];
+    watchdog_ns = 300000.0;
+    run_start(SCENE_RAMP, 300);
+    wait_aligned(5000);
+    reg_write(A_OUTPUT_DELAY, 384);
+    wait_edges(600);
+
+    // entry, reg_clk stopped low
+    reg_clock_on = 1'b0;
+    #(reg_period);
+    if (reg_clk !== 1'b0) fail("reg_clk not stopped low");
+    test_session = 1'b1;
+    test_mode = 1'b1;
+    #200.0;
+
+    // shift: ten marker bits, then a core count of 2 and an adc count of 0
+    for (int k = 0; k < 10; k++) load.push_back(random_word() & 1);
+    counts = {1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+    load = {load, counts};
+    scan_shift(load, seen);
+    check_chain(load[0:load.size() - CONTROL_CHAIN - 1], seen, CONTROL_CHAIN, "first load");
+
+    // capture
+    scan_en = 1'b0;
+    #200.0;
+
+    // return to shift, unloading the counts and loading zero counts
+    for (int k = 0; k < 6; k++) unload.push_back(random_word() & 1);
+    for (int k = 0; k < CONTROL_CHAIN; k++) unload.push_back(1'b0);
+    scan_shift(unload, seen);
+    check_chain(counts, seen, 0, "unload after the capture");
+    check_chain(unload[0:5], seen, CONTROL_CHAIN, "second load");
+
+    // exit, then every reset with test_mode low
+    scan_en = 1'b0;
+    #100.0;
+    test_mode = 1'b0;
+    scan_in = 16'h0;
+    reg_clock_on = 1'b1;
+    reset_in_traffic(RESET_CORE | RESET_ADC | RESET_REG);
+    test_session = 1'b0;
+    recovered("after the scan session");
+    wait_edges(1000);
+    check_sample_count("after the scan session");
+  endtask
+
+  // pairing and latency: REFINE_CYCLES of each symbol that closes
+
+  // a symbol whose last decision the port takes while REFINE is set closes after the planned chain, or
+  // LAST_PAUSE cycles after the symbol before it when the compare still holds that one's last decision
+  bit symbols_logged = 1'b0;
+  real symbol_done = 0.0;
+  int symbol_counts [$];
+  int symbol_count_max = 0;
+
+  always @(posedge core_clk) begin
+    if (symbols_logged && core_rst_n && core_release_edges >= 2 && dec_valid === 1'b1 && dec_ready === 1'b1
+        && dec_data[55] && (set_exc & EXC_REFINE) != 0) begin
+      real done;
+      done = $realtime + REFINE_CYCLES_PLANNED * core_period;
+      if (done < symbol_done + LAST_PAUSE * core_period) done = symbol_done + LAST_PAUSE * core_period;
+      symbol_done = done;
+      symbol_counts.push_back(int'((done - $realtime) / core_period));
+      if (symbol_counts[$] > symbol_count_max) symbol_count_max = symbol_counts[$];
+    end
+  end
+
+  task automatic forget_symbols();
+    symbol_counts = {};
+    symbol_count_max = 0;
+    symbol_done = 0.0;
+  endtask
+
+  task automatic expect_symbol_counts(input string what);
     logic [31:0] data;
-    for (int n = 0; n < 3072; n++) cos_table[n] = $cos(2.0 * 3.14159265358979 * real'(n) / 3072.0);
-    for (int i = 0; i < 256; i++) sine_magnitude[i] = int'($floor(32767.0 * $sin((real'(i) + 0.5) * 3.14159265358979 / 512.0) + 0.5));
-    for (int i = 0; i <= 128; i++) quarter_sine[i] = int'($floor(16384.0 * $sin(2.0 * 3.14159265358979 * real'(i) / 512.0) + 0.5));
-    for (int t = 0; t < 1536; t++) tone_masked[t] = 1'b0;
-    for (int k = 0; k < 256; k++) thresholds[k] = 16'hFFFF;
-    set_delay_min = 1024;
-    settings_defaults();
+    wait_decisions_drained();
+    wait_core(40);
+    reg_read(A_REFINE_CYCLES, data);
+    if (symbol_counts.size() == 0) begin
+      if (data != 0) fail($sformatf("%s: REFINE_CYCLES %0d before any symbol closed", what, data));
+    end else if (int'(data) != symbol_counts[$]) begin
+      fail($sformatf("%s: REFINE_CYCLES %0d, the last symbol took %0d", what, data, symbol_counts[$]));
+    end
+    reg_read(A_REFINE_CYCLES_MAX, data);
+    if (int'(data) != symbol_count_max)
+      fail($sformatf("%s: REFINE_CYCLES_MAX %0d, the largest symbol took %0d", what, data, symbol_count_max));
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("errors=%d", error_limit)) error_limit = 40;
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.0;
+  // a few decisions within two tones of the held carriers
+  task automatic symbol_near_carriers(input int decisions);
+    for (int j = 0; j < decisions; j++)
+      decision_queue.push_back(decision_word(j == decisions - 1, 6 * (60 + 3 * (j % NUM_CANCELLERS)) + random_range(-2, 2),
+                                             1024 + random_range(-900, 900), -1024 + random_range(-900, 900), 1, -1));
+  endtask
+
+  // the allocator takes one canceller to each carrier at bins 60, 63, 66 and so on, then detection stops
+  task automatic hold_cancellers();
+    int first;
+    bit active;
+    int bin_index;
+    logic [31:0] frequency;
+    int w_i;
+    int w_q;
+    reg_write(A_OUTPUT_DELAY, 384);
+    reg_write(A_FRAME_STRIDE, 2048);
+    reg_write(A_BAND_START, 50);
+    reg_write(A_BAND_END, 80);
+    reg_write(A_AVERAGE_SHIFT, 0);
+    write_window();
+    write_thresholds(50, 80, value_code(1.0e10));
+    reg_write(A_EXC_CONTROL, EXC_ENABLE);
+    detection_enable(first);
+    wait_list_of_frame(first);
+    reg_write(A_DET_CONTROL, 0);
+
+    // the next frame had started before the write, so its list still comes and must find the carriers
+    wait_list_of_frame(first + 1);
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      read_canceller(c, active, bin_index, frequency, w_i, w_q);
+      if (!active || bin_index != 60 + 3 * c)
+        fail($sformatf("canceller %0d active %0d on bin %0d, expected bin %0d", c, active, bin_index, 60 + 3 * c));
+    end
+  endtask
+
+  task automatic run_pairing();
+    longint taken;
+    logic [31:0] data;
+    watchdog_ns = 600000.0;
+    for (int c = 0; c < NUM_CANCELLERS; c++) set_carrier(c, 400.0 - 30.0 * c, 6.0 * (60 + 3 * c), 0.7 + c);
+    noise_amplitude = 1.0;
+    run_start(SCENE_MIX, 300);
+    wait_aligned(5000);
+    symbols_logged = 1'b1;
+
+    // core reset while a last decision waits at the port, so it is taken with REFINE at its reset value. The
+    // reset is asserted between core edges, so the bench's checks of the ports in reset see them settled
+    #5;
+    fork
+      reset_in_traffic(RESET_CORE);
+      begin
+        wait (core_rst_n === 1'b0);
+        decision_queue.push_back(decision_word(1'b1, 400, 1024 + 300, -1024 - 200, 1, -1));
+      end
+    join
+    forget_symbols();
+    recovered("core reset with a last decision at the port");
+    wait_decisions_drained();
+    if (last_flag_time <= core_release_time)
+      fail($sformatf("last decision taken at %0.1f ns, before the core reset ended at %0.1f ns", last_flag_time,
+                     core_release_time));
+    reg_expect(A_EXC_CONTROL, 0, "EXC_CONTROL after the core reset");
+    wait_core(300);
+    expect_symbol_counts("last decision taken with REFINE clear after the core reset");
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
+    for (int s = 0; s < 2; s++) begin
+      symbol_near_carriers(3);
+      expect_symbol_counts($sformatf("refined symbol %0d after the core reset", s + 1));
+    end
+
+    // case A: cancellers held on carriers, two symbols with REFINE clear between refined ones
+    exact_mode = 1'b0;
+    hold_cancellers();
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
+    for (int s = 0; s < 2; s++) begin
+      symbol_near_carriers(4);
+      expect_symbol_counts($sformatf("refined symbol %0d near the carriers", s + 1));
+    end
+    reg_write(A_EXC_CONTROL, EXC_ENABLE);
+    for (int s = 0; s < 2; s++) begin
+      symbol_near_carriers(3);
+      wait_decisions_drained();
+      wait_core(300);
+      expect_symbol_counts($sformatf("symbol %0d with REFINE clear", s + 1));
+    end
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
+    symbol_near_carriers(4);
+    expect_symbol_counts("refined symbol after REFINE was set again");
+
+    // case B: symbols of one decision each, as fast as dec_ready allows, read while they stream
+    for (int j = 0; j < 48; j++) symbol_near_carriers(1);
+    while (decision_queue.size() > 0) begin
+      reg_read(A_REFINE_CYCLES, data);
+      if (!contains(symbol_counts, int'(data)))
+        fail($sformatf("REFINE_CYCLES %0d while single-decision symbols stream, no symbol took that", data));
+    end
+    expect_symbol_counts("single-decision symbols with dec_valid held high");
+
+    // one idle cycle between them
+    for (int j = 0; j < 16; j++) begin
+      taken = decisions_accepted;
+      symbol_near_carriers(1);
+      while (decisions_accepted == taken) begin
+        @(posedge core_clk);
+        #2;
+      end
+    end
+    expect_symbol_counts("single-decision symbols one idle cycle apart");
+    note($sformatf("%0d symbols closed since the core reset, the largest took %0d cycles", symbol_counts.size(),
+                   symbol_count_max));
+    finish_status("pairing");
+  endtask
+
+  // latency: every canceller within reach of one decision, so each decision takes every pass
+  int unsigned schedule_state;
+
+  function automatic int schedule_range(input int low, input int high);
+    schedule_state ^= schedule_state << 13;
+    schedule_state ^= schedule_state >> 17;
+    schedule_state ^= schedule_state << 5;
+    return low + int'(schedule_state % (high - low + 1));
+  endfunction
+
+  function automatic int carrier_tone(input logic [31:0] frequency);
+    return int'((longint'(frequency) * 3) >> 22);
+  endfunction
+
+  task automatic cancellers_near(input int tone, input int reach, output bit near, output string where);
+    bit active;
+    int bin_index;
+    logic [31:0] frequency;
+    int w_i;
+    int w_q;
+    near = 1'b1;
+    where = "";
+    for (int c = 0; c < NUM_CANCELLERS; c++) begin
+      read_canceller(c, active, bin_index, frequency, w_i, w_q);
+      where = $sformatf("%s %0d", where, carrier_tone(frequency));
+      if (!active) where = {where, " (idle)"};
+      if (!active || carrier_tone(frequency) < tone - reach || carrier_tone(frequency) > tone + reach) near = 1'b0;
+    end
+  endtask
+
+  int latency_largest = 0;
+
+  task automatic check_latency(input string what);
+    logic [31:0] data;
+    reg_read(A_REFINE_CYCLES, data);
+    if (int'(data) < REFINE_CYCLES_PLANNED || data > 16)
+      fail($sformatf("%s: REFINE_CYCLES %0d, outside %0d to 16", what, data, REFINE_CYCLES_PLANNED));
+    if (int'(data) > latency_largest) latency_largest = int'(data);
+  endtask
+
+  task automatic run_latency();
+    int lengths [3] = '{1, 3, 8};
+    bit near;
+    string where;
+    bit streaming;
+    logic [31:0] data;
+    watchdog_ns = 800000.0;
+    for (int c = 0; c < NUM_CANCELLERS; c++) set_carrier(c, 400.0 - 30.0 * c, 6.0 * (60 + 3 * c), 0.7 + c);
+    noise_amplitude = 1.0;
+    run_start(SCENE_MIX, 300);
+    wait_aligned(5000);
+    exact_mode = 1'b0;
+    hold_cancellers();
+
+    // one carrier at bin 67.5 draws every canceller to tone 405. At three cancellers the lowest one, 45 tones
+    // away, is drawn only by a strong noiseless carrier, and then only from some start phases (0.3 is one)
+    for (int c = 0; c < NUM_CANCELLERS; c++) carrier_amplitude[c] = 0.0;
+    noise_amplitude = 0.0;
+    set_carrier(NUM_CANCELLERS, 1800.0, 405.0, 0.3);
+    reg_write(A_FREQ_SHIFT, 12);
+    reg_write(A_MU_SHIFT, 6);
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_ADAPT);
+    near = 1'b0;
+    for (int poll = 0; poll < 30 && !near; poll++) begin
+      wait_edges(1000);
+      cancellers_near(405, 2, near, where);
+    end
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
+    reg_write(A_REFINE_RADIUS, 4);
+    cancellers_near(405, 2, near, where);
+    if (!near) fail($sformatf("cancellers at tones%s, not all within two tones of 405", where));
+    note($sformatf("cancellers at tones%s", where));
+
+    // symbols of 1, 3 and 8 decisions on tone 405, each decision as soon as the one before is taken
+    near_many_carriers = 1'b1;
+    foreach (lengths[k]) begin
+      for (int j = 0; j < lengths[k]; j++)
+        decision_queue.push_back(decision_word(j == lengths[k] - 1, 405, 1024 + random_range(-900, 900),
+                                               -1024 + random_range(-900, 900), 1, -1));
+      wait_decisions_drained();
+      wait_core(40);
+      check_latency($sformatf("symbol of %0d decisions on tone 405", lengths[k]));
+    end
+
+    // random lengths and spacings from a fixed seed, read while they stream
+    schedule_state = 32'h5EED_0405 ^ seed;
+    streaming = 1'b1;
+    fork
+      begin
+        for (int s = 0; s < 60; s++) begin
+          int length;
+          int spacing;
+          length = schedule_range(1, 8);
+          spacing = schedule_range(0, 24);
+          for (int j = 0; j < length; j++)
+            decision_queue.push_back(decision_word(j == length - 1, 405 + schedule_range(-1, 1),
+                                                   1024 + random_range(-900, 900), -1024 + random_range(-900, 900), 1, -1));
+          while (decision_queue.size() > 0) @(posedge core_clk);
+          wait_core(spacing);
+        end
+        streaming = 1'b0;
+      end
+      while (streaming) check_latency("random symbols on tone 405");
+    join
+    wait_core(40);
+    check_latency("after the random symbols");
+    near_many_carriers = 1'b0;
+    reg_read(A_REFINE_CYCLES_MAX, data);
+    if (int'(data) < latency_largest || data > 16)
+      fail($sformatf("REFINE_CYCLES_MAX %0d, largest REFINE_CYCLES read %0d, bound 16", data, latency_largest));
+    note($sformatf("REFINE_CYCLES read up to %0d, REFINE_CYCLES_MAX %0d", latency_largest, data));
+    finish_status("latency");
+  endtask
+
+  // run control
+  string test_names [$];
+  real test_start = 0.0;
+  int errors_before_test = 0;
+
+  // settings, models, queues, counters and ports as a run of its own starts
+  task automatic bench_defaults();
+
+    // run
     rng_state = 32'h9E37_79B9 ^ seed;
     adc_period = 13.333;
     reg_period = 20.0;
     if (test_name == "fullrate") adc_period = core_period;
     watchdog_ns = 2.0e6;
+    test_start = $realtime;
+    error_prints = 0;
+    errors_before_test = errors;
 
+    // register host and the bench copies of the settings
+    ticket_next = 0;
+    ticket_serving = 0;
+    last_ack_time = 0.0;
+    core_release_time = 0.0;
+    acks_in_core_reset = 0;
+    reg_clock_on = 1'b1;
+
+    // input history, from edge 0 again
+    for (int e = 0; e <= edge_count && e < MAX_EDGES; e++) begin
+      x_hist[e] = 0;
+      captured[e] = 0;
+      flag_hist[e] = 0;
+      exact_hist[e] = 0;
+      burst_of[e] = 0;
+      t_capture[e] = 0.0;
+      file_expected[e] = 0;
+    end
+    edge_count = 0;
+    adc_release_edge = 0;
+    adc_assert_edge = 0;
+    set_delay_min = 1024;
+    settings_defaults();
+    expected_status = 0;
+
+    // scene and stimulus
+    scene = SCENE_ZERO;
+    quiet_at.delete();
+    impulse_at.delete();
+    lead_until = 1 << 30;
+    carriers = 0;
+    for (int c = 0; c < 100; c++) begin
+      carrier_amplitude[c] = 0.0;
+      carrier_cycles[c] = 0.0;
+      carrier_phase[c] = 0.0;
+    end
+    noise_amplitude = 0.0;
+    exact_mode = 1'b1;
+    ofdm_on = 1'b0;
+    ofdm_amplitude = 0.0;
+    ofdm_first_symbol = 0;
+    ofdm_cached_symbol = -1;
+    for (int t = 0; t < 1536; t++) tone_masked[t] = 1'b0;
+    file_words = {};
+    file_position = 0;
+    file_segment = 0;
+    file_header_pending = 1'b0;
+    file_end_pending = 1'b0;
+    file_done = 1'b0;
+    k0 = 0;
+    k0_known = 1'b0;
+
+    // detector and burst model
+    det_mean = 0;
+    det_count = 0;
+    last_good_residual = 0;
+    in_burst = 1'b0;
+    for (int b = 0; b < burst_count; b++) begin
+      burst_start[b] = 0;
+      burst_length[b] = 0;
+      burst_a[b] = 0;
+      burst_b[b] = 0;
+      burst_closed[b] = 1'b0;
+      burst_zero[b] = 1'b0;
+      burst_predict[b] = 1'b0;
+      burst_exact[b] = 1'b0;
+    end
+    burst_count = 0;
+    flagged_total = 0;
+
+    // output stream and its checks
+    for (int i = 0; i < out_count && i < MAX_OUTPUTS; i++) begin
+      out_value[i] = 0;
+      out_edge[i] = 0;
+      t_out[i] = 0.0;
+    end
+    out_count = 0;
+    transfers = 0;
+    index_base = 0;
+    next_edge = 0;
+    aligned = 1'b0;
+    gap_open = 1'b0;
+    gaps_seen = 0;
+    dropped_last_gap = 0;
+    exact_checked = 0;
+    file_checked = 0;
+    latency_check = 1'b0;
+    late_before = 1'b0;
+    late_now = 1'b0;
+    test_session = 1'b0;
+    nominal_lead = 0;
+
+    // decision stream and demapper
+    decision_queue = {};
+    decision_time = {};
+    decisions_accepted = 0;
+    last_flag_time = 0.0;
+    decision_traffic = 1'b0;
+    near_many_carriers = 1'b0;
+    pauses_seen = 0;
+    demap_on = 1'b0;
+    demap_all_tones = 1'b0;
+    demap_radius = 2;
+    demap_lag_samples = 0;
+    demap_next_symbol = 0;
+    demap_gain = 1.0 / 96.0;
+    demap_tones = {};
+    residual_power.delete();
+    demap_symbols_done = 0;
+
+    // detection model and tables
+    load_tables();
+    for (int k = 0; k < 256; k++) begin
+      thresholds[k] = 16'hFFFF;
+      model_average[k] = 0.0;
+      exact_code[k] = 0;
+      exact_power[k] = 0;
+    end
+    model_average_valid = 1'b0;
+    model_last_frame = -1;
+    detection_first = 0;
+    exact_list_bins = {};
+    exact_list_codes = {};
+    exact_exponent = 0;
+    exact_scaled_stages = 0;
+    fft_cycles_max_seen = 0;
+    refine_cycles_max_seen = 0;
+
+    // records of single runs
+    registers = {};
+    symbols_logged = 1'b0;
+    forget_symbols();
+    latency_largest = 0;
+
+    // ports
     scan_clk = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -4171,44 +4848,100 @@ module nbis_tb;
     reg_we = 1'b0;
     reg_addr = 8'h0;
     reg_wdata = 32'h0;
+  endtask
 
-    load_tables();
-    note($sformatf("run %s, core period %0.3f ns, adc period %0.3f ns", test_name, core_period, adc_period));
+  // after a test of a list: the checks and the traffic stop, every domain is reset, and the clocks stop low
+  task automatic hold_between_tests();
+    aligned = 1'b0;
+    latency_check = 1'b0;
+    demap_on = 1'b0;
+    decision_traffic = 1'b0;
+    decision_queue = {};
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    reg_clock_on = 1'b1;
+    core_rst_n = 1'b0;
+    adc_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_reg(8);
+    clocks_on = 1'b0;
+    wait (clocks_parked == 3);
+    resets_held = 1'b1;
+  endtask
 
-    case (test_name)
-      "workload": run_workload();
-      "fullrate": run_fullrate();
-      "resets": run_resets();
-      "regport": run_regport();
-      "bursts": run_bursts();
-      "backpressure": run_backpressure();
-      "allocation": run_allocation();
-      "closedloop": run_closedloop();
-      "move": run_move();
-      "steps": run_steps();
-      "estimate": run_estimate();
-      "spectrum": run_spectrum();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  initial begin
+    string list;
+    int start;
+    for (int n = 0; n < 3072; n++) cos_table[n] = $cos(2.0 * 3.14159265358979 * real'(n) / 3072.0);
+    for (int i = 0; i < 256; i++) sine_magnitude[i] = int'($floor(32767.0 * $sin((real'(i) + 0.5) * 3.14159265358979 / 512.0) + 0.5));
+    for (int i = 0; i <= 128; i++) quarter_sine[i] = int'($floor(16384.0 * $sin(2.0 * 3.14159265358979 * real'(i) / 512.0) + 0.5));
+
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("errors=%d", error_limit)) error_limit = 40;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.0;
+
+    // +test=a,b runs a and then b, each from its own start
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (test_names[n]) begin
+      if (n > 0) hold_between_tests();
+      test_name = test_names[n];
+      bench_defaults();
+      clocks_on = 1'b1;
+      note($sformatf("run %s, core period %0.3f ns, adc period %0.3f ns", test_name, core_period, adc_period));
+
+      case (test_name)
+        "workload": run_workload();
+        "fullrate": run_fullrate();
+        "resets": run_resets();
+        "regport": run_regport();
+        "bursts": run_bursts();
+        "backpressure": run_backpressure();
+        "allocation": run_allocation();
+        "closedloop": run_closedloop();
+        "move": run_move();
+        "steps": run_steps();
+        "estimate": run_estimate();
+        "spectrum": run_spectrum();
+        "delaylimit": run_delaylimit();
+        "longburst": run_longburst();
+        "scan": run_scan();
+        "pairing": run_pairing();
+        "latency": run_latency();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_test();
+    end
     finish_run();
   end
 
-  task automatic finish_run();
+  task automatic finish_test();
     if (!file_done && test_name == "bursts") fail("bursts file not played to the end");
     note($sformatf("%0d outputs, %0d compared exactly, %0d against vectors, %0d decisions taken, %0d gaps",
                    out_count, exact_checked, file_checked, decisions_accepted, gaps_seen));
+    if (test_names.size() > 1) note($sformatf("test %s: %0d errors", test_name, errors - errors_before_test));
+  endtask
+
+  task automatic finish_run();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
   endtask
 
-  // watchdog, armed by each run with its own limit
+  // watchdog, armed by each test with its own limit from its start
   initial begin
     #1;
     forever begin
       #(1000.0);
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+      if ($realtime - test_start > watchdog_ns) begin
+        fail($sformatf("watchdog after %0.0f ns of %s", watchdog_ns, test_name));
+        finish_test();
         finish_run();
       end
     end

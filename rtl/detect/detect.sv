@@ -315,10 +315,10 @@ module detect
 
   // one word a macro port a cycle, judged once the reset has acted, since
   // gate-level runs start the registers from random values
-  operand0_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n) !(collector_write_enable[0] && engine_write_enable[0]));
-  operand1_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n) !(collector_write_enable[1] && engine_write_enable[1]));
-  spectrum_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n) !(spectrum_write_enable && spectrum_table_enable));
-  start_while_idle: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n) !(engine_start && engine_run));
+  operand0_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n || test_mode) !(collector_write_enable[0] && engine_write_enable[0]));
+  operand1_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n || test_mode) !(collector_write_enable[1] && engine_write_enable[1]));
+  spectrum_port0_single: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n || test_mode) !(spectrum_write_enable && spectrum_table_enable));
+  start_while_idle: assert property (@(posedge core_clk) disable iff (!rst_n || !core_rst_n || test_mode) !(engine_start && engine_run));
 
   // output port registers
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -342,6 +342,6 @@ module detect
   // engine clock stopped between frames
   // each gate check is clocked on the gate's output and reads the state of the cycle that the edge ends,
   // which is the cycle whose enable the gate's latch passed
-  engine_clock_idle: assert property (@(posedge engine_clk) disable iff (!rst_n) engine_start || (u_engine.u_sequencer.phase != 2'd0));
+  engine_clock_idle: assert property (@(posedge engine_clk) disable iff (!rst_n || test_mode) engine_start || (u_engine.u_sequencer.phase != 2'd0));
 
 endmodule

@@ -292,8 +292,4 @@ module canceller #(
 
   assign busy = own_1 | own_2 | own_3 | own_4 | (|own_line) | own_step;
 
-  // clock stopped once inactive and drained
-  canceller_clock_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    active || load || own_1 || own_2 || own_3 || own_4 || (|own_line) || own_step);
-
 endmodule

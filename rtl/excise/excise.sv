@@ -32,6 +32,11 @@ module excise
   localparam int CANCELLERS = NUM_CANCELLERS;
   localparam int TREE_LEVELS = $clog2(CANCELLERS);
 
+  // past four cancellers a decision can take three passes, and the refinement latency then exceeds 16 cycles
+  if (CANCELLERS < 3 || CANCELLERS > 4) begin : g_cancellers_unsupported
+    $error("NUM_CANCELLERS must be 3 or 4");
+  end
+
   // scan chains are stitched in the flow; jam_power has no use here
   assign scan_out = '0;
 
@@ -355,10 +360,14 @@ module excise
       .history_valid    (history_valid[c]),
       .busy             (canceller_busy[c])
     );
+
+    // clock stopped once inactive and drained
+    canceller_clock_idle: assert property (@(posedge canceller_clk) disable iff (!rst_n || test_mode)
+      canceller_active[c] || canceller_load[c] || canceller_busy[c]);
   end
 
   // refinement clock stopped while REFINE is clear and nothing is in progress
-  refine_clock_idle: assert property (@(posedge refine_clk) disable iff (!rst_n)
+  refine_clock_idle: assert property (@(posedge refine_clk) disable iff (!rst_n || test_mode)
     control_refine || (u_refine.queue_count != 2'd0) || (u_refine.last_gap != '0)
     || (|u_refine.lane_valid[0]) || (|u_refine.lane_valid[1]) || (|u_refine.lane_valid[2]) || (|u_refine.lane_valid[3])
     || u_refine.lane_last[0] || u_refine.lane_last[1] || u_refine.lane_last[2] || u_refine.lane_last[3]

@@ -2,6 +2,7 @@ module predictor (
   input  logic        core_clk,
   input  logic        core_reset_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        predict,
   input  logic [10:0] output_delay,
   input  logic        res_valid,
@@ -47,6 +48,7 @@ module predictor (
   logic [15:0]  last_good;
   logic         allocate;
   logic         close_burst;
+  logic         long_burst;
   logic         mark_long;
 
   // burst queue
@@ -139,7 +141,9 @@ module predictor (
   assign queue_busy = (queue_write - queue_read) == 3'd4;
   assign allocate = write && in_flag && (burst_state == GOOD) && predict && !queue_busy;
   assign close_burst = write && !in_flag && (burst_state == RECORD);
-  assign mark_long = write && in_flag && (burst_state == RECORD) && (burst_length == 9'd255);
+  // a burst is counted in RECORD and in ZERO alike, and a length of 256 marks one already found long
+  assign long_burst = write && in_flag && ((burst_state == RECORD) || (burst_state == ZERO)) && (burst_length == 9'd255);
+  assign mark_long = long_burst && (burst_state == RECORD);
   assign zero_sample = in_flag && ((burst_state == ZERO) || ((burst_state == GOOD) && predict && queue_busy));
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -155,7 +159,7 @@ module predictor (
       queue_full <= 1'b0;
     end else begin
       overrun <= in_valid && line_full;
-      burst_long <= mark_long;
+      burst_long <= long_burst;
       queue_full <= write && in_flag && (burst_state == GOOD) && predict && queue_busy;
       if (write) begin
         write_pointer <= write_pointer + 11'd1;
@@ -169,6 +173,7 @@ module predictor (
                 burst_state <= PASS;
               end else if (queue_busy) begin
                 burst_state <= ZERO;
+                burst_length <= 9'd1;
               end else begin
                 burst_state <= RECORD;
                 burst_length <= 9'd1;
@@ -179,7 +184,13 @@ module predictor (
             RECORD: begin
               if (burst_length == 9'd255) begin
                 burst_state <= ZERO;
+                burst_length <= 9'd256;
               end else begin
+                burst_length <= burst_length + 9'd1;
+              end
+            end
+            ZERO: begin
+              if (burst_length != 9'd256) begin
                 burst_length <= burst_length + 9'd1;
               end
             end
@@ -456,7 +467,7 @@ module predictor (
   );
 
   // interpolator clocked only by a burst sample read
-  interpolator_clock_burst: assert property (@(posedge interpolator_clk) disable iff (!core_reset_n)
+  interpolator_clock_burst: assert property (@(posedge interpolator_clk) disable iff (!core_reset_n || test_mode)
     issue && (burst_active || (head_pending && (read_pointer == head_start))));
 
 endmodule

@@ -2,6 +2,7 @@ module register_file (
   input  logic        core_clk,
   input  logic        core_reset_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        reg_running,
   input  logic        request,
   input  logic        request_write,
@@ -229,8 +230,10 @@ module register_file (
       if (address == REG_IMPULSE_GUARD) begin
         impulse_guard <= cfg_wdata[7:0];
       end
+      // the line fills at 2,047 samples and a sample leaves once OUTPUT_DELAY later ones are in it, so 2,045
+      // is the longest delay at which a sample becomes eligible before the line is full
       if (address == REG_OUTPUT_DELAY) begin
-        output_delay <= (cfg_wdata[10:0] < 11'd384) ? 11'd384 : cfg_wdata[10:0];
+        output_delay <= (cfg_wdata[10:0] < 11'd384) ? 11'd384 : (cfg_wdata[10:0] > 11'd2045) ? 11'd2045 : cfg_wdata[10:0];
       end
     end
   end
@@ -260,12 +263,12 @@ module register_file (
   end
 
   // request and answer clocks only for their events, and never in reset
-  request_clock_capture: assert property (@(posedge request_clk) (state == IDLE) && request_seen && reg_running);
-  answer_clock_load: assert property (@(posedge answer_clk)
+  request_clock_capture: assert property (@(posedge request_clk) disable iff (test_mode) (state == IDLE) && request_seen && reg_running);
+  answer_clock_load: assert property (@(posedge answer_clk) disable iff (test_mode)
     ((state == DECODE) && (region == 2'b00 || region == 2'b11)) || ((state == PARTITION) && (detect_ack || excise_ack)));
 
   // configuration clock only for a write to its registers
-  config_clock_write: assert property (@(posedge config_clk) disable iff (!core_reset_n)
+  config_clock_write: assert property (@(posedge config_clk) disable iff (!core_reset_n || test_mode)
     (state == DECODE) && (region == 2'b00) && cfg_we && reg_running
     && (address == REG_CONTROL || address == REG_IMPULSE_THRESHOLD || address == REG_IMPULSE_GUARD || address == REG_OUTPUT_DELAY));
 

@@ -578,7 +578,7 @@ Throughput and latency
      - ``FFT_CYCLES_MAX``, ``bench_fft_cycles``
    * - refinement, last decision to corrected weights
      - 16 cycles
-     - top port register 1, then in ``excise`` tone compare and kernel address 1, kernel read 1, multiply 2, accumulate and close 1, rotation, shift and clamp 3 for each pair of cancellers, weight 1, with the pairs overlapped, so 11 cycles at three or four cancellers
+     - top port register 1, then in ``excise`` tone compare and kernel address 1, kernel read 1, multiply 2, accumulate and close 1, rotation, shift and clamp 3 for each pair of cancellers, weight 1, with the pairs overlapped, so 11 cycles at three or four cancellers, and more when a last decision waits at the compare behind the decisions before it (15 for the testbench's back-to-back symbols)
      - ``REFINE_CYCLES_MAX``, ``bench_refine_cycles``
    * - output latency
      - ``OUTPUT_DELAY`` samples, 384 to 2,045

@@ -92,6 +92,8 @@ On the mended RTL the bench check passes with 18 of 18 items in 16.9 s of simula
 
 At six cancellers, on the RTL of release 1.2 with the package copied and changed, symbols of 1, 3 and 8 decisions read 14, 18 and 20, and random symbols up to 20. This build was made once and is not kept as a test, because the mended RTL refuses it.
 
+``make ci`` on a clean clone of commit ``bf0e293`` with an empty ``HOME`` exited 0 in 64 min, on a machine that was also running the partitions' ECO rounds and sign-off. Its mutants check of the top draws the same mutants as before and catches 22 of 30 (73.3%, bar 85%) and 18 of 20 in control logic (90.0%), with survivors 1, 7, 8, 16, 17, 23, 30, 31, 95 and 96, the ones that the pending list reads. ``make cancellers-check`` inside it printed the five PASS lines above.
+
 Not checked
 -----------
 

@@ -102,3 +102,5 @@ Not run
 * The top's global and detailed route, finish, ECO round and sign-off, the flat timing and clock report on the new netlists, and the own simulations of the new top. The top's figures in the README stay those of eco-9, whose RTL has the five defects.
 * The cause of the filled channel above ``u_line0``: whether the blockage is soft for the repair's buffers, and why eco-9's placement kept those buffers out of it, was not read. That is the next step before the top's global route runs again.
 * ``make views`` on the new databases.
+
+The two pins' access points were not read. The read pins lie at y = 1,503.94 to 1,505.0 um and the global-route cell row that holds them runs from 1,504.2 um, so an access point below 1,504.2 um falls in a cell inside the macro, whose vertical edge has no capacity. A buffer a few microns above a pin can move the access point that pin access chooses. Whether that is what happened here, and whether keeping the first cell row above the read pins free of buffers or moving the grid origin avoids it, has not been tried.

@@ -57,7 +57,7 @@ The flow therefore repeats release 1.2's databases on this machine. A first synt
      - 4,655
      - 321
 
-The partitions' sign-off (``make -k -j2 signoff-detect signoff-excise SIGNOFF_JOBS=3``) with the new bench list was still running when this record was written. Its checks that had ended had passed: ``design``, ``size``, ``structure``, ``equiv`` (6 of 6 at each level) and ``crossings`` of one level, and ``lvs`` (10 of 10) at both. Its bench, coverage, mutants, gate-level, timing and layout verdicts are not part of this record.
+The partitions' sign-off (``make -k -j2 signoff-detect signoff-excise SIGNOFF_JOBS=3``) with the new bench list was still running when this record was written. Its checks that had ended had passed: ``design``, ``size``, ``structure``, ``equiv`` (6 of 6), ``crossings`` (5 of 5) and ``lvs`` (10 of 10) at both levels, and ``drc`` (3 of 3) at one. Its bench, coverage, mutants, gate-level, timing and layout verdicts are not part of this record.
 
 Top
 ---

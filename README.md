@@ -8,7 +8,7 @@ The design has three levels: the partitions `detect` (frame collector, FFT, aver
 
 The top level after run `eco-9`: delay lines in the northwest, `excise` north centre, `detect` directly below it, both clock pins facing the channel between them, ADC front end, FIFO and OCCs in the southwest region by their pins, host and test pins on the east edge.
 
-**The RTL after release 1.2 mends five defects, and the top has not been laid out with it.** A write of `OUTPUT_DELAY` above 2,045 now stores 2,045, a long burst that meets a full queue sets `BURST_LONG`, `REFINE_CYCLES` times each symbol from its own last decision to its own `refine_done`, `excise` accepts only 3 or 4 cancellers, and the clock-gate assertions are off in test mode. Each has a bench test that fails on release 1.2's RTL (`runs/bench-defects.rst`). The partitions' netlists are unchanged: run `eco-10` (`runs/eco-10.rst`) rebuilt both from synthesis and gave the final netlists of release 1.2 again. Their sign-off with the new bench has not completed (its equivalence, structure and LVS checks passed), so their signed-off figures below are those of `eco-7` and release 1.2. The top's netlist changes in its predictor, register file and decision port. `eco-10` has taken the top with the new RTL through its clock tree (placed setup +1.285 ns at ss), and its global route stopped on two edges over capacity at read pins of a delay line, so its routing, ECO round and sign-off have not run. Every figure of the top below is that of `eco-9`, whose RTL has the five defects.
+**The RTL after release 1.2 mends five defects, and the top has not been laid out with it.** A write of `OUTPUT_DELAY` above 2,045 now stores 2,045, a long burst that meets a full queue sets `BURST_LONG`, `REFINE_CYCLES` times each symbol from its own last decision to its own `refine_done`, `excise` accepts only 3 or 4 cancellers, and the clock-gate assertions are off in test mode. Each has a bench test that fails on release 1.2's RTL (`runs/bench-defects.rst`). The partitions' netlists are unchanged: run `eco-10` (`runs/eco-10.rst`) rebuilt both from synthesis and gave the final netlists of release 1.2 again. Their sign-off with the new bench has not completed (its equivalence, structure, crossing and LVS checks passed at both levels), so their signed-off figures below are those of `eco-7` and release 1.2. The top's netlist changes in its predictor, register file and decision port. `eco-10` has taken the top with the new RTL through its clock tree (placed setup +1.285 ns at ss), and its global route stopped on two edges over capacity at read pins of a delay line, so its routing, ECO round and sign-off have not run. Every figure of the top below is that of `eco-9`, whose RTL has the five defects.
 
 **`detect` and `excise` are signed off; the top is not.** Release 1.2 (commit `2531656`, `runs/signoff-release-1-2.rst`) rebuilt every level from a clean checkout and repeated every figure below. `detect` and `excise` give SIGNOFF PASS in every mode and corner, with their runs recorded in `runs/signoff.csv` (run `eco-7`, `runs/eco-7.rst`: setup +0.505 and +0.179 ns at ss, hold +0.061 and +0.058 ns at ff). Run `eco-9` (`runs/eco-9.rst`, flow commit `38e265f`) rebuilt the top from placement with a `scan_en` tree of its own. The top (`nbis`) gives SIGNOFF OPEN: 29 checks pass, among them setup (+0.731 ns at ss), hold (+0.025 ns at ff), slew, clocks, LVS, DRC, grid, drop (0.291%) and its gate-level runs. Two stay open, both on the pending list: its mutant bar (22 of 30 against 26) and so its record. Each survivor is read in `runs/clock-gate-checks.rst`: three of them (an open refinement gate, the engine clock between frames, a held split bin that changes) are caught by the clock-gate assertions in the hierarchical RTL, but the draw simulates the flattened top without assertions, and the other five show no port difference under a stimulus within the specification. Flat timing on the final netlists of all three levels passes in func, shift and capture at ss and ff (setup +0.178 ns, hold +0.025 ns). Flat `core_clk` skew meets its limit at 0.469 ns; insertion, 5.219 to 5.688 ns against 3.8 ns, is missed in this clock structure. The RTL is frozen except for the clock gates' enables in reset (a failing gate-level test), concurrent assertions on the clock gates and idle registers, which leave every netlist byte-identical, and the five mends above, and the die size is fixed (2,875.92 x 2,061.76 um). Every open item stands in `signoff/pending`.
 

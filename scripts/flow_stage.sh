@@ -49,7 +49,7 @@ fi
 case $stage in
   synth)     upstream=-;                 yaml_stage=synth;             product=$results/1_synth.odb ;;
   floorplan) upstream=$stamps/synth;     yaml_stage=floorplan;         product=$results/2_floorplan.odb
-             [ "$level" = nbis ] && extra="flow/scripts/pdn_partitions.tcl flow/scripts/southwest_region.tcl" ;;
+             [ "$level" = nbis ] && extra="flow/scripts/pdn_partitions.tcl flow/scripts/southwest_region.tcl flow/scripts/tapcell.tcl" ;;
   place)     upstream=$stamps/floorplan; yaml_stage=place;             product=$results/3_place.odb
              [ "$level" = nbis ] && extra="flow/scripts/tie_padding.tcl" ;;
   cts)       upstream=$stamps/place;     yaml_stage=cts;               product=$results/4_cts.odb

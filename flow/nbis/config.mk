@@ -27,6 +27,9 @@ export ADDITIONAL_GDS += $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/resul
 export DIE_AREA = 0 0 2875.92 2061.76
 export CORE_AREA = 10.12 10.88 2865.80 2050.88
 
+# the rows leave out the channel between the delay lines (tapcell_top.tcl)
+export TAPCELL_TCL = $(NBIS_SCRIPTS)/tapcell_top.tcl
+
 # side of the southwest region that holds the ADC front end, FIFO and OCCs
 export NBIS_SOUTHWEST = 400
 export POST_PDN_TCL = $(NBIS_SCRIPTS)/post_pdn_top.tcl

@@ -35,6 +35,7 @@ OWN = {
     "NBIS_SCAN_EXCLUDE": ["floorplan"],
     "NBIS_SCAN_CHAINS": ["cts"],
     "NBIS_SOUTHWEST": ["floorplan"],
+    "NBIS_READ_EDGE_CLEAR": ["floorplan"],
     "NBIS_SCAN_ENABLE_LOADS": ["place"],
     "NBIS_SCAN_ENABLE_BRANCHES": ["place"],
     "SRAM_TYPICAL_LIBS": ["generate_abstract"],

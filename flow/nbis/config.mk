@@ -27,8 +27,11 @@ export ADDITIONAL_GDS += $(foreach b,$(NBIS_BLOCKS),$(NBIS_BLOCK_DIR)/$(b)/resul
 export DIE_AREA = 0 0 2875.92 2061.76
 export CORE_AREA = 10.12 10.88 2865.80 2050.88
 
-# the rows leave out the channel between the delay lines (tapcell_top.tcl)
+# no cell row starts within this (um) of u_line0's read edge, 5 um beyond the
+# halo, so that the global-route row above its read pins holds no cell
+# (tapcell_top.tcl)
 export TAPCELL_TCL = $(NBIS_SCRIPTS)/tapcell_top.tcl
+export NBIS_READ_EDGE_CLEAR = 15
 
 # side of the southwest region that holds the ADC front end, FIFO and OCCs
 export NBIS_SOUTHWEST = 400

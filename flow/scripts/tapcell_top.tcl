@@ -1,16 +1,21 @@
-# The top's rows leave out the channel between the two delay lines, where both
-# macros' read pins (port 1) face each other.
+# The top's rows stop NBIS_READ_EDGE_CLEAR um short of u_line0's read edge,
+# which faces u_line1 across the channel between the delay lines.
 #
-# The macros' met1 to met4 obstructions end 0.62 um inside their edges, and the
-# global router counts an obstruction that reaches into a cell of its grid as
-# blocking that cell's vertical edges. Above u_line0 (top edge 1,505.0 um, grid
-# row 1,504.2 to 1,511.1 um) no vertical edge leaves the first row of the
-# channel, so its read nets run along that row to the macro's ends. In eco-10
-# the placement's repair put two buffers of those nets (wire1023 and wire991)
-# in the channel's first cell row, which the soft blockage of macro_place.tcl
-# allows, and each of them left one edge of capacity 0 one over (GRT-0116).
-# With no rows there, no cell can stand in the channel, and the read nets
-# leave it at the ends of the lines.
+# The macros' met1 to met4 obstructions end 0.62 um inside their edges. Above
+# u_line0 (top edge 1,505.0 um) they reach 0.18 um into the global-route row
+# of 1,504.2 to 1,511.1 um, so that row's vertical edges over the macro keep
+# only the tracks between the met4 obstructions, about one at each read pin.
+# A read net leaves its pin upward there and needs a free row above it to
+# reach its buffer. In eco-10 the placement's repair put two buffers
+# (wire1023, wire991) in the channel's first cell row at 1,515.04 um, in the
+# next global-route row, and global route stopped on two edges of capacity 0
+# one over (GRT-0116). Without any rows in the channel (first try of eco-10)
+# global route had no overflow, but the read nets ran 350 to 700 um unbuffered
+# to the channel's ends and the ECO round left 64 of them over the SRAM
+# pins' load limit. So only the cell rows that start within
+# NBIS_READ_EDGE_CLEAR of the edge are cut: the channel keeps its other rows
+# for the read nets' buffers, and the global-route row above the pins holds
+# no cell.
 set block [ord::get_db_block]
 
 proc top_macro_box {pattern} {
@@ -24,15 +29,16 @@ proc top_macro_box {pattern} {
 
 set line0 [top_macro_box *u_line0*]
 set line1 [top_macro_box *u_line1*]
+set dbu [$block getDbUnitsPerMicron]
 set x1 [$line0 xMin]
 set x2 [$line0 xMax]
 set y1 [$line0 yMax]
-set y2 [$line1 yMin]
-if {$y2 <= $y1 || [$line1 xMin] != $x1} {
-  error "tapcell_top: the delay lines are not stacked in one column"
+set y2 [expr {$y1 + round($::env(NBIS_READ_EDGE_CLEAR) * $dbu)}]
+if {$y2 >= [$line1 yMin]} {
+  error "tapcell_top: the clear strip reaches u_line1"
 }
 
-# each row that crosses the channel keeps its parts west and east of it
+# each row that starts in the strip keeps its parts west and east of it
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -47,12 +53,12 @@ foreach row [$block getRows] {
   set ry [$box yMin]
   odb::dbRow_destroy $row
   incr cut
-  # west part: whole sites up to the channel's west edge
+  # west part: whole sites up to the strip's west edge
   set west [expr {($x1 - $rx1) / $width}]
   if {$west > 0} {
     odb::dbRow_create $block ${name}_w $site $rx1 $ry $orient HORIZONTAL $west $width
   }
-  # east part: from the first site edge at or beyond the channel's east edge
+  # east part: from the first site edge at or beyond the strip's east edge
   set skip [expr {($x2 - $rx1 + $width - 1) / $width}]
   set east [expr {($rx2 - $rx1) / $width - $skip}]
   if {$east > 0} {
@@ -60,9 +66,9 @@ foreach row [$block getRows] {
   }
 }
 if {$cut == 0} {
-  error "tapcell_top: no row crossed the channel between the delay lines"
+  error "tapcell_top: no row crossed the strip above u_line0"
 }
-puts [format "tapcell_top: %d rows cut at the channel %.3f %.3f %.3f %.3f" $cut \
+puts [format "tapcell_top: %d rows cut at %.3f %.3f %.3f %.3f" $cut \
   [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}]]
 
 source [file join [file dirname [info script]] tapcell.tcl]

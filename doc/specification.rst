@@ -396,7 +396,7 @@ Each macro turns port 1 (its read lanes) toward the logic that reads it or towar
      - MX
      - south, the same channel
 
-In ``detect`` the port 1 control pins of every macro face the logic column between the two macro columns (about 595 um wide), and port 0 faces the partition edge across its 60 um margin. Both delay lines read into the channel between them, and their port 1 control pins face east to the predictor.
+In ``detect`` the port 1 control pins of every macro face the logic column between the two macro columns (about 595 um wide), and port 0 faces the partition edge across its 60 um margin. Both delay lines read into the channel between them, and their port 1 control pins face east to the predictor. The channel, 66 um high, has cell rows for the read nets' buffers, except within 15 um of ``u_line0``'s read edge over the macro's width: the macro's obstructions reach into the global-route row that holds those read pins and leave it only the tracks beside each pin to leave upward, so the next global-route row holds no cell and each read net has a free row to reach its buffer.
 
 Pins
 ~~~~

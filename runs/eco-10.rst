@@ -151,3 +151,13 @@ Try 3: rows from 15 um above the read edge
 
 ``tapcell_top.tcl`` now cuts only the rows that start within ``NBIS_READ_EDGE_CLEAR`` = 15 um of ``u_line0``'s read edge, over the macro's width: the two rows at y = 1,515.04 and 1,517.76 um, beyond the 10 um halo, with the halo's own rows (six in all). The global-route row above the pins' row then holds no cell, and the channel keeps its other rows for the read nets' buffers. Floorplan took 28 s, placement 291 s, the tree 364 s and global route 199 s, with no overflow (1,016,011 um of wire; setup +0.567 ns, four hold endpoints at -0.137 ns on the flow's estimate before the ECO round).
 
+Detailed route ended with no violation and no antenna violation in 5,889 s, of which the router's repass after antenna repair took about 25 min. Finish took 100 s, and its report read setup +0.884 ns and hold -0.201 ns (15 endpoints) on the flow's two-corner estimate, before the ECO round. The picture is the routed database before the ECO round (``scripts/flow_image.sh nbis`` on ``base/6_final.odb``): the channel's first rows above ``u_line0`` are empty, and the read side's buffers stand by ``u_line1``'s read edge, as in release 1.2.
+
+.. image:: eco-10.png
+
+The runs table gives the three tries as ``eco-10-try1``, ``eco-10-try2`` and ``eco-10``.
+
+Not run
+-------
+
+* The top's ECO round on try 3 had not ended when this record was written, so the top's sign-off, the flat timing and clock report, the own simulations on its final netlist and ``make views`` have not run on the new databases. The top's figures in the README stay those of eco-9, whose RTL has the five defects.

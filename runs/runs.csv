@@ -50,5 +50,11 @@ eco-9,nbis,signoff,0.731,,0.025,0,0,126671,9935
 release-1-2,detect,signoff,0.505,,0.061,,0,285305,40647
 release-1-2,excise,signoff,0.179,,0.058,,0,540167,87846
 release-1-2,nbis,signoff,0.731,,0.025,0,0,126671,9935
-eco-10,nbis,place,1.285,0.0,,,,120666,9948
-eco-10,nbis,grt,,,,2,,,
+eco-10-try1,nbis,place,1.285,0.0,,,,120666,9948
+eco-10-try1,nbis,grt,,,,2,,,
+eco-10-try2,nbis,place,1.195,0.0,,,,120678,9939
+eco-10-try2,nbis,grt,0.559,0.0,,0,,,
+eco-10-try2,nbis,route,0.861,0.0,-0.139,,0,,
+eco-10,nbis,place,1.139,0.0,,,,120582,9935
+eco-10,nbis,grt,0.567,0.0,,0,,,
+eco-10,nbis,route,0.884,0.0,-0.201,,0,,

@@ -8,7 +8,7 @@ The design has three levels: the partitions `detect` (frame collector, FFT, aver
 
 The top level after run `eco-9`: delay lines in the northwest, `excise` north centre, `detect` directly below it, both clock pins facing the channel between them, ADC front end, FIFO and OCCs in the southwest region by their pins, host and test pins on the east edge.
 
-**The RTL after release 1.2 mends five defects, and the top has not been laid out with it.** A write of `OUTPUT_DELAY` above 2,045 now stores 2,045, a long burst that meets a full queue sets `BURST_LONG`, `REFINE_CYCLES` times each symbol from its own last decision to its own `refine_done`, `excise` accepts only 3 or 4 cancellers, and the clock-gate assertions are off in test mode. Each has a bench test that fails on release 1.2's RTL (`runs/bench-defects.rst`). The partitions' netlists are unchanged: run `eco-10` (`runs/eco-10.rst`) rebuilt both from synthesis and gave the final netlists of release 1.2 again. Their sign-off with the new bench has not completed (its equivalence, structure, crossing and LVS checks passed at both levels), so their signed-off figures below are those of `eco-7` and release 1.2. The top's netlist changes in its predictor, register file and decision port. `eco-10` has taken the top with the new RTL through its clock tree (placed setup +1.285 ns at ss), and its global route stopped on two edges over capacity at read pins of a delay line, so its routing, ECO round and sign-off have not run. Every figure of the top below is that of `eco-9`, whose RTL has the five defects.
+**The RTL after release 1.2 mends five defects, and the top's layout with it has not been repaired and signed off yet.** A write of `OUTPUT_DELAY` above 2,045 now stores 2,045, a long burst that meets a full queue sets `BURST_LONG`, `REFINE_CYCLES` times each symbol from its own last decision to its own `refine_done`, `excise` accepts only 3 or 4 cancellers, and the clock-gate assertions are off in test mode. Each has a bench test that fails on release 1.2's RTL (`runs/bench-defects.rst`). Run `eco-10` (`runs/eco-10.rst`) rebuilt every level from synthesis. The partitions' netlists are unchanged, their final netlists equal release 1.2's, and both give SIGNOFF PASS with the new bench (setup +0.505 and +0.179 ns at ss, hold +0.061 and +0.058 ns at ff). The top's netlist changes in its predictor, register file and decision port. Its rows now stop 15 um short of `u_line0`'s read edge, where global route had stopped on two edges over capacity. So built, the top placed at +1.139 ns, global route had no overflow, and detailed route ended with no violation (5,889 s). Its ECO round was still running at this point, so its sign-off, flat timing and own simulations have not run on the new databases. Every routed figure of the top below is that of `eco-9`, whose RTL has the five defects.
 
 **`detect` and `excise` are signed off; the top is not.** Release 1.2 (commit `2531656`, `runs/signoff-release-1-2.rst`) rebuilt every level from a clean checkout and repeated every figure below. `detect` and `excise` give SIGNOFF PASS in every mode and corner, with their runs recorded in `runs/signoff.csv` (run `eco-7`, `runs/eco-7.rst`: setup +0.505 and +0.179 ns at ss, hold +0.061 and +0.058 ns at ff). Run `eco-9` (`runs/eco-9.rst`, flow commit `38e265f`) rebuilt the top from placement with a `scan_en` tree of its own. The top (`nbis`) gives SIGNOFF OPEN: 29 checks pass, among them setup (+0.731 ns at ss), hold (+0.025 ns at ff), slew, clocks, LVS, DRC, grid, drop (0.291%) and its gate-level runs. Two stay open, both on the pending list: its mutant bar (22 of 30 against 26) and so its record. Each survivor is read in `runs/clock-gate-checks.rst`: three of them (an open refinement gate, the engine clock between frames, a held split bin that changes) are caught by the clock-gate assertions in the hierarchical RTL, but the draw simulates the flattened top without assertions, and the other five show no port difference under a stimulus within the specification. Flat timing on the final netlists of all three levels passes in func, shift and capture at ss and ff (setup +0.178 ns, hold +0.025 ns). Flat `core_clk` skew meets its limit at 0.469 ns; insertion, 5.219 to 5.688 ns against 3.8 ns, is missed in this clock structure. The RTL is frozen except for the clock gates' enables in reset (a failing gate-level test), concurrent assertions on the clock gates and idle registers, which leave every netlist byte-identical, and the five mends above, and the die size is fixed (2,875.92 x 2,061.76 um). Every open item stands in `signoff/pending`.
 
@@ -43,8 +43,8 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
 | clock trees | one tree from each clock pin or trunk tap, with gate copies and buffers as leaf drivers and balanced leaves; the top with a designed clkinv_16 trunk from its OCC, balanced on each level's midpoint at the tree stage and trimmed on the max-RC extraction in its ECO round (Specification, Clock plan); `scan_en` at the top gets a two-level tree by position ahead of placement's repair, and meets the flow's 12 ns bound flat (7.791 ns, `eco-9`; 13.159 ns with the repair's own buffering in `eco-8`) |
-| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-9`); `eco-7` rebuilt every level from synthesis in the existing build folder, `eco-8` the top, and `eco-9` the top from placement; finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
-| sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), again in release 1.2, and SIGNOFF PASS under the release bars (`runs/release-checks.rst`); the top SIGNOFF OPEN on its mutants and record alone, in release 1.2 as well (`eco-9`); the misses are in `signoff/pending`; with the mended RTL, the partitions' sign-off has not completed and the top has not been routed (`eco-10`); on the mended RTL the top's draw is again 22 of 30 with the same survivors (`runs/bench-defects.rst`) |
+| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-9`); `eco-7` rebuilt every level from synthesis in the existing build folder, `eco-8` the top, `eco-9` the top from placement, and `eco-10` every level from synthesis with the mended RTL (the top through detailed route only); finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
+| sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), again in release 1.2, and SIGNOFF PASS under the release bars (`runs/release-checks.rst`); the top SIGNOFF OPEN on its mutants and record alone, in release 1.2 as well (`eco-9`); the misses are in `signoff/pending`; with the mended RTL the partitions SIGNOFF PASS again, and the top is routed but neither repaired nor signed off (`eco-10`); on the mended RTL the top's draw is again 22 of 30 with the same survivors (`runs/bench-defects.rst`) |
 | own checks | on the final netlists of `eco-9`: flat timing passes in every mode, the clock report misses `core_clk` insertion and meets every skew, scan shift passes through all 16 chains, the four-state run and the OCC runs (RTL and synthesized top, 8 seeds each; gate level with extracted delays, 172 trials at ss and at ff) pass; each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/occ-gate-sim.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
 
 ## Use
@@ -73,4 +73,4 @@ A release is named by the commit from which `make -k signoff` and `make views` r
 | 1.1 | `38e265f995c8b03065d08a555e640ad4b52161e0` | `runs/signoff-release-1-1.rst` | `v1.1` |
 | 1.2 | `2531656caa549e4f70a3302ef2f8bbe029ef34f3` | `runs/signoff-release-1-2.rst` | `v1.2` |
 
-Release 1.1 differs from release 1.0 in the top's `scan_en` tree, which meets the flow's 12 ns bound that 1.0 missed, and in `make views`, which also compares the Liberty views with flat timing. Release 1.2 differs from release 1.1 in the RTL's concurrent assertions on the clock gates and idle registers, which leave every netlist byte-identical, in the bench's `move` run, which now clears REFINE in the middle of a symbol's refinement, and in `make views`, whose views stand as delivered: Liberty models of the top measured on flat timing (func and shift, every arc within 1 ps of it), SDC that stands alone, netlists with their antenna diodes, a merged GDS with one copy of every cell, and LEF pins checked against the GDS. Its databases, final netlists and figures equal release 1.1's. Commits after a release commit change documents, records, the pending list and measuring scripts until the next release names its own. The commits after release 1.2 also change the RTL (the five mends of `runs/bench-defects.rst`), the bench and `make ci`, so no release yet holds the mended RTL. `detect` and `excise` are signed off in every release and passed the release bars (`runs/release-checks.rst`; in release 1.2 again on the release's own databases, `runs/signoff-release-1-2.rst`). The top is not signed off in any release: its mutant bar (22 of 30 against 26) stays open. Of its eight survivors over all modules, three are caught by the clock-gate assertions in the hierarchical RTL, which the draw cannot count because it simulates the flattened top without assertions, and five show no port difference under a stimulus within the specification (`runs/clock-gate-checks.rst`). Also missed are `core_clk`'s flat insertion delay (5.688 ns against 3.8 ns) and the specification's first cell count (138,428 placed cells against about 38,000). Of the hand-off views, three points stay open (Integration notes, Hand-off views): each SDC times its port budgets from one reference register for all corners, which moves the worst slacks by up to 17 ps from sign-off's; DRC and LVS ran on each level's flow GDS, not on the merged view, which equals its sources by XOR; and whether the top's and the partitions' SPEF, joined at the partition pins, equal one flat extraction was not measured. The hand-off views are built from the release's databases and are not committed.
+Release 1.1 differs from release 1.0 in the top's `scan_en` tree, which meets the flow's 12 ns bound that 1.0 missed, and in `make views`, which also compares the Liberty views with flat timing. Release 1.2 differs from release 1.1 in the RTL's concurrent assertions on the clock gates and idle registers, which leave every netlist byte-identical, in the bench's `move` run, which now clears REFINE in the middle of a symbol's refinement, and in `make views`, whose views stand as delivered: Liberty models of the top measured on flat timing (func and shift, every arc within 1 ps of it), SDC that stands alone, netlists with their antenna diodes, a merged GDS with one copy of every cell, and LEF pins checked against the GDS. Its databases, final netlists and figures equal release 1.1's. Commits after a release commit change documents, records, the pending list and measuring scripts until the next release names its own. The commits after release 1.2 also change the RTL (the five mends of `runs/bench-defects.rst`), the bench, `make ci` and the top's rows above `u_line0` (`flow/scripts/tapcell_top.tcl`), so no release yet holds the mended RTL. `detect` and `excise` are signed off in every release and passed the release bars (`runs/release-checks.rst`; in release 1.2 again on the release's own databases, `runs/signoff-release-1-2.rst`). The top is not signed off in any release: its mutant bar (22 of 30 against 26) stays open. Of its eight survivors over all modules, three are caught by the clock-gate assertions in the hierarchical RTL, which the draw cannot count because it simulates the flattened top without assertions, and five show no port difference under a stimulus within the specification (`runs/clock-gate-checks.rst`). Also missed are `core_clk`'s flat insertion delay (5.688 ns against 3.8 ns) and the specification's first cell count (138,428 placed cells against about 38,000). Of the hand-off views, three points stay open (Integration notes, Hand-off views): each SDC times its port budgets from one reference register for all corners, which moves the worst slacks by up to 17 ps from sign-off's; DRC and LVS ran on each level's flow GDS, not on the merged view, which equals its sources by XOR; and whether the top's and the partitions' SPEF, joined at the partition pins, equal one flat extraction was not measured. The hand-off views are built from the release's databases and are not committed.

@@ -155,9 +155,11 @@ Detailed route ended with no violation and no antenna violation in 5,889 s, of w
 
 .. image:: eco-10.png
 
+The ECO round's repair session on try 3 found 471 slew, load and fanout misses on the global-route estimate and left none, with setup +0.806 ns and hold +0.060 ns on that estimate before routing again (280 cells added, 90 nets with a non-default rule routed again whole).
+
 The runs table gives the three tries as ``eco-10-try1``, ``eco-10-try2`` and ``eco-10``.
 
 Not run
 -------
 
-* The top's ECO round on try 3 had not ended when this record was written, so the top's sign-off, the flat timing and clock report, the own simulations on its final netlist and ``make views`` have not run on the new databases. The top's figures in the README stay those of eco-9, whose RTL has the five defects.
+* The top's ECO round on try 3 had not ended when this record was written (its detailed route was in its first pass), so the top's sign-off, the flat timing and clock report, the own simulations on its final netlist and ``make views`` have not run on the new databases. The top's figures in the README stay those of eco-9, whose RTL has the five defects.

@@ -70,7 +70,7 @@
       "+test=backpressure,delaylimit",
       "+test=allocation",
       "+test=closedloop,latency",
-      "+test=move,pairing",
+      "+test=move,pairing,backtoback",
       "+test=steps",
       "+test=spectrum",
       "+test=estimate"

@@ -174,7 +174,7 @@ Two rotation lanes turn two cancellers a cycle, so the holds are read over ``cei
    * - 11
      - ``refine_done`` high at the port
 
-In general every canceller holds its corrected weights at the end of cycle ``8 + ceil(NUM_CANCELLERS / 2)`` and ``refine_done`` is high in the cycle after (11 for three or four cancellers). The top adds its own port registers on the decision and ``refine_done`` paths. A symbol whose last decision waits at the compare behind the rotation of the symbol before, or behind the passes of its own earlier decisions, takes longer by the wait. Symbols of one decision each, sent as fast as ``dec_ready`` allows, take 11, 12, 13, 14 and then 15 cycles at three cancellers.
+In general every canceller holds its corrected weights at the end of cycle ``8 + ceil(NUM_CANCELLERS / 2)`` and ``refine_done`` is high in the cycle after (11 for three or four cancellers). The top adds its own port registers on the decision and ``refine_done`` paths. A last decision near more than two cancellers takes one cycle more for its second pass. A symbol whose last decision waits at the compare behind the rotation of the symbol before, or behind the passes of earlier decisions, takes longer by the wait. The top's decision port bounds that wait (top level, Decision port), so that a symbol takes at most 15 cycles at three or four cancellers. Symbols of one decision each, sent as fast as ``dec_ready`` allows, then take 11 cycles each near one or two cancellers and 12 near three or four.
 
 Kernel macro
 ------------

@@ -124,7 +124,7 @@ Decision stream
      - out
      - The block takes the decision. Driven from a register.
 
-A decision is transferred at a rising edge of ``core_clk`` at which ``dec_valid`` and ``dec_ready`` are both high. ``dec_ready`` falls while a decision near more than two carriers is being processed, while the logic behind the port is in reset, and for up to ``ceil(NUM_CANCELLERS / 2)`` cycles when a decision with ``last`` set follows the previous one with ``last`` set before its corrections have been applied (so a symbol of a single decision can take two cycles).
+A decision is transferred at a rising edge of ``core_clk`` at which ``dec_valid`` and ``dec_ready`` are both high. A stream of decisions near at most two carriers each is taken at one decision a cycle, except that ``dec_ready`` is low in the ``ceil(NUM_CANCELLERS / 2)`` cycles after every transfer of a decision with ``last`` set. ``dec_ready`` is also low while the logic behind the port is in reset, and while the refinement unit works through decisions near more than two carriers: from the fourth cycle after the transfer of such a decision until the refinement queue in ``excise`` has been empty for two cycles. Within these rules every symbol meets the bound on ``REFINE_CYCLES`` (Detection and allocation) whatever the spacing of the decisions.
 
 .. list-table:: Decision word
    :header-rows: 1

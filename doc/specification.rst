@@ -578,14 +578,14 @@ Throughput and latency
      - ``FFT_CYCLES_MAX``, ``bench_fft_cycles``
    * - refinement, last decision to corrected weights
      - 16 cycles
-     - top port register 1, then in ``excise`` tone compare and kernel address 1, kernel read 1, multiply 2, accumulate and close 1, rotation, shift and clamp 3 for each pair of cancellers, weight 1, with the pairs overlapped, so 11 cycles at three or four cancellers, and more when a last decision waits at the compare behind the decisions before it (15 for the testbench's back-to-back symbols)
+     - top port register 1, then in ``excise`` tone compare and kernel address 1, kernel read 1, multiply 2, accumulate and close 1, rotation, shift and clamp 3 for each pair of cancellers, weight 1, with the pairs overlapped, so 11 cycles at three or four cancellers and 12 when the last decision is near more than two carriers. The decision port takes a decision only while the refinement queue is empty and spaces last decisions, so a last decision waits behind at most three decisions and a symbol takes at most 15 cycles
      - ``REFINE_CYCLES_MAX``, ``bench_refine_cycles``
    * - output latency
      - ``OUTPUT_DELAY`` samples, 384 to 2,045
      - 1,024 after reset
      - output stream
 
-A frame stride of at least 2,048 samples is 2,048 x 83.33 / 75 = 2,276 core cycles, so one FFT ends before the next frame is complete. The residual leaves ``excise`` 6 + L cycles after its sample enters, where L is the depth of the adder tree (2 for three or four cancellers). A decision near more than two carriers takes one more pass for every further two, and ``dec_ready`` falls while it does. Held carriers stand at least three bins (18 tones) apart, which is more than twice the largest ``REFINE_RADIUS`` of 4 tones, so this happens only when a tracked carrier has drifted.
+A frame stride of at least 2,048 samples is 2,048 x 83.33 / 75 = 2,276 core cycles, so one FFT ends before the next frame is complete. The residual leaves ``excise`` 6 + L cycles after its sample enters, where L is the depth of the adder tree (2 for three or four cancellers). A decision near more than two carriers takes one more pass for every further two, and ``dec_ready`` falls until the refinement queue is empty again. Held carriers stand at least three bins (18 tones) apart, which is more than twice the largest ``REFINE_RADIUS`` of 4 tones, so this happens only when a tracked carrier has drifted.
 
 Estimates
 ---------

@@ -144,6 +144,8 @@ Decision port
 
 ``dec_data`` and ``dec_valid`` enter a two-entry skid buffer: the ``dcs_valid`` and ``dcs_data`` registers that drive ``u_excise``, and one skid register. ``dec_ready`` is a register that is high when the skid register will be free, so a decision that arrives after ``u_excise`` stalls the port is kept. The data registers load without regard to ``dec_valid``, which drives only the valid flops. ``dcs_ready`` comes from a register in ``u_excise`` and is used without a further register, because the transfer is defined by both registers at one edge.
 
+The port also limits how much refinement work can stand ahead of a decision that it takes. ``u_excise`` learns the passes of a decision only at its tone compare, three edges after the port transfer, so ``dec_ready`` is set for the next cycle only when ``dcs_ready`` is high in the current cycle and was high in the one before, which means that the refinement queue in ``u_excise`` is empty. It is also held low in the ``ceil(NUM_CANCELLERS / 2)`` cycles after the transfer of a decision with ``last`` set, the least spacing of two closes of the refinement unit. A decision is then taken with at most three decisions ahead of it on its way to the compare (one at the compare, one in the ``dcs_*`` registers and one in ``u_excise``'s input register), each of at most two passes at three or four cancellers, and a last decision never waits for the rotation of the symbol before. Its final pass therefore comes at most six cycles after the cycle of its port transfer, and ``REFINE_CYCLES`` is at most 15: 11 for one pass without a wait, one more for a second pass and three more for the wait. Decisions near at most two carriers leave ``dcs_ready`` high, so apart from the spacing after a last decision they are taken at one a cycle.
+
 ``REFINE_CYCLES`` is the number of cycles from the edge that transfers a decision with ``last`` set at the port to the edge at which the corrected weights of its own symbol are written, which is one edge before that symbol's ``refine_done`` is sampled high. Each decision carries its age through the skid and ``dcs_*`` registers, counted from its port transfer and saturating at 255. The port keeps a copy of ``EXC_CONTROL.REFINE``, written from ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` with the same register stages as in ``u_excise``, so that in the cycle after a decision with ``last`` leaves on ``dcs_*`` the port knows whether ``u_excise`` passes it to the refinement unit or discards it. A decision that is passed on enters a queue of 16 ages, which go on counting, and one that is discarded is not timed. Symbols close in order, so each ``refine_done`` belongs to the oldest age in the queue, which it removes and writes to ``REFINE_CYCLES``. ``REFINE_CYCLES_MAX`` keeps the largest since the core reset. When a symbol enters the queue at the edge that removes another, both take effect, and the symbol that enters is counted from its own transfer. The assertions ``symbol_before_done`` and ``symbol_room`` check that every ``refine_done`` finds its symbol and that the queue never overflows.
 
 Register block

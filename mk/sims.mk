@@ -52,3 +52,12 @@ scan-sim-excise: $(SCAN_EXCISE)
 
 cancellers-check:
 	sim/cancellers/run.sh $(SIMS_BUILD)/cancellers
+
+# the refinement latency bound of the decision port over every stream of up to
+# REFINE_BOUND_DEPTH decisions and a random stream, at three and four cancellers
+REFINE_BOUND_DEPTH ?= 4
+REFINE_BOUND_RANDOM ?= 200000
+.PHONY: refine-bound
+
+refine-bound:
+	sim/refine_bound/run.sh $(SIMS_BUILD)/refine-bound $(REFINE_BOUND_DEPTH) $(REFINE_BOUND_RANDOM)

@@ -461,6 +461,7 @@ module nbis_tb;
   logic reg_ack_settled = 1'b0;
 
   real core_release_time = 0.0;
+  real core_assert_time = -1.0;
 
   always @(negedge core_rst_n) core_reset_reg_edges = 0;
 
@@ -913,7 +914,8 @@ module nbis_tb;
   bit test_session = 1'b0;
 
   // a flop whose reset was already low at time 0 sees no reset edge in simulation and is cleared only at the first clock edge,
-  // so the power-up reset is judged from the second edge on
+  // so the power-up reset is judged from the second edge on. A core reset asserted at the instant of an edge clears the
+  // outputs only after that edge has sampled them, so that edge is not judged either
   int core_edges_seen = 0;
 
   always @(posedge core_clk) begin
@@ -921,7 +923,7 @@ module nbis_tb;
       core_edges_seen++;
     if (!core_rst_n) core_release_edges = 0;
     else if (core_release_edges < 100) core_release_edges++;
-    if (core_edges_seen >= 2 && (!core_rst_n || core_release_edges < 2)) begin
+    if (core_edges_seen >= 2 && (!core_rst_n || core_release_edges < 2) && core_assert_time != $realtime) begin
       if (out_valid === 1'b1) fail("out_valid high while the core domain is in reset");
       if (dec_ready === 1'b1) fail("dec_ready high while the core domain is in reset");
     end
@@ -981,45 +983,57 @@ module nbis_tb;
     end
   end
 
-  // dec_ready may fall in reset, near more than two carriers (only the latency run places decisions so, with
-  // near_many_carriers set), and for up to ceil(NUM_CANCELLERS / 2) cycles after a decision with last set that
-  // follows another within the 16 cycles in which the earlier one's corrections may still be pending
+  // dec_ready is low in the LAST_PAUSE cycles after every transfer of a decision with last set. In every other
+  // cycle it is high once it has risen after a reset, unless the decisions are near more than two carriers (only
+  // the latency and back-to-back runs place them so, with near_many_carriers set)
   localparam int LAST_PAUSE = (NUM_CANCELLERS + 1) / 2;
   bit near_many_carriers = 1'b0;
   bit dec_ready_up = 1'b0;
-  longint last_taken_now = -1000;
-  longint last_taken_before = -1000;
-  bit pause_used = 1'b1;
-  int pause_length = 0;
+  int pause_left = 0;
+  longint pause_start = 0;
+  bit high_failed = 1'b0;
+  bit low_failed = 1'b0;
+  bit last_seen = 1'b0;
   int pauses_seen = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n || test_session) begin
       dec_ready_up = 1'b0;
-      pause_length = 0;
-      last_taken_now = -1000;
-      last_taken_before = -1000;
-      pause_used = 1'b1;
-    end else if (dec_ready === 1'b1) begin
-      if (pause_length > LAST_PAUSE)
-        fail($sformatf("dec_ready was low for %0d cycles after a decision with last set, at most %0d",
-                       pause_length, LAST_PAUSE));
-      pause_length = 0;
-      dec_ready_up = 1'b1;
-      if (dec_valid === 1'b1 && dec_data[55]) begin
-        last_taken_before = last_taken_now;
-        last_taken_now = core_cycles;
-        pause_used = 1'b0;
+      pause_left = 0;
+      high_failed = 1'b0;
+      low_failed = 1'b0;
+      last_seen = 1'b0;
+    end else begin
+      // one error for each run of wrong cycles
+      if (pause_left > 0) begin
+        if (dec_ready === 1'b1 && !high_failed)
+          fail($sformatf("dec_ready high %0d cycles after a decision with last set, expected low for %0d cycles",
+                         core_cycles - pause_start, LAST_PAUSE));
+        high_failed = dec_ready === 1'b1;
+        low_failed = 1'b0;
+        pause_left--;
+      end else if (dec_ready_up && dec_ready !== 1'b1 && !near_many_carriers) begin
+        if (!low_failed && !last_seen)
+          fail("dec_ready low near at most two carriers, no decision with last set since it rose");
+        else if (!low_failed)
+          fail($sformatf("dec_ready low %0d cycles after a decision with last set, near at most two carriers",
+                         core_cycles - pause_start));
+        high_failed = 1'b0;
+        low_failed = 1'b1;
+      end else begin
+        high_failed = 1'b0;
+        low_failed = 1'b0;
       end
-    end else if (dec_ready_up && !near_many_carriers) begin
-      if (pause_length == 0) begin
-        if (pause_used || last_taken_now - last_taken_before > 16 || core_cycles - last_taken_now > 4)
-          fail($sformatf("dec_ready fell %0d cycles after a decision with last set, %0d cycles after the one before",
-                         core_cycles - last_taken_now, last_taken_now - last_taken_before));
-        pause_used = 1'b1;
-        pauses_seen++;
+
+      if (dec_ready === 1'b1) begin
+        dec_ready_up = 1'b1;
+        if (dec_valid === 1'b1 && dec_data[55]) begin
+          pause_left = LAST_PAUSE;
+          pause_start = core_cycles;
+          last_seen = 1'b1;
+          pauses_seen++;
+        end
       end
-      pause_length++;
     end
   end
 
@@ -3835,6 +3849,7 @@ module nbis_tb;
     adc_length = (length > 0.0) ? length : ADC_RESET_CYCLES * adc_period;
     reg_length = (length > 0.0) ? length : REG_RESET_CYCLES * reg_period;
     if (which & RESET_CORE) core_rst_n = 1'b0;
+    if (which & RESET_CORE) core_assert_time = $realtime;
     if (which & RESET_ADC) adc_rst_n = 1'b0;
     if (which & RESET_REG) reg_rst_n = 1'b0;
     if (which & RESET_CORE) settings_defaults();
@@ -4683,6 +4698,178 @@ module nbis_tb;
     finish_status("latency");
   endtask
 
+  // back to back: symbols near every canceller, each last decision taken as soon as dec_ready allows
+
+  // a decision near every canceller takes one pass for every two of them, and a symbol of one such decision
+  // takes one cycle more for each pass after the first
+  localparam int PASSES_NEAR_ALL = (NUM_CANCELLERS + 1) / 2;
+  localparam int SINGLE_NEAR_ALL = REFINE_CYCLES_PLANNED + PASSES_NEAR_ALL - 1;
+
+  // each symbol whose last decision is taken with REFINE set, and the least count it can take: that of a
+  // single-decision symbol, or the passes of its own decisions after the earliest close of the symbol before,
+  // whichever is later
+  bit closes_logged = 1'b0;
+  int close_decisions = 0;
+  real close_taken [$];
+  real close_earliest [$];
+  int close_least [$];
+  int close_readings [$];
+
+  always @(posedge core_clk) begin
+    if (closes_logged && core_rst_n && core_release_edges >= 2 && dec_valid === 1'b1 && dec_ready === 1'b1
+        && (set_exc & EXC_REFINE) != 0) begin
+      close_decisions++;
+      if (dec_data[55]) begin
+        real earliest;
+        earliest = $realtime + SINGLE_NEAR_ALL * core_period;
+        if (close_earliest.size() > 0
+            && earliest < close_earliest[$] + close_decisions * PASSES_NEAR_ALL * core_period)
+          earliest = close_earliest[$] + close_decisions * PASSES_NEAR_ALL * core_period;
+        close_taken.push_back($realtime);
+        close_earliest.push_back(earliest);
+        close_least.push_back(int'((earliest - $realtime) / core_period));
+        close_decisions = 0;
+      end
+    end
+  end
+
+  // a reading must be the count of a symbol taken at least that long before the acknowledge, no less than its
+  // least count, and with no later symbol bound to have closed before the read began. The register is written
+  // after the close and the value read may have crossed to reg_clk before the request, so the read is taken to
+  // begin eight reg_clk cycles early
+  task automatic read_close_count(input string what, output int count);
+    logic [31:0] data;
+    real asked;
+    bit possible;
+    asked = $realtime - 8.0 * reg_period;
+    reg_read(A_REFINE_CYCLES, data);
+    count = int'(data);
+    close_readings.push_back(count);
+    if (count > 16) fail($sformatf("%s: REFINE_CYCLES %0d, bound 16", what, count));
+    possible = 1'b0;
+    foreach (close_taken[k])
+      if (count >= close_least[k] && close_taken[k] + count * core_period <= last_ack_time
+          && (k == close_taken.size() - 1 || close_taken[k + 1] + 16.0 * core_period > asked))
+        possible = 1'b1;
+    if (!possible)
+      fail($sformatf("%s: REFINE_CYCLES %0d, the count of no symbol that can be the newest to close within 16 cycles",
+                     what, count));
+  endtask
+
+  task automatic run_backtoback();
+    int tone;
+    int count;
+    int least;
+    int decisions;
+    int symbols;
+    bit spaced;
+    string spacing;
+    bit near;
+    bit streaming;
+    string where;
+    string counts;
+    logic [31:0] data;
+    watchdog_ns = 600000.0;
+    for (int c = 0; c < NUM_CANCELLERS; c++) set_carrier(c, 400.0 - 30.0 * c, 6.0 * (60 + 3 * c), 0.7 + c);
+    noise_amplitude = 1.0;
+    run_start(SCENE_MIX, 300);
+    wait_aligned(5000);
+    exact_mode = 1'b0;
+    hold_cancellers();
+
+    // one carrier midway between the outer cancellers draws them all onto it
+    tone = 6 * 60 + 9 * (NUM_CANCELLERS - 1);
+    for (int c = 0; c < NUM_CANCELLERS; c++) carrier_amplitude[c] = 0.0;
+    noise_amplitude = 0.0;
+    set_carrier(NUM_CANCELLERS, 1500.0, real'(tone), 0.3);
+    reg_write(A_FREQ_SHIFT, 12);
+    reg_write(A_MU_SHIFT, 6);
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_ADAPT);
+    wait_edges(4500);
+    reg_write(A_REFINE_RADIUS, 4);
+    reg_write(A_REFINE_SHIFT, 8);
+    reg_write(A_EXC_CONTROL, EXC_ENABLE | EXC_REFINE);
+    cancellers_near(tone, 2, near, where);
+    note($sformatf("cancellers at tones%s", where));
+    if (!near) begin
+      fail($sformatf("cancellers at tones%s, not all within two tones of %0d", where, tone));
+      finish_status("backtoback");
+      return;
+    end
+
+    // n symbols of one decision each, dec_valid held high. Every one of them takes the same count, and
+    // REFINE_CYCLES_MAX covers the symbols that are not read
+    near_many_carriers = 1'b1;
+    closes_logged = 1'b1;
+    counts = "";
+    for (int n = 1; n <= 8; n++) begin
+      for (int j = 0; j < n; j++)
+        decision_queue.push_back(decision_word(1'b1, tone, 1024 + random_range(-900, 900),
+                                               -1024 + random_range(-900, 900), 1, -1));
+      wait_decisions_drained();
+      wait_core(40);
+      read_close_count($sformatf("%0d single-decision symbols back to back", n), count);
+      if (count != SINGLE_NEAR_ALL)
+        fail($sformatf("%0d single-decision symbols back to back: REFINE_CYCLES %0d, expected %0d", n, count,
+                       SINGLE_NEAR_ALL));
+      counts = $sformatf("%s %0d", counts, count);
+      wait_core(250);
+    end
+    reg_read(A_REFINE_CYCLES_MAX, data);
+    if (int'(data) != SINGLE_NEAR_ALL)
+      fail($sformatf("REFINE_CYCLES_MAX %0d after the single-decision symbols, expected %0d", data, SINGLE_NEAR_ALL));
+    note($sformatf("REFINE_CYCLES after 1 to 8 single-decision symbols:%s, REFINE_CYCLES_MAX %0d", counts, data));
+
+    // groups of symbols of one to three decisions, back to back or one idle cycle apart, read while they stream
+    schedule_state = 32'h5EED_0378 ^ seed;
+    for (int g = 0; g < 12; g++) begin
+      symbols = schedule_range(4, 13);
+      spaced = schedule_range(0, 1);
+      spacing = spaced ? "one idle cycle apart" : "back to back";
+      streaming = 1'b1;
+      counts = "";
+      fork
+        begin
+          for (int s = 0; s < symbols; s++) begin
+            while (spaced && decision_queue.size() > 0) begin
+              @(posedge core_clk);
+              #2;
+            end
+            decisions = schedule_range(1, 3);
+            for (int j = 0; j < decisions; j++)
+              decision_queue.push_back(decision_word(j == decisions - 1, tone + schedule_range(-1, 1),
+                                                     1024 + random_range(-900, 900), -1024 + random_range(-900, 900),
+                                                     1, -1));
+          end
+          while (decision_queue.size() > 0) @(posedge core_clk);
+          streaming = 1'b0;
+        end
+        while (streaming) begin
+          read_close_count($sformatf("group %0d of %0d symbols streaming", g, symbols), count);
+          counts = $sformatf("%s %0d", counts, count);
+        end
+      join
+      wait_core(40);
+      read_close_count($sformatf("group %0d of %0d symbols", g, symbols), count);
+      note($sformatf("group %0d, %0d symbols %s: REFINE_CYCLES%s, then %0d", g, symbols, spacing, counts, count));
+    end
+
+    // the largest count since the reset covers every reading and every symbol's least count
+    near_many_carriers = 1'b0;
+    closes_logged = 1'b0;
+    reg_read(A_REFINE_CYCLES_MAX, data);
+    count = 0;
+    foreach (close_readings[k]) if (close_readings[k] > count) count = close_readings[k];
+    least = 0;
+    foreach (close_least[k]) if (close_least[k] > least) least = close_least[k];
+    if (data > 16) fail($sformatf("REFINE_CYCLES_MAX %0d, bound 16", data));
+    if (int'(data) < count) fail($sformatf("REFINE_CYCLES_MAX %0d, REFINE_CYCLES read %0d", data, count));
+    if (int'(data) < least) fail($sformatf("REFINE_CYCLES_MAX %0d, a symbol took at least %0d", data, least));
+    note($sformatf("%0d symbols, REFINE_CYCLES read up to %0d, least counts up to %0d, REFINE_CYCLES_MAX %0d",
+                   close_taken.size(), count, least, data));
+    finish_status("backtoback");
+  endtask
+
   // run control
   string test_names [$];
   real test_start = 0.0;
@@ -4834,6 +5021,12 @@ module nbis_tb;
     symbols_logged = 1'b0;
     forget_symbols();
     latency_largest = 0;
+    closes_logged = 1'b0;
+    close_decisions = 0;
+    close_taken = {};
+    close_earliest = {};
+    close_least = {};
+    close_readings = {};
 
     // ports
     scan_clk = 1'b0;
@@ -4861,6 +5054,7 @@ module nbis_tb;
     test_mode = 1'b0;
     reg_clock_on = 1'b1;
     core_rst_n = 1'b0;
+    core_assert_time = $realtime;
     adc_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     wait_reg(8);
@@ -4914,6 +5108,7 @@ module nbis_tb;
         "scan": run_scan();
         "pairing": run_pairing();
         "latency": run_latency();
+        "backtoback": run_backtoback();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();

@@ -20,6 +20,7 @@ module decision_port (
   import nbis_pkg::*;
 
   localparam int SYMBOLS = 16;
+  localparam int LAST_SPACING = (NUM_CANCELLERS + 1) / 2;
 
   logic        push;
   logic        pop;
@@ -40,6 +41,10 @@ module decision_port (
   logic [3:0]  symbol_read;
   logic [4:0]  symbol_count;
   logic        symbol_done;
+  logic        queue_empty;
+  logic        ready_before;
+  logic        last_taken;
+  logic [1:0]  last_wait;
 
   // skid buffer
   // dec_ready is a register, so one more decision can arrive after the main register stalls
@@ -48,13 +53,33 @@ module decision_port (
   assign skid_valid_next = skid_valid ? !pop : (push && dcs_valid && !pop);
   assign load_main = !dcs_valid || pop;
 
+  // admission
+  // dcs_ready shows the passes of a decision only three cycles after it is taken here, so a decision is taken
+  // only while the refinement queue is empty and not in the cycles that must separate two closes
+  assign queue_empty = dcs_ready && ready_before;
+  assign last_taken = push && dec_data[DEC_LAST];
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ready_before <= 1'b0;
+      last_wait <= 2'd0;
+    end else begin
+      ready_before <= dcs_ready;
+      if (last_taken) begin
+        last_wait <= 2'(LAST_SPACING - 1);
+      end else if (last_wait != 2'd0) begin
+        last_wait <= last_wait - 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       dec_ready <= 1'b0;
       dcs_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      dec_ready <= !skid_valid_next;
+      dec_ready <= !skid_valid_next && queue_empty && !last_taken && (last_wait == 2'd0);
       skid_valid <= skid_valid_next;
       if (load_main) begin
         dcs_valid <= skid_valid || push;
@@ -152,5 +177,9 @@ module decision_port (
     refine_done |-> (symbol_count != 5'd0));
   symbol_room: assert property (@(posedge core_clk) disable iff (!core_reset_n || test_mode)
     closing |-> (symbol_count != 5'(SYMBOLS)) || symbol_done);
+
+  // every symbol within the refinement latency bound of 16 cycles
+  symbol_in_time: assert property (@(posedge core_clk) disable iff (!core_reset_n || test_mode)
+    symbol_done |-> (symbol_age[symbol_read] <= 8'd16));
 
 endmodule

@@ -58,15 +58,15 @@ for count in 3 4 5 6; do
   fi
 done
 
-# the bench's latency run at four cancellers
+# the bench's latency and back-to-back runs at four cancellers
 count=4
 bench=$out/bench$count
 rm -rf "$bench"
 mkdir -p "$bench"
 if ! package "$count"; then
-  fail "latency run at $count cancellers: no NUM_CANCELLERS line in rtl/nbis_pkg.sv"
+  fail "bench at $count cancellers: no NUM_CANCELLERS line in rtl/nbis_pkg.sv"
 elif ! sim/common/sram_models.sh "$bench/models" > "$bench/models.log" 2>&1; then
-  fail "latency run at $count cancellers: $(tail -1 "$bench/models.log")"
+  fail "bench at $count cancellers: $(tail -1 "$bench/models.log")"
 else
   # the initial blocks of the bench make one very large function, which takes hours to compile with optimization
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -75,17 +75,20 @@ else
     "$bench/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$bench/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" $cells \
     "$out/$count/nbis_pkg.sv" $sources tb/nbis_tb.sv > "$bench/build.log" 2>&1
   if [ $? -ne 0 ] || [ ! -x "$bench/obj/bench" ]; then
-    fail "latency run at $count cancellers: bench build, log $bench/build.log"
+    fail "bench at $count cancellers: bench build, log $bench/build.log"
   else
-    "$bench/obj/bench" +verilator+seed+1 +test=latency +period_ns=12 > "$bench/latency.log" 2>&1
-    result=$?
-    summary=$(grep -m1 "REFINE_CYCLES read up to" "$bench/latency.log" | sed 's/^\[[^]]*\] //')
-    if [ $result -eq 0 ] && [ "$(tail -n 20 "$bench/latency.log" | grep -c '^BENCH PASS$')" -eq 1 ] \
-       && ! grep -q -E '^BENCH FAIL|^ERROR|%Error|Assertion failed' "$bench/latency.log"; then
-      pass "latency run at $count cancellers: $summary"
-    else
-      fail "latency run at $count cancellers: $(grep -m1 -E '^ERROR|%Error|Assertion failed|^BENCH FAIL' "$bench/latency.log"), log $bench/latency.log"
-    fi
+    for test in latency backtoback; do
+      log=$bench/$test.log
+      "$bench/obj/bench" +verilator+seed+1 +test=$test +period_ns=12 > "$log" 2>&1
+      result=$?
+      summary=$(grep -m1 "REFINE_CYCLES read up to" "$log" | sed 's/^\[[^]]*\] //')
+      if [ $result -eq 0 ] && [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS$')" -eq 1 ] \
+         && ! grep -q -E '^BENCH FAIL|^ERROR|%Error|Assertion failed' "$log"; then
+        pass "$test run at $count cancellers: $summary"
+      else
+        fail "$test run at $count cancellers: $(grep -m1 -E '^ERROR|%Error|Assertion failed|^BENCH FAIL' "$log"), log $log"
+      fi
+    done
   fi
 fi
 

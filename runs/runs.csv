@@ -58,3 +58,7 @@ eco-10-try2,nbis,route,0.861,0.0,-0.139,,0,,
 eco-10,nbis,place,1.139,0.0,,,,120582,9935
 eco-10,nbis,grt,0.567,0.0,,0,,,
 eco-10,nbis,route,0.884,0.0,-0.201,,0,,
+eco-11,nbis,place,1.266,0.0,,,,120659,9946
+eco-11,nbis,grt,0.48,0.0,,0,,,
+eco-11,nbis,route,0.81,0.0,,,0,,
+eco-11,nbis,eco,0.82,0.0,,,0,,

@@ -23,7 +23,7 @@ for pair in synth:synth floorplan:floorplan place:place cts:cts grt:grt route:ro
   rm -f "/tmp/stage_before.$level.$stage"
   extra=""
   case $stage in
-    floorplan) [ "$level" = nbis ] && extra="flow/scripts/pdn_partitions.tcl flow/scripts/southwest_region.tcl" ;;
+    floorplan) [ "$level" = nbis ] && extra="flow/scripts/pdn_partitions.tcl flow/scripts/southwest_region.tcl flow/scripts/tapcell.tcl" ;;
     place) [ "$level" = nbis ] && extra="flow/scripts/tie_padding.tcl" ;;
     cts)
       extra="flow/scripts/scan_stitch.tcl flow/scripts/clock_leaves.tcl flow/scripts/clock_balance.tcl"

@@ -28,7 +28,7 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | NUM_CANCELLERS | 3 to 6 acceptable, nearest 38,000 cells | 3; `excise` accepts 3 or 4, since at five or six the refinement latency reaches 20 cycles | first synthesis, `make cancellers-check` |
 | utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | 45.2% on the final databases; core 2,855.68 x 2,040.00 um (1.400), die 2,875.92 x 2,061.76 um (1.395) | design figures (`eco-9`); Specification, RTL freeze and die size |
 | FFT cycles | at most 1,600 | 1,375 | bench `test=workload` |
-| refinement latency | at most 16 core cycles | 11; 15 for back-to-back single-decision symbols, at most 15 over random symbols near three or four cancellers | bench `test=workload`, `test=move,pairing`, `test=closedloop,latency`, `make cancellers-check` |
+| refinement latency | at most 16 core cycles | 11; at most 15 over every stream of up to six decisions and 2,000,000 random decisions at three and at four cancellers (`runs/refine-bound.rst`); back-to-back single-decision symbols near every canceller 12 each, and at most 14 over the bench's back-to-back groups | bench `test=workload`, `test=move,pairing,backtoback`, `test=closedloop,latency`, `make refine-bound`, `make cancellers-check` |
 | throughput | one sample a core cycle | 1.000 samples a cycle | bench `test=fullrate` |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (12 runs) | top's sign-off, `eco-9` |
 | mutants | 26 of 30, 14 of 20 in control | detect and excise met (their sign-off, `eco-7`); top 22 of 30, 18 of 20 in control (missed, each survivor in `runs/clock-gate-checks.rst`); the same on the RTL with the clock-gate assertions | `eco-9`, `runs/clock-gate-checks.rst` |
@@ -39,7 +39,7 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | item | state |
 |---|---|
 | RTL, all units at full size | frozen, with five mends after release 1.2 (`runs/bench-defects.rst`); concurrent assertions check that every functional clock gate is closed in the cycles that the unit specifications call idle and that the engine's held registers stay still (`runs/clock-gate-checks.rst`); Verilator lint shows one SYNCASYNCNET warning, on detect's reset inside its assertions |
-| testbench (12 runs of 17 tests, about 17 s of simulation) | every run passes on the RTL; a run may list tests (`+test=a,b`), each from its own reset; coverage 99.4% of lines and 99.2% of branches; coverage, mutants and `make cancellers-check` run in CI |
+| testbench (12 runs of 18 tests, about 16 s of simulation) | every run passes on the RTL; a run may list tests (`+test=a,b`), each from its own reset; coverage 99.4% of lines and 99.1% of branches; coverage, mutants, `make cancellers-check` and `make refine-bound` run in CI; at four cancellers the `estimate` run fails (canceller 3 is never allocated in its stimulus, `runs/refine-bound.rst`) |
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
 | clock trees | one tree from each clock pin or trunk tap, with gate copies and buffers as leaf drivers and balanced leaves; the top with a designed clkinv_16 trunk from its OCC, balanced on each level's midpoint at the tree stage and trimmed on the max-RC extraction in its ECO round (Specification, Clock plan); `scan_en` at the top gets a two-level tree by position ahead of placement's repair, and meets the flow's 12 ns bound flat (7.791 ns, `eco-9`; 13.159 ns with the repair's own buffering in `eco-8`) |
@@ -53,7 +53,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, runs `signoff run --early` on every level, and runs `make cancellers-check`, which elaborates the design at 3 to 6 cancellers with Yosys and runs the bench's latency test at four.
+It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, runs `signoff run --early` on every level, runs `make cancellers-check`, which elaborates the design at 3 to 6 cancellers with Yosys and runs the bench's latency and back-to-back tests at four, and runs `make refine-bound`, which times every symbol of every stream of up to four decisions through the decision port and the refinement unit at three and four cancellers (`runs/refine-bound.rst`).
 
 `make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` with a manifest, as the Integration notes (Hand-off views) describe: the merged GDS with one copy of every cell, checked against its sources, the LEF with its pins checked against the GDS, the top's Liberty models measured on flat timing (func at ss, tt and ff, shift at ss and ff), netlists with their antenna diodes, SPEF per RC corner from the sign-off extraction, and each mode's SDC written to stand alone and timed again without the sign-off tool. `sta/model_check.py` then compares the models with flat timing and fails past 20 ps (`runs/views-eco9.rst`). On eco-9's databases `make views` took 22 min. `make -k -j2 signoff` ran from a clean checkout of commit `2531656` with an empty build folder and an empty `HOME` in 243 min, and `make views` after it in 21 min (`runs/signoff-release-1-2.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, every view check and the model check passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7`, `eco-9` and release 1.1. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 

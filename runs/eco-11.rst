@@ -108,7 +108,47 @@ The top's final database (``scripts/flow_image.sh nbis`` on ``eco/6_final.odb``)
 Top sign-off
 ------------
 
-The top's sign-off, flat timing, clock report, design figures and own simulations on these databases were running when this part of the record was written.
+TOP_SIGNOFF_TEXT
+
+Own checks
+----------
+
+On the final netlists of all three levels (``make own-sta own-sims``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - eco-9
+     - eco-11
+   * - flat timing, setup at ss
+     - +0.178 ns (func, capture), +1.039 ns (shift)
+     - +0.178 ns (func, capture), +1.513 ns (shift)
+   * - flat timing, hold at ff
+     - +0.025 ns
+     - +0.007 ns (func, shift and capture), on the scan-data pins of the decision port's age registers (``sent_age``, ``main_age``)
+   * - ``core_clk`` flat at ss
+     - 5.219 to 5.688 ns, skew 0.469 ns
+     - 5.470 to 5.960 ns over 7,710 sinks, skew 0.490 ns (insertion missed, as listed)
+   * - ``adc_clk`` and ``reg_clk``
+     - skew 0.129 ns and 0.017 ns
+     - 2.280 to 2.362 ns (skew 0.082 ns) and 1.273 to 1.295 ns (skew 0.022 ns)
+   * - placed cells, all levels
+     - 138,428 (nbis 9,935)
+     - 140,166 (nbis 11,673); utilization 45.5%
+   * - OCC runs, RTL and synthesized top
+     - 8 seeds each, PASS
+     - 8 seeds each, PASS
+   * - four-state run
+     - PASS
+     - PASS at 8,007 ns
+   * - scan shift, 16 chains
+     - PASS
+     - PASS after the tracer's mend below
+
+The flat hold of +0.007 ns is met, but 18 ps thinner than eco-9's. Its paths end on scan-data pins of registers that this netlist added to the decision port, with the same 2.09 ns requirement as the other port registers.
+
+The first scan shift run failed on chain 15, the clock-control chain (``chain 15 ERROR nbis: chain ends at net scan_in[15] with 0 output ports after 0 flops``): the placement's input buffering now drives ``scan_in[15]`` through ``sky130_fd_sc_hd__bufbuf_16``, a two-stage buffer that ``sim/scan/chains.py`` did not follow. The tracer now follows ``bufbuf`` as a buffer and ``bufinv`` as an inverter, and the run passed through all 16 chains, chain 15 with 6 cycles and 1,106 bits compared, equal to the 6 traced flops.
 
 Incidents
 ---------

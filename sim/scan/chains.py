@@ -7,8 +7,8 @@ import re
 import sys
 
 # cells that the chain may pass: scan flops count a cycle, the rest pass the bit on
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+|probe_p|probec_p|lpflow_isobufsrc)_")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+|probe_p|probec_p|lpflow_isobufsrc)_")
+INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_")
 LATCH = re.compile(r"__dlx(tn|tp|bn|bp)_")
 SCAN_FLOP = re.compile(r"__s(e)?df")
 PLAIN_FLOP = re.compile(r"__e?df")

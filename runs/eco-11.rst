@@ -108,7 +108,40 @@ The top's final database (``scripts/flow_image.sh nbis`` on ``eco/6_final.odb``)
 Top sign-off
 ------------
 
-TOP_SIGNOFF_TEXT
+``make signoff-nbis`` (``signoff run signoff/nbis.toml -j 8``, the partitions as their views) gives SIGNOFF OPEN, 29 checks passed, open on mutants and record alone, as in eco-9. Its mutant draw is the same as on the mended RTL in CI: 22 of 30 caught, 18 of 20 in control, with the same ten survivors.
+
+.. list-table:: Sign-off of the top (``build/signoff/nbis/report.json``)
+   :header-rows: 1
+
+   * - figure
+     - eco-9
+     - eco-11
+   * - setup at ss
+     - +0.731 ns (func and capture), +7.382 ns (shift)
+     - +0.688 ns (func and capture), +4.962 ns (shift)
+   * - hold at ff
+     - +0.025 ns
+     - +0.006 ns (func, shift and capture)
+   * - slew at ss
+     - none over, 0.388 ns worst
+     - none over, 0.478 ns worst (``u_line0``'s ``addr1[3]``)
+   * - clock-pin slew at tt
+     - 142.17 ps
+     - 138.35 ps (limit 150 ps)
+   * - port skew at ss, ``core_clk``
+     - 0.178 ns
+     - 0.327 ns over 152 port registers (limit 0.5 ns)
+   * - static drop, VPWR
+     - 0.291% (5.24 mV)
+     - 0.350% (6.31 mV)
+   * - coverage, lines and branches
+     - 98.9%, 98.3%
+     - 99.4%, 99.1%
+   * - LVS, DRC, antenna, gate-level runs
+     - passed
+     - passed
+
+Hold at ff is met by 6 ps, 19 ps thinner than eco-9's. Flat timing reads its worst hold at +0.007 ns on the scan-data pins of the decision port's age registers (``sent_age``, ``main_age``); the sign-off's own worst hold path was not read. It is a thin margin, not a miss.
 
 Own checks
 ----------
@@ -145,8 +178,11 @@ On the final netlists of all three levels (``make own-sta own-sims``):
    * - scan shift, 16 chains
      - PASS
      - PASS after the tracer's mend below
+   * - OCC runs at gate level with extracted delays, 172 trials at ss and at ff
+     - PASS
+     - FAIL, 36 trials at each corner (below)
 
-The flat hold of +0.007 ns is met, but 18 ps thinner than eco-9's. Its paths end on scan-data pins of registers that this netlist added to the decision port, with the same 2.09 ns requirement as the other port registers.
+The flat hold of +0.007 ns is met, but 18 ps thinner than eco-9's. Its paths end on scan-data pins of the decision port's age registers, which the mended RTL added after release 1.2 (eco-9's netlist had none), so the two figures do not compare like for like.
 
 The first scan shift run failed on chain 15, the clock-control chain (``chain 15 ERROR nbis: chain ends at net scan_in[15] with 0 output ports after 0 flops``): the placement's input buffering now drives ``scan_in[15]`` through ``sky130_fd_sc_hd__bufbuf_16``, a two-stage buffer that ``sim/scan/chains.py`` did not follow. The tracer now follows ``bufbuf`` as a buffer and ``bufinv`` as an inverter, and the run passed through all 16 chains, chain 15 with 6 cycles and 1,106 bits compared, equal to the 6 traced flops.
 
@@ -154,3 +190,20 @@ Incidents
 ---------
 
 ``scripts/flow_image.sh`` ran ``make vars`` for the picture while the sign-off chain's ``scripts/flow_stage.sh`` wrote the same variables file, so the file held both thread counts, the top's placement hash changed and the stage began again. It was stopped within two minutes, in global placement. Its intermediate databases ``3_1_place_gp_skip_io.odb`` and ``3_2_place_iop.odb`` were overwritten, and ``3_place.odb`` and every later product were not. The variables were written again at 12 threads, the recomputed list of the placement's inputs equalled the stamped one line for line, and the stage was restamped (``NBIS_RESTAMP=1``), after which ``scripts/stage_status.sh nbis`` read every stage current. That status script had left ``tapcell.tcl`` out of the top's floorplan inputs, which ``flow_stage.sh`` hashes since eco-10, and so read the floorplan as stale; it now lists it.
+
+The gate-level OCC run (``make occ-sim-gate OCC_GATE_SIGNOFF=build/signoff/nbis``, 96 s) fails 36 of its 172 trials at ss and at ff: cases 0, 3 and 7 of every N for both OCCs, the cases in which ``scan_en`` falls 0.1 ns after the last fall of ``scan_clk`` at the pins. Each fails at all four monitored points on a falling edge that comes from no pin edge at its calibrated latency::
+
+    INTERNAL ss_100C_1v60 core OCC: fast pin to start synchronizer clock 0.272, scan_en to its release 3.405, scan_en to mux select 3.309 falling and 3.833 rising, scan_clk to mux scan input 4.231
+    INTERNAL ss_100C_1v60 adc OCC: fast pin to start synchronizer clock 0.281, scan_en to its release 3.403, scan_en to mux select 3.598 falling and 4.133 rising, scan_clk to mux scan input 4.353
+    ERROR 785.542 ns: core output falling edge matches no pin edge
+    CASE ss_100C_1v60 trial 0 core N=0 case 0 reset none | ... | FAIL core output falling edge matches no pin edge
+    ss_100C_1v60: 136 trials passed, 36 failed
+
+The select of each OCC's output mux now comes from leaf 0 of the ``scan_en`` tree 3.3 to 3.6 ns after the pin, while in eco-9 it took 8.38 ns, and the fall of ``scan_clk`` reaches the mux's scan input in 4.2 to 4.4 ns. With ``scan_en`` 0.1 ns behind ``scan_clk`` at the pins, which the OCC specification allows, the select therefore moves about 0.8 ns before the scan branch falls, and the last shift pulse ends early at the mux. Its high phase stays above 45% of the period and no glitch was seen, but the mux no longer moves only while ``scan_clk`` is low there, as the OCC specification states. No constraint bounds the select path against ``scan_clk``, so its delay followed the placement. The mend is a data check of each select against ``scan_clk`` at its mux in the constraints, and delay on the select path from the ECO round; it is listed in ``signoff/pending`` (``occ_gate_switch``) and was not made in this run.
+
+Not run
+-------
+
+* ``make views`` did not run on these databases, so the hand-off views of ``runs/views-eco9.rst`` stay those of eco-9.
+* The gate-level OCC run's bad inputs of run record occ-gate-sim were not repeated on this netlist.
+

@@ -21,9 +21,9 @@ Clocks
      - ``scan_clk`` low
    * - shift
      - 1
-     - 1
+     - 1 at every scan flop, functional clock gate and partition; timed at the top's pin
      - ``scan_clk`` 40.0 ns at its pin, and the generated clocks ``scan_clk_core``, ``scan_clk_adc`` and ``scan_clk_reg``
-     - ``core_clk`` and ``adc_clk`` low
+     - ``core_clk``, ``adc_clk`` and (at the top) ``reg_clk`` low
    * - capture
      - 1
      - 0
@@ -35,6 +35,10 @@ The functional clocks are mutually asynchronous. No clock groups are declared. E
 In func and capture ``core_clk`` and ``adc_clk`` pass their OCC (fast clock gate, then the output mux with select low) and keep their names, so no generated clock is needed. The OCC counters are clocked by the fast clock pin directly and belong to the same clock. ``reg_clk`` passes the ``u_reg_clock_mux`` test mux on its ``A0`` input.
 
 In shift the output of each OCC mux and of the ``reg_clk`` mux carries ``scan_clk`` into a tree of its own. The trees differ by about 3 ns (see Specification, Clock plan), so each gets a generated clock of divide ratio 1, and the scan ports of each chain are timed against the clock of the tree they belong to.
+
+Shift also times the switch between shift and capture at the top. ``scan_en`` is held at 1 by case analysis on the scan-enable pins of the scan flops, the functional clock gates and the partitions, as the chains' shift cycles need, and its pin stays free, so that its moves reach the clock-control logic as timed data: the OCCs' scan gates and control chains and the select (``test_mode & scan_en``) of each clock mux. Its input delay counts from the fall of ``scan_clk`` at its pin, 0.0 to 16.0 ns, because the OCC description (Timing of the test controls) lets ``scan_en`` change only while ``scan_clk`` is low and no earlier than that fall. A data check at each clock mux (``set_data_check`` from the mux's ``scan_clk`` input ``A1`` to its select ``S``) then asks that the select moves at least 0.1 ns after ``scan_clk`` has fallen at the mux (hold) and settles before ``scan_clk`` rises there again (setup), in both directions of the switch, at every corner. ``test_mode`` changes only while ``scan_en`` is low, so the select never follows it. ``reg_clk`` is held low in shift, as the tester does, so that the ``reg_clk`` mux carries ``scan_clk`` alone.
+
+The specification's limits count every shift port's budget from the mean arrival of ``scan_clk`` at its registers, and the control chains' registers lie about 4.2 ns after the ``scan_clk`` pin at ss. Counted that way a budget of 16 ns would let ``scan_en`` move 0.2 ns after the next rise of ``scan_clk`` at its pin, which the OCC description forbids, and no select delay meets both sides of the check then. The shift SDC therefore keeps the description's pin timing, and sign-off's ``sdc`` check reports the port as an open item (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +145,7 @@ External delays count from the mean clock arrival at the port registers (``at_me
      - none
      - 12.0 ns maximum delay
 
-Scan ports outside shift are given 40% of the period of their chain's clock, as the specification's limits ask in capture. Chain 15 has no clock in func or capture because ``scan_clk`` is held, so its ports are given the ``core_clk`` budget and time no path. ``test_mode`` and ``scan_en`` are under case analysis in every mode and carry no delay.
+Scan ports outside shift are given 40% of the period of their chain's clock, as the specification's limits ask in capture. Chain 15 has no clock in func or capture because ``scan_clk`` is held, so its ports are given the ``core_clk`` budget and time no path. ``test_mode`` is under case analysis in every mode and carries no delay, and so is ``scan_en`` in func and capture; in shift ``scan_en`` is timed from the fall of ``scan_clk`` at its pin (see Clocks).
 
 Port budgets of the partitions
 ------------------------------
@@ -172,7 +176,7 @@ All partition inputs except ``core_clk``, ``test_mode`` and ``scan_en`` get the 
 Flow constraints
 ----------------
 
-``flow.sdc`` is the functional SDC with ``test_mode`` and ``scan_en`` left free, so that the scan paths (each chain's ``Q`` to ``SCD``) are timed on the functional clocks and get hold repair in the flow. The sign-off modes then fix both controls by case analysis. At the top both controls fan out to every domain, so they are bounded by a 12.0 ns maximum delay with the hold check cut, as for the resets. In a partition they take 40% of the ``core_clk`` period. ``scan_clk`` stays held in the top's ``flow.sdc``, so the short clock-control chain is timed only in the shift mode.
+``flow.sdc`` is the functional SDC with ``test_mode`` and ``scan_en`` left free, so that the scan paths (each chain's ``Q`` to ``SCD``) are timed on the functional clocks and get hold repair in the flow. The sign-off modes then fix both controls by case analysis, except ``scan_en`` at the clock-control logic in the top's shift mode. The flow cuts the test controls' paths through the clock muxes, and the top's ECO round meets the shift mode's select checks with delay cells of its own (Integration notes). At the top both controls fan out to every domain, so they are bounded by a 12.0 ns maximum delay with the hold check cut, as for the resets. In a partition they take 40% of the ``core_clk`` period. ``scan_clk`` stays held in the top's ``flow.sdc``, so the short clock-control chain is timed only in the shift mode.
 
 The flow sources ``flow.sdc`` again after clock tree synthesis with ``::clock_tree_built`` set. The file then propagates every clock, and ``at_mean_arrival`` returns a reference pin, so the port budgets follow the built tree. A file may be sourced any number of times after the tree, because each input keeps the same clock and edge.
 
@@ -189,8 +193,14 @@ Exceptions
      - func, capture, flow (top)
      - ``scan_clk`` is held low outside shift, so the clock-control chain keeps the pulse counts that the last shift loaded.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
-     - every mode
-     - they select the mode (see Clocks).
+     - every mode; in the top's shift mode ``scan_en`` on the scan-enable pins of the scan flops, functional clock gates and partitions
+     - they select the mode (see Clocks); the ``scan_en`` pin itself stays free in the top's shift mode so that the switch between shift and capture is timed at the clock muxes.
+   * - ``set_case_analysis 0`` on ``reg_clk``
+     - shift (top)
+     - The tester holds ``reg_clk`` low in shift (OCC description, Timing of the test controls).
+   * - ``set_data_check`` from each clock mux's ``A1`` to its ``S``, with ``set_multicycle_path -setup 1`` and ``-hold -1`` to the three ``S`` pins
+     - shift (top)
+     - A data check takes its setup on the same edge and its hold on the edge before. The two multicycle settings put both on the edges that the OCC description names: a move of ``scan_en`` after a fall of ``scan_clk`` is checked against that fall (hold, 0.1 ns) and against the rise that follows (setup). They ease nothing; the gate-level OCC run, which drives ``scan_en`` 0.1 ns after that fall and checks every pulse at the muxes' outputs, is their testbench check.
    * - ``set_case_analysis 0`` on ``core_clk`` and ``adc_clk``
      - shift (top)
      - The tester stops both fast clocks in shift. Outside the OCC muxes they reach only the OCC counters, which shift holds cleared.

@@ -62,7 +62,7 @@ case $stage in
   eco)       upstream=$stamps/finish;    yaml_stage=eco;               product=$work/results/sky130hd/$level/eco/6_final.gds
              extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl"
              # only the top sets NBIS_ECO_SKEW_WINDOW, which sources the trim
-             [ "$level" = nbis ] && extra="$extra flow/scripts/eco_skew.tcl build/flow/detect/abstract/detect_clock_slow_slews.txt build/flow/excise/abstract/excise_clock_slow_slews.txt" ;;
+             [ "$level" = nbis ] && extra="$extra flow/scripts/eco_trunk.tcl flow/scripts/eco_skew.tcl build/flow/detect/abstract/detect_clock_slow_slews.txt build/flow/excise/abstract/excise_clock_slow_slews.txt" ;;
   abstract)  upstream=$stamps/$source;   yaml_stage=generate_abstract; product=$work/abstract/$level.lef
              extra="scripts/clock_latency.tcl scripts/abstract_views.sh scripts/views_sdc.sh" ;;
   *) echo "unknown stage $stage"; exit 2 ;;
@@ -159,6 +159,17 @@ case $stage in
     cp "$root/flow/scripts/eco_clock.tcl" "$here/6_0_eco_clock.tcl"
     cp "$root/flow/scripts/eco.tcl" "$here/6_0_eco.tcl"
     cp "$root/flow/scripts/eco_skew.tcl" "$here/eco_skew.tcl"
+    # the top's first session shortens the core_clk trunk and delays the
+    # clock-mux selects, and writes the round's input database and its
+    # extraction again
+    if [ "$level" = nbis ]; then
+      cp "$root/flow/scripts/eco_trunk.tcl" "$here/6_0_eco_trunk.tcl"
+      orfs FLOW_VARIANT=eco RUN_SCRIPT="$here/6_0_eco_trunk.tcl" RUN_LOG_NAME_STEM=6_0_eco_trunk run
+      if ! grep -q "eco trunk: session done" "$work/logs/sky130hd/$level/eco/6_0_eco_trunk.log"; then
+        echo "$level eco: the trunk session did not end"
+        exit 1
+      fi
+    fi
     # the first session also names the ports over its slew bound on the
     # extraction; with NBIS_ECO_CLOCK 0 it leaves the trees as routed
     rm -f "$eco/6_0_eco_slow_ports.txt"
@@ -170,6 +181,12 @@ case $stage in
     orfs FLOW_VARIANT=eco RUN_SCRIPT="$here/6_0_eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
     if [ ! -f "$eco/6_1_fill.odb" ]; then
       echo "$level eco: the round wrote no database"
+      exit 1
+    fi
+    # the router ends its iterations without an error, so its last report
+    # of the round must be empty
+    if grep -q "violation type" "$work/reports/sky130hd/$level/eco/6_0_eco_drc.rpt"; then
+      echo "$level eco: the repair session's routing left violations"
       exit 1
     fi
     cp "$eco/6_1_fill.sdc" "$eco/6_final.sdc"

@@ -69,6 +69,14 @@ OWN = {
     "NBIS_ECO_SKEW_WINDOW": ["eco"],
     "NBIS_ECO_FAR_SLEW": ["eco"],
     "NBIS_ECO_FAR_REACH": ["eco"],
+    "NBIS_ECO_TRUNK_FIRST": ["eco"],
+    "NBIS_ECO_TRUNK_DROP": ["eco"],
+    "NBIS_ECO_TRUNK_DELAYS": ["eco"],
+    "NBIS_SHIFT_SDC": ["eco"],
+    "NBIS_ECO_SELECT_MUXES": ["eco"],
+    "NBIS_ECO_SELECT_CELL": ["eco"],
+    "NBIS_ECO_SELECT_HOLD": ["eco"],
+    "NBIS_ECO_SELECT_SETUP": ["eco"],
 }
 
 # the ECO round reads what the final report reads, and its own settings

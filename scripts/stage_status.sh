@@ -31,7 +31,7 @@ for pair in synth:synth floorplan:floorplan place:place cts:cts grt:grt route:ro
     grt) [ "$level" != nbis ] && extra="flow/scripts/pre_global_route.tcl" ;;
     eco)
       extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl"
-      [ "$level" = nbis ] && extra="$extra flow/scripts/eco_skew.tcl build/flow/detect/abstract/detect_clock_slow_slews.txt build/flow/excise/abstract/excise_clock_slow_slews.txt" ;;
+      [ "$level" = nbis ] && extra="$extra flow/scripts/eco_trunk.tcl flow/scripts/eco_skew.tcl build/flow/detect/abstract/detect_clock_slow_slews.txt build/flow/excise/abstract/excise_clock_slow_slews.txt" ;;
     abstract)
       [ "$level" = nbis ] && break
       extra="scripts/clock_latency.tcl scripts/abstract_views.sh scripts/views_sdc.sh"

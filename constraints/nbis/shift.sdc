@@ -13,13 +13,40 @@ create_generated_clock -name scan_clk_reg -source [get_ports scan_clk] -divide_b
 set_clock_uncertainty -setup 1.2 [get_clocks {scan_clk scan_clk_core scan_clk_adc scan_clk_reg}]
 set_clock_uncertainty -hold 0.05 [get_clocks {scan_clk scan_clk_core scan_clk_adc scan_clk_reg}]
 
-# shift holds test mode and the scan enable high, which selects scan_clk in both OCCs and in the reg_clk mux
+# shift holds test mode high, so that scan_en alone selects scan_clk in both OCCs and in the reg_clk mux
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en holds every scan flop, functional clock gate and partition in shift, as the chains' shift cycles need. the pin itself stays
+# free, so that its moves into and out of capture are timed on the clock-control logic that it also reaches: the OCCs' scan gates and
+# control chains and the select of each clock mux (the OCCs' own gates tie their test enables low)
+set shift_held [get_pins {u_detect/scan_en u_excise/scan_en}]
+foreach pin [get_pins -hierarchical */SCE] {
+  if {![string match u_occ_* [get_full_name $pin]]} {
+    lappend shift_held $pin
+  }
+}
+set_case_analysis 1 $shift_held
+
+# each clock mux may switch only while its scan_clk input is low: its select (test_mode & scan_en, and test_mode changes only while
+# scan_en is low) moves at least 0.1 ns after that input falls, and settles before it rises again
+set clock_selects {}
+foreach mux {u_occ_core/u_output_mux/u_cell u_occ_adc/u_output_mux/u_cell u_reg_clock_mux/u_cell} {
+  set_data_check -fall_from [get_pins $mux/A1] -to [get_pins $mux/S] -hold 0.1
+  set_data_check -rise_from [get_pins $mux/A1] -to [get_pins $mux/S] -setup 0.0
+  lappend clock_selects [get_pins $mux/S]
+}
+# a data check takes its setup on the same edge and its hold on the edge before. these two move both onto the edges that the OCC
+# description names: a move of scan_en after a fall of scan_clk is checked against that fall and against the rise that follows it.
+# the gate-level OCC run drives scan_en 0.1 ns after that fall and checks every pulse at the muxes' outputs
+set_multicycle_path -setup 1 -through $clock_selects
+set_multicycle_path -hold -1 -through $clock_selects
 
 # the tester stops both fast clocks during shift, and their only registers outside the OCC muxes are the OCC counters, held cleared here
 set_case_analysis 0 [get_ports core_clk]
 set_case_analysis 0 [get_ports adc_clk]
+
+# the tester holds reg_clk low in shift (OCC description, timing of the test controls), so the reg_clk mux passes only scan_clk
+set_case_analysis 0 [get_ports reg_clk]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
@@ -68,6 +95,11 @@ set_input_delay {*}$control_outside -max 16.0 [get_ports {scan_in[15]}]
 set_input_delay {*}$control_outside -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$control_outside -max 16.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$control_outside -min 0.0 [get_ports {scan_out[15]}]
+
+# the OCC description lets scan_en change while scan_clk is low, from the fall of scan_clk at its pin that follows the last shift
+# edge, so its budget starts at that fall at the pin
+set_input_delay -clock scan_clk -clock_fall -max 16.0 [get_ports scan_en]
+set_input_delay -clock scan_clk -clock_fall -min 0.0 [get_ports scan_en]
 
 # asynchronous resets
 # in test mode each reset pin bypasses its synchronizer and reaches the flops directly, so it is bounded and not checked for hold

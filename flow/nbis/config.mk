@@ -108,6 +108,25 @@ export NBIS_ECO_TRIM_SLACK = -100
 # the ECO round trims the clock arrivals on the extraction until every sink
 # lies within this (ns) of the latest (eco_skew.tcl)
 export NBIS_ECO_SKEW_WINDOW = 0.4
+# The round's first session (eco_trunk.tcl) shortens the core_clk trunk:
+# clkinv_8 first stages on every branch (0.41 pF of clkinv_16 inputs on the
+# root's clkbuf_16 in eco-11), detect's branch without its third and fourth
+# inverters, and each branch that the tree stage's balance delayed without
+# one of its clkbuf_16 delay buffers
+export NBIS_ECO_TRUNK_FIRST = sky130_fd_sc_hd__clkinv_8
+export NBIS_ECO_TRUNK_DROP = u_detect 3 4
+export NBIS_ECO_TRUNK_DELAYS = 1
+# The same session puts delay cells in front of each clock mux's select,
+# timed against its scan_clk input in the shift constraints, until hold keeps
+# NBIS_ECO_SELECT_HOLD (ns) at ss and ff while setup keeps
+# NBIS_ECO_SELECT_SETUP (ns) at ss; setup there assumes scan_en 16 ns after
+# the fall of scan_clk, where the OCC description lets scan_clk rise no
+# earlier than 18 ns after scan_en
+export NBIS_SHIFT_SDC = $(NBIS_ROOT)/constraints/nbis/shift.sdc
+export NBIS_ECO_SELECT_MUXES = u_occ_core/u_output_mux/u_cell u_occ_adc/u_output_mux/u_cell u_reg_clock_mux/u_cell
+export NBIS_ECO_SELECT_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
+export NBIS_ECO_SELECT_HOLD = 0.2
+export NBIS_ECO_SELECT_SETUP = 0.1
 # and buffers signal nets whose loads beyond NBIS_ECO_FAR_REACH (um) of the
 # driver read over NBIS_ECO_FAR_SLEW (ns) at ss on the max-RC extraction,
 # half-way to them: sign-off read the four request-gate copies' SCE pins at

@@ -319,13 +319,13 @@ proc eco_skew_choose {block window} {
       # a clkbuf_16 in front of a partition's clock pin added 0.255 and
       # 0.267 ns in the top's trial on eco-6, and may pass the latest by a
       # little
-      # a buffer that carries the partition past the latest still goes in
-      # where it narrows the whole range (in the top's eco-7 round, detect
-      # needed 0.178 ns with 0.185 ns of room and stayed at 0.579 ns)
+      # a buffer that would carry the partition past the latest stays out,
+      # since the latest sets the insertion delay (in eco-11 one such buffer
+      # narrowed the range and made excise's registers the latest at
+      # 5.960 ns in the flat clock report, 0.028 ns past the plan's latest)
       while {$sum < $need} {
         set step [expr {$sum + 0.26}]
-        if {$step > $room + 0.05
-            && max($latest, $high + $step) - min($floor, $low + $step) >= $latest - ($low + $sum)} {
+        if {$step > $room} {
           break
         }
         lappend cells sky130_fd_sc_hd__clkbuf_16

@@ -456,6 +456,8 @@ Each level has one tree from its clock pin or trunk tap. Every register group of
 
 Placement parasitics read the trunk's double-width wires slower than the extraction of the routed top (0.22 to 0.25 ns on the partitions' branches and 0.40 ns on the register file's in eco-6) and the deep tree under the predictor's tap only 0.08 ns slower, so a balance on the estimate alone left 0.666 ns of flat skew. The top's ECO round therefore reads its arrivals on the kit's max-RC extraction of the routed top, the one that the flat clock report reads, and puts delay cells in front of every leaf driver, clock pin or partition clock pin whose earliest register arrives more than 0.4 ns before the latest register of the design, without moving its own latest register past that latest. A partition's registers count at its pin's arrival plus its own latency on its max-RC extraction, taken at the transition that the trunk gives the pin (about 0.047 ns more for each 0.1 ns of transition). The flat ``core_clk`` skew was 0.772 ns with the plan on the flow's nominal-RC extraction (eco-7), and 0.533 ns (eco-8) and 0.469 ns (eco-9) with this plan.
 
+Before that trim the round shortens the trunk on the routed database (``flow/scripts/eco_trunk.tcl``). Every branch's first inverter becomes a ``clkinv_8``, which halves the load of ``clkinv_16`` inputs on the root's ``clkbuf_16`` (0.41 pF at 0.63 ns of transition before), ``detect``'s branch loses its third and fourth inverters, and each of the top's branches loses one of the ``clkbuf_16`` delay buffers with which the tree stage balanced it onto ``detect``'s branch. In trials on eco-11's routed top these took 0.19 ns off every branch and another 0.18 ns off ``detect``'s pin. Without them the flat ``core_clk`` arrivals of eco-11 reached 5.960 ns; with them those of eco-12 lie within 5.105 to 5.522 ns (skew 0.417 ns).
+
 The budget at ss is derived from measured parts. The OCC (pin buffer, fast gate and output mux) takes 0.80 ns and the trunk's root buffer 0.44 ns (flat clock report of eco-5). The trunk takes 0.45 ns/mm (eco-5, 6 repeaters over 1,930 um in 0.88 ns), and the route to the partition pins is about 2.3 mm. A one-tree trial on ``excise``'s placement, with the pin at the middle of its south edge and the leaves balanced, gave 3.06 to 3.27 ns from the port, of which about 0.23 ns is the port model (run record clock-tree-trial).
 
 .. list-table::

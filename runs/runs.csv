@@ -62,3 +62,4 @@ eco-11,nbis,place,1.266,0.0,,,,120659,9946
 eco-11,nbis,grt,0.48,0.0,,0,,,
 eco-11,nbis,route,0.81,0.0,,,0,,
 eco-11,nbis,eco,0.82,0.0,,,0,,
+eco-12,nbis,eco,0.93,0.0,,,0,,

@@ -329,8 +329,11 @@ puts "clock-to-output: [dict size $arcs] of [llength $outputs] outputs, $side ar
 # delay on the port's own clock, so that the same input delay on the model
 # gives the flat slack. that also holds where the reset ports' set_max_delay
 # replaces the clock relation
+# a data check (the shift mode's check of each clock mux's select against
+# its scan_clk input) is carried as a setup or hold arc of the port that
+# drives the select
 set roles {setup setup hold hold recovery recovery removal removal {clock gating setup} setup {clock gating hold} hold
-  {latch setup} setup {latch hold} hold}
+  {latch setup} setup {latch hold} hold {data check setup} setup {data check hold} hold}
 set checks {}
 set unclocked 0
 foreach name $data_inputs {

@@ -143,4 +143,4 @@ Not run
 
 * ``detect`` and ``excise`` were not signed off again: their databases are eco-11's.
 * The gate-level OCC run's bad inputs of run record occ-gate-sim were not repeated on this netlist.
-* ``make views`` stopped at its first run on these databases: the shift session of the top's Liberty models ended with ``u_occ_core/u_output_mux/u_cell/S from scan_en: check data check hold is not modelled``, the guard of ``sta/timing_model.tcl`` against a check kind that it does not carry. The models now carry a data check as a setup or hold arc of ``scan_en``; the second run of ``make views`` had not ended when this record was written, so the hand-off views of eco-12 are not yet built or checked.
+* ``make views`` stopped at its first run on these databases: the shift session of the top's Liberty models ended with ``u_occ_core/u_output_mux/u_cell/S from scan_en: check data check hold is not modelled``, the guard of ``sta/timing_model.tcl`` against a check kind that it does not carry. The models now carry a data check as a setup or hold arc of ``scan_en``. The second run stopped at the guard that compares each arc with its parts: ``u_occ_core/u_output_mux/u_cell/S from scan_en: hold value -0.49459967347956907 ns against -80.49459944425851 ns from its parts``, two periods apart, since the data check's edges follow its multicycle settings; the comparison now counts a data check's parts from the edge whole periods away. The third run of ``make views`` had not ended when this record was written, so the hand-off views of eco-12 are not yet built or checked against flat timing.

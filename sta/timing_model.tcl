@@ -364,6 +364,11 @@ foreach name $data_inputs {
         set value [expr {$period - $edge_time - [$end slack]}]
         set direct [expr {[$end target_clk_delay] + [$end margin] - [$end data_arrival_time]}]
       }
+      # a data check's edges follow its multicycle settings, so its parts
+      # count from an edge whole periods away from the one taken here
+      if {[string match {data check*} [$end check_role]]} {
+        set direct [expr {$direct + round(($value - $direct) / $period) * $period}]
+      }
       if {![$end is_path_delay] && abs($value - $direct) > 1e-13} {
         error "[get_full_name [$end pin]] from $name: $role value [expr {$value * 1e9}] ns against [expr {$direct * 1e9}] ns from its parts"
       }

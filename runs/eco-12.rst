@@ -138,9 +138,13 @@ Incidents
 * The second try put the select cells into a session of their own at the end of the top's round. Its routing, which takes up every net with a non-default rule and routes it again whole, kept 98 shorts and spacing misses on met3 and met4 among the trunk's branches east of its root through all 64 iterations, and the final report had already run on that database when the run was stopped. A third form of the same session that kept the trees' wires ended with 93. The cells now go in with the trunk edits in the round's first session, and the eco stage fails when the repair session's router report is not empty.
 * The plan of the select cells reads the round's input; in the second try the same checks on the repaired database at the end of the round read within 0.021 ns of it (core OCC -1.045 ns at ss and -0.447 ns at ff, against -1.066 and -0.452 ns).
 
+Hand-off views
+--------------
+
+``make views`` on eco-12's databases ran three times. The first stopped in the shift session of the top's Liberty models with ``u_occ_core/u_output_mux/u_cell/S from scan_en: check data check hold is not modelled``, the guard of ``sta/timing_model.tcl`` against a check kind that it does not carry; the models now carry a data check as a setup or hold arc of ``scan_en``. The second stopped at the guard that compares each arc with its parts: ``hold value -0.49459967347956907 ns against -80.49459944425851 ns from its parts``, two periods apart, since the data check's edges follow its multicycle settings; a data check's parts now count from the edge whole periods away. The third ran in 18 min (constraints 294 s, GDS 166 s, Liberty 487 s), every view check passed, each mode's stand-alone SDC gave the sign-off slacks on 27, 27 and 21 path groups with a largest difference of 0.000000 ns, and ``sta/model_check.py`` passed: ``model check: PASS, 0 arcs missing or outside 20 ps``. The shift models carry ``scan_en`` against ``scan_clk``, for example hold -0.306 ns (rise) and -0.280 ns (fall), setup 39.021 and 39.206 ns at ff in flat timing, equal in the model.
+
 Not run
 -------
 
 * ``detect`` and ``excise`` were not signed off again: their databases are eco-11's.
 * The gate-level OCC run's bad inputs of run record occ-gate-sim were not repeated on this netlist.
-* ``make views`` stopped at its first run on these databases: the shift session of the top's Liberty models ended with ``u_occ_core/u_output_mux/u_cell/S from scan_en: check data check hold is not modelled``, the guard of ``sta/timing_model.tcl`` against a check kind that it does not carry. The models now carry a data check as a setup or hold arc of ``scan_en``. The second run stopped at the guard that compares each arc with its parts: ``u_occ_core/u_output_mux/u_cell/S from scan_en: hold value -0.49459967347956907 ns against -80.49459944425851 ns from its parts``, two periods apart, since the data check's edges follow its multicycle settings; the comparison now counts a data check's parts from the edge whole periods away. The third run of ``make views`` had not ended when this record was written, so the hand-off views of eco-12 are not yet built or checked against flat timing.

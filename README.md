@@ -45,7 +45,7 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | clock trees | one tree from each clock pin or trunk tap, with gate copies and buffers as leaf drivers and balanced leaves; the top with a designed clkinv_16 trunk from its OCC, balanced on each level's midpoint at the tree stage, shortened (clkinv_8 first stages, fewer stages and delay buffers) and trimmed on the max-RC extraction in its ECO round (Specification, Clock plan); `scan_en` at the top gets a two-level tree by position ahead of placement's repair, and meets the flow's 12 ns bound flat (7.791 ns, `eco-9`; 13.159 ns with the repair's own buffering in `eco-8`) |
 | routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-12`); `eco-7` rebuilt every level from synthesis in the existing build folder, `eco-8` the top, `eco-9` the top from placement, `eco-10` every level from synthesis with five of the mends (the top through detailed route only), `eco-11` every level from synthesis in an empty build folder with all six, and `eco-12` the top's ECO round again with the select delays and the shortened trunk; finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
 | sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), again in release 1.2 and with the mended RTL and new bench in `eco-11`, and SIGNOFF PASS under the release bars (`runs/release-checks.rst`); the top SIGNOFF OPEN on its mutants and record alone in `eco-9`, release 1.2 and `eco-11`, and on those and the shift budget of `scan_en` in `eco-12`; the misses are in `signoff/pending` |
-| own checks | on the final netlists of `eco-12`: flat timing passes in every mode, the clock report misses `core_clk` insertion and meets every skew, scan shift passes through all 16 chains, the four-state run and the OCC runs on the RTL and the synthesized top (8 seeds each) pass, and the gate-level OCC run with extracted delays passes 172 of 172 trials at ss and at ff (it failed 36 at each corner on `eco-11`); each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/occ-gate-sim.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
+| own checks | on the final netlists of `eco-12`: flat timing passes in every mode, the clock report misses `core_clk` insertion and meets every skew, scan shift passes through all 16 chains, the four-state run and the OCC runs on the RTL and the synthesized top (8 seeds each) pass, and the gate-level OCC run with extracted delays passes 172 of 172 trials at ss and at ff (it failed 36 at each corner on `eco-11`); `make views` built the hand-off views from `eco-12`'s databases, and its view checks and model check passed (`runs/eco-12.rst`); each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/occ-gate-sim.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
 
 ## Use
 

@@ -64,7 +64,7 @@ ci-place: platform
 	scripts/flow_check.sh excise build/flow/excise/results/sky130hd/excise/ci/3_place.odb
 
 # the testbench, its design checks and its mutants
-ci-bench:
+ci-bench: platform
 	signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/bench
 
 # constraints and taps of every level before routing: excise on the database

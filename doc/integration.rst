@@ -61,6 +61,8 @@ Partition views
 
 The partitions' Liberty views come from their abstract stage, one corner a session, and serve the top's flow and sign-off. They rest on each partition's flow constraints, without the ports' driving cells and with ``test_mode`` held at 0 (``scripts/views_sdc.sh``). A view has one arc for each pair of pins, so with ``test_mode`` free ``detect``'s view carried the test-mode path through its reset bypass as a setup arc of 5.49 ns at ``core_rst_n``, which the top then timed in func mode (eco-7). ``scan_en`` stays free, so the scan paths keep their arcs. They are written by ``write_timing_model``, so they carry no derates (the top's sign-off applies its own to their arcs) and their ff clock-to-output is the latest arrival. Hold across a partition's edge is therefore judged by flat timing, which reads the partitions' netlists.
 
+Each partition's LEF view is the abstract with a gate area of 0.06 um2 on every input pin, which the abstract leaves out (Specification, Antennas).
+
 Pins
 ----
 

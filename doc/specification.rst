@@ -440,6 +440,15 @@ Pins
 
 Pins are placed by script from these sides.
 
+Antennas
+~~~~~~~~
+
+The antenna rule is the technology LEF's. On each metal, the side area of the conductor that a gate reaches through that metal and the layers below it, divided by the gate area, may be at most 400 (75 on li1) when no diffusion is joined. With a driver or a diode joined, the limit follows the LEF's piecewise-linear curve in the diffusion area (2,609 at 0.0225 um2, about 2,770 for one ``sky130_fd_sc_hd__diode_2``). A driver or diode counts only on the metals at or above the one that joins it.
+
+The flow's checker sees a macro only through its LEF, and neither the SRAMs' LEFs in the kit nor the partitions' abstracts carry antenna values. The flow and sign-off therefore read run-time copies in which every input pin has a gate area of 0.06 um2 (``scripts/make_platform.sh`` for the SRAMs, ``scripts/abstract_views.sh`` for the partitions), and ``repair_antennas`` (layer jumpers and diodes) runs after global route and again after detailed route at every level.
+
+A partition's outputs need more than that. The top sees neither the partition's wiring from the driver to the pin nor the metal at which the driver joins it, so the partition's own metal can load a gate at the top with no driver joined. Every gate at the top that a partition output drives therefore gets a ``sky130_fd_sc_hd__diode_2`` beside it before global route (``ANTENNA_PORT_n``, ``flow/scripts/pre_global_route_top.tcl``). Where the load is the other partition, the diode stands at its pin.
+
 RTL freeze and die size
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -55,6 +55,7 @@ OWN = {
     "NBIS_SPLIT_ROUNDS": ["cts"],
     "NBIS_SDC": ["cts"],
     "NBIS_HOLD_MARGIN": ["cts", "grt"],
+    "NBIS_DIODE_DRIVERS": ["grt"],
     "NBIS_ECO_SLEW_MARGIN": ["eco"],
     "NBIS_ECO_CAP_MARGIN": ["eco"],
     "NBIS_ECO_SETUP_MARGIN": ["eco"],

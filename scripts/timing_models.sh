@@ -103,7 +103,7 @@ fi
 
 # only the antenna diodes that the SPEF carries and the netlists leave out
 # may be reported, and only with them may loads lie outside an RC network
-diodes='^Warning (1648: \S+ line [0-9]+, instance ANTENNA_[0-9]+:DIODE|1650: \S+ line [0-9]+, net ANTENNA_[0-9]+) not found\.$'
+diodes='^Warning (1648: \S+ line [0-9]+, instance ANTENNA_(PORT_)?[0-9]+:DIODE|1650: \S+ line [0-9]+, net ANTENNA_[0-9]+) not found\.$'
 failed=0
 names=()
 for model in "${models[@]}"; do

@@ -20,10 +20,12 @@ sdc = ["constraints/excise/capture.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # the other partition's SRAM, which the top-level bench simulates around this one
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/platform/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # partition ports, registered on both sides (specification, Timing budgets)
 [[timing.port]]

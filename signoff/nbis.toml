@@ -27,9 +27,11 @@ sdc = ["constraints/nbis/capture.sdc"]
 # scale decisions at the guard bound, a core reset in the split) and the cancellers' estimates to the bit
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/platform/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # scan ports outside shift, 40% of the clock of their chain's tree as in capture
 [[timing.port]]

@@ -7,7 +7,7 @@ import sys
 import time
 
 # The netlists leave out the antenna diodes that the SPEF files carry.
-ALLOWED = re.compile(r"^Warning (1648: \S+ line \d+, instance ANTENNA_\d+:DIODE"
+ALLOWED = re.compile(r"^Warning (1648: \S+ line \d+, instance ANTENNA_(?:PORT_)?\d+:DIODE"
                      r"|1650: \S+ line \d+, net ANTENNA_\d+) not found\.$")
 
 TOLERANCE = 0.020

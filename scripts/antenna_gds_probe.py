@@ -48,6 +48,10 @@ def stack_cell(layout, name, top):
     return cell
 
 
+def place(parent, cell, x, y):
+    parent.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(db.DVector(x, y))))
+
+
 def copy_cell(layout, library, name):
     cell = layout.create_cell(name)
     cell.copy_tree(library.cell(name))
@@ -61,12 +65,12 @@ def build(case):
     layout.dbu = 0.001
     top = layout.create_cell("antenna_probe")
     inverter = copy_cell(layout, library, "sky130_fd_sc_hd__inv_1")
-    top.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(0, 0)))
+    place(top, inverter, 0, 0)
 
     # input A of the inverter: li1 pin centre
     ax, ay = 0.485, 1.195
     to_met3 = stack_cell(layout, "stack_met3", "met3")
-    top.insert(db.DCellInstArray(to_met3.cell_index(), db.DTrans(ax, ay)))
+    place(top, to_met3, ax, ay)
     box(layout, top, "met3", ax - 0.3, ay - WIRE_WIDTH / 2,
         ax - 0.3 + WIRE_LENGTH, ay + WIRE_WIDTH / 2)
 
@@ -74,12 +78,12 @@ def build(case):
         return layout
 
     diode = copy_cell(layout, library, "sky130_fd_sc_hd__diode_2")
-    top.insert(db.DCellInstArray(diode.cell_index(), db.DTrans(1.38, 0)))
+    place(top, diode, 1.38, 0)
     if case == "diode":
         # mcon on the diode's li1 and a met1 strap to the inverter's stack
         dx = 1.38 + 0.46
         to_met1 = stack_cell(layout, "stack_met1", "met1")
-        top.insert(db.DCellInstArray(to_met1.cell_index(), db.DTrans(dx, ay)))
+        place(top, to_met1, dx, ay)
         box(layout, top, "met1", ax, ay - 0.145, dx, ay + 0.145)
         return layout
 
@@ -87,12 +91,12 @@ def build(case):
     # down onto the wire with a via3 pad 1 um to the right
     dx, dy = 1.38 + 0.46, 2.1
     to_met4 = stack_cell(layout, "stack_met4", "met4")
-    top.insert(db.DCellInstArray(to_met4.cell_index(), db.DTrans(dx, dy)))
+    place(top, to_met4, dx, dy)
     landing = layout.create_cell("landing_met4")
     for layer in ("met3", "via3", "met4"):
         size = dict(STACK)[layer]
         box(layout, landing, layer, -size / 2, -size / 2, size / 2, size / 2)
-    top.insert(db.DCellInstArray(landing.cell_index(), db.DTrans(dx, ay)))
+    place(top, landing, dx, ay)
     box(layout, top, "met4", dx - 0.2, ay, dx + 0.2, dy)
     return layout
 

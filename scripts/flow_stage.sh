@@ -56,7 +56,8 @@ case $stage in
              extra="flow/scripts/scan_stitch.tcl flow/scripts/clock_leaves.tcl flow/scripts/clock_balance.tcl"
              [ "$level" = nbis ] && extra="$extra flow/scripts/clock_ports.tcl flow/scripts/clock_trunk.tcl flow/scripts/trunk_balance.tcl flow/scripts/clock_split_top.tcl build/flow/detect/abstract/detect_clock_slow.txt build/flow/excise/abstract/excise_clock_slow.txt" ;;
   grt)       upstream=$stamps/cts;       yaml_stage=grt;               product=$results/5_1_grt.odb
-             [ "$level" != nbis ] && extra="flow/scripts/pre_global_route.tcl" ;;
+             [ "$level" != nbis ] && extra="flow/scripts/pre_global_route.tcl"
+             [ "$level" = nbis ] && extra="build/flow/detect/abstract/detect_pin_metal.txt build/flow/excise/abstract/excise_pin_metal.txt" ;;
   route)     upstream=$stamps/grt;       yaml_stage=route;             product=$results/5_route.odb ;;
   finish)    upstream=$stamps/route;     yaml_stage=final;             product=$results/6_final.gds ;;
   eco)       upstream=$stamps/finish;    yaml_stage=eco;               product=$work/results/sky130hd/$level/eco/6_final.gds
@@ -64,7 +65,7 @@ case $stage in
              # only the top sets NBIS_ECO_SKEW_WINDOW, which sources the trim
              [ "$level" = nbis ] && extra="$extra flow/scripts/eco_trunk.tcl flow/scripts/eco_skew.tcl build/flow/detect/abstract/detect_clock_slow_slews.txt build/flow/excise/abstract/excise_clock_slow_slews.txt" ;;
   abstract)  upstream=$stamps/$source;   yaml_stage=generate_abstract; product=$work/abstract/$level.lef
-             extra="scripts/clock_latency.tcl scripts/abstract_views.sh scripts/views_sdc.sh" ;;
+             extra="scripts/clock_latency.tcl scripts/abstract_views.sh scripts/views_sdc.sh scripts/pin_metal.py" ;;
   *) echo "unknown stage $stage"; exit 2 ;;
 esac
 
@@ -216,6 +217,8 @@ case $stage in
       orfs FLOW_VARIANT=$view_variant ABSTRACT_SOURCE=$views CORNERS=$corner do-generate_abstract
     done
     scripts/abstract_views.sh "$level" "$results" "$work/abstract"
+    openroad -python -no_splash -exit -threads 1 scripts/pin_metal.py "$results/$from.odb" \
+      "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef" "$work/abstract/${level}_pin_metal.txt"
 
     # the tree's minimum and maximum latency from the clock pin, for the
     # top's trunk and ECO trim, one corner a session; a routed database is

@@ -56,6 +56,8 @@ OWN = {
     "NBIS_SDC": ["cts"],
     "NBIS_HOLD_MARGIN": ["cts", "grt"],
     "NBIS_DIODE_DRIVERS": ["grt"],
+    "NBIS_DIODE_MARGIN": ["grt"],
+    "NBIS_DIODE_MAX": ["grt"],
     "NBIS_ECO_SLEW_MARGIN": ["eco"],
     "NBIS_ECO_CAP_MARGIN": ["eco"],
     "NBIS_ECO_SETUP_MARGIN": ["eco"],

@@ -28,13 +28,14 @@ for pair in synth:synth floorplan:floorplan place:place cts:cts grt:grt route:ro
     cts)
       extra="flow/scripts/scan_stitch.tcl flow/scripts/clock_leaves.tcl flow/scripts/clock_balance.tcl"
       [ "$level" = nbis ] && extra="$extra flow/scripts/clock_ports.tcl flow/scripts/clock_trunk.tcl flow/scripts/trunk_balance.tcl flow/scripts/clock_split_top.tcl build/flow/detect/abstract/detect_clock_slow.txt build/flow/excise/abstract/excise_clock_slow.txt" ;;
-    grt) [ "$level" != nbis ] && extra="flow/scripts/pre_global_route.tcl" ;;
+    grt) [ "$level" != nbis ] && extra="flow/scripts/pre_global_route.tcl"
+      [ "$level" = nbis ] && extra="build/flow/detect/abstract/detect_pin_metal.txt build/flow/excise/abstract/excise_pin_metal.txt" ;;
     eco)
       extra="flow/scripts/eco_clock.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl"
       [ "$level" = nbis ] && extra="$extra flow/scripts/eco_trunk.tcl flow/scripts/eco_skew.tcl build/flow/detect/abstract/detect_clock_slow_slews.txt build/flow/excise/abstract/excise_clock_slow_slews.txt" ;;
     abstract)
       [ "$level" = nbis ] && break
-      extra="scripts/clock_latency.tcl scripts/abstract_views.sh scripts/views_sdc.sh"
+      extra="scripts/clock_latency.tcl scripts/abstract_views.sh scripts/views_sdc.sh scripts/pin_metal.py"
       upstream=$stamps/$source_stage ;;
   esac
   if [ ! -f "$stamps/$stage" ]; then

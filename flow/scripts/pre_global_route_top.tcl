@@ -14,33 +14,89 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::env(HOLD_SLACK_MARGIN) $::env(NBIS_HOLD_MARGIN)
 
 # diodes on the partitions' outputs
-# The top sees none of a partition's own wiring, and the driver inside may
-# join its pin only through a higher metal, so every gate that a partition
-# drives gets a diode beside it; where the load is the other partition, the
-# diode stands at its pin.
+# The top sees none of a partition's own wiring. Where the router left metal
+# on the pin's side that reaches the driver only through a higher layer
+# (scripts/pin_metal.py lists it at the partition's abstract stage), that
+# metal loads the top's gates with no driver joined. Every gate at the top
+# that a partition output drives gets diodes beside it, enough that the
+# technology LEF's limit with a diode joined (2,609 at 0.0225 um2, rising by
+# 400 per um2) covers that metal over the gate's area with the margin; where
+# the load is the other partition, the diodes stand at its pin.
+proc antenna_gate_areas {lefs} {
+  set areas {}
+  foreach lef $lefs {
+    set input [open $lef]
+    while {[gets $input line] >= 0} {
+      if {[regexp {^MACRO (\S+)} $line -> macro]} {
+        set master $macro
+      } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+        set name $pin
+      } elseif {[regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
+        dict set areas $master/$name $area
+      }
+    }
+    close $input
+  }
+  return $areas
+}
+
+set gate_areas [antenna_gate_areas [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]]
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_area 0.4347
 set diodes 0
 foreach partition $::env(NBIS_DIODE_DRIVERS) {
-  foreach driver [[$block findInst $partition] getITerms] {
+  set instance [$block findInst $partition]
+  set level [[$instance getMaster] getName]
+  set table $::env(NBIS_BLOCK_DIR)/$level/abstract/${level}_pin_metal.txt
+  set pin_metal {}
+  set input [open $table]
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line pin layer side
+    if {![dict exists $pin_metal $pin] || [dict get $pin_metal $pin] < $side} {
+      dict set pin_metal $pin $side
+    }
+  }
+  close $input
+
+  foreach driver [$instance getITerms] {
     set net [$driver getNet]
     if {$net eq "NULL" || ![$driver isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    set pin [[$driver getMTerm] getName]
+    set side [expr {[dict exists $pin_metal $pin] ? [dict get $pin_metal $pin] : 0.0}]
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} {
         continue
       }
-      set cell [odb::dbInst_create $block $diode ANTENNA_PORT_$diodes]
-      if {[[[$load getInst] getMaster] isBlock]} {
-        set box [$load getBBox]
-        $cell setLocation [$box xCenter] [$box yCenter]
-      } else {
-        $cell setLocation {*}[[$load getInst] getLocation]
+      set master [[$load getInst] getMaster]
+      set key [$master getName]/[[$load getMTerm] getName]
+      if {![dict exists $gate_areas $key]} {
+        error "no antenna gate area for $key"
       }
-      $cell setPlacementStatus PLACED
-      [$cell findITerm DIODE] connect $net
-      incr diodes
+      set ratio [expr {$side * $::env(NBIS_DIODE_MARGIN) / [dict get $gate_areas $key]}]
+      set count [expr {max(1, int(ceil((($ratio - 2609.0) / 400.0 + 0.0225) / $diode_area)))}]
+      if {$count > $::env(NBIS_DIODE_MAX)} {
+        puts "partition output diodes: [$net getName] at $key needs $count, placed $::env(NBIS_DIODE_MAX)"
+        set count $::env(NBIS_DIODE_MAX)
+      }
+      if {[$master isBlock]} {
+        set box [$load getBBox]
+        set location [list [$box xCenter] [$box yCenter]]
+      } else {
+        set location [[$load getInst] getLocation]
+      }
+      for {set k 0} {$k < $count} {incr k} {
+        set cell [odb::dbInst_create $block $diode ANTENNA_PORT_$diodes]
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        [$cell findITerm DIODE] connect $net
+        incr diodes
+      }
     }
   }
 }

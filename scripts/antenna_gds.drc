@@ -1,21 +1,18 @@
-# Process antenna check on a final GDS, every cell, SRAM and partition flattened
-# into the nets by hierarchical extraction. The rules are the technology LEF's
-# ANTENNADIFFSIDEAREARATIO (routing layers) and ANTENNADIFFAREARATIO (cuts).
+# process antenna check of a final GDS, the cells', SRAMs' and partitions' own
+# layout included, against the specification's limits (Specification, Antennas)
 #
-# For layer L a structure is what joins a gate through poly, licon, li1, mcon,
-# met1, via, ..., L and nothing above L. Its ratio is the side area on L
-# (perimeter of the L shapes times the thickness of L), or the cut area for a
-# cut layer, over the area of all gates on it. The limit is the layer's PWL at
-# the source/drain diffusion area joined to the same structure, diodes and
-# drivers alike. The PWL is evaluated exactly, and beyond its last point its
-# last segment is extended. Markers are the gates of each failing structure.
+# on layer L a structure is what joins a gate through poly, licon, li1, mcon,
+# met1, via and so on up to L, nothing above. its ratio is the perimeter of its
+# L shapes times the thickness of L (the cut area on a cut layer) over its gate
+# area, and its limit is the layer's PWL at the diffusion area that the same
+# structure joins. markers are the gates of each structure over its limit.
 #
-# Approximations:
-# - gate is poly over diff outside hvi (thin oxide only); tap is not diffusion
-# - a structure's side area is the perimeter of its merged L shapes times the
-#   thickness, so a wire's ends count and its top does not
-# - diffusion joined is all diff not under poly that touches licon on the
-#   structure, whatever its doping or well
+# approximations: the PWL is exact up to 22.5 um2 of diffusion and follows its
+# last segment beyond, as the router's checker does. a gate is poly over diff
+# outside hvi, so thick-oxide gates are not checked. every diff not under poly
+# that licon joins counts as diffusion, whatever its doping, and a poly
+# resistor counts as a conductor. the side area is the merged outline's
+# perimeter times the thickness, ends of wires included.
 
 [$input, $topcell, $report, $threads].zip(%w[input topcell report threads]).each do |value, name|
   (value && value != "") || raise("missing -rd #{name}")
@@ -51,7 +48,7 @@ hvi = input(75, 20)
 gate = (poly & diff) - hvi
 source_drain = diff - poly
 
-# PWL points (diffusion um2, ratio) from the technology LEF
+# PWL points (diffusion um2, ratio)
 SIDE_LI1 = [[0.0, 75.0], [0.0125, 75.0], [0.0225, 85.125], [22.5, 10200.0]]
 SIDE_METAL = [[0.0, 400.0], [0.0125, 400.0], [0.0225, 2609.0], [22.5, 11600.0]]
 CUT_MCON = [[0.0, 3.0], [0.0125, 3.0], [0.0225, 3.405], [22.5, 408.0]]
@@ -82,7 +79,7 @@ def structure_check(layer, material, measure, points, diffusion, gate)
     "skip(g <= 0 || r <= l * #{$fraction})",
   ].join("; ")
   evaluate_nets(gate, { "M" => material, "D" => diffusion }, expression)
-    .flatten.output(layer, "#{layer}: ratio over the LEF PWL limit")
+    .flatten.output(layer, "#{layer}: ratio over the specification's limit")
 end
 
 # li1 and mcon

@@ -50,7 +50,8 @@ if grep -n -i -E '^(warning|error)' "$log" >&2; then
 fi
 
 # summary
-"$PYTHON_EXE" "$scripts/antenna_gds_summary.py" "$level" "$report" "$out/antenna.txt" "$fraction" || status=$?
+"$PYTHON_EXE" "$scripts/antenna_gds_summary.py" "$level" "$report" "$out/antenna.txt" \
+  --fraction "$fraction" --gds "$gds" --topcell "$topcell" || status=$?
 case $status in
   0) exit 0 ;;
   1) exit 1 ;;

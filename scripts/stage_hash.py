@@ -58,6 +58,7 @@ OWN = {
     "NBIS_DIODE_DRIVERS": ["grt"],
     "NBIS_DIODE_MARGIN": ["grt"],
     "NBIS_DIODE_MAX": ["grt"],
+    "NBIS_DIODE_BUFFER": ["grt"],
     "NBIS_ECO_SLEW_MARGIN": ["eco"],
     "NBIS_ECO_CAP_MARGIN": ["eco"],
     "NBIS_ECO_SETUP_MARGIN": ["eco"],

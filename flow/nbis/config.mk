@@ -66,11 +66,12 @@ export NBIS_SCAN_ENABLE_BRANCHES = 6
 # router rather than stopping the flow
 export PRE_GLOBAL_ROUTE_TCL = $(NBIS_SCRIPTS)/pre_global_route_top.tcl
 # instances whose outputs get diodes at each gate they drive, sized on their
-# pin-side metal with a margin for the top's own wire, and at most this many
-# a gate
+# pin-side metal with a margin for the top's own wire, at most this many a
+# gate, and past that a buffer at the pin
 export NBIS_DIODE_DRIVERS = u_detect u_excise
 export NBIS_DIODE_MARGIN = 1.3
 export NBIS_DIODE_MAX = 8
+export NBIS_DIODE_BUFFER = sky130_fd_sc_hd__buf_16
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The repair after the global route reroutes its nets incrementally, which
 # stops on the edges left over capacity (GRT-0232 in eco-6, 38 edges where the

@@ -40,11 +40,36 @@ proc antenna_gate_areas {lefs} {
   return $areas
 }
 
+proc diode_count {side gate} {
+  set ratio [expr {$side * $::env(NBIS_DIODE_MARGIN) / $gate}]
+  return [expr {max(1, int(ceil((($ratio - 2609.0) / 400.0 + 0.0225) / 0.4347)))}]
+}
+
+proc place_diodes {net location count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  if {$count > $::env(NBIS_DIODE_MAX)} {
+    puts "partition output diodes: [$net getName] needs $count, placed $::env(NBIS_DIODE_MAX)"
+    set count $::env(NBIS_DIODE_MAX)
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set cell [odb::dbInst_create $block $master ANTENNA_PORT_$::antenna_port_diodes]
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    [$cell findITerm DIODE] connect $net
+    incr ::antenna_port_diodes
+  }
+}
+
+proc box_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
 set gate_areas [antenna_gate_areas [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]]
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diode_area 0.4347
-set diodes 0
+set ::antenna_port_diodes 0
+set buffers 0
 foreach partition $::env(NBIS_DIODE_DRIVERS) {
   set instance [$block findInst $partition]
   set level [[$instance getMaster] getName]
@@ -69,6 +94,8 @@ foreach partition $::env(NBIS_DIODE_DRIVERS) {
     }
     set pin [[$driver getMTerm] getName]
     set side [expr {[dict exists $pin_metal $pin] ? [dict get $pin_metal $pin] : 0.0}]
+    set loads {}
+    set most 0
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} {
         continue
@@ -78,29 +105,42 @@ foreach partition $::env(NBIS_DIODE_DRIVERS) {
       if {![dict exists $gate_areas $key]} {
         error "no antenna gate area for $key"
       }
-      set ratio [expr {$side * $::env(NBIS_DIODE_MARGIN) / [dict get $gate_areas $key]}]
-      set count [expr {max(1, int(ceil((($ratio - 2609.0) / 400.0 + 0.0225) / $diode_area)))}]
-      if {$count > $::env(NBIS_DIODE_MAX)} {
-        puts "partition output diodes: [$net getName] at $key needs $count, placed $::env(NBIS_DIODE_MAX)"
-        set count $::env(NBIS_DIODE_MAX)
-      }
+      set count [diode_count $side [dict get $gate_areas $key]]
+      set most [expr {max($most, $count)}]
       if {[$master isBlock]} {
-        set box [$load getBBox]
-        set location [list [$box xCenter] [$box yCenter]]
+        lappend loads [list $load [box_centre $load] $count]
       } else {
-        set location [[$load getInst] getLocation]
+        lappend loads [list $load [[$load getInst] getLocation] $count]
       }
-      for {set k 0} {$k < $count} {incr k} {
-        set cell [odb::dbInst_create $block $diode ANTENNA_PORT_$diodes]
-        $cell setLocation {*}$location
-        $cell setPlacementStatus PLACED
-        [$cell findITerm DIODE] connect $net
-        incr diodes
+    }
+
+    # more metal than a gate's diodes can carry: a wide buffer at the pin
+    # takes it on its input, and drives the loads from its own diffusion
+    if {$most > $::env(NBIS_DIODE_MAX)} {
+      set master [[ord::get_db] findMaster $::env(NBIS_DIODE_BUFFER)]
+      set buffer [odb::dbInst_create $block $master ANTENNA_BUFFER_$buffers]
+      set output [odb::dbNet_create $block antenna_buffer_net_$buffers]
+      $buffer setLocation {*}[box_centre $driver]
+      $buffer setPlacementStatus PLACED
+      foreach entry $loads {
+        set load [lindex $entry 0]
+        $load disconnect
+        $load connect $output
       }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set count [diode_count $side [dict get $gate_areas [$master getName]/A]]
+      puts "partition output diodes: [$net getName] needs $most at its loads, buffered with $count at [$master getName]"
+      place_diodes $net [box_centre $driver] $count
+      incr buffers
+      continue
+    }
+    foreach entry $loads {
+      place_diodes $net [lindex $entry 1] [lindex $entry 2]
     }
   }
 }
-puts "partition output diodes: $diodes"
+puts "partition output diodes: $::antenna_port_diodes, buffers: $buffers"
 global_connect
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # antenna_gds.sh LEVEL GDS OUT
-# Process antenna check of a final GDS with the macros' own layout included.
-# The top cell is LEVEL unless ANTENNA_TOPCELL names another. ANTENNA_FRACTION
-# below 1 also lists the structures over that fraction of their limit.
+# process antenna check of a final GDS with the macros' own layout included;
+# the top cell is LEVEL unless ANTENNA_TOPCELL names another, and an
+# ANTENNA_FRACTION below 1 also lists the structures over that fraction of
+# their limit
 set -euo pipefail
 
 die() {
@@ -52,8 +53,11 @@ fi
 # summary
 "$PYTHON_EXE" "$scripts/antenna_gds_summary.py" "$level" "$report" "$out/antenna.txt" \
   --fraction "$fraction" --gds "$gds" --topcell "$topcell" || status=$?
-case $status in
-  0) exit 0 ;;
-  1) exit 1 ;;
+count=$(tail -1 "$out/antenna.txt" 2>/dev/null |
+  sed -n "s/^antenna_gds $level: \([0-9][0-9]*\) violations\$/\1/p" || true)
+case $status:${count:-none} in
+  0:0) exit 0 ;;
+  1:0 | *:none) die "summary failed with status $status" ;;
+  1:*) exit 1 ;;
   *) die "summary failed with status $status" ;;
 esac

@@ -87,7 +87,7 @@ class GatePins:
         return found or {"cell": None, "pin": None}
 
 
-def item_values(database, item):
+def item_values(database, item, number):
     polygons = []
     figures = {}
     for value in item.each_value():
@@ -98,16 +98,16 @@ def item_values(database, item):
         elif value.tag_id != 0:
             figures[database.tag_name(value.tag_id)] = value
         else:
-            raise ReportError("item %d: unexpected value %s" % (item.rdb_id(), value))
+            raise ReportError("item %s: unexpected value %s" % (number, value))
     if len(polygons) != 1:
-        raise ReportError("item %d: %d marker shapes" % (item.rdb_id(), len(polygons)))
+        raise ReportError("item %s: %d marker shapes" % (number, len(polygons)))
     missing = [name for name in FIGURES + ["net"] if name not in figures]
     if missing:
-        raise ReportError("item %d: no %s" % (item.rdb_id(), ", ".join(missing)))
+        raise ReportError("item %s: no %s" % (number, ", ".join(missing)))
     numbers = {}
     for name in FIGURES:
         if not figures[name].is_float():
-            raise ReportError("item %d: %s is not a number" % (item.rdb_id(), name))
+            raise ReportError("item %s: %s is not a number" % (number, name))
         numbers[name] = figures[name].float()
     return polygons[0], numbers, figures["net"].string()
 
@@ -133,7 +133,7 @@ def read(path, fraction):
     for name in CATEGORIES:
         category = categories[name]
         for item in database.each_item_per_category(category.rdb_id()):
-            polygon, numbers, net = item_values(database, item)
+            polygon, numbers, net = item_values(database, item, "%s %d" % (name, counted + 1))
             key = (name, net) + tuple(numbers[figure] for figure in FIGURES)
             groups[key].append(polygon)
             counted += 1
@@ -186,6 +186,9 @@ def main():
                 structure["pins"] = [pins.name(marker) for marker in structure["markers"]]
     except ReportError as error:
         print("antenna_gds %s: report unreadable: %s" % (level, error), file=sys.stderr)
+        return 2
+    except Exception as error:
+        print("antenna_gds %s: summary failed: %r" % (level, error), file=sys.stderr)
         return 2
 
     count = sum(s["places"] for s in structures if s["over"])

@@ -2,7 +2,7 @@
 SIGNOFF_JOBS ?= 8
 FINAL = build/flow/$(1)/results/sky130hd/$(1)/eco/6_final
 
-.PHONY: signoff signoff-detect signoff-excise signoff-nbis own-checks own-sta own-sims own-occ-gate views
+.PHONY: signoff signoff-detect signoff-excise signoff-nbis own-checks own-sta own-sims own-occ-gate own-antenna views
 
 # Run with -k (make -k signoff): a check that misses then still lets the
 # others run, and make exits non-zero at the end.
@@ -17,7 +17,7 @@ signoff-excise: excise-eco
 signoff-nbis: nbis-eco detect-abstract excise-abstract
 	signoff run signoff/nbis.toml -j $(SIGNOFF_JOBS) --out build/signoff/nbis
 
-own-checks: own-sta own-sims own-occ-gate
+own-checks: own-sta own-sims own-occ-gate own-antenna
 
 # flat timing, the clock report and the design figures, each run even when
 # one before it misses (the clock report exits 3 on a miss)
@@ -29,6 +29,10 @@ own-sims: nbis-eco detect-abstract excise-abstract
 	  XPROP_TOP=$(call FINAL,nbis).v XPROP_DETECT=$(call FINAL,detect).v XPROP_EXCISE=$(call FINAL,excise).v
 	$(MAKE) --no-print-directory scan-sim \
 	  SCAN_TOP=$(call FINAL,nbis).v SCAN_DETECT=$(call FINAL,detect).v SCAN_EXCISE=$(call FINAL,excise).v
+
+# antennas on each level's merged GDS, with the macros' own layout
+own-antenna: nbis-eco detect-abstract excise-abstract
+	$(MAKE) --no-print-directory -k antenna-gds-detect antenna-gds-excise antenna-gds-nbis
 
 # the gate-level OCC run reads the sign-off extraction of the top
 own-occ-gate: signoff-nbis

@@ -115,7 +115,8 @@ foreach partition $::env(NBIS_DIODE_DRIVERS) {
     }
 
     # more metal than a gate's diodes can carry: a wide buffer at the pin
-    # takes it on its input, and drives the loads from its own diffusion
+    # takes it on its input, and drives the loads from its own diffusion; it
+    # is kept from the later repairs, which would size its input down
     if {$most > $::env(NBIS_DIODE_MAX)} {
       set master [[ord::get_db] findMaster $::env(NBIS_DIODE_BUFFER)]
       set buffer [odb::dbInst_create $block $master ANTENNA_BUFFER_$buffers]
@@ -129,6 +130,7 @@ foreach partition $::env(NBIS_DIODE_DRIVERS) {
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $output
+      $buffer setDoNotTouch 1
       set count [diode_count $side [dict get $gate_areas [$master getName]/A]]
       puts "partition output diodes: [$net getName] needs $most at its loads, buffered with $count at [$master getName]"
       place_diodes $net [box_centre $driver] $count

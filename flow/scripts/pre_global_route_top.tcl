@@ -66,84 +66,95 @@ proc box_centre {iterm} {
   return [list [$box xCenter] [$box yCenter]]
 }
 
-set gate_areas [antenna_gate_areas [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]]
+# the diodes go in once: the ECO round's sessions read this file for its
+# layer settings, on a database that has them already
 set block [ord::get_db_block]
-set ::antenna_port_diodes 0
-set buffers 0
-foreach partition $::env(NBIS_DIODE_DRIVERS) {
-  set instance [$block findInst $partition]
-  set level [[$instance getMaster] getName]
-  set table $::env(NBIS_BLOCK_DIR)/$level/abstract/${level}_pin_metal.txt
-  set pin_metal {}
-  set input [open $table]
-  while {[gets $input line] >= 0} {
-    if {[string index $line 0] eq "#"} {
-      continue
-    }
-    lassign $line pin layer side
-    if {![dict exists $pin_metal $pin] || [dict get $pin_metal $pin] < $side} {
-      dict set pin_metal $pin $side
-    }
-  }
-  close $input
-
-  foreach driver [$instance getITerms] {
-    set net [$driver getNet]
-    if {$net eq "NULL" || ![$driver isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [[$driver getMTerm] getName]
-    set side [expr {[dict exists $pin_metal $pin] ? [dict get $pin_metal $pin] : 0.0}]
-    set loads {}
-    set most 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set master [[$load getInst] getMaster]
-      set key [$master getName]/[[$load getMTerm] getName]
-      if {![dict exists $gate_areas $key]} {
-        error "no antenna gate area for $key"
-      }
-      set count [diode_count $side [dict get $gate_areas $key]]
-      set most [expr {max($most, $count)}]
-      if {[$master isBlock]} {
-        lappend loads [list $load [box_centre $load] $count]
-      } else {
-        lappend loads [list $load [[$load getInst] getLocation] $count]
-      }
-    }
-
-    # more metal than a gate's diodes can carry: a wide buffer at the pin
-    # takes it on its input, and drives the loads from its own diffusion; it
-    # is kept from the later repairs, which would size its input down
-    if {$most > $::env(NBIS_DIODE_MAX)} {
-      set master [[ord::get_db] findMaster $::env(NBIS_DIODE_BUFFER)]
-      set buffer [odb::dbInst_create $block $master ANTENNA_BUFFER_$buffers]
-      set output [odb::dbNet_create $block antenna_buffer_net_$buffers]
-      $buffer setLocation {*}[box_centre $driver]
-      $buffer setPlacementStatus PLACED
-      foreach entry $loads {
-        set load [lindex $entry 0]
-        $load disconnect
-        $load connect $output
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      $buffer setDoNotTouch 1
-      set count [diode_count $side [dict get $gate_areas [$master getName]/A]]
-      puts "partition output diodes: [$net getName] needs $most at its loads, buffered with $count at [$master getName]"
-      place_diodes $net [box_centre $driver] $count
-      incr buffers
-      continue
-    }
-    foreach entry $loads {
-      place_diodes $net [lindex $entry 1] [lindex $entry 2]
-    }
+set placed 0
+foreach inst [$block getInsts] {
+  if {[string match ANTENNA_PORT_* [$inst getName]] || [string match ANTENNA_BUFFER_* [$inst getName]]} {
+    set placed 1
+    break
   }
 }
-puts "partition output diodes: $::antenna_port_diodes, buffers: $buffers"
-global_connect
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
+if {!$placed} {
+  set gate_areas [antenna_gate_areas [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]]
+  set ::antenna_port_diodes 0
+  set buffers 0
+  foreach partition $::env(NBIS_DIODE_DRIVERS) {
+    set instance [$block findInst $partition]
+    set level [[$instance getMaster] getName]
+    set table $::env(NBIS_BLOCK_DIR)/$level/abstract/${level}_pin_metal.txt
+    set pin_metal {}
+    set input [open $table]
+    while {[gets $input line] >= 0} {
+      if {[string index $line 0] eq "#"} {
+        continue
+      }
+      lassign $line pin layer side
+      if {![dict exists $pin_metal $pin] || [dict get $pin_metal $pin] < $side} {
+        dict set pin_metal $pin $side
+      }
+    }
+    close $input
+
+    foreach driver [$instance getITerms] {
+      set net [$driver getNet]
+      if {$net eq "NULL" || ![$driver isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$driver getMTerm] getName]
+      set side [expr {[dict exists $pin_metal $pin] ? [dict get $pin_metal $pin] : 0.0}]
+      set loads {}
+      set most 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        set key [$master getName]/[[$load getMTerm] getName]
+        if {![dict exists $gate_areas $key]} {
+          error "no antenna gate area for $key"
+        }
+        set count [diode_count $side [dict get $gate_areas $key]]
+        set most [expr {max($most, $count)}]
+        if {[$master isBlock]} {
+          lappend loads [list $load [box_centre $load] $count]
+        } else {
+          lappend loads [list $load [[$load getInst] getLocation] $count]
+        }
+      }
+
+      # more metal than a gate's diodes can carry: a wide buffer at the pin
+      # takes it on its input, and drives the loads from its own diffusion; it
+      # is kept from the later repairs, which would size its input down
+      if {$most > $::env(NBIS_DIODE_MAX)} {
+        set master [[ord::get_db] findMaster $::env(NBIS_DIODE_BUFFER)]
+        set buffer [odb::dbInst_create $block $master ANTENNA_BUFFER_$buffers]
+        set output [odb::dbNet_create $block antenna_buffer_net_$buffers]
+        $buffer setLocation {*}[box_centre $driver]
+        $buffer setPlacementStatus PLACED
+        foreach entry $loads {
+          set load [lindex $entry 0]
+          $load disconnect
+          $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setDoNotTouch 1
+        set count [diode_count $side [dict get $gate_areas [$master getName]/A]]
+        puts "partition output diodes: [$net getName] needs $most at its loads, buffered with $count at [$master getName]"
+        place_diodes $net [box_centre $driver] $count
+        incr buffers
+        continue
+      }
+      foreach entry $loads {
+        place_diodes $net [lindex $entry 1] [lindex $entry 2]
+      }
+    }
+  }
+  puts "partition output diodes: $::antenna_port_diodes, buffers: $buffers"
+  global_connect
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+}

@@ -63,3 +63,7 @@ eco-11,nbis,grt,0.48,0.0,,0,,,
 eco-11,nbis,route,0.81,0.0,,,0,,
 eco-11,nbis,eco,0.82,0.0,,,0,,
 eco-12,nbis,eco,0.93,0.0,,,0,,
+eco-13,detect,signoff,0.505,,0.061,,0,285305,40647
+eco-13,excise,signoff,0.179,,0.058,,0,540167,87846
+eco-13,nbis,grt,0.48,0.0,,0,,,
+eco-13,nbis,route,0.85,0.0,,,0,,

@@ -81,7 +81,7 @@ ci-early: ci-place platform
 	signoff run signoff/nbis.toml -D partitions=rtl -j 8 --out build/ci/early-nbis \
 	  --early $(NBIS_CI_NETLIST)
 
-ci: ci-bench ci-place ci-early cancellers-check refine-bound
+ci: ci-bench ci-place ci-early cancellers-check refine-bound antenna-gds-probe
 
 # own simulations and timing scripts
 -include $(wildcard mk/*.mk)

@@ -32,7 +32,7 @@ own-sims: nbis-eco detect-abstract excise-abstract
 
 # antennas on each level's merged GDS, with the macros' own layout
 own-antenna: nbis-eco detect-abstract excise-abstract
-	$(MAKE) --no-print-directory -k antenna-gds-detect antenna-gds-excise antenna-gds-nbis
+	$(MAKE) --no-print-directory -k antenna-gds-probe antenna-gds-detect antenna-gds-excise antenna-gds-nbis
 
 # the gate-level OCC run reads the sign-off extraction of the top
 own-occ-gate: signoff-nbis

@@ -8,7 +8,7 @@ The wrapper exits 1 on a violation, and also when KLayout fails, writes no repor
 Bad input
 ---------
 
-``scripts/antenna_gds_probe.py`` writes three layouts under ``/var/cache/nbis-probe/antenna-test``, each with one ``sky130_fd_sc_hd__inv_1`` copied at run time from the installed library. Its input A carries a via stack to met3 (as a cell of its own, like the router's via cells) and a met3 wire of 300 x 0.3 um. ``wire.gds`` has nothing else. ``diode.gds`` adds a ``sky130_fd_sc_hd__diode_2`` beside the inverter, joined by mcon and a met1 strap to the stack. ``upper.gds`` joins the same diode to the wire only through its own stack to met4 and a met4 strap that comes down on the wire through via3.
+``scripts/antenna_gds_probe.py`` writes three layouts into the folder that it is given, each with one ``sky130_fd_sc_hd__inv_1`` copied at run time from the installed library. Its input A carries a via stack to met3 (as a cell of its own, like the router's via cells) and a met3 wire of 300 x 0.3 um. ``wire.gds`` has nothing else. ``diode.gds`` adds a ``sky130_fd_sc_hd__diode_2`` beside the inverter, joined by mcon and a met1 strap to the stack. ``upper.gds`` joins the same diode to the wire only through its own stack to met4 and a met4 strap that comes down on the wire through via3.
 
 By hand: the inverter's gates are 0.15 um long over diffusion 0.65 and 1.00 um wide, 0.2475 um2 in all. The wire's outline, which covers the stack's met3 pad, has a perimeter of 2 x (300 + 0.3) = 600.6 um, so its side area is 600.6 x 0.8 = 480.48 um2 and its ratio 480.48 / 0.2475 = 1,941.33. The diode's diffusion is 0.63 x 0.69 = 0.4347 um2, for a limit of 2,609 + 400 x (0.4347 - 0.0225) = 2,773.88. In ``upper.gds`` the met4 outline is 0.4 x 1.305 um, a side area of 3.41 x 0.8 = 2.728 um2 and a ratio of 11.02.
 
@@ -57,6 +57,8 @@ By hand: the inverter's gates are 0.15 um long over diffusion 0.65 and 1.00 um w
      -
 
 The reported gate is at 0.675 0.560 um, the inverter's NMOS gate, named ``sky130_fd_sc_hd__inv_1 A``. In ``diode.gds`` the diode counts from met1 up (li1 ratio 0.46 against 75 with no diffusion, met1 5.47 against 2,773.88), and the cuts' limits follow their own PWL (via and via2 21.65 with the diode, 6 without). Each probe took 0.39 GB.
+
+``make antenna-gds-probe`` (``scripts/antenna_gds_selftest.sh``) writes the three layouts into ``build/antenna/probe`` and runs the check on each at one thread. It passes only when ``wire.gds`` and ``upper.gds`` each exit 1 with one violation, the met3 line at the inverter's gate with ratio 1,941.33 against 400.00, and ``diode.gds`` exits 0 with none. ``make ci`` and ``make -k signoff`` run it, so every run of either shows the check failing on the layout of this fault: metal joined to its diode only through a higher layer. It took 9 s. On a mutant copy of the deck that joins every layer before the first check, so that a diode counts through any metal, it failed: ``upper exit 0, 0 violations, 0 met3 lines at the inverter's gate; expected exit 1, 1 and 1``.
 
 The wrapper's own failures were run on ``wire.gds``, with a stand-in for ``klayout`` on the ``PATH`` where the deck itself could not be made to fail. Each exited 1:
 

@@ -1,6 +1,6 @@
 """Bad-input layouts for scripts/antenna_gds.drc.
 
-Writes wire.gds, diode.gds and upper.gds under /var/cache/nbis-probe/antenna-test,
+Writes wire.gds, diode.gds and upper.gds into the folder given as its argument,
 each with an inverter whose input carries a via stack and a 300 um met3 wire:
 wire.gds has no diode, diode.gds joins a diode at li1 and met1, upper.gds joins
 the same diode to the wire only through met4. The cells are copied from the
@@ -14,7 +14,6 @@ import klayout.db as db
 
 LIBRARY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                        "sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds")
-OUTPUT = "/var/cache/nbis-probe/antenna-test"
 
 LAYERS = {
     "li1": (67, 20), "mcon": (67, 44), "met1": (68, 20), "via": (68, 44),
@@ -102,9 +101,13 @@ def build(case):
 
 
 def main():
-    os.makedirs(OUTPUT, exist_ok=True)
+    if len(sys.argv) != 2:
+        print("usage: antenna_gds_probe.py OUT", file=sys.stderr)
+        return 2
+    output = sys.argv[1]
+    os.makedirs(output, exist_ok=True)
     for case in ("wire", "diode", "upper"):
-        path = os.path.join(OUTPUT, case + ".gds")
+        path = os.path.join(output, case + ".gds")
         build(case).write(path)
         print(path)
     return 0

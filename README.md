@@ -56,9 +56,9 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, runs `signoff run --early` on every level, runs `make cancellers-check`, which elaborates the design at 3 to 6 cancellers with Yosys and runs the bench's latency and back-to-back tests at four, and runs `make refine-bound`, which times every symbol of every stream of up to four decisions through the decision port and the refinement unit at three and four cancellers (`runs/refine-bound.rst`).
+It runs `signoff run signoff/nbis.toml --only lock,design,bench,coverage,mutants`, takes `excise` through global placement (`make ci-place`) with its floorplan, supply and scan checks, runs `signoff run --early` on every level, runs `make cancellers-check`, which elaborates the design at 3 to 6 cancellers with Yosys and runs the bench's latency and back-to-back tests at four, and runs `make refine-bound`, which times every symbol of every stream of up to four decisions through the decision port and the refinement unit at three and four cancellers (`runs/refine-bound.rst`), and runs `make antenna-gds-probe`, which shows the GDS antenna check failing on a met3 wire at a gate with no diode and with a diode joined only through met4, and passing with the diode joined at met1 (`runs/antenna-gds-check.rst`).
 
-`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists, and `make antenna-gds-LEVEL` on each level's merged GDS); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` with a manifest, as the Integration notes (Hand-off views) describe: the merged GDS with one copy of every cell, checked against its sources, the LEF with its pins checked against the GDS, the top's Liberty models measured on flat timing (func at ss, tt and ff, shift at ss and ff), netlists with their antenna diodes, SPEF per RC corner from the sign-off extraction, and each mode's SDC written to stand alone and timed again without the sign-off tool. `sta/model_check.py` then compares the models with flat timing and fails past 20 ps (`runs/views-eco9.rst`). On eco-9's databases `make views` took 22 min. `make -k -j2 signoff` ran from a clean checkout of commit `2531656` with an empty build folder and an empty `HOME` in 243 min, and `make views` after it in 21 min (`runs/signoff-release-1-2.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, every view check and the model check passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7`, `eco-9` and release 1.1. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
+`make -k signoff` rebuilds every level to GDS, runs `signoff run` on each level into `build/signoff/LEVEL`, and then the project's own checks (`make flat-timing clock-report design-figures occ-sim xprop-sim scan-sim occ-sim-gate` on the final netlists, and `make antenna-gds-probe` and `make antenna-gds-LEVEL` on each level's merged GDS); `-k` lets the other checks run after the clock report's listed insertion miss, and make then exits non-zero. `make views` then writes the hand-off views into `build/views` with a manifest, as the Integration notes (Hand-off views) describe: the merged GDS with one copy of every cell, checked against its sources, the LEF with its pins checked against the GDS, the top's Liberty models measured on flat timing (func at ss, tt and ff, shift at ss and ff), netlists with their antenna diodes, SPEF per RC corner from the sign-off extraction, and each mode's SDC written to stand alone and timed again without the sign-off tool. `sta/model_check.py` then compares the models with flat timing and fails past 20 ps (`runs/views-eco9.rst`). On eco-9's databases `make views` took 22 min. `make -k -j2 signoff` ran from a clean checkout of commit `2531656` with an empty build folder and an empty `HOME` in 243 min, and `make views` after it in 21 min (`runs/signoff-release-1-2.rst`): `detect` and `excise` SIGNOFF PASS, the top SIGNOFF OPEN on mutants and record alone, flat timing met, every own simulation passed, every view check and the model check passed, and the clock report missed `core_clk`'s insertion alone (exit status 2 for that miss). Its figures equal those of `eco-7`, `eco-9` and release 1.1. Stage targets: `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-eco` (repair on the routed database, into the flow variant `eco`) and `-abstract` for `detect`, `excise` and `nbis`. A stage is redone only when the content of its inputs changes; `scripts/stage_status.sh LEVEL` tells which stamps are current.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT`. Build products go to `build/`.
 

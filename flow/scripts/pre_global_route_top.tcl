@@ -80,6 +80,7 @@ if {!$placed} {
   set gate_areas [antenna_gate_areas [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]]
   set ::antenna_port_diodes 0
   set buffers 0
+  set kept {}
   foreach partition $::env(NBIS_DIODE_DRIVERS) {
     set instance [$block findInst $partition]
     set level [[$instance getMaster] getName]
@@ -140,7 +141,7 @@ if {!$placed} {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
-        $buffer setDoNotTouch 1
+        lappend kept $buffer
         set count [diode_count $side [dict get $gate_areas [$master getName]/A]]
         puts "partition output diodes: [$net getName] needs $most at its loads, buffered with $count at [$master getName]"
         place_diodes $net [box_centre $driver] $count
@@ -153,7 +154,23 @@ if {!$placed} {
     }
   }
   puts "partition output diodes: $::antenna_port_diodes, buffers: $buffers"
+  # global_connect skips a do-not-touch cell, so the buffers are marked after
+  # their supplies are joined, and every new cell's supply pin is checked
   global_connect
+  foreach buffer $kept {
+    $buffer setDoNotTouch 1
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ANTENNA_PORT_* $name] && ![string match ANTENNA_BUFFER_* $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "partition output diodes: $name/[[$iterm getMTerm] getName] has no supply net"
+      }
+    }
+  }
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
   check_placement -verbose

@@ -190,6 +190,13 @@ case $stage in
       echo "$level eco: the repair session's routing left violations"
       exit 1
     fi
+    # the round's antenna repair stops after five rounds without an error, so
+    # its last check's report must exist and be empty
+    antennas=$work/reports/sky130hd/$level/eco/6_0_eco_antennas.log
+    if [ ! -f "$antennas" ] || [ -s "$antennas" ]; then
+      echo "$level eco: the repair session's routing left antenna violations or no report, $antennas"
+      exit 1
+    fi
     cp "$eco/6_1_fill.sdc" "$eco/6_final.sdc"
     orfs FLOW_VARIANT=eco do-6_report
     # the router can leave a net open without a warning

@@ -559,10 +559,10 @@ The flat timing and the clock report read the partitions as their routed netlist
 Not run
 -------
 
-* The top is not signed off. Its sign-off is open on its mutant bar and its record (eco-9, release 1.1 and 1.2, eco-11), and in eco-12 also on the shift budget of ``scan_en``, which the specification's limits count from the mean arrival of ``scan_clk`` at its registers (Constraints, Clocks). ``detect`` and ``excise`` are signed off. The views described here were written by the present ``scripts/hand_off_views.sh`` from the same databases (run record views-eco9), not yet from a clean-checkout run.
+* The top is not signed off. Its sign-off is open on its mutant bar and its record (eco-9, release 1.1 and 1.2, eco-11), and in eco-12 and eco-14 also on the shift budget of ``scan_en``, which the specification's limits count from the mean arrival of ``scan_clk`` at its registers (Constraints, Clocks). ``detect`` and ``excise`` are signed off. The views described here were written by the present ``scripts/hand_off_views.sh`` from the same databases (run record views-eco9), not yet from a clean-checkout run.
 * The flat clock report gives arrivals at ss only. At tt and ff only the means of the top's own registers are known.
 * The flat timing ran at ss and ff, not at tt.
-* Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on the routed tops of eco-7, eco-8, eco-9 and eco-12 (it failed 36 trials at each corner on eco-11, before the shift constraints checked the clock muxes' selects).
+* Gate-level simulation with back-annotated delays covers the OCCs only (Clock control and scan), 172 trials at ss and at ff on the routed tops of eco-7, eco-8, eco-9, eco-12 and eco-14 (it failed 36 trials at each corner on eco-11, before the shift constraints checked the clock muxes' selects).
 * ``test_mode`` is held constant in every sign-off mode, and ``scan_en`` is too except on its path to the clock-control logic in the top's shift mode (Constraints, Clocks), so their trees are timed to the scan flops only against the flow's 12 ns bound, by ``sta/test_controls.tcl``. In eco-9, flat at ss with max RC, ``scan_en`` reaches its latest load at 7.791 ns and ``test_mode`` at 11.620 ns, so both meet that bound and the 18 ns that the shift entry leaves before the next ``scan_clk`` edge (Clock control and scan).
 * Current density on the supply nets is not judged, only the static drop.
 * The four-state run covers the three resets asserted and released together. A reset of one domain alone was not simulated at gate level.

@@ -369,7 +369,7 @@ The shortest phase across a switch is the low phase between the last capture pul
 
 Not covered:
 
-* The OCC simulations on the RTL and the synthesized netlist use the kit's functional models with no delay from select or data to output, so they say nothing about skew between the select and the clock inputs. That skew is timed by the shift constraints, a data check of each clock mux's select against its ``scan_clk`` input (Constraints, Clocks), which the top's ECO round meets with delay cells in front of the selects, and the gate-level OCC run with extracted delays checks the switch at ss and ff on the routed top (run record eco-12).
+* The OCC simulations on the RTL and the synthesized netlist use the kit's functional models with no delay from select or data to output, so they say nothing about skew between the select and the clock inputs. That skew is timed by the shift constraints, a data check of each clock mux's select against its ``scan_clk`` input (Constraints, Clocks), which the top's ECO round meets with delay cells in front of the selects, and the gate-level OCC run with extracted delays checks the switch at ss and ff on the routed top (run records eco-12 and eco-14).
 * No simulation changes ``test_mode`` while a fast clock runs or holds a reset pin low through a capture.
 * No ATPG has been run, so there is no fault coverage figure.
 * The netlists of eco-5 predate the reset term in the gates of ``detect`` and ``excise`` and in ``u_interpolator_gate``. In eco-5 only ``u_config_gate`` opens during reset.

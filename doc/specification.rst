@@ -447,7 +447,7 @@ The antenna rule is the technology LEF's. On each metal, the side area of the co
 
 The flow's checker sees a macro only through its LEF, and neither the SRAMs' LEFs in the kit nor the partitions' abstracts carry antenna values. The flow and sign-off therefore read run-time copies in which every input pin has a gate area of 0.06 um2 (``scripts/make_platform.sh`` for the SRAMs, ``scripts/abstract_views.sh`` for the partitions), and ``repair_antennas`` (layer jumpers and diodes) runs after global route and again after detailed route at every level.
 
-A partition's outputs need more than that. The top sees neither the partition's wiring from the driver to the pin nor the metal at which the driver joins it, and the partitions' routers leave stretches of met2 and met3 on the pin's side that reach the driver only through met4 (in run eco-13, up to 1,148 um2 of side area on ``detect``'s ``scan_out[1]`` and 368 um2 on its ``cfg_rdata[13]``). At its abstract stage each partition lists these stretches by pin and layer (``scripts/pin_metal.py``). Before global route, every gate at the top that a partition output drives gets enough ``sky130_fd_sc_hd__diode_2`` cells beside it for the limit with a diode joined to cover that metal over the gate's area with a margin of 1.3, and where the load is the other partition, the diodes stand at its pin (``ANTENNA_PORT_n``, ``flow/scripts/pre_global_route_top.tcl``). A load that would need more than eight diodes is driven instead by a ``sky130_fd_sc_hd__buf_16`` at the partition's pin, whose input of 1.485 um2 carries the metal with its own diodes (``ANTENNA_BUFFER_n``).
+A partition's outputs need more than that. The top sees neither the partition's wiring from the driver to the pin nor the metal at which the driver joins it, and the partitions' routers leave stretches of met2 and met3 on the pin's side that reach the driver only through met4 (in run eco-13, up to 1,148 um2 of side area on ``detect``'s ``scan_out[1]`` and 368 um2 on its ``cfg_rdata[13]``). At its abstract stage each partition lists these stretches by pin and layer (``scripts/pin_metal.py``). Before global route, every gate at the top that a partition output drives gets enough ``sky130_fd_sc_hd__diode_2`` cells beside it for the limit with a diode joined to cover that metal over the gate's area with a margin of 1.3, and where the load is the other partition, the diodes stand at its pin (``ANTENNA_PORT_n``, ``flow/scripts/pre_global_route_top.tcl``). A load that would need more than eight diodes is driven instead by a ``sky130_fd_sc_hd__buf_16`` at the partition's pin, whose input of 1.485 um2 carries the metal with its own diodes (``ANTENNA_BUFFER_n``). The buffers are kept from the later repairs (do-not-touch) once their supplies are joined, and the step fails on any of its cells with a supply pin left open.
 
 The merged GDS of each level is checked by ``make antenna-gds-LEVEL`` (``scripts/antenna_gds.sh``), which measures every gate against these limits with the cells', SRAMs' and partitions' own layout included.
 

@@ -65,6 +65,8 @@ Incidents
 Not run
 -------
 
-* The top's ECO round did not finish (above), so the top's final GDS and database of eco-13 do not exist yet, and ``make -k signoff-nbis``, ``make antenna-gds-nbis`` on the ECO GDS, flat timing, the clock report, the own simulations, the gate-level OCC run and ``make views`` were not run on this layout. The top's figures in the README stay eco-12's, whose GDS broke the antenna rule on the 32 nets above.
+* The top's ECO round did not finish (above), so the top's final GDS and database of eco-13 do not exist, and ``make -k signoff-nbis``, ``make antenna-gds-nbis`` on the ECO GDS, flat timing, the clock report, the own simulations, the gate-level OCC run and ``make views`` were not run on this layout. The top's figures in the README stay eco-12's, whose GDS broke the antenna rule on the 32 nets above.
 * ``make ci`` was not run on this machine with these commits; the early sign-off of ``detect`` passed with the SRAMs' LEF copies named (``signoff run signoff/detect.toml --early`` on its synthesized netlist).
 * The GDS check's figures rest on the KLayout deck's model of the rule (run record antenna-gds-check lists what it approximates); thick-oxide gates are not checked.
+
+The top was laid out again from global route and finished in run eco-14, whose record gives its figures.

@@ -67,3 +67,7 @@ eco-13,detect,signoff,0.505,,0.061,,0,285305,40647
 eco-13,excise,signoff,0.179,,0.058,,0,540167,87846
 eco-13,nbis,grt,0.48,0.0,,0,,,
 eco-13,nbis,route,0.85,0.0,,,0,,
+eco-14,nbis,grt,0.48,0.0,,0,,,
+eco-14,nbis,route,0.85,0.0,,,0,,
+eco-14,nbis,eco,0.861,0.0,0.039,,0,,
+eco-14,nbis,signoff,0.160,,0.048,,0,,

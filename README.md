@@ -4,15 +4,13 @@ Cittadella-NBIS is the narrowband interference suppressor in the receive chain o
 
 The design has three levels: the partitions `detect` (frame collector, FFT, averaging, marking and jammer list, four 256x32 SRAMs) and `excise` (allocator, three cancellers, residual tree and refinement, one 512x32 SRAM), and the top `nbis` (ADC front end and impulse detector, sample FIFO, predictor with two 512x32 SRAMs, ports, register block, OCCs and reset synchronizers).
 
-![nbis routed, before its ECO round](runs/eco-13.png)
+![nbis final layout](runs/eco-14.png)
 
-The top level after detailed route in run `eco-13`, before its ECO round: delay lines in the northwest, `excise` north centre, `detect` directly below it, both clock pins facing the channel between them, ADC front end, FIFO and OCCs in the southwest region by their pins, host and test pins on the east edge.
+The top level's final database in run `eco-14`: delay lines in the northwest, `excise` north centre, `detect` directly below it, both clock pins facing the channel between them, ADC front end, FIFO and OCCs in the southwest region by their pins, host and test pins on the east edge.
 
 **The RTL after release 1.2 mends six defects, and run `eco-11` rebuilt every level with it.** A write of `OUTPUT_DELAY` above 2,045 now stores 2,045, a long burst that meets a full queue sets `BURST_LONG`, `REFINE_CYCLES` times each symbol from its own last decision to its own `refine_done`, `excise` accepts only 3 or 4 cancellers, the clock-gate assertions are off in test mode, and the decision port takes a decision only while the refinement queue is empty and holds `dec_ready` low for two cycles after each last decision, so that every symbol meets 16 cycles at three and four cancellers (at most 15). Each has a bench test that fails on release 1.2's RTL (`runs/bench-defects.rst`, `runs/refine-bound.rst`). Run `eco-11` (`runs/eco-11.rst`, from commit `2f00f3a`) rebuilt every level from synthesis in an empty build folder. The partitions' synthesized and final netlists equal release 1.2's, and both give SIGNOFF PASS with the new bench (setup +0.505 and +0.179 ns at ss, hold +0.061 and +0.058 ns at ff). The top's netlist changes in its predictor, register file and decision port. Its rows stop 15 um short of `u_line0`'s read edge, where global route had once stopped on two edges over capacity (`runs/eco-10.rst`). It placed at +1.266 ns, global route had no overflow, and detailed route and its ECO round ended with no violation. Run `eco-12` (`runs/eco-12.rst`, from commit `3a97d10`) repeated the top's ECO round on that routed top: the shift constraints now check each clock mux's select against `scan_clk` at the mux, and the round puts delay cells in front of the selects and shortens the `core_clk` trunk.
 
-**The top's GDS of `eco-12` broke the antenna rule on 32 nets across the partitions' edges, which sign-off could not see; run `eco-13` rebuilt every level with the mend, and its top ECO round has not finished.** The partitions' LEF views now carry gate area on every input, sign-off reads the SRAMs' LEF copies, and the top puts diodes (and one `buf_16`) at the gates that the partitions drive, sized on the partitions' own pin-side metal (Specification, Antennas). In `eco-13` `detect` and `excise` give SIGNOFF PASS again with unchanged figures, and the new GDS check (`make antenna-gds-LEVEL`) reads 0 violations on both and on the routed top before its ECO round. That round, the top's sign-off and the top's final GDS check did not run to the end, so the top's figures below are `eco-12`'s (`runs/eco-13.rst`).
-
-**`detect` and `excise` are signed off; the top is not.** `detect` and `excise` give SIGNOFF PASS in every mode and corner (`eco-11`), with the figures of their records in `runs/signoff.csv`. The top (`nbis`, its partitions as their views) gives SIGNOFF OPEN in `eco-12`: 28 checks pass, among them setup (+0.705 ns at ss in func and capture, +0.335 ns in shift on the adc OCC's select check), hold (+0.032 ns at ff), slew, clocks, LVS, DRC, grid, drop (0.347%) and its gate-level runs. Three stay open, all on the pending list: its mutant bar (22 of 30 against 26), its record, and the shift budget of `scan_en`, which the specification's limits count from the mean arrival of `scan_clk` at its registers (4.2 ns after the pin) while the OCC description times it from the fall of `scan_clk` at the pin (`nbis:sdc:input_delay/shift`). Each survivor is read in `runs/clock-gate-checks.rst`: three of them (an open refinement gate, the engine clock between frames, a held split bin that changes) are caught by the clock-gate assertions in the hierarchical RTL, but the draw simulates the flattened top without assertions, and the other five show no port difference under a stimulus within the specification. The shift constraints check each clock mux's select against `scan_clk` at the mux; on eco-11's top that check failed by 1.469 ns at ss and 0.524 ns at ff, and on eco-12's it passes, and the gate-level OCC run passes all 172 trials at ss and at ff (`runs/eco-12.rst`). Flat timing on the final netlists of all three levels passes in func, shift and capture at ss and ff (setup +0.178 ns, hold +0.032 ns). Flat `core_clk` skew meets its limit at 0.417 ns; insertion, 5.105 to 5.522 ns against 3.8 ns, is missed in this clock structure. The RTL is frozen except for the clock gates' enables in reset (a failing gate-level test), concurrent assertions on the clock gates and idle registers, which leave every netlist byte-identical, and the six mends above, and the die size is fixed (2,875.92 x 2,061.76 um). Release 1.2 (commit `2531656`, `runs/signoff-release-1-2.rst`) is the last release, and it holds the RTL before the mends. Every open item stands in `signoff/pending`.
+**`detect` and `excise` are signed off; the top is not.** `detect` and `excise` give SIGNOFF PASS in every mode and corner (`eco-11`), with the figures of their records in `runs/signoff.csv`. The top (`nbis`, its partitions as their views) gives SIGNOFF OPEN in `eco-14` (`runs/eco-14.rst`), the top laid out again from global route with diodes at the gates that the partitions drive: 28 checks pass, among them setup (+0.721 ns at ss in func and capture, +0.160 ns in shift on the adc OCC's select check), hold (+0.048 ns at ff), slew, clocks, LVS, DRC, antenna, grid, drop (0.348%) and its gate-level runs. Three stay open, all on the pending list: its mutant bar (22 of 30 against 26), its record, and the shift budget of `scan_en`, which the specification's limits count from the mean arrival of `scan_clk` at its registers (4.2 ns after the pin) while the OCC description times it from the fall of `scan_clk` at the pin (`nbis:sdc:input_delay/shift`). Each survivor is read in `runs/clock-gate-checks.rst`: three of them (an open refinement gate, the engine clock between frames, a held split bin that changes) are caught by the clock-gate assertions in the hierarchical RTL, but the draw simulates the flattened top without assertions, and the other five show no port difference under a stimulus within the specification. The shift constraints check each clock mux's select against `scan_clk` at the mux; on `eco-14`'s top it passes, and the gate-level OCC run passes all 172 trials at ss and at ff. Flat timing on the final netlists of all three levels passes in func, shift and capture at ss and ff (setup +0.159 ns, hold +0.048 ns). Flat `core_clk` skew meets its limit at 0.474 ns; insertion, 5.056 to 5.530 ns against 3.8 ns, is missed in this clock structure, and its latest sink is 0.008 ns later than the 5.522 ns of `eco-12`. The GDS antenna check (`make antenna-gds-LEVEL`), which sees the partitions' and SRAMs' own layout that sign-off reads only through their LEF, finds 0 violations on every level's final GDS (`detect` and `excise` in `eco-13`, the top in `eco-14`). The RTL is frozen except for the clock gates' enables in reset (a failing gate-level test), concurrent assertions on the clock gates and idle registers, which leave every netlist byte-identical, and the six mends above, and the die size is fixed (2,875.92 x 2,061.76 um). Release 1.2 (commit `2531656`, `runs/signoff-release-1-2.rst`) is the last release, and it holds the RTL before the mends. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -21,20 +19,20 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | target | specification | measured | run |
 |---|---|---|---|
 | core_clk, placed | 12.0 ns at ss; placed WNS no worse than -0.60 ns | detect +0.041 ns, excise +0.122 ns, nbis +1.266 ns | `detect-place-4`, `excise-place-5`, `eco-11` |
-| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.505 ns, excise +0.179 ns (signed off, `eco-11`, as in `eco-7`), nbis +0.705 ns (the partitions as their views, `eco-12`); flat +0.178 ns (`eco-12`) | sign-off of each level, flat timing |
-| hold | met at ff in every mode | detect +0.061 ns, excise +0.058 ns, nbis +0.032 ns (the partitions as their views); flat +0.032 ns at ff in every mode (`eco-12`) | sign-off of each level, flat timing |
-| adc_clk, reg_clk | 13.333 ns, 20.0 ns | met in the routed sign-off of the top and in flat timing (every mode at ss and ff) | `eco-12` |
-| insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 5.105 to 5.522 ns (missed, after three structures, see the specification's Clock plan; eco-11 5.470 to 5.960 ns, eco-9 5.219 to 5.688 ns), adc_clk 2.281 to 2.363 ns | flat clock report of the final netlists (`eco-12`) |
-| skew | 0.6 ns per domain, flat | core_clk 0.417 ns (eco-11 0.490 ns, eco-9 0.469 ns, eco-7 0.772 ns, eco-5 1.979 ns), adc_clk 0.082 ns, reg_clk 0.022 ns | flat clock report of the final netlists (`eco-12`) |
-| placed cells, all levels | about 38,000 at kickoff; corrected to about 124,500 after the first synthesis (detect 36,000, excise 81,000, top 7,500) | 140,186 without taps, fill and decap (detect 40,647, excise 87,846, nbis 11,693); the kickoff's figure is missed because the multipliers and adders map into small cells to close 12 ns at ss, see `runs/synthesis-mapping.rst` | design figures of the final databases (`eco-12`) |
+| core_clk, routed | 12.0 ns at ss and ff in every mode | detect +0.505 ns, excise +0.179 ns (signed off, `eco-11`, as in `eco-7` and `eco-13`), nbis +0.160 ns in shift and +0.721 ns in func (the partitions as their views, `eco-14`); flat +0.159 ns in shift and +0.178 ns in func (`eco-14`) | sign-off of each level, flat timing |
+| hold | met at ff in every mode | detect +0.061 ns, excise +0.058 ns, nbis +0.048 ns (the partitions as their views); flat +0.048 ns at ff in every mode (`eco-14`) | sign-off of each level, flat timing |
+| adc_clk, reg_clk | 13.333 ns, 20.0 ns | met in the routed sign-off of the top and in flat timing (every mode at ss and ff) | `eco-14` |
+| insertion delay | 3.8 ns core_clk, 3.3 ns adc_clk, flat, OCC included | core_clk 5.056 to 5.530 ns (missed, after three structures, see the specification's Clock plan; eco-12 5.105 to 5.522 ns, eco-11 5.470 to 5.960 ns), adc_clk 2.280 to 2.366 ns | flat clock report of the final netlists (`eco-14`) |
+| skew | 0.6 ns per domain, flat | core_clk 0.474 ns (eco-12 0.417 ns, eco-11 0.490 ns, eco-7 0.772 ns, eco-5 1.979 ns), adc_clk 0.086 ns, reg_clk 0.017 ns | flat clock report of the final netlists (`eco-14`) |
+| placed cells, all levels | about 38,000 at kickoff; corrected to about 124,500 after the first synthesis (detect 36,000, excise 81,000, top 7,500) | 140,832 without taps, fill and decap (detect 40,647, excise 87,846, nbis 12,339); the kickoff's figure is missed because the multipliers and adders map into small cells to close 12 ns at ss, see `runs/synthesis-mapping.rst` | design figures of the final databases (`eco-14`) |
 | NUM_CANCELLERS | 3 to 6 acceptable, nearest 38,000 cells | 3; `excise` accepts 3 or 4, since at five or six the refinement latency reaches 20 cycles | first synthesis, `make cancellers-check` |
-| utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | 45.5% on the final databases; core 2,855.68 x 2,040.00 um (1.400), die 2,875.92 x 2,061.76 um (1.395) | design figures (`eco-12`); Specification, RTL freeze and die size |
+| utilization, outline | 45%, about 1.4:1, fixed at RTL freeze | 45.5% on the final databases; core 2,855.68 x 2,040.00 um (1.400), die 2,875.92 x 2,061.76 um (1.395) | design figures (`eco-14`); Specification, RTL freeze and die size |
 | FFT cycles | at most 1,600 | 1,375 | bench `test=workload` |
 | refinement latency | at most 16 core cycles | 11; at most 15 over every stream of up to six decisions and 2,000,000 random decisions at three and at four cancellers (`runs/refine-bound.rst`); back-to-back single-decision symbols near every canceller 12 each, and at most 14 over the bench's back-to-back groups | bench `test=workload`, `test=move,pairing,backtoback`, `test=closedloop,latency`, `make refine-bound`, `make cancellers-check` |
 | throughput | one sample a core cycle | 1.000 samples a cycle | bench `test=fullrate` |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (12 runs) | top's sign-off, `eco-12` |
-| mutants | 26 of 30, 14 of 20 in control | detect 26 of 30 and excise 27 of 30, each 17 of 20 in control (their sign-off, `eco-11`); top 22 of 30, 18 of 20 in control (`eco-12`; missed, each survivor in `runs/clock-gate-checks.rst`) | `eco-11`, `runs/clock-gate-checks.rst` |
-| static IR drop | 2.0% top, 1.0% each partition | detect 0.041%, excise 0.044%, top 0.347% with the supply at the met5 strap ends (`eco-12`) (estimates: typical-only SRAM) | sign-off of each level |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (12 runs) | top's sign-off, `eco-14` |
+| mutants | 26 of 30, 14 of 20 in control | detect 26 of 30 and excise 27 of 30, each 17 of 20 in control (their sign-off, `eco-11`); top 22 of 30, 18 of 20 in control (`eco-14`; missed, each survivor in `runs/clock-gate-checks.rst`) | `eco-11`, `runs/clock-gate-checks.rst` |
+| static IR drop | 2.0% top, 1.0% each partition | detect 0.041%, excise 0.044%, top 0.348% with the supply at the met5 strap ends (`eco-14`) (estimates: typical-only SRAM) | sign-off of each level |
 
 ## State
 
@@ -45,10 +43,10 @@ Each figure names the run that gave it; the run records in `runs/` describe each
 | constraints (func, shift, capture at every level) | `signoff run --early` passes lock, sdc, constrained and exceptions at every level; the top's shift mode times `scan_en` from the fall of `scan_clk` at its pin and checks each clock mux's select against `scan_clk` at the mux, and on routed tops its `sdc` check reads the `scan_en` budget against the mean arrival of `scan_clk` (open, `nbis:sdc:input_delay/shift`) |
 | scan | every flop a scan flop; 15 chains stitched by the flow, per clock tree, at most 912 flops; the clock-control chain in the RTL; shift simulated through all 16 chains after the trees (`runs/own-sims.rst`) |
 | clock trees | one tree from each clock pin or trunk tap, with gate copies and buffers as leaf drivers and balanced leaves; the top with a designed clkinv_16 trunk from its OCC, balanced on each level's midpoint at the tree stage, shortened (clkinv_8 first stages, fewer stages and delay buffers) and trimmed on the max-RC extraction in its ECO round (Specification, Clock plan); `scan_en` at the top gets a two-level tree by position ahead of placement's repair, and meets the flow's 12 ns bound flat (7.791 ns, `eco-9`; 13.159 ns with the repair's own buffering in `eco-8`) |
-| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-13`); `eco-7` rebuilt every level from synthesis in the existing build folder, `eco-8` the top, `eco-9` the top from placement, `eco-10` every level from synthesis with five of the mends (the top through detailed route only), `eco-11` every level from synthesis in an empty build folder with all six, `eco-12` the top's ECO round again with the select delays and the shortened trunk, and `eco-13` every level from synthesis in an empty build folder with antenna values on the partitions' inputs and diodes at the top's gates on their outputs (Specification, Antennas); finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
-| sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), again in release 1.2 and with the mended RTL and new bench in `eco-11`, and SIGNOFF PASS under the release bars (`runs/release-checks.rst`); the top SIGNOFF OPEN on its mutants and record alone in `eco-9`, release 1.2 and `eco-11`, and on those and the shift budget of `scan_en` in `eco-12`; the misses are in `signoff/pending` |
-| antennas | `signoff`'s antenna check sees a partition or an SRAM only through its LEF, so the flow and sign-off read copies with a gate area of 0.06 um2 on every macro input, and the top puts diodes at each gate that a partition output drives, sized on the partition's pin-side metal (Specification, Antennas); `make antenna-gds-LEVEL` stands in for what sign-off cannot see and checks each merged GDS with the macros' own layout: `detect` and `excise` 0 violations on their ECO GDS, the top 0 violations on its routed GDS before the ECO round (`eco-13`, `runs/eco-13.rst`; the deck's bad inputs in `runs/antenna-gds-check.rst`) |
-| own checks | on the final netlists of `eco-12`: flat timing passes in every mode, the clock report misses `core_clk` insertion and meets every skew, scan shift passes through all 16 chains, the four-state run and the OCC runs on the RTL and the synthesized top (8 seeds each) pass, and the gate-level OCC run with extracted delays passes 172 of 172 trials at ss and at ff (it failed 36 at each corner on `eco-11`); `make views` built the hand-off views from `eco-12`'s databases, and its view checks and model check passed (`runs/eco-12.rst`); each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/occ-gate-sim.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
+| routing and GDS | every level routed with no router violations and streamed to GDS, then repaired on its routed database by the ECO stage (`eco-1` to `eco-14`); `eco-7` rebuilt every level from synthesis in the existing build folder, `eco-8` the top, `eco-9` the top from placement, `eco-10` every level from synthesis with five of the mends (the top through detailed route only), `eco-11` every level from synthesis in an empty build folder with all six, `eco-12` the top's ECO round again with the select delays and the shortened trunk, `eco-13` every level from synthesis in an empty build folder with antenna values on the partitions' inputs and diodes at the top's gates on their outputs (Specification, Antennas), and `eco-14` the top from global route through its ECO round with the antenna buffer's supplies joined; the ECO stage fails when its repair session's router report or last antenna report is not empty; finish and the ECO stage fail on an open net in their extraction (`scripts/spef_opens.py`) |
+| sign-off | `detect` and `excise` SIGNOFF PASS and recorded (`eco-7`), again in release 1.2 and with the mended RTL and new bench in `eco-11`, and SIGNOFF PASS under the release bars (`runs/release-checks.rst`); the top SIGNOFF OPEN on its mutants and record alone in `eco-9`, release 1.2 and `eco-11`, and on those and the shift budget of `scan_en` in `eco-12` and `eco-14`; the misses are in `signoff/pending` |
+| antennas | `signoff`'s antenna check sees a partition or an SRAM only through its LEF, so the flow and sign-off read copies with a gate area of 0.06 um2 on every macro input, and the top puts diodes at each gate that a partition output drives, sized on the partition's pin-side metal (Specification, Antennas); `make antenna-gds-LEVEL` stands in for what sign-off cannot see and checks each merged GDS with the macros' own layout: `detect` and `excise` 0 violations on their final GDS (`eco-13`), the top 0 violations on its final GDS, sign-off's own antenna check passing at every level (`eco-14`); `make antenna-gds-probe` shows the check failing on a met3 wire joined to its diode only through met4 (`runs/antenna-gds-check.rst`) |
+| own checks | on the final netlists of `eco-14`: flat timing passes in every mode, the clock report misses `core_clk` insertion and meets every skew, scan shift passes through all 16 chains, the four-state run and the OCC runs on the RTL and the synthesized top (8 seeds each) pass, and the gate-level OCC run with extracted delays passes 172 of 172 trials at ss and at ff (it failed 36 at each corner on `eco-11`); `make views` built the hand-off views from `eco-14`'s databases, and its view checks and model check passed (`runs/eco-14.rst`); each check seen to fail on a bad input (`runs/own-sims.rst`, `runs/flat-timing.rst`, `runs/occ-gate-sim.rst`, `runs/check-floorplan-bad-input.rst`, and `runs/eco-4.rst` for the open-net check) |
 
 ## Use
 
